@@ -1,0 +1,20 @@
+// Behavioural model of the fakeram_256x64 macro: a write replaces the word, a read returns it a cycle later.
+module fakeram_256x64 (
+    output reg  [63:0] rd_out,
+    input  wire [7:0]  addr_in,
+    input  wire        we_in,
+    input  wire [63:0] wd_in,
+    input  wire        clk,
+    input  wire        ce_in
+);
+
+    reg [63:0] memory [0:255];
+
+    always @(posedge clk) begin
+        if (ce_in && we_in)
+            memory[addr_in] <= wd_in;
+        if (ce_in && !we_in)
+            rd_out <= memory[addr_in];
+    end
+
+endmodule
