@@ -1,0 +1,189 @@
+itree design review
+===================
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it, and was then fixed as below. Cases S1 to
+S6 come from a second reading of the fixed plan. Bench runs are named by
+their ``+test`` argument, and the Murphi models are ``itree_msg`` (messages)
+and ``itree_pipe`` (bank-to-scheduler pipeline).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two INCs on one counter a cycle apart both read the SRAM and both
+       grants carry c+1, and neighbouring counters lose a check-byte update.
+     - serious
+     - Bypass from B3 to B2 by ``{set, way, word}``. The write queue keeps
+       whole check words per ``{set, way}``.
+     - ``+test=races``, ``itree_pipe`` counter order per line
+   * - R2
+     - Eight INCs on the lines of one node need a read and a drain each, so
+       the queue fills after four and the run takes 12 to 16 cycles.
+     - serious
+     - Queue entry reserved at issue, writes merged per line, covered reads
+       skip the SRAM, per-SRAM drains. Distinct lines in one bank run at
+       one grant per two cycles, as specified.
+     - ``+test=workload`` (``hit_grant_rate`` and the distinct-line bound)
+   * - R3
+     - A hold is cleared on the last waiter's replay while another reject
+       for the line is in flight, and a later READ gets a stale counter.
+     - serious
+     - Hold cleared only after a window from the node's last replay,
+       restarted by any reject for it.
+     - ``itree_pipe`` in-flight reject against hold clear, ``+test=races``
+   * - R4
+     - A walker whose probe was in flight during a fill fetches the node
+       again, and the stale fill duplicates it or overwrites a dirty copy.
+     - serious
+     - Fills enter the wake history at issue, a walker reserves its node
+       before probing, a FILL of a present node drops itself.
+     - ``itree_pipe``, ``+test=walks``
+   * - R5
+     - Two first INCs under one clean parent increment the grandparent twice,
+       and a deduplicated refetch verifies against the wrong counter.
+     - serious
+     - One upgrade engine for the block, and every fetch of its node uses
+       its counter minus one.
+     - ``itree_msg`` with two leaves under one clean parent ("grant counter
+       differs from the reference", "tree consistent"), ``+test=upgrades``
+   * - R6
+     - The reject rule as worded rejects READs of clean lines.
+     - minor
+     - Only an INC on a clean line is rejected.
+     - ``+test=walks`` (READ after fill)
+   * - R7
+     - The kit's SRAM simulation models OR writes into the array, so 1 + 1
+       reads back as 3.
+     - minor
+     - Our own behavioural models in the bench, named as the macros.
+     - every run with INCs, ``+test=workload``
+   * - L1
+     - After an odd number of ring writes a ring reset alone makes the core
+       load the reset values, and a core reset alone replays the last write.
+     - serious
+     - Four-phase handshake with unreset ring-side holding registers. A core
+       copy of ``ring_rst_n`` clears only the core side and is held until
+       the request has fallen.
+     - ``+test=ring_transfer``, ``+test=resets_alone`` in each cycle of a
+       transfer
+   * - L2
+     - A core reset alone cuts a MAC frame after two beats, takes a stale
+       link response for a new tag, and takes a check at the reset edge.
+     - serious
+     - The sequencer completes the open frame and absorbs every outstanding
+       tag before clearing. ``chk_ready`` is gated by the synchronizer.
+       Partner obligations are specified.
+     - ``+test=resets_alone`` (mid-frame, reads outstanding, first-cycle
+       check)
+   * - L3
+     - After reset no node exists in memory, so every check walks to the
+       root and fails verification.
+     - serious
+     - A parent counter of 0 installs an all-zero node without a read.
+       Counters saturate and report it. A core reset needs a new key.
+     - every run starts from an empty memory, ``+test=upgrades``
+       (saturation on a prepared tree loaded through ROOT_VALUE)
+   * - L4
+     - The queue-full flag arrives after four more INCs are in flight and
+       the queue overflows.
+     - serious
+     - As R2. The credits stop the router before the queue is full.
+     - ``+test=workload``, ``+test=backpressure``
+   * - L5
+     - An errored INC with no other waiter leaves its line held for good,
+       and a dirty victim with an uncorrectable word is signed as valid.
+     - serious
+     - Errored entries hand on or clear the hold. Such victims are written
+       with an inverted MAC and logged in ERR_NODE.
+     - ``+test=errors`` (ECC_INJECT on a parent word and on a dirty victim)
+   * - B1
+     - INC hits in one bank run at 0.5 to 0.67 per cycle.
+     - serious
+     - As R2.
+     - ``+test=workload``
+   * - B2
+     - With ``u_sched`` over the bank column, 1,180 bank pins had 48 um of
+       edge (875 slots).
+     - serious
+     - Banks in a row, data pins on their south edges into a south band,
+       ``u_sched`` in the north band.
+     - floorplan check (pins per edge length)
+   * - B3
+     - 327 MAC pins in a 12 um channel mouth had 218 slots.
+     - serious
+     - MAC pins on the east edge of the south band, on M4 and M6.
+     - floorplan check
+   * - B4
+     - The ring node's planned place was inside ``u_sched``.
+     - minor
+     - Ring node in the north band beside ``u_sched``.
+     - floorplan check and layout picture
+   * - B5
+     - The port budgets left out the 5% derates.
+     - minor
+     - Derated figures (344, 625 and 510 ps, 4.7 ns, 1,087 ps in-cycle).
+     - placed timing at SS, runs in ``runs/``
+   * - B6
+     - Ten partition chains could not be balanced within 10% into eight
+       core chains.
+     - minor
+     - Ten ``clk`` chains and one ``ring_clk`` chain.
+     - scan shift simulation through every chain, with chain lengths
+   * - B7
+     - The top's own cells come to 13,500 to 14,500, not 12,000.
+     - minor
+     - Re-estimate at the first synthesis and correct the size if it stays
+       off.
+     - first synthesis run in ``runs/``
+   * - S1
+     - At power-up a tag record that holds outstanding waits forever for a
+       response, and a random frame state sends beats without a header.
+     - serious
+     - ``por_n`` clears the tag records, frame state and credits at once.
+       The drain runs only on ``rst_n`` alone.
+     - ``+test=resets_random``, four-state check after reset
+   * - S2
+     - After a fill, a parked READ replays right after an older INC that was
+       rejected on a clean line and gets the old counter.
+     - serious
+     - A replayed INC rejected on a clean line sets the line's upgrade-wait
+       flag, which rejects every check until DIRTY clears it.
+     - ``itree_pipe`` counter order per line, ``+test=races``
+   * - S3
+     - After ``rst_n`` alone the data path counts eight response credits and
+       the block has no request credits, so misses hang.
+     - serious
+     - Both credit counts survive ``rst_n`` alone. Every absorbed response
+       returns its credit. Initial credits follow ``por_n`` only.
+     - ``+test=resets_alone``
+   * - S4
+     - A read waiting on another walk's reserved node never gets a grant
+       when that walk's parent fails, and reservations held over climbs use
+       up the fill buffers.
+     - serious
+     - A walk drops its reservation when it climbs and wakes the node's
+       waiters, which walk again and meet the error themselves.
+     - ``itree_msg`` ("a fill waiter has a fetch to wait for", deadlock
+       check), ``+test=errors``
+   * - S5
+     - A node copied from another channel with the same id and parent
+       counter verifies, because the MAC does not identify the channel.
+     - serious
+     - One key per channel, selected by the channel field of the MAC header.
+       A core reset changes only that channel's key.
+     - ``+test=errors`` (node signed under another channel),
+       ``+test=resets_together``
+   * - S6
+     - A hot counter on a node filled after a miss stays held while checks
+       keep arriving, so it runs at half rate and over 10 cycles.
+     - serious
+     - The node filter keeps new checks back while the node has waiters or
+       a hold clear to issue. Hit latency becomes 8 cycles.
+     - ``+test=workload`` (hot counter after a miss), ``+test=races``

@@ -1,0 +1,690 @@
+itree plan
+==========
+
+itree is the integrity-tree controller for one DDR5 channel. It keeps an
+8-ary counter tree over the channel's 64 GiB protected region, caches tree
+nodes in four banks, and answers each check from the channel scheduler with
+the protected line's counter. Missing nodes are fetched over the metadata
+link and verified by the shared MAC engine. Dirty nodes are signed by that
+engine and written back. The block is built on ASAP7 at 850 MHz and is
+hardened as a top with five partitions. What the ports do is specified in
+itree interface, and this document is the design behind it.
+
+Figures marked (est.) are planning estimates. They are replaced by measured
+ones after the first synthesis and placement.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 24 14 12 14
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (est.)
+     - Utilization
+     - Signal layers
+   * - top
+     - ``itree``
+     - 1
+     - 13,500 to 14,500 own
+     - set by outline
+     - M2 to M7
+   * - bank partition
+     - ``itree_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - 22,000 each
+     - 53%
+     - M2 to M6
+   * - scheduler partition
+     - ``itree_sched``
+     - ``u_sched``
+     - 19,000
+     - 48%
+     - M2 to M6
+
+Partitions have only ``clk``, a pipelined synchronous reset ``rst`` (active
+high), ``scan_en``, ``scan_in[1:0]`` and ``scan_out[1:0]`` besides their
+function ports. SRAMs, clock gates and synchronizers are instantiated only
+through the wrappers ``itree_sram_256x64``, ``itree_sram_64x28``,
+``itree_rf_32x46``, ``itree_rf_64x64``, ``itree_clock_gate``, ``itree_sync``
+and ``itree_reset_sync``.
+
+Tree and node format
+--------------------
+
+The protected region is 2^30 lines of 64 bytes from the line address in
+PROT_BASE. A check's offset o (30 bits) selects its leaf counter. Level k
+(0 to 7) has 2^(27-3k) nodes, and the level-k node on o's path has index
+``o >> 3(k+1)`` and slot ``(o >> 3k) & 7`` for the child below it. The 64
+level-7 nodes have their parents in 64 root counters on chip. A node id is
+``{level[2:0], index[26:0]}``.
+
+A node is 512 bits: eight 56-bit counters and a 64-bit MAC, with word i
+holding counter i and MAC byte i. The MAC covers ``{node id, parent counter,
+counters}``, so a node copied from another place or an older version fails.
+The channel number selects the engine's key, so a node copied from another
+channel fails as well. In memory the node of level k lies at ``TREE_BASE +
+LEVEL_OFFSET[k] + index``. The tree takes about 1.14 x 2^27 lines (9.1 GiB).
+
+While a cached node is dirty its MAC field holds ``{8'h00, new parent
+counter}``, and the MAC is computed only when the node is written back. A
+parent counter of 0 means that the node has never been written, so such a
+node is installed as all zeros without a link read or a MAC check. This is
+how the tree starts after a core reset, when every root counter is 0.
+
+Counters saturate at 2^56-1. An INC of a saturated leaf counter is granted
+with status SATURATED and writes nothing.
+
+Address and bank mapping
+------------------------
+
+A node's bank is ``index[1:0]``, its set ``index[7:2]`` and its tag
+``{level, index[26:8]}`` (22 bits). Eight sequential protected lines share a
+leaf node, and the next eight go to the next bank, so streams spread over all
+four banks. A tag SRAM word is ``{valid, dirty, tag[21:0], parity[3:0]}``.
+
+Top units
+---------
+
+Intake
+  Registers ``chk_*`` at the west edge. In the next cycle it subtracts
+  PROT_BASE, checks the range and the op, forms the node id of every level
+  and the bank, and presents the leaf node to the scheduler's node filter.
+  The result waits in a decode register until the router takes it.
+  ``chk_ready`` is registered and falls early enough that a check is never
+  taken without room for it.
+
+Router
+  One issue slot per cycle into the four banks, the root unit and the direct
+  pipe. Fills go first, then scheduler operations, replays and error
+  retirements, then new checks. A new READ or INC issues only when its bank
+  has a write-queue credit, the scheduler offers a free entry and
+  ``chk_block`` is low. Out-of-range and malformed checks go down the direct
+  pipe, take no entry and return a RANGE grant. The router keeps four
+  write-queue credits per bank and spends one for every READ, INC, PINC,
+  DIRTY and FILL. A FILL also needs a free write-back buffer, reserved at
+  issue.
+
+Root unit
+  The 64x64 two-port register file of root counters. It answers PROBE and
+  PINC of level-7 parents with the latency of a bank and is cleared in 64
+  cycles after every core reset. A ring load of ROOT_VALUE is written
+  between the unit's own writes.
+
+Result return
+  Bank results are registered at the bank's north edge and cross the top in
+  one cycle. Because every target has the same latency and the router issues
+  one operation per cycle, the results merge into one bus without
+  arbitration. The bus feeds the grant register at the west edge, the
+  scheduler and the fetch unit.
+
+Fetch unit
+  Four fill buffers, each holding ``{node, state, parent counter,
+  verify-minus-one, install-dirty, 512-bit data}``. They are also the link
+  receive buffers, so the block grants four response credits. A node match
+  on the buffers keeps each node reserved once. The unit adds the node's
+  memory address, sends the link read with the buffer as tag, frames the
+  verify, compares the MAC and issues the FILL. A read waits while a
+  write-back buffer holds an unsent write of the same node.
+
+Write-back unit
+  Two write-back buffers filled from a FILL's victim over the south bus. The
+  unit frames the sign with the parent counter stored in the victim's MAC
+  field and sends the link write with the MAC, inverted when the victim is
+  poisoned. The first poisoned node id is latched for ERR_NODE.
+
+MAC framing
+  One frame at a time, header then three beats, shared by the fetch and
+  write-back units, which take turns when both have a frame. The header
+  carries ``ring_node_id`` as the channel.
+
+Link credits
+  A request credit counter (4 bits) and a response-credit return queue. Both
+  are cleared by ``por_n`` only.
+
+Ring node and registers
+  A two-beat frame node in the ``ring_clk`` domain with fixed two-cycle
+  latency. Register writes cross into the core by a four-phase handshake
+  whose ring-side holding register ``{reg, data}`` is not reset. The core
+  keeps its own copies of PROT_BASE, TREE_BASE, ROOT_INDEX and ROOT_VALUE_LO,
+  and ERR_NODE is copied back to the ring side once it is set.
+
+Reset synchronizers and sequencer
+  One ``itree_reset_sync`` per reset and clock (``por_n`` and ``rst_n`` on
+  ``clk``, ``ring_rst_n`` on ``ring_clk`` and a copy on ``clk``) and the
+  sequencer described in `Resets`_.
+
+Bank partition
+--------------
+
+A bank holds 64 sets of 4 ways (16 KB). Its memories are four 64x28 tag
+SRAMs (one per way), eight 256x64 data SRAMs (SRAM i holds word i of every
+line at address ``{set, way}``) and a ninth 256x64 SRAM of SEC-DED check
+bytes (byte i for word i). A counter access therefore touches one data SRAM
+and the check SRAM. Pseudo-LRU (3 bits per set), the hold flag and the
+upgrade-wait flag (one each per line) are flops.
+
+.. list-table:: Bank pipeline
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - B0
+     - Request register at the bank's north edge, tag SRAM address.
+   * - B1
+     - Tag SRAM out, compare, hold, upgrade-wait and dirty test, data and
+       check SRAM address (or a hit in the write queue or in B3).
+   * - B2
+     - Data and check SRAM out or forwarded word, SEC-DED correction.
+   * - B3
+     - Increment, new check byte, write-queue update, result register.
+
+A request presented at the bank's pins is in the result register four edges
+after its B0 register loads. The bank takes one request per cycle and has no
+back-pressure.
+
+Write queue and bypass
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM has one port and no write mask. Writes go to a write queue of four
+entries, each holding whole data words and the whole check word of one
+``{set, way}``. A later write to the same line merges into its entry. A read
+that the queue or B3 covers takes the word from there and leaves the SRAM
+free. B3 forwards to B2 by ``{set, way, word}``, so two operations on one
+counter a cycle apart see each other's result. Each SRAM drains its queued
+word in its own idle cycles. The router reserves an entry for every
+operation that may write (four credits per bank), and the bank returns the
+credit by ``wq_credit`` when the operation wrote nothing, merged, or its
+entry drained.
+
+SEC-DED uses eight check bits per 64-bit word. A single-bit error is
+corrected on read, and the corrected word is stored by the next write of the
+line. A double error sets ``rsp_error`` and the operation writes nothing.
+
+Victims are chosen as the first invalid way, else by pseudo-LRU. A FILL of a
+node that is already present drops itself (``fill_dropped``). Otherwise it
+reads the victim if the victim is dirty, sends it out on ``wb_*`` with its
+DONE result and writes the new line.
+
+.. list-table:: Bank operations
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - Code
+     - Op
+     - Rule
+   * - 0
+     - READ
+     - Hit on a line neither held nor upgrade-waiting: GRANT with the counter.
+   * - 1
+     - INC
+     - Hit on a dirty line neither held nor upgrade-waiting: GRANT with the
+       counter plus one, or SATURATED. On a clean line: REJECT CLEAN, and a
+       replay also sets the line's upgrade-wait flag.
+   * - 2
+     - PROBE
+     - Read a slot of a node (the parent in a walk). PROBE_HIT with counter
+       and dirty bit, or PROBE_MISS.
+   * - 3
+     - PINC
+     - Increment a slot of a dirty node. DONE with the new counter, or
+       MISS_OP.
+   * - 4
+     - DIRTY
+     - Mark a node dirty, store the value in its MAC field, clear its
+       upgrade-wait flag. DONE or MISS_OP.
+   * - 5
+     - FILL
+     - Install a node clean or dirty, set its hold. DONE, possibly with a
+       victim or ``fill_dropped``.
+   * - 6
+     - HCLR
+     - Clear the hold and upgrade-wait flags of a node. DONE.
+   * - 7
+     - NOP
+     -
+
+A new (not replayed) check on a held line is rejected HELD and changes
+nothing. Any check on an upgrade-waiting line is rejected UPWAIT, and a miss
+is rejected MISS. A new check rejected for any reason on a present line sets
+the line's hold. Replays pass the hold but not the upgrade-wait flag.
+
+Scheduler partition
+-------------------
+
+The pending table has ``PENDING_ENTRIES`` entries. Each entry keeps in flops
+its awaited node, wait kind, walk level, state and its row of the age
+matrix. The payload ``{op[1:0], id[13:0], offset[29:0]}`` sits in the 32x46
+two-port register file. An entry is allocated when the router issues a new
+check into it and is freed on the check's grant.
+
+Release loop
+  In one cycle a wake is matched against every entry, ready bits are set,
+  the oldest ready entry is picked by the age matrix and its state is
+  updated.
+  The pick reads the payload, and the replay or walk step goes to the router
+  one cycle later. Dependent grants thus issue back to back.
+
+Rejects
+  HELD makes the entry ready at once. MISS starts a walk from the leaf node.
+  CLEAN waits for the leaf's made-dirty wake and asks for the upgrade engine,
+  and UPWAIT waits for that wake only.
+
+Walks with fetch reservations
+  A walk step for node X is a PROBE of X's parent that also asks the fetch
+  unit to reserve X. The reservation is settled when the router issues the
+  step and comes back with its result as reserved now, already reserved (the
+  entry waits for X's fill) or no buffer free (the entry waits for a freed
+  buffer). After a PROBE_HIT the fetch unit fetches X with the probed
+  counter. After a PROBE_MISS it drops the reservation and wakes the entries
+  waiting on X with a released wake, and the walk climbs to the parent. The
+  walkers released this way walk again on their own and so meet any error of
+  the parent themselves. After each fill the walk descends one level, and at
+  level 0 the entry replays.
+
+Wake history
+  Every wake (fill issued, made dirty, released, error) enters a short
+  history that outlasts the longest issue-to-result time. An entry that
+  starts waiting on a node looks there first, so a wake that overtook its
+  reject is not lost.
+
+Upgrade engine
+  One engine for the block, holding ``{node, level, phase, parent
+  incremented, new counter}``. It climbs by PROBE to the lowest dirty
+  ancestor or the root, then descends: PINC of the parent's slot gives the
+  new counter c, and DIRTY stores c in the child. If the child was evicted
+  clean in between, the engine fetches it itself. While the parent has been
+  incremented, any fetch of the engine's node verifies against c - 1 and
+  installs the node dirty holding c, and that fill counts as its made-dirty
+  wake. A miss during the climb ends the upgrade before anything is
+  incremented, and the owner walks for the missing node first. The leaf's
+  made-dirty wake releases its waiters, oldest first.
+
+Hold clear window
+  When the last entry of a leaf node retires, the scheduler waits a fixed
+  window longer than the longest issue-to-reject time, restarted by any
+  reject for the node, and then issues HCLR unless a new entry for the node
+  has appeared. An entry that retires with an error hands the hold on in the
+  same way.
+
+New-check node filter
+  The intake presents the leaf node of the next new check on ``chk_node``.
+  ``chk_block`` is registered and is 1 when that node has a valid entry or a
+  hold clear still to be issued. The router keeps the check back meanwhile,
+  so a busy node drains its waiters, clears its hold and then serves hits at
+  full rate.
+
+Protocol rules
+--------------
+
+- A READ is granted on a present line that is neither held nor
+  upgrade-waiting. An INC is granted only on such a line when it is dirty.
+  Every other check is rejected and parked. Checks on one protected line
+  therefore take effect in arrival order, and a READ parked behind an INC
+  waits for the INC's upgrade through the upgrade-wait flag.
+- A node is fetched once however many walks need it, and a fill of a
+  present node drops itself.
+- At most one upgrade runs at a time, so a parent slot is incremented
+  exactly once for each child that becomes dirty.
+- A dirty victim is signed with the parent counter stored in it and written
+  back without waiting for any other node. Every fill and every write-back
+  therefore finishes, walks and upgrades climb strictly towards the root,
+  and the pending table cannot deadlock.
+- A MAC mismatch or an uncorrectable word in a fetched node wakes its
+  waiters with an error, and they retire with INTEGRITY. A dirty victim with
+  an uncorrectable word is written back with an inverted MAC and logged.
+- A core reset discards the protected region, and the channel's MAC key must
+  change with it.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 10 10 36
+
+   * - Macro
+     - Where
+     - Each
+     - Total
+     - Use
+   * - ``fakeram7_64x28``
+     - bank
+     - 4
+     - 16
+     - Tags, one per way.
+   * - ``fakeram_256x64``
+     - bank
+     - 9
+     - 36
+     - Eight data SRAMs and one check SRAM.
+   * - ``fakeregfile_32x46``
+     - ``u_sched``
+     - 1
+     - 1
+     - Pending-table payload.
+   * - ``fakeregfile_64x64``
+     - top
+     - 1
+     - 1
+     - Root counters.
+
+The total is 54. The kit's simulation models OR a write into the array, so
+the bench uses our own behavioural models of the four macros, in which a
+write replaces the word and a read returns it a cycle later.
+
+Clocks
+------
+
+``clk`` has a period of 1176.5 ps (850 MHz) in ``func``. ``ring_clk`` has
+10 ns and is asynchronous to ``clk``. Only the ring node, the ring side of
+the register handshake and the ring reset synchronizer run on ``ring_clk``.
+Every crossing goes through ``itree_sync`` or the four-phase handshake, whose
+data is held stable while its request is synchronized. The handshake data
+paths and the reset inputs are bounded by one ``clk`` period with
+``set_max_delay``, and the two clocks are otherwise asynchronous.
+
+Each partition has its own clock tree, and the top's tree feeds the partition
+clock pins and the port registers.
+
+Resets
+------
+
+Every reset is asserted asynchronously at the port and released through a
+two-flop ``itree_reset_sync``. The logic behind it resets synchronously,
+because ASAP7 scan flops have no asynchronous reset. ``chk_ready`` is gated
+by the synchronizer output, so no check is taken at the edge that samples a
+reset. The partition reset is registered three times on its way (twice in
+the top, once at the partition input).
+
+``por_n`` clears everything in the core domain at once, including the
+records of outstanding link and MAC tags, the MAC frame state and both
+credit counts. The data path and the MAC engine are reset with it, and
+``ring_rst_n`` is asserted with it at power-on. After release the tag SRAMs
+and root counters are cleared in 64 cycles with ``chk_ready`` low, and four
+response credits are returned.
+
+``rst_n`` alone starts the sequencer. It stops grants, new checks, link reads
+and MAC frames, completes a MAC frame already started, and takes and discards every
+outstanding read response and MAC result, returning a response credit for
+each read. Unsent write-backs are dropped. It then resets the rest of the
+core except the credit counts, the base registers and ERR_NODE, and clears
+the tag SRAMs and root counters. The sequencer and its tag records are reset
+only by ``por_n``, so that a power-up state cannot make it wait for a
+response that was never requested. Once started, it finishes the drain even
+if ``rst_n`` rises early. Register writes wait at the handshake until it is
+done.
+
+``ring_rst_n`` resets the ring node and the ring side of the handshake. A
+core-domain copy clears only the core side of the handshake, so traffic goes
+on. The copy must stay asserted until the ring-side request has fallen and
+been synchronized, or the core would apply the last write a second time.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 14 56 15 15
+
+   * - Reset
+     - Must clear
+     - Sum
+     - Specified
+   * - ``por_n``
+     - ``clk`` synchronizer 2, partition pipeline 3, clearing edge 1
+     - 6 ``clk``
+     - 8 ``clk`` (9.4 ns)
+   * - ``rst_n``
+     - ``clk`` synchronizer 2, drain 1,024, partition pipeline 3, clearing
+       edge 1
+     - 1,030 ``clk``
+     - 1,030 ``clk`` (1.21 us)
+   * - ``ring_rst_n``
+     - ``ring_clk`` synchronizer 2 and clearing edge 1, then the request
+       synchronizer 2 and ack clear 1 in ``clk`` (3.5 ns)
+     - 3 ``ring_clk`` + 3 ``clk``
+     - 4 ``ring_clk`` (40 ns, 34 ``clk``)
+
+We count each synchronizer's two edges inside the asserted time as a
+margin, although assertion is asynchronous. The drain is bounded by the partners' obligations in itree
+interface, sections Metadata link and MAC port. A read is answered within 1,024 cycles,
+and an open MAC frame ends within 3 x 64 cycles with its result 256 cycles
+later (448 in all). ``por_n`` touches no ``ring_clk`` logic. After any core
+reset of at least its minimum length, ``chk_ready`` rises within 80 cycles
+(2 for the synchronizer, 3 for the pipeline, 64 for the SRAM clear and a few
+for registers).
+
+Modes and test
+--------------
+
+``func`` runs ``clk`` at 850 MHz and ``ring_clk`` at 100 MHz with
+``scan_en`` = 0. ``shift`` runs both at 100 MHz with ``scan_en`` = 1 and the
+resets held high. We use full scan with ten ``clk`` chains and one
+``ring_clk`` chain. Chains 2i and 2i+1 run through ``u_bank<i>``, chains 8
+and 9 through ``u_sched``, and each also takes a share of the top's flops,
+chosen to balance the chain lengths within 10%. Chain 10 holds the
+``ring_clk`` flops. The reset synchronizer flops are not scanned. Chains are
+stitched in the layout, so ``scan_out`` is tied low in the RTL.
+
+Wide register groups (fill and write-back buffers, queue entries, payload
+staging) are clock-gated through ``itree_clock_gate``, whose test enable is
+``scan_en``, so every gate is open in ``shift``.
+
+Floorplan (est.)
+----------------
+
+The die is about 512 x 256 um, a 2:1 rectangle with the long edge south. The
+four banks stand in a row, with the top's own logic in a band along the
+north edge and another along the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Region
+     - Size and place
+     - Contents
+   * - South band
+     - 512 x 36 um, y 0 to 36
+     - Link registers, fill and write-back buffers, MAC framing. Link pins
+       along the south edge, MAC pins on the east edge of this band.
+   * - Bank row
+     - 160 um high, y 36 to 196
+     - ``u_bank0`` to ``u_bank3`` from west to east, 119 um wide, at x 0,
+       131, 262 and 393, with 12 um channels between.
+   * - Channel
+     - 12 um, y 196 to 208
+     - Control buses to the bank north edges.
+   * - North band
+     - 512 x 48 um, y 208 to 256
+     - Intake, router, grant register and root unit at the west end under
+       the ``chk_*`` and ``gnt_*`` pins. ``u_sched`` (about 120 x 48 um) in
+       the middle. The ring node beside it under the ring pins.
+
+Each bank has its control pins on its north edge and its 1,024 data pins
+(``fill_data`` and ``wb_data``) on its south edge on M3 and M5, so the
+512-bit buses run horizontally only in the south band and rise into each
+bank. The 119 um edge has about 1,650 slots on M3 and 1,240 on M5 at
+two-track pitch. The 327 MAC pins fit on M4 and M6 in the band's 36 um of
+east edge (about 375 and 280 slots). SRAMs keep R0 or MY, since their pins
+are on the left edge in M4, and face the logic that uses them.
+
+A bank's macros take 6,670 um^2 (nine 16.72 x 42 um, four 14.63 x 6 um) of
+19,040 um^2. The rest holds 22,000 cells at 53% if the average cell is no
+larger than 0.30 um^2. ``u_sched`` holds 19,000 cells at 48% in 5,760 um^2
+only if the average cell is no larger than 0.146 um^2, which makes it the
+outline that the first synthesis must confirm.
+
+Power is an M8 and M9 mesh at the top, fed at 50 um bump points, and the
+partitions take it on M6. The base revision's slew and hold repair keeps
+margin for the late change (80 ps, 10 ps), and placement leaves room for
+hold buffers.
+
+Budgets
+-------
+
+An in-cycle path at SS has (1176.5 - 35) / 1.05 = 1,087 ps after the 35 ps
+setup uncertainty and the 5% OCV derate. An SRAM read takes 218 ps in the
+macros' typical-only view, which we derate by 10% to 240 ps (est.). That
+leaves about 850 ps for the compare in B1 and the correction in B2.
+
+Port paths get (1176.5 - 35 - 15 - d) / 1.05 for an external delay d, where
+15 ps allows for the skew of the port register's clock against the ideal
+edge (est.). Every port is therefore registered next to its edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 22 40
+
+   * - Interface
+     - Edge
+     - External delay
+     - Clock to port, or port to register
+   * - Check and grant
+     - west
+     - 765 ps
+     - 344 ps
+   * - Metadata link
+     - south
+     - 470 ps
+     - 625 ps
+   * - MAC
+     - east
+     - 590 ps
+     - 510 ps (rounded down)
+   * - Ring
+     - north
+     - 5 ns of 10 ns
+     - 4.7 ns
+
+A crossing of the top takes a full cycle between a register at a partition
+edge and one at its destination.
+
+.. list-table:: Hit latency without contention
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Cycle
+     - Unit
+     - Work, and the register loaded at the end of the cycle
+   * - 0
+     - port
+     - ``chk_valid`` and ``chk_ready`` high. Intake register at the west
+       edge (the transfer edge ends this cycle).
+   * - 1
+     - intake
+     - Range, op, node ids and bank. ``chk_node`` to ``u_sched``. Decode
+       register and ``chk_block``.
+   * - 2
+     - router
+     - Pick and crossing. Transport register at the bank's north edge.
+   * - 3
+     - bank
+     - Bank input pins. B0 request register.
+   * - 4
+     - B0
+     - Tag SRAM address.
+   * - 5
+     - B1
+     - Tag compare, data and check SRAM address.
+   * - 6
+     - B2
+     - Data and check words, SEC-DED.
+   * - 7
+     - B3
+     - Increment and queue update. Result register at the bank's north edge.
+   * - 8
+     - result return
+     - Crossing. Grant register at the west edge.
+
+The grant is on the port in cycle 9, eight edges after the transfer edge, so
+the hit latency is 8 cycles against the limit of 10. The node filter needs
+the decode in a cycle of its own, which costs one cycle.
+
+The bank's single-port SRAMs set the throughput. An INC that writes a word
+the queue does not hold costs a read and a write of its data SRAM and of the
+check SRAM, which every slot shares. INCs that each touch a different node
+(cache line) of one bank therefore need two cycles of the check SRAM each,
+and run at one grant per two cycles. The queue's four credits stall the router until a
+drain frees one, so the queue never overflows. A stream that reuses lines
+finds its words in the queue and leaves the SRAMs free for their drains, so
+it runs at one grant per cycle, as do READs of any lines.
+
+The static IR-drop limit of 3% is shared out as 2% for the top and 1% for
+each partition, since their drops add. The analysis assumes 4 mW per 256x64
+macro and 1 mW per other SRAM, that is 40 mW of macros per bank.
+
+Sizes and entry count
+---------------------
+
+``PENDING_ENTRIES`` is 32 until the first synthesis, which sets it within 24
+to 32 from the scheduler's cell count and outline. Above 32 a second 32x46
+register file would be needed, which changes the macro count, so the
+accepted upper limit of 48 is not used. The entry count sets the number of
+misses in flight.
+
+The write queue has four entries per bank. The top's own cell count is
+re-estimated after the first synthesis, and the planned size is corrected if
+it stays off.
+
+Verification
+------------
+
+The message protocol and the bank-to-scheduler pipeline are model-checked
+in Murphi (``make model``) by a message model
+(``model/itree_msg.m``) and a cycle-by-cycle pipeline model
+(``model/itree_pipe.m``). Both run at the smallest size at which requests
+collide: two lines in one leaf, two levels and the root, two ways, two
+entries, one fill buffer and one write-back buffer. They check counter
+order per line, data, single ownership of a node's fetch and upgrade, and
+deadlock. Each counterexample becomes a bench test.
+
+The self-checking testbench is written from itree interface, independently
+of the RTL. It holds a reference model of the counters, a memory
+model with read-after-write order, a MAC stand-in keyed per channel and per
+core reset, and a ring driver. Its runs are ``workload``, ``walks``,
+``upgrades``, ``evictions``, ``races``, ``errors``, ``malformed``,
+``backpressure``, ``resets_alone``, ``resets_together``, ``resets_random``
+and ``ring_transfer``. The workload run streams hits over all four banks,
+including sequential INCs in one bank and a hot counter after a miss, and
+prints ``FIGURE hit_grant_rate`` and ``FIGURE hit_latency_cycles``. It also
+checks the distinct-line bound and gives the activity for power.
+
+Our own scripts cover scan shift through every chain, a four-state check
+that no control output is unknown after reset, flat timing across the
+levels, and the floorplan check (utilization, channel widths, outline, pin
+sides, macro orientation, layers, SLVT share, hold-buffer area and the ECO's
+touched instances).
+
+Decisions the models or the bench must confirm
+-----------------------------------------------
+
+- The upgrade-wait flag keeps a READ parked behind an INC from overtaking it
+  after a fill (pipeline model, ``races``).
+- Releasing a reservation on a climb lets every waiter of a failed walk
+  retire (message model, ``errors``).
+- The hold clear window and the wake history are longer than the longest
+  issue-to-reject time (pipeline model).
+- The node filter lets a hot node leave the held state, and the workload
+  reaches one grant per cycle at 8 cycles latency (``workload``).
+- Pseudo-LRU eviction of held lines makes progress when more than four
+  walks share a set (``evictions``).
+- The drain finishes within the minimum ``rst_n`` when the partners meet
+  their bounds, and the credits stay exact across each reset alone
+  (``resets_alone``, ``resets_random``).
+
+What is left out
+----------------
+
+- An interior counter that reaches 2^56-1 stays there without a report.
+  Reaching it takes 2^56 upgrades of one node, more than 200 years at one
+  upgrade every 100 ns.
+- SRAM words are not scrubbed. A corrected single-bit error stays in the
+  SRAM until the line is next written.
+- Root counters and the live state are not readable over the ring. ERR_NODE
+  keeps only the first poisoned node.
+- The models leave out SEC-DED, credits, the ring, addresses and the router
+  priority, and hold counters as small integers. A model cut down to finish
+  within five minutes says what it drops.
