@@ -1,0 +1,464 @@
+// Fetch unit: fill buffers, dedupe, link reads, MAC verify and FILL requests.
+module itree_fetch (
+    input  wire         clk,
+    input  wire         rst,               // block_rst
+    input  wire         scan_en,
+
+    input  wire         walk_valid,        // router issued a walk step
+    input  wire [29:0]  walk_node,         // node to reserve (the walked child)
+    input  wire         walk_minus,        // op_fetch_minus
+    input  wire [55:0]  walk_value,        // op_value with walk_minus
+    output reg          reserve_done,      // two cycles after walk_valid
+    output reg  [1:0]   reserve_outcome,   // 0 reserved, 1 already reserved, 2 no buffer
+    output reg  [1:0]   reserve_buffer,    // with outcome 0
+
+    input  wire         probe_valid,       // result of a walk-step PROBE
+    input  wire [2:0]   probe_kind,        // 2 PROBE_HIT, 3 PROBE_MISS
+    input  wire [1:0]   probe_resv,        // outcome carried with the PROBE
+    input  wire [1:0]   probe_buffer,      // buffer carried with the PROBE
+    input  wire         probe_error,       // uncorrectable parent word
+    input  wire [55:0]  probe_counter,
+
+    input  wire         upg_valid,
+    input  wire [29:0]  upg_node,
+    input  wire [55:0]  upg_counter,
+    input  wire         upg_incremented,
+
+    output wire         fill_valid,        // FILL request to the router
+    input  wire         fill_ready,
+    output wire [29:0]  fill_node,
+    output wire [1:0]   fill_bank,
+    output wire         fill_dirty,
+    output wire [511:0] fill_data,
+
+    output reg          wake_valid,
+    output reg  [29:0]  wake_node,
+    output reg  [1:0]   wake_kind,         // 0 FILL issued, 1 made dirty, 2 released, 3 error
+    output reg          buf_free,
+
+    output wire         read_valid,        // link read
+    input  wire         read_ready,
+    output wire [1:0]   read_tag,
+    output wire [29:0]  read_node,
+    output wire [29:0]  held_query,        // to the write-back unit
+    input  wire         held_match,
+    input  wire [3:0]   link_load,         // response_load of the link
+    input  wire [511:0] link_data,         // md_rsp_data
+    input  wire         link_valid,        // response_valid of the link
+    input  wire [1:0]   link_tag,
+    output wire [3:0]   buffer_release,
+
+    output wire         verify_valid,      // MAC verify frame
+    output wire [1:0]   verify_tag,
+    input  wire         verify_start,
+    input  wire [1:0]   frame_buffer,      // frame_tag[1:0] of the MAC port
+    input  wire [1:0]   frame_beat,
+    output wire [255:0] verify_beat,
+    input  wire         answer_valid,
+    input  wire [2:0]   answer_tag,
+    input  wire [63:0]  answer_mac
+);
+
+    localparam [3:0] STATE_FREE     = 4'd0;
+    localparam [3:0] STATE_RESERVED = 4'd1;   // PROBE of the parent in flight
+    localparam [3:0] STATE_CHECK    = 4'd2;   // parent counter known
+    localparam [3:0] STATE_READ     = 4'd3;
+    localparam [3:0] STATE_LINK     = 4'd4;
+    localparam [3:0] STATE_VERIFY   = 4'd5;
+    localparam [3:0] STATE_ANSWER   = 4'd6;
+    localparam [3:0] STATE_FILL     = 4'd7;
+    localparam [3:0] STATE_WAKE     = 4'd8;
+
+    localparam [1:0] WAKE_FILL     = 2'd0;
+    localparam [1:0] WAKE_DIRTY    = 2'd1;
+    localparam [1:0] WAKE_RELEASED = 2'd2;
+    localparam [1:0] WAKE_ERROR    = 2'd3;
+
+    localparam [2:0] KIND_PROBE_HIT  = 3'd2;
+    localparam [2:0] KIND_PROBE_MISS = 3'd3;
+
+    // First set bit of mask at or after position first, wrapping.
+    function [1:0] pick_from;
+        input [3:0] mask;
+        input [1:0] first;
+        reg   [3:0] rotated;
+        begin
+            case (first)
+                2'd0:    rotated = mask;
+                2'd1:    rotated = {mask[0], mask[3:1]};
+                2'd2:    rotated = {mask[1:0], mask[3:2]};
+                default: rotated = {mask[2:0], mask[3]};
+            endcase
+            if (rotated[0])
+                pick_from = first;
+            else if (rotated[1])
+                pick_from = first + 2'd1;
+            else if (rotated[2])
+                pick_from = first + 2'd2;
+            else if (rotated[3])
+                pick_from = first + 2'd3;
+            else
+                pick_from = first;
+        end
+    endfunction
+
+    // INPUT REGISTERS
+    reg         walk_valid_q;
+    reg  [29:0] walk_node_q;
+    reg         walk_minus_q;
+    reg  [55:0] walk_value_q;
+    reg         probe_valid_q;
+    reg  [1:0]  probe_buffer_q;
+    reg         probe_hit_q;
+    reg         probe_error_q;
+    reg  [55:0] probe_counter_q;
+    reg  [55:0] upg_counter_q;
+    reg  [55:0] upg_previous_q;   // upg_counter - 1
+
+    wire probe_taken = probe_valid & (probe_resv == 2'd0)
+                     & ((probe_kind == KIND_PROBE_HIT) | (probe_kind == KIND_PROBE_MISS));
+
+    always @(posedge clk) begin
+        if (rst) begin
+            walk_valid_q  <= 1'b0;
+            probe_valid_q <= 1'b0;
+        end else begin
+            walk_valid_q  <= walk_valid;
+            probe_valid_q <= probe_taken;
+        end
+    end
+
+    always @(posedge clk) begin
+        walk_node_q     <= walk_node;
+        walk_minus_q    <= walk_minus;
+        walk_value_q    <= walk_value;
+        probe_buffer_q  <= probe_buffer;
+        probe_hit_q     <= (probe_kind == KIND_PROBE_HIT);
+        probe_error_q   <= probe_error;
+        probe_counter_q <= probe_counter;
+        upg_counter_q   <= upg_counter;
+        upg_previous_q  <= upg_counter - 56'd1;
+    end
+
+    // BUFFER SUMMARY
+    wire [15:0]   state_all;
+    wire [119:0]  node_all;
+    wire [223:0]  verify_parent_all;   // parent counter the node was signed with
+    wire [3:0]    minus_all;
+    wire [3:0]    zero_all;
+    wire [3:0]    engine_dirty_all;
+    wire [3:0]    engine_hold_all;
+    wire [7:0]    kind_all;
+    wire [2047:0] data_all;
+
+    wire [3:0] in_use;
+    wire [3:0] is_reserved;
+    wire [3:0] is_check;
+    wire [3:0] is_read;
+    wire [3:0] is_link;
+    wire [3:0] is_verify;
+    wire [3:0] is_answer;
+    wire [3:0] is_fill;
+    wire [3:0] is_wake;
+    wire [3:0] verify_zero;
+    wire [3:0] walk_match;
+
+    genvar b;
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : g_summary
+            assign in_use[b]      = (state_all[4*b+3:4*b] != STATE_FREE);
+            assign is_reserved[b] = (state_all[4*b+3:4*b] == STATE_RESERVED);
+            assign is_check[b]    = (state_all[4*b+3:4*b] == STATE_CHECK);
+            assign is_read[b]     = (state_all[4*b+3:4*b] == STATE_READ);
+            assign is_link[b]     = (state_all[4*b+3:4*b] == STATE_LINK);
+            assign is_verify[b]   = (state_all[4*b+3:4*b] == STATE_VERIFY);
+            assign is_answer[b]   = (state_all[4*b+3:4*b] == STATE_ANSWER);
+            assign is_fill[b]     = (state_all[4*b+3:4*b] == STATE_FILL);
+            assign is_wake[b]     = (state_all[4*b+3:4*b] == STATE_WAKE);
+            assign verify_zero[b] = (verify_parent_all[56*b+55:56*b] == 56'd0);
+            assign walk_match[b]  = in_use[b] & (node_all[30*b+29:30*b] == walk_node_q);
+        end
+    endgenerate
+
+    // RESERVATION
+    // A node is reserved once; a later walk step for it waits for its wake.
+    wire       any_match  = |walk_match;
+    wire       any_free   = ~&in_use;
+    wire [1:0] free_pick  = pick_from(~in_use, 2'd0);
+    wire       reserve_ok = walk_valid_q & !any_match & any_free;
+    reg  [55:0] minus_value;   // new parent counter of the engine's own fetch
+
+    always @(posedge clk) begin
+        if (rst)
+            reserve_done <= 1'b0;
+        else
+            reserve_done <= walk_valid_q;
+    end
+
+    always @(posedge clk) begin
+        reserve_buffer <= free_pick;
+        if (any_match)
+            reserve_outcome <= 2'd1;
+        else if (any_free)
+            reserve_outcome <= 2'd0;
+        else
+            reserve_outcome <= 2'd2;
+        if (reserve_ok & walk_minus_q)
+            minus_value <= walk_value_q;
+    end
+
+    wire [55:0] minus_previous = minus_value - 56'd1;
+
+    // LINK READ SLOT
+    reg        slot_valid;
+    reg  [1:0] slot_buffer;
+    reg  [29:0] slot_node;
+    reg  [1:0] read_turn;
+
+    wire [3:0] slot_mask   = {4{slot_valid}} & (4'd1 << slot_buffer);
+    wire [3:0] read_mask   = is_read & ~slot_mask;
+    wire [1:0] read_pick   = pick_from(read_mask, read_turn);
+    wire       read_taken  = read_valid & read_ready;
+    wire       slot_reload = !slot_valid | read_taken | held_match;
+
+    assign held_query = slot_node;
+    assign read_valid = slot_valid & !held_match;
+    assign read_tag   = slot_buffer;
+    assign read_node  = slot_node;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            slot_valid <= 1'b0;
+            read_turn  <= 2'd0;
+        end else if (slot_reload) begin
+            slot_valid <= |read_mask;
+            read_turn  <= read_pick + 2'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (slot_reload) begin
+            slot_buffer <= read_pick;
+            slot_node   <= node_all[30*read_pick +: 30];
+        end
+    end
+
+    // VERIFY FRAME
+    wire [3:0] verify_mask = is_verify & ~verify_zero;
+
+    assign verify_valid = |verify_mask;
+    assign verify_tag   = pick_from(verify_mask, 2'd0);
+
+    wire [1791:0] counters_all;
+    wire [255:0]  mac_all;
+
+    genvar w;
+    generate
+        for (w = 0; w < 32; w = w + 1) begin : g_word
+            assign counters_all[56*w+55:56*w] = data_all[64*w+55:64*w];
+            assign mac_all[8*w+7:8*w]         = data_all[64*w+63:64*w+56];
+        end
+    endgenerate
+
+    wire [447:0] frame_counters  = counters_all[448*frame_buffer +: 448];
+    wire [55:0]  frame_parent    = verify_parent_all[56*frame_buffer +: 56];
+    wire [29:0]  frame_node      = node_all[30*frame_buffer +: 30];
+    wire [63:0]  answer_expected = mac_all[64*answer_tag[1:0] +: 64];
+
+    assign verify_beat = (frame_beat == 2'd1) ? frame_counters[255:0]
+                       : (frame_beat == 2'd2) ? {8'd0, frame_parent, frame_counters[447:256]}
+                       : {226'd0, frame_node};
+
+    wire answer_here  = answer_valid & !answer_tag[2];
+    wire answer_equal = (answer_expected == answer_mac);
+
+    // FILL REQUEST
+    // A fill of the engine's node waits while the engine holds it and has not
+    // yet incremented the parent, because it would otherwise install clean
+    // after the engine's DIRTY has missed.
+    reg  [1:0] fill_turn;
+    wire [3:0] fill_mask = is_fill & ~engine_hold_all;
+    wire [1:0] fill_pick = pick_from(fill_mask, fill_turn);
+    wire       fill_taken = fill_valid & fill_ready;
+    wire [3:0] fill_select = {4{|fill_mask}} & (4'd1 << fill_pick);
+
+    assign fill_valid = |fill_mask;
+    assign fill_node  = node_all[30*fill_pick +: 30];
+    assign fill_bank  = fill_node[1:0];
+    assign fill_dirty = minus_all[fill_pick] | engine_dirty_all[fill_pick];
+
+    always @(posedge clk) begin
+        if (rst)
+            fill_turn <= 2'd0;
+        else if (fill_valid)
+            fill_turn <= fill_pick + 2'd1;
+    end
+
+    // A zero install selects no buffer, so its counters and MAC read as 0.
+    wire [511:0] fill_source = ({512{fill_select[0] & !zero_all[0]}} & data_all[511:0])
+                             | ({512{fill_select[1] & !zero_all[1]}} & data_all[1023:512])
+                             | ({512{fill_select[2] & !zero_all[2]}} & data_all[1535:1024])
+                             | ({512{fill_select[3] & !zero_all[3]}} & data_all[2047:1536]);
+
+    // A dirty install stores the new parent counter in the MAC field.
+    wire [63:0] dirty_field = {8'd0, minus_all[fill_pick] ? minus_value : upg_counter_q};
+
+    generate
+        for (w = 0; w < 8; w = w + 1) begin : g_fill_word
+            assign fill_data[64*w+55:64*w]    = fill_source[64*w+55:64*w];
+            assign fill_data[64*w+63:64*w+56] = fill_dirty ? dirty_field[8*w+7:8*w] : fill_source[64*w+63:64*w+56];
+        end
+    endgenerate
+
+    // WAKES
+    wire [1:0] wake_pick = pick_from(is_wake, 2'd0);
+    wire       wake_any  = |is_wake;
+    wire [1:0] pick_kind = kind_all[2*wake_pick +: 2];
+    wire [3:0] wake_sent = {4{wake_any}} & (4'd1 << wake_pick);
+    wire       wake_last;
+
+    assign buffer_release = wake_sent & {4{wake_last}};
+
+    always @(posedge clk) begin
+        if (rst) begin
+            wake_valid <= 1'b0;
+            buf_free   <= 1'b0;
+        end else begin
+            wake_valid <= wake_any;
+            buf_free   <= wake_any & wake_last;
+        end
+    end
+
+    always @(posedge clk) begin
+        wake_node <= node_all[30*wake_pick +: 30];
+        wake_kind <= pick_kind;
+    end
+
+    // FILL BUFFERS
+    wire [3:0] dirty_wake_all;
+
+    assign wake_last = !(dirty_wake_all[wake_pick] & (pick_kind == WAKE_FILL));
+
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : g_buffer
+            reg  [3:0]   state;
+            reg  [29:0]  node;
+            reg  [55:0]  parent;
+            reg          minus;
+            reg          zero;
+            reg          dirty_wake;
+            reg  [1:0]   kind;
+            reg          engine_dirty;
+            reg          engine_hold;
+            reg  [511:0] data;
+            wire         data_clk;
+
+            wire reserve  = reserve_ok & (free_pick == b);
+            wire probed   = probe_valid_q & (probe_buffer_q == b) & is_reserved[b];
+            wire loaded   = link_valid & (link_tag == b) & is_link[b];
+            wire answered = answer_here & (answer_tag[1:0] == b) & is_answer[b];
+            wire filled   = fill_taken & fill_select[b];
+            wire sent     = wake_sent[b];
+            wire started  = verify_start & (verify_tag == b);
+            wire read     = read_taken & (slot_buffer == b);
+
+            // While the engine has incremented this node's parent, the node
+            // in memory was signed with the new counter minus one.
+            wire        minus_now = minus | engine_dirty;
+            wire [55:0] previous  = minus ? minus_previous : upg_previous_q;
+
+            assign verify_parent_all[56*b+55:56*b] = minus_now ? previous : parent;
+
+            always @(posedge clk) begin
+                if (rst)
+                    state <= STATE_FREE;
+                else if (reserve)
+                    state <= STATE_RESERVED;
+                else if (probed & (probe_error_q | !probe_hit_q))
+                    state <= STATE_WAKE;
+                else if (probed)
+                    state <= STATE_CHECK;
+                else if (is_check[b] & verify_zero[b])
+                    state <= STATE_FILL;
+                else if (is_check[b])
+                    state <= STATE_READ;
+                else if (read)
+                    state <= STATE_LINK;
+                else if (loaded)
+                    state <= STATE_VERIFY;
+                else if (is_verify[b] & verify_zero[b])
+                    state <= STATE_FILL;
+                else if (started)
+                    state <= STATE_ANSWER;
+                else if (answered & answer_equal)
+                    state <= STATE_FILL;
+                else if (answered)
+                    state <= STATE_WAKE;
+                else if (filled)
+                    state <= STATE_WAKE;
+                else if (sent & wake_last)
+                    state <= STATE_FREE;
+            end
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    minus      <= 1'b0;
+                    zero       <= 1'b0;
+                    dirty_wake <= 1'b0;
+                end else begin
+                    if (reserve)
+                        minus <= walk_minus_q;
+                    if (reserve)
+                        zero <= 1'b0;
+                    else if ((is_check[b] | is_verify[b]) & verify_zero[b])
+                        zero <= 1'b1;
+                    if (filled)
+                        dirty_wake <= fill_dirty;
+                    else if (sent)
+                        dirty_wake <= 1'b0;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (reserve)
+                    node <= walk_node_q;
+                if (probed)
+                    parent <= probe_counter_q;
+                if (probed & probe_error_q)
+                    kind <= WAKE_ERROR;
+                else if (probed)
+                    kind <= WAKE_RELEASED;
+                else if (answered)
+                    kind <= WAKE_ERROR;
+                else if (filled)
+                    kind <= WAKE_FILL;
+                else if (sent)
+                    kind <= WAKE_DIRTY;
+                engine_dirty <= upg_valid & upg_incremented & (upg_node == node);
+                engine_hold  <= upg_valid & !upg_incremented & (upg_node == node);
+            end
+
+            itree_clock_gate u_data_gate (
+                .clk       (clk),
+                .enable    (link_load[b]),
+                .scan_en   (scan_en),
+                .gated_clk (data_clk)
+            );
+
+            always @(posedge data_clk) begin
+                data <= link_data;
+            end
+
+            assign state_all[4*b+3:4*b]      = state;
+            assign node_all[30*b+29:30*b]    = node;
+            assign minus_all[b]              = minus;
+            assign zero_all[b]               = zero;
+            assign dirty_wake_all[b]         = dirty_wake;
+            assign kind_all[2*b+1:2*b]       = kind;
+            assign engine_dirty_all[b]       = engine_dirty;
+            assign engine_hold_all[b]        = engine_hold;
+            assign data_all[512*b+511:512*b] = data;
+        end
+    endgenerate
+
+endmodule

@@ -1,0 +1,237 @@
+// Write-back unit: victim buffers, MAC signing, link writes and ERR_NODE.
+module itree_writeback (
+    input  wire         clk,
+    input  wire         rst,               // block_rst
+    input  wire         por,               // clears ERR_NODE
+    input  wire         scan_en,
+
+    output wire         wb_avail,          // a buffer is free for one more FILL
+    input  wire         wb_reserve,        // router issued a FILL
+    input  wire         fill_done,         // DONE of a FILL, in issue order
+    input  wire         wb_valid,          // dirty victim with that DONE
+    input  wire [29:0]  wb_node,
+    input  wire [511:0] wb_data,           // MAC field holds the parent counter
+    input  wire         wb_poison,
+
+    input  wire [29:0]  held_query,        // node a link read wants
+    output wire         held_match,        // a buffer holds it, write not yet sent
+
+    output wire         sign_valid,        // MAC sign frame
+    output wire         sign_tag,
+    input  wire         sign_start,
+    input  wire         frame_buffer,      // frame_tag[0] of the MAC port
+    input  wire [1:0]   frame_beat,
+    output wire [255:0] sign_beat,
+    input  wire         answer_valid,
+    input  wire [2:0]   answer_tag,
+    input  wire [63:0]  answer_mac,
+
+    output wire         write_valid,       // link write
+    input  wire         write_ready,
+    output wire         write_tag,
+    output wire [29:0]  write_node,
+    output wire [511:0] write_data,
+
+    output reg          err_valid,         // ERR_NODE
+    output reg  [29:0]  err_node
+);
+
+    localparam [1:0] STATE_FREE   = 2'd0;
+    localparam [1:0] STATE_SIGN   = 2'd1;
+    localparam [1:0] STATE_ANSWER = 2'd2;
+    localparam [1:0] STATE_WRITE  = 2'd3;
+
+    // VICTIM SPLIT
+    // Counters are kept packed as in the MAC message, and the MAC field
+    // separately, because the signed MAC later replaces it.
+    wire [447:0] victim_counters;
+    wire [63:0]  victim_mac;
+
+    genvar w;
+    generate
+        for (w = 0; w < 8; w = w + 1) begin : g_victim_word
+            assign victim_counters[56*w+55:56*w] = wb_data[64*w+55:64*w];
+            assign victim_mac[8*w+7:8*w]         = wb_data[64*w+63:64*w+56];
+        end
+    endgenerate
+
+    // RESERVATIONS
+    reg  [1:0] state0;
+    reg  [1:0] state1;
+    reg  [1:0] reserved;
+
+    wire free0 = (state0 == STATE_FREE);
+    wire free1 = (state1 == STATE_FREE);
+    wire [1:0] free_count = {1'b0, free0} + {1'b0, free1};
+
+    assign wb_avail = (free_count > reserved);
+
+    always @(posedge clk) begin
+        if (rst)
+            reserved <= 2'd0;
+        else
+            reserved <= reserved + {1'b0, wb_reserve} - {1'b0, fill_done};
+    end
+
+    wire capture  = fill_done & wb_valid;
+    wire capture0 = capture & free0;
+    wire capture1 = capture & !free0;
+
+    // BUFFER STATE
+    wire answer0 = answer_valid & (answer_tag == 3'd4);
+    wire answer1 = answer_valid & (answer_tag == 3'd5);
+
+    wire write_pick = (state0 != STATE_WRITE);
+    wire written0   = write_ready & !write_pick;
+    wire written1   = write_ready & write_pick;
+
+    wire sign_pick = (state0 != STATE_SIGN);
+    wire signed0   = sign_start & !sign_pick;
+    wire signed1   = sign_start & sign_pick;
+
+    always @(posedge clk) begin
+        if (rst)
+            state0 <= STATE_FREE;
+        else if (capture0)
+            state0 <= STATE_SIGN;
+        else if (signed0)
+            state0 <= STATE_ANSWER;
+        else if (answer0)
+            state0 <= STATE_WRITE;
+        else if (written0)
+            state0 <= STATE_FREE;
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            state1 <= STATE_FREE;
+        else if (capture1)
+            state1 <= STATE_SIGN;
+        else if (signed1)
+            state1 <= STATE_ANSWER;
+        else if (answer1)
+            state1 <= STATE_WRITE;
+        else if (written1)
+            state1 <= STATE_FREE;
+    end
+
+    // BUFFER DATA
+    reg  [29:0]  node0;
+    reg  [29:0]  node1;
+    reg          poison0;
+    reg          poison1;
+    reg  [447:0] counters0;
+    reg  [447:0] counters1;
+    reg  [63:0]  mac0;
+    reg  [63:0]  mac1;
+    wire         counters0_clk;
+    wire         counters1_clk;
+    wire         mac0_clk;
+    wire         mac1_clk;
+
+    always @(posedge clk) begin
+        if (capture0) begin
+            node0   <= wb_node;
+            poison0 <= wb_poison;
+        end
+        if (capture1) begin
+            node1   <= wb_node;
+            poison1 <= wb_poison;
+        end
+    end
+
+    itree_clock_gate u_counters0_gate (
+        .clk       (clk),
+        .enable    (capture0),
+        .scan_en   (scan_en),
+        .gated_clk (counters0_clk)
+    );
+
+    itree_clock_gate u_counters1_gate (
+        .clk       (clk),
+        .enable    (capture1),
+        .scan_en   (scan_en),
+        .gated_clk (counters1_clk)
+    );
+
+    itree_clock_gate u_mac0_gate (
+        .clk       (clk),
+        .enable    (capture0 | answer0),
+        .scan_en   (scan_en),
+        .gated_clk (mac0_clk)
+    );
+
+    itree_clock_gate u_mac1_gate (
+        .clk       (clk),
+        .enable    (capture1 | answer1),
+        .scan_en   (scan_en),
+        .gated_clk (mac1_clk)
+    );
+
+    always @(posedge counters0_clk) begin
+        counters0 <= victim_counters;
+    end
+
+    always @(posedge counters1_clk) begin
+        counters1 <= victim_counters;
+    end
+
+    // A poisoned victim is written with its MAC inverted, so its next fetch fails.
+    always @(posedge mac0_clk) begin
+        if (capture0)
+            mac0 <= victim_mac;
+        else
+            mac0 <= answer_mac ^ {64{poison0}};
+    end
+
+    always @(posedge mac1_clk) begin
+        if (capture1)
+            mac1 <= victim_mac;
+        else
+            mac1 <= answer_mac ^ {64{poison1}};
+    end
+
+    // HELD NODES
+    assign held_match = (!free0 & (node0 == held_query)) | (!free1 & (node1 == held_query));
+
+    // SIGN FRAME
+    assign sign_valid = (state0 == STATE_SIGN) | (state1 == STATE_SIGN);
+    assign sign_tag   = sign_pick;
+
+    wire [447:0] frame_counters = frame_buffer ? counters1 : counters0;
+    wire [55:0]  frame_parent   = frame_buffer ? mac1[55:0] : mac0[55:0];
+    wire [29:0]  frame_node     = frame_buffer ? node1 : node0;
+
+    assign sign_beat = (frame_beat == 2'd1) ? frame_counters[255:0]
+                     : (frame_beat == 2'd2) ? {8'd0, frame_parent, frame_counters[447:256]}
+                     : {226'd0, frame_node};
+
+    // LINK WRITE
+    assign write_valid = (state0 == STATE_WRITE) | (state1 == STATE_WRITE);
+    assign write_tag   = write_pick;
+    assign write_node  = write_pick ? node1 : node0;
+
+    wire [447:0] write_counters = write_pick ? counters1 : counters0;
+    wire [63:0]  write_mac      = write_pick ? mac1 : mac0;
+
+    generate
+        for (w = 0; w < 8; w = w + 1) begin : g_write_word
+            assign write_data[64*w+63:64*w] = {write_mac[8*w+7:8*w], write_counters[56*w+55:56*w]};
+        end
+    endgenerate
+
+    // ERR_NODE
+    // The first poisoned victim since por_n is kept across core resets.
+    always @(posedge clk) begin
+        if (por)
+            err_valid <= 1'b0;
+        else if (capture & wb_poison)
+            err_valid <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (capture & wb_poison & !err_valid)
+            err_node <= wb_node;
+    end
+
+endmodule
