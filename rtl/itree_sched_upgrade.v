@@ -1,0 +1,338 @@
+// Upgrade engine: makes a clean leaf dirty by incrementing parents from the lowest dirty ancestor down.
+module itree_sched_upgrade (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        scan_en,
+
+    input  wire        start,
+    input  wire [26:0] start_leaf,
+    input  wire [4:0]  start_entry,
+    input  wire        load,
+
+    input  wire        result,
+    input  wire [2:0]  result_kind,
+    input  wire [1:0]  result_resv,
+    input  wire        counter_capture,
+    input  wire [55:0] result_counter,
+    input  wire        result_dirty,
+    input  wire        result_error,
+
+    input  wire        wake_valid,
+    input  wire [1:0]  wake_kind,
+    input  wire [29:0] wake_node,
+    input  wire        buffer_free,
+    input  wire        owner_waiting,
+
+    output wire        idle,
+    output wire        busy,
+    output wire        request,
+    output reg  [2:0]  request_code,
+    output wire        request_parent,
+    output wire        request_walk,
+    output reg  [29:0] node,
+    output reg  [55:0] counter,
+    output reg         incremented,
+    output reg  [4:0]  owner,
+    output wire        owner_walk,
+    output wire        owner_error,
+    output wire [2:0]  owner_level
+);
+
+    // engine states
+    localparam [3:0] IDLE       = 4'd0;
+    localparam [3:0] CLIMB      = 4'd1;
+    localparam [3:0] CLIMB_WAIT = 4'd2;
+    localparam [3:0] PINC       = 4'd3;
+    localparam [3:0] PINC_WAIT  = 4'd4;
+    localparam [3:0] DIRTY      = 4'd5;
+    localparam [3:0] DIRTY_WAIT = 4'd6;
+    localparam [3:0] FETCH      = 4'd7;
+    localparam [3:0] FETCH_WAIT = 4'd8;
+    localparam [3:0] FETCH_HOLD = 4'd9;
+    localparam [3:0] FINISH     = 4'd10;
+
+    // op codes
+    localparam [2:0] OP_PROBE = 3'd2;
+    localparam [2:0] OP_PINC  = 3'd3;
+    localparam [2:0] OP_DIRTY = 3'd4;
+    localparam [2:0] OP_NOP   = 3'd7;
+
+    // result kinds
+    localparam [2:0] PROBE_MISS = 3'd3;
+    localparam [2:0] MISS_OP    = 3'd5;
+
+    // wake kinds
+    localparam [1:0] WAKE_FILL     = 2'd0;
+    localparam [1:0] WAKE_DIRTY    = 2'd1;
+    localparam [1:0] WAKE_RELEASED = 2'd2;
+    localparam [1:0] WAKE_ERROR    = 2'd3;
+
+    reg  [3:0]  state;
+    reg  [20:0] leaf;         // slots of the leaf below level 7
+    reg         owner_valid;
+    reg         buffer_wait;
+
+    reg         seen_present;
+    reg         seen_parent;
+    reg         seen_dirty;
+    reg         seen_released;
+    reg         seen_error;
+    reg         seen_buffer;
+
+    reg  [3:0]  next_state;
+    reg  [29:0] next_node;
+    reg         next_incremented;
+    reg         next_buffer_wait;
+    reg         stop_walk;
+    reg         stop_error;
+
+    wire        start_clk;
+    wire        counter_clk;
+
+    assign idle = (state == IDLE);
+    assign busy = ~idle;
+    assign request = (state == CLIMB) | (state == PINC) | (state == DIRTY) | (state == FETCH);
+    assign request_parent = (state != DIRTY);
+    assign request_walk = (state == FETCH);
+
+    always @(*) begin
+        case (state)
+            CLIMB: request_code = OP_PROBE;
+            PINC: request_code = OP_PINC;
+            DIRTY: request_code = OP_DIRTY;
+            FETCH: request_code = OP_PROBE;
+            default: request_code = OP_NOP;
+        endcase
+    end
+
+    // NODE STEPS
+    wire [2:0]  level;
+    wire [29:0] parent;
+    wire [29:0] child;
+    reg  [2:0]  child_slot;
+
+    assign level = node[29:27];
+    assign parent = {level + 3'd1, 3'd0, node[26:3]};
+    assign child = {level - 3'd1, node[23:0], child_slot};
+
+    always @(*) begin
+        case (level)
+            3'd1: child_slot = leaf[2:0];
+            3'd2: child_slot = leaf[5:3];
+            3'd3: child_slot = leaf[8:6];
+            3'd4: child_slot = leaf[11:9];
+            3'd5: child_slot = leaf[14:12];
+            3'd6: child_slot = leaf[17:15];
+            3'd7: child_slot = leaf[20:18];
+            default: child_slot = 3'd0;
+        endcase
+    end
+
+    // WAKES ON THE CURRENT NODE AND ITS PARENT
+    // A parent filled while a probe or PINC of it was in flight is probed again, so that neither the
+    // engine nor its owner fetches a node that is already present.
+    wire wake_here;
+    wire wake_parent;
+    wire now_present;
+    wire now_parent;
+    wire now_dirty;
+    wire now_released;
+    wire now_error;
+    wire now_buffer;
+
+    assign wake_here = wake_valid & (wake_node == node);
+    assign wake_parent = wake_valid & (wake_node == parent) & ((wake_kind == WAKE_FILL) | (wake_kind == WAKE_DIRTY));
+    assign now_present = seen_present | (wake_here & ((wake_kind == WAKE_FILL) | (wake_kind == WAKE_DIRTY)));
+    assign now_parent = seen_parent | wake_parent;
+    assign now_dirty = seen_dirty | (wake_here & (wake_kind == WAKE_DIRTY));
+    assign now_released = seen_released | (wake_here & (wake_kind == WAKE_RELEASED));
+    assign now_error = seen_error | (wake_here & (wake_kind == WAKE_ERROR));
+    assign now_buffer = seen_buffer | buffer_free;
+
+    // The node just became dirty: finish at the leaf, else go one level down toward it.
+    wire [3:0]  advance_state;
+    wire [29:0] advance_node;
+
+    assign advance_state = (level != 3'd0) ? PINC : (now_dirty ? IDLE : FINISH);
+    assign advance_node = (level != 3'd0) ? child : node;
+
+    // STEPS
+    always @(*) begin
+        next_state = state;
+        next_node = node;
+        next_incremented = incremented;
+        next_buffer_wait = buffer_wait;
+        stop_walk = 1'b0;
+        stop_error = 1'b0;
+        case (state)
+            IDLE: begin
+                if (start) begin
+                    next_state = CLIMB;
+                    next_node = {3'd0, start_leaf};
+                    next_incremented = 1'b0;
+                end
+            end
+            CLIMB, PINC, DIRTY, FETCH: begin
+                if (load) begin
+                    next_state = state + 4'd1;
+                end
+            end
+            CLIMB_WAIT: begin
+                if (result) begin
+                    if (result_error) begin
+                        next_state = IDLE;
+                        stop_error = 1'b1;
+                    end else if (result_kind == PROBE_MISS && now_parent) begin
+                        next_state = CLIMB;
+                    end else if (result_kind == PROBE_MISS) begin
+                        next_state = IDLE;
+                        stop_walk = 1'b1;
+                    end else if (result_dirty) begin
+                        next_state = PINC;
+                    end else begin
+                        // The root counters are always current, so a level-7 node goes straight to PINC.
+                        next_node = parent;
+                        next_state = (level == 3'd6) ? PINC : CLIMB;
+                    end
+                end
+            end
+            PINC_WAIT: begin
+                if (result) begin
+                    if (result_error) begin
+                        next_state = IDLE;
+                        stop_error = 1'b1;
+                    end else if (result_kind == MISS_OP && now_parent) begin
+                        next_state = CLIMB;
+                    end else if (result_kind == MISS_OP) begin
+                        next_state = IDLE;
+                        stop_walk = 1'b1;
+                    end else begin
+                        next_state = DIRTY;
+                        next_incremented = 1'b1;
+                    end
+                end
+            end
+            DIRTY_WAIT: begin
+                if (result) begin
+                    if (result_kind == MISS_OP) begin
+                        next_state = FETCH;
+                    end else begin
+                        next_state = advance_state;
+                        next_node = advance_node;
+                        next_incremented = 1'b0;
+                    end
+                end
+            end
+            FETCH_WAIT: begin
+                if (result) begin
+                    next_buffer_wait = (result_resv == 2'd2);
+                    if (now_error) begin
+                        next_state = IDLE;
+                        next_incremented = 1'b0;
+                        stop_error = 1'b1;
+                    end else if (now_present) begin
+                        next_state = advance_state;
+                        next_node = advance_node;
+                        next_incremented = 1'b0;
+                    end else if (now_released || (result_resv == 2'd2 && now_buffer)) begin
+                        next_state = FETCH;
+                    end else begin
+                        next_state = FETCH_HOLD;
+                    end
+                end
+            end
+            FETCH_HOLD: begin
+                if (now_error) begin
+                    next_state = IDLE;
+                    next_incremented = 1'b0;
+                    stop_error = 1'b1;
+                end else if (now_present) begin
+                    next_state = advance_state;
+                    next_node = advance_node;
+                    next_incremented = 1'b0;
+                end else if (now_released || (buffer_wait && buffer_free)) begin
+                    next_state = FETCH;
+                end
+            end
+            FINISH: begin
+                if (now_dirty) begin
+                    next_state = IDLE;
+                end
+            end
+            default: begin
+                next_state = IDLE;
+            end
+        endcase
+    end
+
+    assign owner_walk = stop_walk & owner_valid & owner_waiting;
+    assign owner_error = stop_error & owner_valid & owner_waiting;
+    assign owner_level = level + 3'd1;
+
+    // STATE
+    always @(posedge clk) begin
+        if (rst) begin
+            state <= IDLE;
+            incremented <= 1'b0;
+            owner_valid <= 1'b0;
+        end else begin
+            state <= next_state;
+            incremented <= next_incremented;
+            owner_valid <= (start & idle) | (owner_valid & owner_waiting);
+        end
+    end
+
+    always @(posedge clk) begin
+        node <= next_node;
+        buffer_wait <= next_buffer_wait;
+    end
+
+    // The wake record restarts with every op, as in the entries.
+    always @(posedge clk) begin
+        if (load) begin
+            seen_present <= 1'b0;
+            seen_parent <= 1'b0;
+            seen_dirty <= 1'b0;
+            seen_released <= 1'b0;
+            seen_error <= 1'b0;
+            seen_buffer <= 1'b0;
+        end else begin
+            seen_present <= now_present;
+            seen_parent <= now_parent;
+            seen_dirty <= now_dirty;
+            seen_released <= now_released;
+            seen_error <= now_error;
+            seen_buffer <= now_buffer;
+        end
+    end
+
+    // OWNER AND COUNTER
+    itree_clock_gate u_start_gate (
+        .clk       (clk),
+        .enable    (start & idle),
+        .scan_en   (scan_en),
+        .gated_clk (start_clk)
+    );
+
+    always @(posedge start_clk) begin
+        leaf <= start_leaf[20:0];
+        owner <= start_entry;
+    end
+
+    // The counter is loaded straight from the result pins, a cycle before the PINC result is acted on.
+    wire counter_load;
+
+    assign counter_load = counter_capture & (state == PINC_WAIT);
+
+    itree_clock_gate u_counter_gate (
+        .clk       (clk),
+        .enable    (counter_load),
+        .scan_en   (scan_en),
+        .gated_clk (counter_clk)
+    );
+
+    always @(posedge counter_clk) begin
+        counter <= result_counter;
+    end
+
+endmodule
