@@ -1,0 +1,65 @@
+ITREE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+
+# DESIGN
+export DESIGN_NAME     = itree
+export DESIGN_NICKNAME = itree
+export PLATFORM        = asap7
+
+export SYNTH_NETLIST_FILES = $(ITREE_ROOT)/build/itree/synth/itree.v
+export SDC_FILE            = $(ITREE_ROOT)/constraints/itree_flow.sdc
+export ITREE_FLOW_SDC      = $(SDC_FILE)
+
+# LIBRARIES
+# The partitions come in as hardened blocks, with the abstracts and timing views of their
+# placed layouts.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+export ITREE_MACROS     = fakeregfile_64x64
+export ITREE_VIEWS      = $(ITREE_ROOT)/build/itree_bank/views/itree_bank $(ITREE_ROOT)/build/itree_sched/views/itree_sched
+export ADDITIONAL_LEFS  = $(foreach macro,$(ITREE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(addsuffix .lef,$(ITREE_VIEWS))
+export ADDITIONAL_LIBS  = $(foreach macro,$(ITREE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) $(addsuffix _slow.lib,$(ITREE_VIEWS))
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(foreach macro,$(ITREE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
+                          $(addsuffix _slow.lib,$(ITREE_VIEWS))
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(foreach macro,$(ITREE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
+                          $(addsuffix _fast.lib,$(ITREE_VIEWS))
+export GDS_ALLOW_EMPTY  = fakeregfile.*
+
+# FLOORPLAN
+# A 2:1 outline with the long edge south. The core is on the row and site grid, 1.08 um inside
+# the die.
+export DIE_AREA  = 0 0 585.36 292.68
+export CORE_AREA = 1.08 1.08 584.28 291.6
+
+# The south band under the banks holds the link, buffers and MAC framing. The channel between
+# banks keeps the bank pitch on the 0.432 um grid of the partitions' pins.
+export ITREE_SOUTH_BAND = 38.34
+export ITREE_CHANNEL    = 11.88
+
+export POST_FLOORPLAN_TCL  = $(ITREE_ROOT)/flow/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(ITREE_ROOT)/flow/scripts/top_macros.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 0.54
+export PDN_TCL             = $(ITREE_ROOT)/flow/scripts/top_pdn.tcl
+export IO_CONSTRAINTS      = $(ITREE_ROOT)/flow/scripts/top_pins.tcl
+export IO_PLACER_H         = M4 M6
+export IO_PLACER_V         = M5 M7
+export PLACE_PINS_ARGS     = -min_distance 2 -min_distance_in_tracks
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ITREE_ROOT)/flow/scripts/scan_stitch.tcl
+export ITREE_SCAN_CHAINS = clk 10 ring_clk 1
+export PLACE_DENSITY     = 0.55
+export TNS_END_PERCENT   = 100
+export HOLD_SLACK_MARGIN = 15
+export SLEW_MARGIN       = 20
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(ITREE_ROOT)/flow/scripts/post_cts.tcl

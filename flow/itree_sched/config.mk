@@ -1,0 +1,55 @@
+ITREE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+
+# DESIGN
+export DESIGN_NAME     = itree_sched
+export DESIGN_NICKNAME = itree_sched
+export PLATFORM        = asap7
+
+export SYNTH_NETLIST_FILES = $(ITREE_ROOT)/build/itree_sched/synth/itree_sched.v
+export SDC_FILE            = $(ITREE_ROOT)/constraints/itree_sched_flow.sdc
+export ITREE_FLOW_SDC      = $(SDC_FILE)
+
+# LIBRARIES
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+export ITREE_MACROS     = fakeregfile_32x46
+export ADDITIONAL_LEFS  = $(foreach macro,$(ITREE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS  = $(foreach macro,$(ITREE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY  = fakeregfile.*
+
+# FLOORPLAN
+# The scheduler fills the height of the north band of the top. The core is on the row and site
+# grid, 1.08 um inside the die, and its width gives 48% utilization after placement.
+export DIE_AREA  = 0 0 131.976 48.6
+export CORE_AREA = 1.08 1.08 130.896 47.52
+
+export POST_FLOORPLAN_TCL  = $(ITREE_ROOT)/flow/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(ITREE_ROOT)/flow/scripts/sched_macros.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 0.54
+export PDN_TCL             = $(ITREE_ROOT)/flow/scripts/partition_pdn.tcl
+export IO_CONSTRAINTS      = $(ITREE_ROOT)/flow/scripts/sched_pins.tcl
+export IO_PLACER_H         = M4 M6
+export IO_PLACER_V         = M3 M5
+export PLACE_PINS_ARGS     = -min_distance 2 -min_distance_in_tracks
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ITREE_ROOT)/flow/scripts/scan_stitch.tcl
+export ITREE_SCAN_CHAINS = clk 2
+export PLACE_DENSITY     = 0.62
+export TNS_END_PERCENT   = 100
+export HOLD_SLACK_MARGIN = 15
+export SLEW_MARGIN       = 20
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(ITREE_ROOT)/flow/scripts/post_cts.tcl

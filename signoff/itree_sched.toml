@@ -1,0 +1,53 @@
+include = "signoff/itree_sched.limits.toml"
+design = "designs/itree_sched.json"
+
+[files]
+synth = "build/itree_sched/synth/itree_sched.v"
+def = "build/itree_sched/final.def"
+gds = "build/itree_sched/results/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/itree_sched_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/itree_sched_shift.sdc"]
+
+# REGISTER FILE
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are chained after the first placement; the RTL ties scan_out low"
+
+# PORT BUDGETS
+# The scheduler keeps 276.5 ps of the cycle at each port and the top 900 ps. The reset comes from a
+# top register beside the pin and takes 300 ps of the top's share.
+[[timing.port]]
+name = ["rst"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.900]
+output_ns = [0.0, 0.900]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
