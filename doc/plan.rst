@@ -106,7 +106,8 @@ Router
   pipe, take no entry and return a RANGE grant. The router keeps four
   write-queue credits per bank and spends one for every READ, INC, PINC,
   DIRTY and FILL. A FILL also needs a free write-back buffer, reserved at
-  issue.
+  issue and given back by the FILL's DONE when it brings no victim. A FILL
+  carries its fill buffer as its tag.
 
 Root unit
   The 64x64 two-port register file of root counters. It answers PROBE and
@@ -129,6 +130,15 @@ Fetch unit
   memory address, sends the link read with the buffer as tag, frames the
   verify, compares the MAC and issues the FILL. A read waits while a
   write-back buffer holds an unsent write of the same node.
+
+  A node that fails the compare is still issued, as a failed FILL
+  (``req_fill_failed`` at the bank). A walker can fetch a node that another
+  walker has filled in the meantime and that the upgrade engine has made
+  dirty, and memory then holds a copy signed with the old parent counter.
+  The buffer keeps the node reserved until the FILL's DONE returns. It wakes
+  the waiters with a fill wake if the bank dropped the FILL, and with an
+  error wake if the bank found the node absent. Every other fill wake goes
+  out when the FILL leaves the router.
 
 Write-back unit
   Two write-back buffers filled from a FILL's victim over the south bus. The
@@ -210,6 +220,11 @@ node that is already present drops itself (``fill_dropped``). Otherwise it
 reads the victim if the victim is dirty, sends it out on ``wb_*`` with its
 DONE result and writes the new line.
 
+A failed FILL is dropped in the same way when its node is present, and the
+cached line stands. When the node is absent it installs nothing and takes no
+victim, and its DONE has ``rsp_error`` set. It never uses an armed ECC
+injection.
+
 .. list-table:: Bank operations
    :header-rows: 1
    :widths: 8 10 82
@@ -240,7 +255,8 @@ DONE result and writes the new line.
    * - 5
      - FILL
      - Install a node clean or dirty, set its hold. DONE, possibly with a
-       victim or ``fill_dropped``.
+       victim or ``fill_dropped``. A failed FILL never installs. It is
+       dropped when the node is present, else its DONE has ``rsp_error``.
    * - 6
      - HCLR
      - Clear the hold and upgrade-wait flags of a node. DONE.
@@ -334,9 +350,12 @@ Protocol rules
   back without waiting for any other node. Every fill and every write-back
   therefore finishes, walks and upgrades climb strictly towards the root,
   and the pending table cannot deadlock.
-- A MAC mismatch or an uncorrectable word in a fetched node wakes its
-  waiters with an error, and they retire with INTEGRITY. A dirty victim with
-  an uncorrectable word is written back with an inverted MAC and logged.
+- A MAC mismatch in a fetched node is an error only if the node is absent
+  when its FILL reaches the bank, since a cached node is never older than
+  its copy in memory. An uncorrectable word in the parent read by a walk
+  step is always an error. Either wakes the node's waiters with an error,
+  and they retire with INTEGRITY. A dirty victim with an uncorrectable word
+  is written back with an inverted MAC and logged.
 - A core reset discards the protected region, and the channel's MAC key must
   change with it.
 

@@ -270,6 +270,8 @@ module itree (
     wire [29:0]  fill_node;
     wire [1:0]   fill_bank;
     wire         fill_dirty;
+    wire         fill_failed;
+    wire [1:0]   fill_buffer;
     wire [511:0] fill_data;
     wire         wb_avail;
     wire         wb_reserve;
@@ -295,6 +297,7 @@ module itree (
     wire [79:0]  bank_req_tag;
     wire [223:0] bank_req_value;
     wire [3:0]   bank_req_fill_dirty;
+    wire [3:0]   bank_req_fill_failed;
     wire [511:0] bank_fill_data;
     wire [3:0]   bank_inj_arm;
 
@@ -343,6 +346,8 @@ module itree (
         .fill_node       (fill_node),
         .fill_bank       (fill_bank),
         .fill_dirty      (fill_dirty),
+        .fill_failed     (fill_failed),
+        .fill_buffer     (fill_buffer),
         .fill_data       (fill_data),
         .wb_avail        (wb_avail),
         .wb_reserve      (wb_reserve),
@@ -367,6 +372,7 @@ module itree (
         .bank_tag        (bank_req_tag),
         .bank_value      (bank_req_value),
         .bank_fill_dirty (bank_req_fill_dirty),
+        .bank_fill_failed (bank_req_fill_failed),
         .bank_fill_data  (bank_fill_data),
         .bank_inj_arm    (bank_inj_arm),
         .root_valid      (root_req_valid),
@@ -409,6 +415,7 @@ module itree (
         .req_tag        (bank_req_tag[19:0]),
         .req_value      (bank_req_value[55:0]),
         .req_fill_dirty (bank_req_fill_dirty[0]),
+        .req_fill_failed (bank_req_fill_failed[0]),
         .fill_data      (bank_fill_data),
         .inj_arm        (bank_inj_arm[0]),
         .inj_word       (inj_word),
@@ -445,6 +452,7 @@ module itree (
         .req_tag        (bank_req_tag[39:20]),
         .req_value      (bank_req_value[111:56]),
         .req_fill_dirty (bank_req_fill_dirty[1]),
+        .req_fill_failed (bank_req_fill_failed[1]),
         .fill_data      (bank_fill_data),
         .inj_arm        (bank_inj_arm[1]),
         .inj_word       (inj_word),
@@ -481,6 +489,7 @@ module itree (
         .req_tag        (bank_req_tag[59:40]),
         .req_value      (bank_req_value[167:112]),
         .req_fill_dirty (bank_req_fill_dirty[2]),
+        .req_fill_failed (bank_req_fill_failed[2]),
         .fill_data      (bank_fill_data),
         .inj_arm        (bank_inj_arm[2]),
         .inj_word       (inj_word),
@@ -517,6 +526,7 @@ module itree (
         .req_tag        (bank_req_tag[79:60]),
         .req_value      (bank_req_value[223:168]),
         .req_fill_dirty (bank_req_fill_dirty[3]),
+        .req_fill_failed (bank_req_fill_failed[3]),
         .fill_data      (bank_fill_data),
         .inj_arm        (bank_inj_arm[3]),
         .inj_word       (inj_word),
@@ -729,7 +739,12 @@ module itree (
         .fill_node       (fill_node),
         .fill_bank       (fill_bank),
         .fill_dirty      (fill_dirty),
+        .fill_failed     (fill_failed),
+        .fill_buffer     (fill_buffer),
         .fill_data       (fill_data),
+        .result_valid    (fill_done),
+        .result_buffer   (res_tag[1:0]),
+        .result_error    (res_error),
         .wake_valid      (fetch_wake_valid),
         .wake_node       (fetch_wake_node),
         .wake_kind       (fetch_wake_kind),

@@ -15,6 +15,7 @@ module itree_bank (
     input  wire [19:0]  req_tag,
     input  wire [55:0]  req_value,
     input  wire         req_fill_dirty,
+    input  wire         req_fill_failed,   // the line failed its MAC check
     input  wire [511:0] fill_data,
     input  wire         inj_arm,
     input  wire [2:0]   inj_word,
@@ -77,6 +78,7 @@ module itree_bank (
     reg  [2:0]   b0_slot;
     reg  [19:0]  b0_tag;
     reg          b0_fill_dirty;
+    reg          b0_fill_failed;
     reg  [511:0] b0_payload;        // fill line, or the DIRTY value in [55:0]
     wire         b0_payload_clk;
     wire [5:0]   b0_set;
@@ -117,6 +119,7 @@ module itree_bank (
         b0_slot <= req_slot;
         b0_tag <= req_tag;
         b0_fill_dirty <= req_fill_dirty;
+        b0_fill_failed <= req_fill_failed;
     end
 
     itree_clock_gate u_b0_payload_gate (
@@ -187,6 +190,7 @@ module itree_bank (
     reg  [2:0]   b1_slot;
     reg  [19:0]  b1_tag;
     reg          b1_fill_dirty;
+    reg          b1_fill_failed;
     reg          b1_holds_credit;
     reg          b1_spare;
     reg  [511:0] b1_payload;
@@ -266,6 +270,7 @@ module itree_bank (
         b1_slot <= b0_slot;
         b1_tag <= b0_tag;
         b1_fill_dirty <= b0_fill_dirty;
+        b1_fill_failed <= b0_fill_failed;
     end
 
     itree_clock_gate u_b1_payload_gate (
@@ -331,7 +336,9 @@ module itree_bank (
     assign grant_inc = is_inc && hit && passes && hit_dirty;
     assign go_pinc = is_pinc && hit && hit_dirty;
     assign go_dirty = is_dirty && hit;
-    assign install = is_fill && !hit;
+    // A failed FILL of an absent node installs nothing and takes no victim. Where the
+    // node is present, it is dropped like any other FILL and the cached copy stands.
+    assign install = is_fill && !hit && !b1_fill_failed;
     assign claim = grant_inc || go_pinc || go_dirty || install;
     assign reject = (is_read || is_inc) && !grant_read && !grant_inc;
 
@@ -414,6 +421,7 @@ module itree_bank (
     reg  [1:0]   b2_way;
     reg          b2_install;
     reg          b2_dropped;
+    reg          b2_refused;
     reg          b2_writeback;
     reg  [21:0]  b2_victim_tag;
     reg  [8:0]   b2_need;
@@ -454,6 +462,7 @@ module itree_bank (
         b2_way <= target_way;
         b2_install <= install;
         b2_dropped <= is_fill && hit;
+        b2_refused <= is_fill && !hit && b1_fill_failed;
         b2_writeback <= install && victim_dirty;
         b2_victim_tag <= victim_tag;
         b2_need <= need;
@@ -527,6 +536,7 @@ module itree_bank (
     reg  [4:0]   b3_entry;
     reg          b3_install;
     reg          b3_dropped;
+    reg          b3_refused;
     reg          b3_writeback;
     reg  [21:0]  b3_victim_tag;
     reg  [511:0] b3_payload;
@@ -574,6 +584,7 @@ module itree_bank (
         b3_way <= b2_way;
         b3_install <= b2_install;
         b3_dropped <= b2_dropped;
+        b3_refused <= b2_refused;
         b3_writeback <= b2_writeback;
         b3_victim_tag <= b2_victim_tag;
     end
@@ -766,7 +777,7 @@ module itree_bank (
             rsp_op <= b3_op;
             rsp_dirty <= b3_dirty;
             rsp_saturated <= b3_increment && saturated;
-            rsp_error <= (b3_use_slot && slot_error) || (b3_use_line && (|b3_error));
+            rsp_error <= (b3_use_slot && slot_error) || (b3_use_line && (|b3_error)) || b3_refused;
         end
     end
 

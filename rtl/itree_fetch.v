@@ -29,7 +29,12 @@ module itree_fetch (
     output wire [29:0]  fill_node,
     output wire [1:0]   fill_bank,
     output wire         fill_dirty,
+    output wire         fill_failed,       // the node failed its MAC check
+    output wire [1:0]   fill_buffer,       // the FILL's tag
     output wire [511:0] fill_data,
+    input  wire         result_valid,      // a FILL's DONE on the result bus
+    input  wire [1:0]   result_buffer,
+    input  wire         result_error,      // a failed FILL found no cached copy
 
     output reg          wake_valid,
     output reg  [29:0]  wake_node,
@@ -68,6 +73,7 @@ module itree_fetch (
     localparam [3:0] STATE_ANSWER   = 4'd6;
     localparam [3:0] STATE_FILL     = 4'd7;
     localparam [3:0] STATE_WAKE     = 4'd8;
+    localparam [3:0] STATE_RESULT   = 4'd9;   // failed FILL in flight
 
     localparam [1:0] WAKE_FILL     = 2'd0;
     localparam [1:0] WAKE_DIRTY    = 2'd1;
@@ -145,6 +151,7 @@ module itree_fetch (
     wire [119:0]  node_all;
     wire [223:0]  verify_parent_all;   // parent counter the node was signed with
     wire [3:0]    minus_all;
+    wire [3:0]    failed_all;
     wire [3:0]    zero_all;
     wire [3:0]    engine_dirty_all;
     wire [3:0]    engine_hold_all;
@@ -160,6 +167,7 @@ module itree_fetch (
     wire [3:0] is_answer;
     wire [3:0] is_fill;
     wire [3:0] is_wake;
+    wire [3:0] is_result;
     wire [3:0] verify_zero;
     wire [3:0] walk_match;
 
@@ -175,6 +183,7 @@ module itree_fetch (
             assign is_answer[b]   = (state_all[4*b+3:4*b] == STATE_ANSWER);
             assign is_fill[b]     = (state_all[4*b+3:4*b] == STATE_FILL);
             assign is_wake[b]     = (state_all[4*b+3:4*b] == STATE_WAKE);
+            assign is_result[b]   = (state_all[4*b+3:4*b] == STATE_RESULT);
             assign verify_zero[b] = (verify_parent_all[56*b+55:56*b] == 56'd0);
             assign walk_match[b]  = in_use[b] & (node_all[30*b+29:30*b] == walk_node_q);
         end
@@ -287,6 +296,13 @@ module itree_fetch (
     assign fill_bank  = fill_node[1:0];
     assign fill_dirty = minus_all[fill_pick] | engine_dirty_all[fill_pick];
 
+    // A node that fails its MAC check still goes out as a failed FILL, because
+    // the memory copy of a cached node can be older than the cached line. The
+    // bank drops it if the node is present and refuses it otherwise, and the
+    // buffer holds its wake until that result comes back.
+    assign fill_failed = failed_all[fill_pick];
+    assign fill_buffer = fill_pick;
+
     always @(posedge clk) begin
         if (rst)
             fill_turn <= 2'd0;
@@ -346,6 +362,7 @@ module itree_fetch (
             reg  [55:0]  parent;
             reg          minus;
             reg          zero;
+            reg          failed;
             reg          dirty_wake;
             reg  [1:0]   kind;
             reg          engine_dirty;
@@ -361,6 +378,7 @@ module itree_fetch (
             wire sent     = wake_sent[b];
             wire started  = verify_start & (verify_tag == b);
             wire read     = read_taken & (slot_buffer == b);
+            wire returned = result_valid & (result_buffer == b) & is_result[b];
 
             // While the engine has incremented this node's parent, the node
             // in memory was signed with the new counter minus one.
@@ -390,11 +408,13 @@ module itree_fetch (
                     state <= STATE_FILL;
                 else if (started)
                     state <= STATE_ANSWER;
-                else if (answered & answer_equal)
-                    state <= STATE_FILL;
                 else if (answered)
-                    state <= STATE_WAKE;
+                    state <= STATE_FILL;
+                else if (filled & failed)
+                    state <= STATE_RESULT;
                 else if (filled)
+                    state <= STATE_WAKE;
+                else if (returned)
                     state <= STATE_WAKE;
                 else if (sent & wake_last)
                     state <= STATE_FREE;
@@ -404,6 +424,7 @@ module itree_fetch (
                 if (rst) begin
                     minus      <= 1'b0;
                     zero       <= 1'b0;
+                    failed     <= 1'b0;
                     dirty_wake <= 1'b0;
                 end else begin
                     if (reserve)
@@ -412,6 +433,10 @@ module itree_fetch (
                         zero <= 1'b0;
                     else if ((is_check[b] | is_verify[b]) & verify_zero[b])
                         zero <= 1'b1;
+                    if (reserve)
+                        failed <= 1'b0;
+                    else if (answered)
+                        failed <= !answer_equal;
                     if (filled)
                         dirty_wake <= fill_dirty;
                     else if (sent)
@@ -428,10 +453,10 @@ module itree_fetch (
                     kind <= WAKE_ERROR;
                 else if (probed)
                     kind <= WAKE_RELEASED;
-                else if (answered)
-                    kind <= WAKE_ERROR;
                 else if (filled)
                     kind <= WAKE_FILL;
+                else if (returned & result_error)
+                    kind <= WAKE_ERROR;
                 else if (sent)
                     kind <= WAKE_DIRTY;
                 engine_dirty <= upg_valid & upg_incremented & (upg_node == node);
@@ -452,6 +477,7 @@ module itree_fetch (
             assign state_all[4*b+3:4*b]      = state;
             assign node_all[30*b+29:30*b]    = node;
             assign minus_all[b]              = minus;
+            assign failed_all[b]             = failed;
             assign zero_all[b]               = zero;
             assign dirty_wake_all[b]         = dirty_wake;
             assign kind_all[2*b+1:2*b]       = kind;

@@ -41,6 +41,8 @@ module itree_router (
     input  wire [29:0]   fill_node,
     input  wire [1:0]    fill_bank,
     input  wire          fill_dirty,
+    input  wire          fill_failed,
+    input  wire [1:0]    fill_buffer,
     input  wire [511:0]  fill_data,
     input  wire          wb_avail,
     output wire          wb_reserve,
@@ -71,6 +73,7 @@ module itree_router (
     output wire [79:0]   bank_tag,
     output wire [223:0]  bank_value,
     output wire [3:0]    bank_fill_dirty,
+    output wire [3:0]    bank_fill_failed,
     output reg  [511:0]  bank_fill_data,
     output wire [3:0]    bank_inj_arm,
 
@@ -172,7 +175,8 @@ module itree_router (
     wire        issue_replay = take_op & op_replay;
     wire [29:0] issue_node   = take_fill ? fill_node : take_op ? op_node : {3'd0, check_offset[29:3]};
     wire [2:0]  issue_slot   = take_op ? op_slot : check_offset[2:0];
-    wire [19:0] issue_tag    = take_op ? op_tag : {check_id, 1'b0, free_entry};
+    // A FILL carries its fill buffer as the tag, so the fetch unit knows whose result it is.
+    wire [19:0] issue_tag    = take_fill ? {18'd0, fill_buffer} : take_op ? op_tag : {check_id, 1'b0, free_entry};
 
     // BANK TRANSPORT REGISTERS
     always @(posedge clk) begin
@@ -200,6 +204,7 @@ module itree_router (
             reg [19:0] tag;
             reg [55:0] value;
             reg        fill_dirty_bit;
+            reg        fill_failed_bit;
 
             always @(posedge transport_clk) begin
                 op             <= issue_op;
@@ -209,6 +214,7 @@ module itree_router (
                 tag            <= issue_tag;
                 value          <= op_value;
                 fill_dirty_bit <= take_fill & fill_dirty;
+                fill_failed_bit <= take_fill & fill_failed;
             end
 
             assign bank_op[3*g +: 3]      = op;
@@ -218,6 +224,7 @@ module itree_router (
             assign bank_tag[20*g +: 20]   = tag;
             assign bank_value[56*g +: 56] = value;
             assign bank_fill_dirty[g]     = fill_dirty_bit;
+            assign bank_fill_failed[g]    = fill_failed_bit;
         end
     endgenerate
 
