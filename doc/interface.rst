@@ -571,8 +571,8 @@ Register rules:
   order. A root counter changed under cached nodes makes their next fetch fail
   with INTEGRITY.
 - A second arming of ECC_INJECT for a bank before its next fill replaces the
-  first. A fill that is dropped because its node is already present does not
-  use the injection. A single-bit injection is corrected and never seen at
+  first. Neither a fill that is dropped because its node is already present nor a
+  fill refused after a MAC mismatch uses the injection. A single-bit injection is corrected and never seen at
   the ports.
 - An uncorrectable word read by a check or a walk gives INTEGRITY and is not
   written. A dirty node with such a word is written back poisoned (its MAC
@@ -674,7 +674,11 @@ Where requests meet
    * - Node
      - A fetch fails (MAC mismatch or uncorrectable word).
      - Every check waiting on that node or below it is granted INTEGRITY,
-       also checks that waited on another check's walk.
+       also checks that waited on another check's walk. A MAC mismatch
+       counts only if the node is absent from its bank when the fill
+       arrives there: a node that is already cached (for example dirty,
+       with its parent counter already incremented) keeps its cached copy,
+       and its waiters proceed.
    * - Set
      - A fill needs a way while the set is full.
      - An invalid way is used first, else the pseudo-LRU way, which may be
