@@ -1,9 +1,7 @@
 #!/bin/bash
-# Proves a layout netlist equal to the RTL with eqcheck, against a reference that gatesyn writes.
 # Usage: equiv.sh LEVEL NETLIST STAGES "CLOCKS" "RESETS" "LIBERTY FILES" RTL FILES...
-# RESETS lists each reset input with its active level, as "rst:1".
-# eqcheck refuses inputs in its working folder and paths through links, so it runs in the real
-# build folder with its inputs one folder below.
+# RESETS lists each reset input with its active level, as "rst:1". eqcheck refuses inputs in its
+# working folder and paths through links, so it runs in the real build folder, inputs one below.
 set -euo pipefail
 
 level=$1
