@@ -27,6 +27,10 @@ itree_bank_MACROS  := fakeram_256x64 fakeram7_64x28
 itree_sched_MACROS := fakeregfile_32x46
 itree_MACROS       := fakeregfile_64x64
 
+itree_bank_HOOKS  := scan_swap bank_macros partition_pdn bank_pins scan_stitch post_cts
+itree_sched_HOOKS := scan_swap sched_macros partition_pdn sched_pins scan_stitch post_cts
+itree_HOOKS       := scan_swap top_macros top_pdn top_pins scan_stitch post_cts
+
 itree_bank_CLOCKS  := clk
 itree_sched_CLOCKS := clk
 itree_CLOCKS       := clk ring_clk
@@ -40,7 +44,7 @@ itree_BLACKBOXES := itree_bank itree_sched
 itree_VIEWS      := $(foreach level,itree_bank itree_sched,$(BUILD)/$(level)/views/$(level))
 
 # Chain lengths of the hardened partitions, which the top's chains run through.
-chain_length = $(shell sed -n 's/.*chain 0 on clk: \([0-9]*\) flops.*/\1/p' $(BUILD)/$(1)/logs/3_1_place_gp_skip_io.log 2>/dev/null)
+chain_length = $(or $(shell sed -n 's/.*chain 0 on clk: \([0-9]*\) flops.*/\1/p' $(BUILD)/$(1)/logs/3_1_place_gp_skip_io.log 2>/dev/null),unknown)
 export ITREE_PARTITION_CHAINS = itree_bank $(call chain_length,itree_bank) itree_sched $(call chain_length,itree_sched)
 
 # LIBRARIES
@@ -66,7 +70,8 @@ define SYNTH_RULES
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 
 $(BUILD)/$(1)/synth/$(1).v: $$($(1)_RTL) $(ROOT)/constraints/$(1)_flow.sdc $(ROOT)/constraints/$(1)_func.sdc \
-                            $(ROOT)/constraints/margins.sdc $(ROOT)/tools/synth.tcl
+                            $(ROOT)/constraints/margins.sdc $(ROOT)/tools/synth.tcl \
+                            $$(wildcard $$(addsuffix _slow.lib,$$($(1)_VIEWS)))
 	mkdir -p $(BUILD)/$(1)/synth
 	cd $(ROOT) && \
 	SYNTH_TOP=$(1) \
@@ -98,7 +103,8 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.m
 
 define FLOW_RULES
 $(call flow_results,$(1))/1_2_yosys.v: $(BUILD)/$(1)/synth/$(1).v $(ROOT)/flow/$(1)/config.mk \
-                                      $(wildcard $(ROOT)/flow/scripts/*.tcl) $(wildcard $(ROOT)/constraints/*.sdc)
+                                      $$(foreach hook,$$($(1)_HOOKS),$(ROOT)/flow/scripts/$$(hook).tcl) \
+                                      $(wildcard $(ROOT)/constraints/*.sdc)
 	mkdir -p $(call flow_results,$(1))
 	rm -f $(call flow_results,$(1))/1_synth.* $(call flow_results,$(1))/[2-6]_*
 	cp $$< $$@
@@ -120,6 +126,12 @@ $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.def
 
 report-$(1): $(call flow_results,$(1))/3_place.odb
 	cd $(ROOT) && ITREE_ODB=$$< ITREE_SDC=$(ROOT)/constraints/$(1)_func.sdc ITREE_REPORT=$(BUILD)/$(1)/placed_timing.txt \
+	ITREE_SLOW_LIBS="$$(call cell_libs,SS) $$(foreach macro,$$($(1)_MACROS),$(LIB_DIR)/$$(macro).lib) $$(addsuffix _slow.lib,$$($(1)_VIEWS))" \
+	ITREE_FAST_LIBS="$$(call cell_libs,FF) $$(foreach macro,$$($(1)_MACROS),$(LIB_DIR)/$$(macro).lib) $$(addsuffix _fast.lib,$$($(1)_VIEWS))" \
+	$(PNR_CMD) $(ROOT)/flow/scripts/report_placed.tcl
+
+report-cts-$(1): $(call flow_results,$(1))/4_cts.odb
+	cd $(ROOT) && ITREE_ODB=$$< ITREE_SDC=$(ROOT)/constraints/$(1)_func.sdc ITREE_REPORT=$(BUILD)/$(1)/cts_timing.txt ITREE_CLOCK_TREE=1 \
 	ITREE_SLOW_LIBS="$$(call cell_libs,SS) $$(foreach macro,$$($(1)_MACROS),$(LIB_DIR)/$$(macro).lib) $$(addsuffix _slow.lib,$$($(1)_VIEWS))" \
 	ITREE_FAST_LIBS="$$(call cell_libs,FF) $$(foreach macro,$$($(1)_MACROS),$(LIB_DIR)/$$(macro).lib) $$(addsuffix _fast.lib,$$($(1)_VIEWS))" \
 	$(PNR_CMD) $(ROOT)/flow/scripts/report_placed.tcl
@@ -162,24 +174,27 @@ equiv-$(1): $(call flow_results,$(1))/3_place.odb
 	    "$$(call cell_libs,SS) $$(foreach macro,$$($(1)_MACROS),$(LIB_DIR)/$$(macro).lib)" $$($(1)_RTL)
 
 early-$(1): $(BUILD)/$(1)/placed.def
-	cd $(ROOT) && $(SIGNOFF_EXE) run signoff/$(1).toml --early $$<
+	cd $(ROOT) && $(SIGNOFF_EXE) run -j $(THREADS) signoff/$(1).toml --early $$<
 endef
 $(foreach level,$(LEVELS),$(eval $(call FLOW_RULES,$(level))))
 
 .PHONY: $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) cts-$(level) route-$(level) finish-$(level) \
-                                   ci-checks-$(level) equiv-$(level) views-$(level) report-$(level) def-$(level) picture-$(level) check-$(level) early-$(level))
+                                   ci-checks-$(level) equiv-$(level) views-$(level) report-$(level) report-cts-$(level) def-$(level) picture-$(level) check-$(level) early-$(level))
 
 # MODELS AND BENCH
 model:
 	$(MAKE) -C model
 
-# Each run of the testbench that the design description lists, in the simulator.
+# Each run of the testbench that the design description lists, in the simulator, on the RTL and the
+# bench files that it names.
+bench_files = $(shell python3 -c "import json; d = json.load(open('design.json')); \
+                print(' '.join(dict.fromkeys(d['files'] + d['bench']['files'])))")
+
 bench:
 	cd $(ROOT) && python3 -c "import json; [print(run) for run in json.load(open('design.json'))['bench']['plusargs']]" | \
 	while read -r run; do \
 	    echo "bench run $$run"; \
-	    $(SIM_CMD) $$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))") \
-	        --top itree_tb --timescale 1ns/1ps $$run +period_ns=1.1765 || exit 1; \
+	    $(SIM_CMD) $(bench_files) --top itree_tb --timescale 1ns/1ps $$run +period_ns=1.1765 || exit 1; \
 	done
 
 # CI
@@ -195,12 +210,12 @@ ci-flow:
 	$(MAKE) check-itree_bank
 
 ci:
-	cd $(ROOT) && $(SIGNOFF_EXE) run signoff/itree.toml --only $(CI_SIGNOFF_CHECKS)
+	cd $(ROOT) && $(SIGNOFF_EXE) run -j $(THREADS) signoff/itree.toml --only $(CI_SIGNOFF_CHECKS)
 	$(MAKE) ci-flow
 	$(MAKE) early-itree_bank
 	$(MAKE) synth-itree_sched synth-itree
-	cd $(ROOT) && $(SIGNOFF_EXE) run signoff/itree_sched.toml --early $(BUILD)/itree_sched/synth/itree_sched.v
-	cd $(ROOT) && $(SIGNOFF_EXE) run signoff/itree.toml --early $(BUILD)/itree/synth/itree.v
+	cd $(ROOT) && $(SIGNOFF_EXE) run -j $(THREADS) signoff/itree_sched.toml --early $(BUILD)/itree_sched/synth/itree_sched.v
+	cd $(ROOT) && $(SIGNOFF_EXE) run -j $(THREADS) signoff/itree.toml --early $(BUILD)/itree/synth/itree.v
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

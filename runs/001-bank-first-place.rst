@@ -43,6 +43,14 @@ paths from the SRAMs 142 ps::
 The hold misses are into the data SRAMs' write pins, with ideal clocks. They are for the clock
 tree step and its hold repair.
 
+Second netlist
+--------------
+
+A later RTL (a new ``req_fill_failed`` input) synthesized to 25,648 cells and 7,952 registers.
+In the same outline it placed at 51.6% with a WNS of +16.0 ps (run 009). We kept the outline,
+which is within two points of the target, since the RTL is still moving and the top's bank row
+depends on it.
+
 Port budgets of the partitions
 ------------------------------
 

@@ -17,7 +17,7 @@ north band.
 Instance                Placed at (um)
 ======================= ======================================
 u_bank0 to u_bank3      x 17.712, 158.112, 298.512, 438.912; y 39.42
-u_sched                 226.800, 241.920
+u_sched                 226.800, 241.920 (223.344 once 138.35 um wide, run 011)
 u_root_counters         1.080, 252.240 (MY)
 ======================= ======================================
 
@@ -28,19 +28,20 @@ one ring_clk chain of 346.
 Results
 -------
 
-=============================== ===============
-Figure                          005
-=============================== ===============
-setup WNS at SS (ps)            -568.6
-setup TNS (ps)                  -130,568
-hold WNS at FF, ideal clock     +3.0
-cells of the top (taps aside)   58,683
-synthesized cells               22,174 (7,725 registers)
-SLVT share                      10.2%
-=============================== ===============
+=============================== =============== ===============
+Figure                          005             011
+=============================== =============== ===============
+setup WNS at SS (ps)            -568.6          -1,153.7
+setup TNS (ps)                  -130,568        -147,587
+hold WNS at FF, ideal clock     +3.0            +2.6
+cells of the top (taps aside)   58,683          59,026
+synthesized cells               22,174          22,331
+SLVT share                      10.2%           9.8%
+=============================== =============== ===============
 
-Placement repair added about 35,000 buffers to the 22,174 synthesized cells, mostly on long and
-late nets. The paths that fail need changes in the top's RTL:
+Run 011 took a later RTL of the top (fill failures added to the fetch unit and router) and of the
+bank. Placement repair added about 35,000 buffers to the synthesized cells in both runs, mostly
+on long and late nets. The paths that fail need changes in the top's RTL. In run 005:
 
 =============================================================== ====== ===== ============================
 Paths                                                           Slack  Cells Kind
@@ -55,6 +56,24 @@ Paths                                                           Slack  Cells Kin
 ``u_reset_ctrl.por`` to ``u_regs.tree_base``                    -158   39    reset fan-out with logic
 ``u_bank3/rsp_valid`` to ``u_fetch.probe_counter_q``            -144   32    bank result across the die
 ``u_writeback.state0`` to ``u_link.md_req_addr``                -130   34    write-back into the link
+=============================================================== ====== ===== ============================
+
+In run 011 the same fill path got deeper (85 cells) and now also reaches the intake and the
+scheduler's handshake:
+
+=============================================================== ====== ===== ============================
+Paths                                                           Slack  Cells Kind
+=============================================================== ====== ===== ============================
+``u_fetch.g_buffer[*].state`` to ``u_router.g_transport[*]``    -1154  85    fill buffer state to the
+(240 ends), ``credits``, ``bank_valid``                                      router's transport registers
+``u_fetch.g_buffer[*].state`` to itself, ``kind``,              -343   59    fill buffer update
+``dirty_wake``
+``u_bank3/rsp_valid`` to ``u_fetch.g_buffer[*].state``          -227   33    bank result across the die
+``u_fetch.g_buffer[*].state`` to ``u_intake.ready_q``,          -197   44    fill decides ``chk_ready``
+``skid_valid`` and the skid clock gate
+``u_fetch.g_buffer[*].state`` to ``u_sched/alloc_valid``,       -136   37    fill decides the scheduler's
+``op_ready``                                                                 handshake
+``u_fetch.minus_value[*]`` to ``u_mac_port.mac_req_data[*]``    -139   35    verify value into the MAC beat
 =============================================================== ====== ===== ============================
 
 What would fix them: register the fill buffer's request to the router at the north band (the

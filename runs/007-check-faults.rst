@@ -2,9 +2,9 @@ Placement checks on faulty inputs
 =================================
 
 The floorplan check (``scripts/floorplan_check.tcl``) and the placed-design checks of the CI flow
-(``flow/scripts/ci_checks.tcl`` with the log scan in the Makefile) were each run once on an input
-with planted faults, made from the placed bank of run 002. Each fault was found, and each run
-ended with exit status 1. On the clean bank both pass.
+(``flow/scripts/ci_checks.tcl`` with the log scan in the Makefile) were run on inputs with
+planted faults, made from the placed bank of run 002 and the placed top of run 011. Each fault
+was found, and each run ended with exit status 1. On the clean layouts both pass.
 
 =============================================== ==================================================
 Planted fault                                   Reported
@@ -18,8 +18,10 @@ does not exist                                  found, and 120 unconstrained end
 ``g_data[4]`` unfixed and moved onto            ``FAIL macro ... is PLACED, not fixed`` and
 ``g_data[3]``                                   ``FAIL macros ... overlap``
 one cell's VDD pin taken off its net            ``FAIL 1 supply pins are not on a supply net``
+top: ``mac_req_valid`` moved up the east edge   FAIL MAC pins in the south band and check and
+to y = 200 um                                   grant pins in the north band (1 outside)
 =============================================== ==================================================
 
 The grid check (``check_power_grid``) did not see the loose VDD pin, since the grid itself
-stayed in one piece. The pin count of the script found it. The faulty inputs lie under
-``build/itree_bank/bad`` and are not kept.
+stayed in one piece. The pin count of the script found it. The faulty inputs were made in the
+build folder and are not kept.

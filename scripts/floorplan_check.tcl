@@ -411,6 +411,32 @@ if {$level eq "itree"} {
     }
 }
 
+# BANDS
+# The MAC pins stand at the east end of the south band, below the bank row, and the check and
+# grant pins at the west end of the north band, above it.
+if {$level eq "itree"} {
+    set row_bottom [$die yMax]
+    set row_top [$die yMin]
+    foreach inst $partitions {
+        if {[[$inst getMaster] getName] eq "itree_bank"} {
+            set row_bottom [expr {min($row_bottom, [[$inst getBBox] yMin])}]
+            set row_top [expr {max($row_top, [[$inst getBBox] yMax])}]
+        }
+    }
+    set outside 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]]} {
+            continue
+        }
+        set name [$bterm getName]
+        set y [[[lindex [$bterm getBPins] 0] getBBox] yMax]
+        if {([string match mac_* $name] && $y > $row_bottom) || ([regexp {^(chk|gnt)_} $name] && $y < $row_top)} {
+            incr outside
+        }
+    }
+    check {$outside == 0} "MAC pins in the south band and check and grant pins in the north band ($outside outside)"
+}
+
 puts [expr {$failures ? "FLOORPLAN CHECK FAIL ($failures)" : "FLOORPLAN CHECK PASS"}]
 if {$failures} {
     exit 1

@@ -57,6 +57,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ITREE_ROOT)/flow/scripts/scan_stitch.tc
 export ITREE_SCAN_CHAINS = clk 10 ring_clk 1
 export PLACE_DENSITY     = 0.55
 export TNS_END_PERCENT   = 100
+# Repair keeps room for the revision after the ECO, with 10 ps of hold uncertainty and 80 ps of
+# transition.
 export HOLD_SLACK_MARGIN = 15
 export SLEW_MARGIN       = 20
 

@@ -22,8 +22,8 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY  = fakeram.*
 
 # FLOORPLAN
-# The core is on the row and site grid, 1.08 um inside the die, and sized for 53% utilization
-# after placement.
+# The core is on the row and site grid, 1.08 um inside the die, and sized for about 53%
+# utilization after placement.
 export DIE_AREA  = 0 0 128.52 190.62
 export CORE_AREA = 1.08 1.08 127.44 189.54
 
@@ -47,6 +47,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ITREE_ROOT)/flow/scripts/scan_stitch.tc
 export ITREE_SCAN_CHAINS = clk 2
 export PLACE_DENSITY     = 0.62
 export TNS_END_PERCENT   = 100
+# Repair keeps room for the revision after the ECO, with 10 ps of hold uncertainty and 80 ps of
+# transition.
 export HOLD_SLACK_MARGIN = 15
 export SLEW_MARGIN       = 20
 

@@ -24,8 +24,8 @@ export GDS_ALLOW_EMPTY  = fakeregfile.*
 # FLOORPLAN
 # The scheduler fills the height of the north band of the top. The core is on the row and site
 # grid, 1.08 um inside the die, and its width gives 48% utilization after placement.
-export DIE_AREA  = 0 0 131.976 48.6
-export CORE_AREA = 1.08 1.08 130.896 47.52
+export DIE_AREA  = 0 0 138.348 48.6
+export CORE_AREA = 1.08 1.08 137.268 47.52
 
 export POST_FLOORPLAN_TCL  = $(ITREE_ROOT)/flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ITREE_ROOT)/flow/scripts/sched_macros.tcl
@@ -47,6 +47,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ITREE_ROOT)/flow/scripts/scan_stitch.tc
 export ITREE_SCAN_CHAINS = clk 2
 export PLACE_DENSITY     = 0.62
 export TNS_END_PERCENT   = 100
+# Repair keeps room for the revision after the ECO, with 10 ps of hold uncertainty and 80 ps of
+# transition.
 export HOLD_SLACK_MARGIN = 15
 export SLEW_MARGIN       = 20
 

@@ -1,5 +1,6 @@
 # PLACED TIMING REPORT
-# Times a placed database at the slow and fast corners with placement parasitics and ideal clocks,
+# Times a placed database at the slow and fast corners with placement parasitics, and ideal
+# clocks unless the tree is built,
 # and counts cells, thresholds and utilization. Setup slack comes from the slow corner, hold from
 # the fast one.
 
@@ -11,7 +12,16 @@ foreach library $::env(ITREE_FAST_LIBS) {
     read_liberty -corner fast $library
 }
 read_db $::env(ITREE_ODB)
+
+# Behind a built tree the clocks are propagated, and port budgets count from their mean arrival.
+set tree [expr {[info exists ::env(ITREE_CLOCK_TREE)] && $::env(ITREE_CLOCK_TREE)}]
+if {$tree} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(ITREE_SDC)
+if {$tree} {
+    set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 

@@ -1,13 +1,10 @@
 # SCAN CHAIN STITCHING
-# Runs after the first global placement, so that each chain follows the placed flops.
-# ITREE_SCAN_CHAINS lists each clock port with its number of chains; chains are numbered in that
-# order. Where scan_in[i] already feeds a hardened partition, chain i first runs through the
-# partition and then collects flops of this level from the partition's scan_out pin, so that
-# chains of one clock come out equally long (ITREE_PARTITION_CHAINS gives each partition's chain
-# length). The flops of a clock are cut into vertical slices, one a chain. A chain runs down the
-# west half of its slice and back up the east half, in bands of eight rows, so it starts and ends
-# near the north edge. A synchronizer's first stage is always followed directly by its second
-# stage, so no chain ends on it and it feeds no other flop.
+# ITREE_SCAN_CHAINS lists each clock port with its number of chains. Where scan_in[i] already
+# feeds a hardened partition, chain i runs through the partition first, and this level's flops
+# are shared out so that the chains of one clock come out equally long. Each chain runs down the
+# west half of its slice and back up the east half, so that it starts and ends near the north
+# edge. A synchronizer's first stage is always followed by its own second stage, so that it
+# feeds no other flop and ends no chain.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -89,7 +86,11 @@ proc chain_head {block index partition_chains} {
                 set out_net [odb::dbNet_create $block "[$inst getName]_scan_out_$pin"]
                 $out connect $out_net
             }
-            set length [dict get $partition_chains [[$inst getMaster] getName]]
+            set master [[$inst getMaster] getName]
+            if {![dict exists $partition_chains $master] || ![string is integer -strict [dict get $partition_chains $master]]} {
+                utl::error FLW 912 "no chain length for partition $master in ITREE_PARTITION_CHAINS"
+            }
+            set length [dict get $partition_chains $master]
             return [list $out_net [lindex [centre $inst] 0] $length]
         }
     }
