@@ -186,9 +186,10 @@ model:
 	$(MAKE) -C model
 
 # Each run of the testbench that the design description lists, in the simulator, on the RTL and the
-# bench files that it names.
+# bench files that it names. The kit ships no model of its clock-gate cell, so the bench takes ours.
 bench_files = $(shell python3 -c "import json; d = json.load(open('design.json')); \
-                print(' '.join(dict.fromkeys(d['files'] + d['bench']['files'])))")
+                print(' '.join(dict.fromkeys(d['files'] + d['bench']['files'])))") \
+              tb/models/ICGx1_ASAP7_75t_L.v
 
 bench:
 	cd $(ROOT) && python3 -c "import json; [print(run) for run in json.load(open('design.json'))['bench']['plusargs']]" | \
