@@ -417,8 +417,17 @@ Every reset is asserted asynchronously at the port and released through a
 two-flop ``itree_reset_sync``. The logic behind it resets synchronously,
 because ASAP7 scan flops have no asynchronous reset. ``chk_ready`` is gated
 by the synchronizer output, so no check is taken at the edge that samples a
-reset. The partition reset is registered three times on its way (twice in
-the top, once at the partition input).
+reset. The port valid registers (``gnt_valid``, ``md_req_valid``,
+``mac_req_valid`` and ``ring_out_valid``) and the registers that sample
+``md_req_credit``, ``md_rsp_valid`` and ``mac_rsp_valid`` clear straight from
+the synchronizer outputs. They are low from the first edge in reset, and the
+inputs are sampled again from the third edge after release. The reset pin is
+ORed with its synchronizer output for these clears, because a reset that is
+low from time zero reaches the synchronizer only at its first edge. Release
+comes through the synchronizer alone. The register block clears its core
+registers and holds writes from local copies one edge later, which keeps the
+wide reset nets off the write decode. The partition reset is registered three
+times on its way (twice in the top, once at the partition input).
 
 ``por_n`` clears everything in the core domain at once, including the
 records of outstanding link and MAC tags, the MAC frame state and both
@@ -427,14 +436,16 @@ credit counts. The data path and the MAC engine are reset with it, and
 and root counters are cleared in 64 cycles with ``chk_ready`` low, and four
 response credits are returned.
 
-``rst_n`` alone starts the sequencer. It stops grants, new checks, link reads
-and MAC frames, completes a MAC frame already started, and takes and discards every
-outstanding read response and MAC result, returning a response credit for
-each read. Unsent write-backs are dropped. It then resets the rest of the
-core except the credit counts, the base registers and ERR_NODE, and clears
-the tag SRAMs and root counters. The sequencer and its tag records are reset
-only by ``por_n``, so that a power-up state cannot make it wait for a
-response that was never requested. Once started, it finishes the drain even
+``rst_n`` alone starts the sequencer. The top's own logic is held in reset
+from the first edge until the end of the clear, which stops grants and new
+checks and drops the checks in flight and the unsent write-backs. Link reads
+and MAC frames stop, a MAC frame already started is completed, and every
+outstanding read response and MAC result is taken and discarded, with a
+response credit for each read. The partitions and the rest of the core are
+then reset except the credit counts, the base registers and ERR_NODE, and the
+tag SRAMs and root counters are cleared. The sequencer and its tag records
+are reset only by ``por_n``, so that a power-up state cannot make it wait for
+a response that was never requested. Once started, it finishes the drain even
 if ``rst_n`` rises early. Register writes wait at the handshake until it is
 done.
 

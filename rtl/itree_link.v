@@ -35,16 +35,22 @@ module itree_link (
     output reg          md_rsp_credit
 );
 
-    // Every register here is reset by por_n alone: the credits and the tag
-    // records must survive a core reset, which drains through them.
+    // The credits and the tag records are reset by por_n alone, because a
+    // core reset drains through them.
 
     // REQUEST CREDITS
     reg       credit_in;
     reg [3:0] request_credits;
+    reg       offer_valid;
+    reg       offer_tag;
 
+    // A write goes out only once its offer has been registered here, and only
+    // while the write-back unit still offers the same buffer. The address is
+    // then computed from the registered copy, so the write-back buffer state
+    // never reaches the adder.
     wire can_send   = !quiesce & (request_credits != 4'd0);
-    wire send_write = can_send & write_valid;
-    wire send_read  = can_send & !write_valid & read_valid;
+    wire send_write = can_send & offer_valid & write_valid & (write_tag == offer_tag);
+    wire send_read  = can_send & !offer_valid & !write_valid & read_valid;
     wire send       = send_write | send_read;
 
     assign write_ready = send_write;
@@ -60,10 +66,25 @@ module itree_link (
         end
     end
 
+    // WRITE OFFER
+    reg [29:0] offer_node;
+
+    always @(posedge clk) begin
+        if (por)
+            offer_valid <= 1'b0;
+        else
+            offer_valid <= write_valid & !send_write;
+    end
+
+    always @(posedge clk) begin
+        offer_tag  <= write_tag;
+        offer_node <= write_node;
+    end
+
     // ADDRESS
     // Level k starts at the sum of 2^(27-3j) for j < k. The index of a
     // level-k node is below 2^(27-3k), so offset and index never overlap.
-    wire [29:0] node = write_valid ? write_node : read_node;
+    wire [29:0] node = offer_valid ? offer_node : read_node;
     wire [2:0]  level = node[29:27];
 
     wire [27:0] level_start;
@@ -86,6 +107,8 @@ module itree_link (
     wire [47:0] node_address = tree_base + {20'd0, level_start | {1'b0, node[26:0]}};
 
     // REQUEST REGISTER
+    // Address, tag and kind load in every cycle and are only looked at with
+    // md_req_valid, which keeps the send decision off their inputs.
     always @(posedge clk) begin
         if (por)
             md_req_valid <= 1'b0;
@@ -94,24 +117,23 @@ module itree_link (
     end
 
     always @(posedge clk) begin
-        if (send) begin
-            md_req_write <= send_write;
-            md_req_tag   <= send_write ? {2'b10, write_tag} : {1'b0, read_tag};
-            md_req_addr  <= node_address;
-        end
+        md_req_write <= offer_valid;
+        md_req_tag   <= offer_valid ? {2'b10, offer_tag} : {1'b0, read_tag};
+        md_req_addr  <= node_address;
     end
 
+    // Reads carry zero data, and a read is only sent without an offer.
     wire data_clk;
 
     itree_clock_gate u_data_gate (
         .clk       (clk),
-        .enable    (send_write),
+        .enable    (send),
         .scan_en   (scan_en),
         .gated_clk (data_clk)
     );
 
     always @(posedge data_clk) begin
-        md_req_data <= write_data;
+        md_req_data <= write_data & {512{offer_valid}};
     end
 
     // RESPONSES

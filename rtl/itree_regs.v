@@ -32,6 +32,19 @@ module itree_regs (
     localparam [7:0] REG_ROOT_VALUE_LO = 8'h06;
     localparam [7:0] REG_ROOT_VALUE_HI = 8'h07;
 
+    // LOCAL RESET
+    // The core registers clear and hold one edge late, from local copies that
+    // keep the wide reset nets away from the write decode. A write applied at
+    // the first edge of a reset is ordered before that reset, which the
+    // asynchronous ring allows.
+    reg por_local;
+    reg hold_local;
+
+    always @(posedge clk) begin
+        por_local  <= por;
+        hold_local <= hold;
+    end
+
     // HANDSHAKE
     wire req_sync;
     reg  armed;
@@ -45,10 +58,10 @@ module itree_regs (
     // After a reset of the core side, a request still high belongs to a
     // transfer from before the reset. It is acknowledged without effect, so
     // the last write is never applied twice.
-    wire apply = req_sync & armed & !csr_ack & !hold;
+    wire apply = req_sync & armed & !csr_ack & !hold_local;
 
     always @(posedge clk) begin
-        if (por | ring_core_rst) begin
+        if (por_local | ring_core_rst) begin
             csr_ack <= 1'b0;
             armed   <= 1'b0;
         end else if (!req_sync) begin
@@ -61,7 +74,7 @@ module itree_regs (
 
     // CORE REGISTERS
     always @(posedge clk) begin
-        if (por) begin
+        if (por_local) begin
             prot_base <= 48'd0;
             tree_base <= 48'd0;
         end else if (apply) begin
@@ -77,7 +90,7 @@ module itree_regs (
     end
 
     always @(posedge clk) begin
-        if (por) begin
+        if (por_local) begin
             inj_arm          <= 1'b0;
             root_write_valid <= 1'b0;
         end else begin
@@ -104,7 +117,7 @@ module itree_regs (
     // The node is taken once with the valid bit and then held, so the ring
     // side may sample it whenever its synchronized valid is high.
     always @(posedge clk) begin
-        if (por)
+        if (por_local)
             err_copy_valid <= 1'b0;
         else
             err_copy_valid <= err_valid;

@@ -8,13 +8,13 @@ module itree_reset_ctrl (
     input  wire       link_idle,      // no link read outstanding
     input  wire       mac_idle,       // no MAC frame open, no MAC answer outstanding
     output wire       chk_enable,     // checks may be taken; falls asynchronously with por_n or rst_n
-    output reg        quiesce,        // send no new link request or MAC frame
-    output reg        por,            // power-on reset, active high, synchronous
-    output reg        block_rst,      // clear of the top's own logic
+    output wire       quiesce,        // send no new link request or MAC frame
+    output wire       por,            // power-on reset, active high, from the synchronizer
+    output wire       block_rst,      // clear of the top's own logic, from the first edge of a core reset
     output wire       rst,            // partition reset, two registers after the sequencer
     output reg        clear,          // root counter clear, high for 64 cycles
     output reg        ring_core_rst,  // core-domain copy of ring_rst_n, active high
-    output reg        ring_rst        // ring node reset, ring_clk domain
+    output wire       ring_rst        // ring node reset, ring_clk domain, from the synchronizer
 );
 
     localparam [1:0] STATE_RUN   = 2'd0;
@@ -57,13 +57,15 @@ module itree_reset_ctrl (
         .reset_out_n (ring_sync_n)
     );
 
-    always @(posedge clk) begin
-        por           <= !por_sync_n;
-        ring_core_rst <= !ring_core_sync_n;
-    end
+    // The port valid registers clear from these at the first edge in reset.
+    // The reset pins are ORed in for a reset that is low from time zero, which
+    // the synchronizers only see at their first edge. Release still comes
+    // through the synchronizers alone.
+    assign por      = !por_n | !por_sync_n;
+    assign ring_rst = !ring_rst_n | !ring_sync_n;
 
-    always @(posedge ring_clk) begin
-        ring_rst <= !ring_sync_n;
+    always @(posedge clk) begin
+        ring_core_rst <= !ring_core_sync_n;
     end
 
     // SEQUENCER
@@ -101,18 +103,24 @@ module itree_reset_ctrl (
     end
 
     // OUTPUTS
+    reg block_hold;
     reg rst_stage;
     reg rst_out;
 
     always @(posedge clk) begin
-        running   <= !por & (state == STATE_RUN) & rst_sync_n;
-        quiesce   <= por | (state != STATE_RUN) | !rst_sync_n;
-        block_rst <= por | (state == STATE_CLEAR);
-        clear     <= !por & (state == STATE_CLEAR) & (count >= SWEEP_FIRST) & (count <= SWEEP_LAST);
-        rst_stage <= por | (state == STATE_CLEAR);
-        rst_out   <= rst_stage;
+        running    <= !por & (state == STATE_RUN) & rst_sync_n;
+        block_hold <= por | (state != STATE_RUN);
+        clear      <= !por & (state == STATE_CLEAR) & (count >= SWEEP_FIRST) & (count <= SWEEP_LAST);
+        rst_stage  <= por | (state == STATE_CLEAR);
+        rst_out    <= rst_stage;
     end
 
+    // The top's logic is held through the drain as well, so checks in flight
+    // get no grant and unsent write-backs are dropped.
+    wire core_reset = por | !rst_sync_n;
+
+    assign quiesce    = core_reset | (state != STATE_RUN);
+    assign block_rst  = core_reset | block_hold;
     assign rst        = rst_out;
     assign chk_enable = por_sync_n & rst_sync_n & running;
 

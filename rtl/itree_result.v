@@ -84,6 +84,7 @@ module itree_result (
     localparam [1:0] WAKE_DIRTY = 2'd1;
 
     localparam STATUS_OK        = 2'd0;
+    localparam STATUS_INTEGRITY = 2'd1;
     localparam STATUS_SATURATED = 2'd3;
 
     // ONE-HOT MERGE
@@ -195,8 +196,11 @@ module itree_result (
     wire grant_load  = check_grant | direct_valid;
 
     wire [1:0] grant_status = direct_valid  ? direct_status :
+                              error_or      ? STATUS_INTEGRITY :
                               saturated_or  ? STATUS_SATURATED :
                               STATUS_OK;
+
+    wire grant_zero = direct_valid | error_or;
 
     wire [13:0] grant_id = direct_valid ? direct_id : tag_or[19:6];
 
@@ -220,7 +224,7 @@ module itree_result (
         if (rst)
             gnt_data <= 72'd0;
         else
-            gnt_data <= {grant_status, grant_id, direct_valid ? 56'd0 : counter_or};
+            gnt_data <= {grant_status, grant_id, grant_zero ? 56'd0 : counter_or};
     end
 
 endmodule
