@@ -421,10 +421,11 @@ reset. The port valid registers (``gnt_valid``, ``md_req_valid``,
 ``mac_req_valid`` and ``ring_out_valid``) and the registers that sample
 ``md_req_credit``, ``md_rsp_valid`` and ``mac_rsp_valid`` clear straight from
 the synchronizer outputs. They are low from the first edge in reset, and the
-inputs are sampled again from the third edge after release. The reset pin is
-ORed with its synchronizer output for these clears, because a reset that is
-low from time zero reaches the synchronizer only at its first edge. Release
-comes through the synchronizer alone. The register block clears its core
+inputs are sampled again from the third edge after release. No logic sits on
+the reset pins ahead of the synchronizers. In simulation a reset that is low
+from time zero gives the synchronizer no falling edge, so it clears at its
+first edge and the port registers at the second, and the testbench judges the
+first reset from its third edge. The register block clears its core
 registers and holds writes from local copies one edge later, which keeps the
 wide reset nets off the write decode. The partition reset is registered three
 times on its way (twice in the top, once at the partition input).

@@ -58,11 +58,8 @@ module itree_reset_ctrl (
     );
 
     // The port valid registers clear from these at the first edge in reset.
-    // The reset pins are ORed in for a reset that is low from time zero, which
-    // the synchronizers only see at their first edge. Release still comes
-    // through the synchronizers alone.
-    assign por      = !por_n | !por_sync_n;
-    assign ring_rst = !ring_rst_n | !ring_sync_n;
+    assign por      = !por_sync_n;
+    assign ring_rst = !ring_sync_n;
 
     always @(posedge clk) begin
         ring_core_rst <= !ring_core_sync_n;

@@ -128,9 +128,11 @@ module itree_ring_driver (
   always @(posedge ring_clk) begin
     beat_t due;
     edges = edges + 1;
-    if (!ring_rst_n && reset_edges < 2)
+    // Judged from the third edge of the first ring reset, for the same
+    // reason as the core ports.
+    if (!ring_rst_n && reset_edges < 3)
       reset_edges = reset_edges + 1;
-    if (reset_edges >= 2)
+    if (reset_edges >= 3)
       judging = 1;
     due = expected[LATENCY - 1];
     for (int i = LATENCY - 1; i > 0; i--)

@@ -272,7 +272,10 @@ module itree_tb;
 
     por_low_edges = por_n ? 0 : por_low_edges + 1;
     core_low_edges = (por_n && rst_n) ? 0 : core_low_edges + 1;
-    if (por_low_edges >= 2 && !judging) begin
+    // A reset that is low from time zero gives its synchronizer no falling
+    // edge, so the synchronizer clears at the first edge and the port
+    // registers at the second. Judging starts at the third.
+    if (por_low_edges >= 3 && !judging) begin
       judging = 1;
       u_memory.judging = 1;
       u_mac.judging = 1;
