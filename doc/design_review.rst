@@ -3,7 +3,8 @@ itree design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it, and was then fixed as below. Cases S1 to
-S6 come from a second reading of the fixed plan. Bench runs are named by
+S6 come from a second reading of the fixed plan, and M1 from the top-level
+testbench. Bench runs are named by
 their ``+test`` argument, and the Murphi models are ``itree_msg`` (messages)
 and ``itree_pipe`` (bank-to-scheduler pipeline).
 
@@ -187,3 +188,12 @@ and ``itree_pipe`` (bank-to-scheduler pipeline).
      - The node filter keeps new checks back while the node has waiters or
        a hold clear to issue. Hit latency becomes 8 cycles.
      - ``+test=workload`` (hot counter after a miss), ``+test=races``
+   * - M1
+     - The path of offset 0 (or 3FFFFFFF) puts all eight nodes in one set of
+       four ways, so a lone INC never completes because its upgrade needs the
+       whole path present.
+     - serious
+     - Bank and set are XORed with the level pair ``level[2:1]``, which
+       leaves leaves and level-1 nodes where they were. At most four nodes of
+       any path share a set.
+     - ``+test=malformed``, ``+test=walks``

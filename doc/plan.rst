@@ -81,10 +81,24 @@ with status SATURATED and writes nothing.
 Address and bank mapping
 ------------------------
 
-A node's bank is ``index[1:0]``, its set ``index[7:2]`` and its tag
-``{level, index[26:8]}`` (22 bits). Eight sequential protected lines share a
-leaf node, and the next eight go to the next bank, so streams spread over all
-four banks. A tag SRAM word is ``{valid, dirty, tag[21:0], parity[3:0]}``.
+Levels are taken in pairs, and p = ``level[2:1]`` moves a node to another
+bank and set:
+
+- bank ``index[1:0] ^ p``
+- set ``index[7:2] ^ {p, p, p}``
+- tag ``{level, index[26:8]}`` (22 bits)
+
+Leaves and level-1 nodes (p = 0) keep bank ``index[1:0]`` and set
+``index[7:2]``. Eight sequential protected lines share a leaf node, and the
+next eight go to the next bank, so streams spread over all four banks. A tag
+SRAM word is ``{valid, dirty, tag[21:0], parity[3:0]}``.
+
+Without the level term, the path of offset 0 (or 3FFFFFFF) put all eight nodes
+in one set of four ways, and an upgrade, which needs the whole path present,
+never finished. With it, no offset puts more than four nodes of its path in
+one set, and only 374 x 8 of the 2^30 offsets reach four (counted over every
+offset). Within a bank the tag and the set give the index, so a victim's id is
+rebuilt from the FILL's node and the victim's level.
 
 Top units
 ---------
@@ -100,14 +114,20 @@ Intake
 Router
   One issue slot per cycle into the four banks, the root unit and the direct
   pipe. Fills go first, then scheduler operations, replays and error
-  retirements, then new checks. A new READ or INC issues only when its bank
-  has a write-queue credit, the scheduler offers a free entry and
-  ``chk_block`` is low. Out-of-range and malformed checks go down the direct
+  retirements, then new checks. A new check issues only when the scheduler
+  offers a free entry, ``chk_block`` is low and, for an INC, its bank has a
+  write-queue credit. Out-of-range and malformed checks go down the direct
   pipe, take no entry and return a RANGE grant. The router keeps four
-  write-queue credits per bank and spends one for every READ, INC, PINC,
-  DIRTY and FILL. A FILL also needs a free write-back buffer, reserved at
-  issue and given back by the FILL's DONE when it brings no victim. A FILL
-  carries its fill buffer as its tag.
+  write-queue credits per bank and spends one for every INC, PINC, DIRTY and
+  FILL. An INC check issued right after an INC check of the same node spends
+  none and is marked as a merge for the bank, because it either joins that
+  one's queue entry or is rejected as that one was. A FILL also needs a free
+  write-back buffer, reserved at issue and given back by the FILL's DONE when
+  it brings no victim. A FILL carries its fill buffer as its tag.
+
+  A check whose ``chk_block`` was seen low keeps that clearance while it waits
+  for a credit or a higher priority, so the filter does not cost a cycle
+  after every stall.
 
 Root unit
   The 64x64 two-port register file of root counters. It answers PROBE and
@@ -126,19 +146,29 @@ Fetch unit
   Four fill buffers, each holding ``{node, state, parent counter,
   verify-minus-one, install-dirty, 512-bit data}``. They are also the link
   receive buffers, so the block grants four response credits. A node match
-  on the buffers keeps each node reserved once. The unit adds the node's
-  memory address, sends the link read with the buffer as tag, frames the
-  verify, compares the MAC and issues the FILL. A read waits while a
+  on the buffers keeps each node reserved once. The match takes a cycle of its
+  own, and the reservation is made in the next, so the outcome reaches the
+  router three cycles after the walk step. The unit adds the node's memory
+  address, sends the link read with the buffer as tag, frames the verify,
+  compares the MAC and issues the FILL. The FILL request to the router comes
+  from a register, which costs a cycle of fill latency. A read waits while a
   write-back buffer holds an unsent write of the same node.
+
+  Every buffer that issued a FILL keeps its node until the FILL's DONE is
+  back and its wakes are sent, and then for 12 cycles more. A walk step picked just before the fill wake reaches
+  its reservation several cycles later, and it then finds the node reserved
+  and descends on the wake, where it would otherwise fetch the node a second
+  time. The engine's ``upg_*`` outputs are registered at the unit before any
+  compare.
 
   A node that fails the compare is still issued, as a failed FILL
   (``req_fill_failed`` at the bank). A walker can fetch a node that another
   walker has filled in the meantime and that the upgrade engine has made
   dirty, and memory then holds a copy signed with the old parent counter.
-  The buffer keeps the node reserved until the FILL's DONE returns. It wakes
-  the waiters with a fill wake if the bank dropped the FILL, and with an
-  error wake if the bank found the node absent. Every other fill wake goes
-  out when the FILL leaves the router.
+  Such a buffer wakes the waiters only after the FILL's DONE returns, with a
+  fill wake if the bank dropped the FILL and with an error wake if the bank
+  found the node absent. Every other fill wake goes out when the FILL leaves
+  the router.
 
 Write-back unit
   Two write-back buffers filled from a FILL's victim over the south bus. The
@@ -204,12 +234,14 @@ Every SRAM has one port and no write mask. Writes go to a write queue of four
 entries, each holding whole data words and the whole check word of one
 ``{set, way}``. A later write to the same line merges into its entry. A read
 that the queue or B3 covers takes the word from there and leaves the SRAM
-free. B3 forwards to B2 by ``{set, way, word}``, so two operations on one
+free. The queue entry of the line is found by set and tag in B0, and in B1
+the SRAMs of the words that it holds stay unread and that entry does not
+drain. B3 forwards to B2 by ``{set, way, word}``, so two operations on one
 counter a cycle apart see each other's result. Each SRAM drains its queued
 word in its own idle cycles. The router reserves an entry for every
 operation that may write (four credits per bank), and the bank returns the
 credit by ``wq_credit`` when the operation wrote nothing, merged, or its
-entry drained.
+entry drained. A merge-marked INC brought no credit and returns none.
 
 SEC-DED uses eight check bits per 64-bit word. A single-bit error is
 corrected on read, and the corrected word is stored by the next write of the

@@ -145,6 +145,7 @@ module itree (
     wire        chk_block;
     wire        check_valid;
     wire        check_fresh;
+    wire        check_clear;
     wire        check_direct;
     wire [1:0]  check_op;
     wire [13:0] check_id;
@@ -163,6 +164,8 @@ module itree (
         .chk_node     (chk_node),
         .check_valid  (check_valid),
         .check_fresh  (check_fresh),
+        .check_clear  (check_clear),
+        .chk_block    (chk_block),
         .check_direct (check_direct),
         .check_op     (check_op),
         .check_id     (check_id),
@@ -298,6 +301,7 @@ module itree (
     wire [223:0] bank_req_value;
     wire [3:0]   bank_req_fill_dirty;
     wire [3:0]   bank_req_fill_failed;
+    wire [3:0]   bank_req_merge;
     wire [511:0] bank_fill_data;
     wire [3:0]   bank_inj_arm;
 
@@ -317,6 +321,7 @@ module itree (
         .scan_en         (scan_en),
         .check_valid     (check_valid),
         .check_fresh     (check_fresh),
+        .check_clear     (check_clear),
         .check_direct    (check_direct),
         .check_op        (check_op),
         .check_id        (check_id),
@@ -373,6 +378,7 @@ module itree (
         .bank_value      (bank_req_value),
         .bank_fill_dirty (bank_req_fill_dirty),
         .bank_fill_failed (bank_req_fill_failed),
+        .bank_merge      (bank_req_merge),
         .bank_fill_data  (bank_fill_data),
         .bank_inj_arm    (bank_inj_arm),
         .root_valid      (root_req_valid),
@@ -416,6 +422,7 @@ module itree (
         .req_value      (bank_req_value[55:0]),
         .req_fill_dirty (bank_req_fill_dirty[0]),
         .req_fill_failed (bank_req_fill_failed[0]),
+        .req_merge      (bank_req_merge[0]),
         .fill_data      (bank_fill_data),
         .inj_arm        (bank_inj_arm[0]),
         .inj_word       (inj_word),
@@ -453,6 +460,7 @@ module itree (
         .req_value      (bank_req_value[111:56]),
         .req_fill_dirty (bank_req_fill_dirty[1]),
         .req_fill_failed (bank_req_fill_failed[1]),
+        .req_merge      (bank_req_merge[1]),
         .fill_data      (bank_fill_data),
         .inj_arm        (bank_inj_arm[1]),
         .inj_word       (inj_word),
@@ -490,6 +498,7 @@ module itree (
         .req_value      (bank_req_value[167:112]),
         .req_fill_dirty (bank_req_fill_dirty[2]),
         .req_fill_failed (bank_req_fill_failed[2]),
+        .req_merge      (bank_req_merge[2]),
         .fill_data      (bank_fill_data),
         .inj_arm        (bank_inj_arm[2]),
         .inj_word       (inj_word),
@@ -527,6 +536,7 @@ module itree (
         .req_value      (bank_req_value[223:168]),
         .req_fill_dirty (bank_req_fill_dirty[3]),
         .req_fill_failed (bank_req_fill_failed[3]),
+        .req_merge      (bank_req_merge[3]),
         .fill_data      (bank_fill_data),
         .inj_arm        (bank_inj_arm[3]),
         .inj_word       (inj_word),

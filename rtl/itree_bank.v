@@ -16,6 +16,7 @@ module itree_bank (
     input  wire [55:0]  req_value,
     input  wire         req_fill_dirty,
     input  wire         req_fill_failed,   // the line failed its MAC check
+    input  wire         req_merge,         // INC right behind an INC of its node, no credit spent
     input  wire [511:0] fill_data,
     input  wire         inj_arm,
     input  wire [2:0]   inj_word,
@@ -79,6 +80,7 @@ module itree_bank (
     reg  [19:0]  b0_tag;
     reg          b0_fill_dirty;
     reg          b0_fill_failed;
+    reg          b0_merge;
     reg  [511:0] b0_payload;        // fill line, or the DIRTY value in [55:0]
     wire         b0_payload_clk;
     wire [5:0]   b0_set;
@@ -102,6 +104,8 @@ module itree_bank (
     wire [23:0]  tag_write_set;
     wire [111:0] tag_write_word;
     wire         wq_lookup_match;
+    wire [4:0]   wq_lookup_entry;
+    wire [8:0]   wq_covered;
     wire [2:0]   wq_returns;
     wire         spare_return;
 
@@ -120,6 +124,7 @@ module itree_bank (
         b0_tag <= req_tag;
         b0_fill_dirty <= req_fill_dirty;
         b0_fill_failed <= req_fill_failed;
+        b0_merge <= req_merge;
     end
 
     itree_clock_gate u_b0_payload_gate (
@@ -134,7 +139,16 @@ module itree_bank (
         b0_payload[55:0] <= (req_op == OP_DIRTY) ? req_value : fill_data[55:0];
     end
 
-    assign b0_set = b0_node[7:2];
+    // Levels are taken in pairs, and each pair moves its nodes to another bank and set,
+    // so that the eight nodes of one path never crowd into a single set.
+    function [5:0] set_of;
+        input [29:0] node;
+        begin
+            set_of = node[7:2] ^ {3{node[29:28]}};
+        end
+    endfunction
+
+    assign b0_set = set_of(b0_node);
 
     // ECC injection
     always @(posedge clk) begin
@@ -177,10 +191,10 @@ module itree_bank (
     reg  [2:0]   b1_op;
     reg  [29:0]  b1_node;
 
-    assign b0_writer = b0_valid && ((b0_op == OP_INC) || (b0_op == OP_PINC) || (b0_op == OP_DIRTY));
-    assign b1_fill_same_set = b1_valid && (b1_op == OP_FILL) && (b1_node[7:2] == b0_set);
+    assign b0_writer = b0_valid && !b0_merge && ((b0_op == OP_INC) || (b0_op == OP_PINC) || (b0_op == OP_DIRTY));
+    assign b1_fill_same_set = b1_valid && (b1_op == OP_FILL) && (set_of(b1_node) == b0_set);
     assign b0_match = (wq_lookup_match && !b1_fill_same_set) || (claim && (b1_node == b0_node));
-    assign release_b0 = (b0_valid && (b0_op == OP_READ)) || (b0_writer && (b0_match || spare_free));
+    assign release_b0 = b0_writer && (b0_match || spare_free);
     assign take_spare = b0_writer && !b0_match && spare_free;
     assign b0_holds_credit = b0_valid && ((b0_op == OP_FILL) || b0_writer) && !release_b0;
 
@@ -193,6 +207,7 @@ module itree_bank (
     reg          b1_fill_failed;
     reg          b1_holds_credit;
     reg          b1_spare;
+    reg  [4:0]   b1_cover_entry;
     reg  [511:0] b1_payload;
     wire         b1_payload_clk;
     wire [5:0]   b1_set;
@@ -240,6 +255,7 @@ module itree_bank (
     wire         slot_op;
     wire         line_op;
     wire [8:0]   need;
+    wire [8:0]   sram_need;
 
     wire [4:0]   claim_entry;
     wire         claim_shared;
@@ -263,6 +279,15 @@ module itree_bank (
         end
     end
 
+    // A word that the queue already holds for the line in B1 is taken from the queue
+    // in B2, and its SRAM stays free for drains.
+    always @(posedge clk) begin
+        if (rst)
+            b1_cover_entry <= 5'd0;
+        else
+            b1_cover_entry <= b0_valid ? wq_lookup_entry : 5'd0;
+    end
+
     always @(posedge clk) begin
         b1_op <= b0_op;
         b1_replay <= b0_replay;
@@ -284,7 +309,7 @@ module itree_bank (
         b1_payload <= b0_payload;
     end
 
-    assign b1_set = b1_node[7:2];
+    assign b1_set = set_of(b1_node);
     assign b1_line_tag = b1_node[29:8];
 
     // Tag compare
@@ -383,13 +408,14 @@ module itree_bank (
     assign line_op = is_dirty || is_fill;
     assign need[7:0] = line_op ? 8'hff : (slot_op ? (8'd1 << b1_slot) : 8'd0);
     assign need[8] = slot_op || line_op;
+    assign sram_need = (slot_op || is_dirty) ? (need & ~wq_covered) : need;
 
     // Word i of every line in SRAM i, the check bytes in SRAM 8
     generate
         for (i = 0; i < 9; i = i + 1) begin : g_data
             itree_sram_256x64 u_data (
                 .clk        (clk),
-                .enable     (need[i] || drain[i]),
+                .enable     (sram_need[i] || drain[i]),
                 .write      (drain[i]),
                 .address    (drain[i] ? drain_address[8 * i +: 8] : {b1_set, target_way}),
                 .write_data (drain_word[64 * i +: 64]),
@@ -479,7 +505,7 @@ module itree_bank (
         b2_payload <= b1_payload;
     end
 
-    assign b2_set = b2_node[7:2];
+    assign b2_set = set_of(b2_node);
 
     // The newest copy of a word comes from B3, then the write queue, then the SRAM.
     wire         b3_valid_write;
@@ -491,7 +517,7 @@ module itree_bank (
     wire [7:0]   inject_error;
 
     assign raw_check = source_valid[8] ? source_word[512 +: 64] : data_read[512 +: 64];
-    assign bypass_line = b3_valid_write && (b3_node[7:2] == b2_set) && (b3_way == b2_way);
+    assign bypass_line = b3_valid_write && (set_of(b3_node) == b2_set) && (b3_way == b2_way);
 
     generate
         for (i = 0; i < 8; i = i + 1) begin : g_correct
@@ -697,6 +723,7 @@ module itree_bank (
         .lookup_set       (b0_set),
         .lookup_tag       (b0_node[29:8]),
         .lookup_match     (wq_lookup_match),
+        .lookup_entry     (wq_lookup_entry),
         .tag_write        (tag_write),
         .tag_write_set    (tag_write_set),
         .tag_write_word   (tag_write_word),
@@ -712,7 +739,9 @@ module itree_bank (
         .claim_fill_dirty (b1_fill_dirty),
         .claim_entry      (claim_entry),
         .claim_shared     (claim_shared),
-        .sram_busy        (need),
+        .sram_busy        (sram_need),
+        .cover_entry      (b1_cover_entry),
+        .covered          (wq_covered),
         .source_set       (b2_set),
         .source_way       (b2_way),
         .source_valid     (source_valid),
@@ -796,8 +825,14 @@ module itree_bank (
         .gated_clk (writeback_clk)
     );
 
+    // The victim shares the FILL's bank and set, so its index bits 7:0 follow from
+    // those and from the two levels.
+    wire [1:0] victim_pair = b3_victim_tag[21:20];
+    wire [1:0] fill_pair   = b3_node[29:28];
+    wire [7:0] victim_low  = {set_of(b3_node) ^ {3{victim_pair}}, b3_node[1:0] ^ fill_pair ^ victim_pair};
+
     always @(posedge writeback_clk) begin
-        wb_node <= {b3_victim_tag, b3_node[7:0]};
+        wb_node <= {b3_victim_tag, victim_low};
         wb_data <= b3_word;
         wb_poison <= |b3_error;
     end

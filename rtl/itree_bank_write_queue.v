@@ -9,6 +9,7 @@ module itree_bank_write_queue (
     input  wire [5:0]   lookup_set,
     input  wire [21:0]  lookup_tag,
     output wire         lookup_match,
+    output wire [4:0]   lookup_entry,
     output wire [3:0]   tag_write,
     output wire [23:0]  tag_write_set,
     output wire [111:0] tag_write_word,
@@ -27,6 +28,8 @@ module itree_bank_write_queue (
     output wire [4:0]   claim_entry,
     output wire         claim_shared,
     input  wire [8:0]   sram_busy,
+    input  wire [4:0]   cover_entry,       // entry that B1 reads from instead of the SRAMs
+    output wire [8:0]   covered,
 
     // B2 SOURCE
     input  wire [5:0]   source_set,
@@ -90,6 +93,7 @@ module itree_bank_write_queue (
     endgenerate
 
     assign lookup_match = |lookup_hit;
+    assign lookup_entry = lookup_hit;
 
     // CLAIM
     assign free_entry = ~in_use;
@@ -164,8 +168,10 @@ module itree_bank_write_queue (
             wire [4:0] candidate;
             wire [4:0] pick;
             wire [4:0] source;
+            wire [4:0] holding;
             for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
-                assign candidate[e] = in_use[e] && word_valid[9 * e + i];
+                assign holding[e] = cover_entry[e] && word_valid[9 * e + i];
+                assign candidate[e] = in_use[e] && word_valid[9 * e + i] && !cover_entry[e];
                 assign source[e] = source_hit[e] && word_valid[9 * e + i];
                 assign word_drained[9 * e + i] = pick[e];
                 assign word_written[9 * e + i] = write_entry[e] && write_mask[i];
@@ -182,6 +188,7 @@ module itree_bank_write_queue (
                                             | (pick[2] ? word[64 * (18 + i) +: 64] : 64'd0)
                                             | (pick[3] ? word[64 * (27 + i) +: 64] : 64'd0)
                                             | (pick[4] ? word[64 * (36 + i) +: 64] : 64'd0);
+            assign covered[i] = |holding;
             assign source_valid[i] = |source;
             assign source_word[64 * i +: 64] = (source[0] ? word[64 * i +: 64] : 64'd0)
                                              | (source[1] ? word[64 * (9 + i) +: 64] : 64'd0)

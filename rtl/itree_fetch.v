@@ -8,7 +8,7 @@ module itree_fetch (
     input  wire [29:0]  walk_node,         // node to reserve (the walked child)
     input  wire         walk_minus,        // op_fetch_minus
     input  wire [55:0]  walk_value,        // op_value with walk_minus
-    output reg          reserve_done,      // two cycles after walk_valid
+    output reg          reserve_done,      // three cycles after walk_valid
     output reg  [1:0]   reserve_outcome,   // 0 reserved, 1 already reserved, 2 no buffer
     output reg  [1:0]   reserve_buffer,    // with outcome 0
 
@@ -74,6 +74,12 @@ module itree_fetch (
     localparam [3:0] STATE_FILL     = 4'd7;
     localparam [3:0] STATE_WAKE     = 4'd8;
     localparam [3:0] STATE_RESULT   = 4'd9;   // failed FILL in flight
+    localparam [3:0] STATE_SETTLE   = 4'd10;  // wakes sent, FILL still in flight
+    localparam [3:0] STATE_LINGER   = 4'd11;  // node kept for late walk steps
+
+    // A walk step picked just before a fill wake reaches its reservation several
+    // cycles later, so the node stays reserved for this long after its FILL is done.
+    localparam [3:0] LINGER_CYCLES = 4'd11;
 
     localparam [1:0] WAKE_FILL     = 2'd0;
     localparam [1:0] WAKE_DIRTY    = 2'd1;
@@ -118,6 +124,10 @@ module itree_fetch (
     reg         probe_hit_q;
     reg         probe_error_q;
     reg  [55:0] probe_counter_q;
+    reg         upg_valid_q;
+    reg  [29:0] upg_node_q;
+    reg         upg_incremented_q;
+    reg  [55:0] upg_counter_in;
     reg  [55:0] upg_counter_q;
     reg  [55:0] upg_previous_q;   // upg_counter - 1
 
@@ -142,8 +152,23 @@ module itree_fetch (
         probe_hit_q     <= (probe_kind == KIND_PROBE_HIT);
         probe_error_q   <= probe_error;
         probe_counter_q <= probe_counter;
-        upg_counter_q   <= upg_counter;
-        upg_previous_q  <= upg_counter - 56'd1;
+    end
+
+    // The engine's outputs come from across the die, so they are registered here
+    // before any compare. The engine flags of the buffers follow a cycle later.
+    always @(posedge clk) begin
+        if (rst)
+            upg_valid_q <= 1'b0;
+        else
+            upg_valid_q <= upg_valid;
+    end
+
+    always @(posedge clk) begin
+        upg_node_q        <= upg_node;
+        upg_incremented_q <= upg_incremented;
+        upg_counter_in    <= upg_counter;
+        upg_counter_q     <= upg_counter_in;
+        upg_previous_q    <= upg_counter_in - 56'd1;
     end
 
     // BUFFER SUMMARY
@@ -168,6 +193,8 @@ module itree_fetch (
     wire [3:0] is_fill;
     wire [3:0] is_wake;
     wire [3:0] is_result;
+    wire [3:0] is_settle;
+    wire [3:0] is_linger;
     wire [3:0] verify_zero;
     wire [3:0] walk_match;
 
@@ -184,24 +211,52 @@ module itree_fetch (
             assign is_fill[b]     = (state_all[4*b+3:4*b] == STATE_FILL);
             assign is_wake[b]     = (state_all[4*b+3:4*b] == STATE_WAKE);
             assign is_result[b]   = (state_all[4*b+3:4*b] == STATE_RESULT);
+            assign is_settle[b]   = (state_all[4*b+3:4*b] == STATE_SETTLE);
+            assign is_linger[b]   = (state_all[4*b+3:4*b] == STATE_LINGER);
             assign verify_zero[b] = (verify_parent_all[56*b+55:56*b] == 56'd0);
-            assign walk_match[b]  = in_use[b] & (node_all[30*b+29:30*b] == walk_node_q);
+            assign walk_match[b]  = (node_all[30*b+29:30*b] == walk_node_q);
         end
     endgenerate
 
     // RESERVATION
-    // A node is reserved once; a later walk step for it waits for its wake.
-    wire       any_match  = |walk_match;
+    // A node is reserved once, and a later walk step for it waits for its wake.
+    // The node compare has a cycle of its own (stage A), and the reservation is
+    // made in stage B. A buffer reserved by the step just ahead is caught by
+    // repeat_b, and a buffer freed in between drops out through in_use. A free
+    // buffer still holds its last node, so it must not match in either stage.
+    reg         walk_valid_b;
+    reg  [29:0] walk_node_b;
+    reg         walk_minus_b;
+    reg  [55:0] walk_value_b;
+    reg  [55:0] walk_previous_b;
+    reg  [3:0]  match_b;
+    reg         repeat_b;
+    reg  [55:0] minus_value;      // new parent counter of the engine's own fetch
+    reg  [55:0] minus_previous;   // minus_value - 1
+
+    wire       any_match  = |(match_b & in_use) | repeat_b;
     wire       any_free   = ~&in_use;
     wire [1:0] free_pick  = pick_from(~in_use, 2'd0);
-    wire       reserve_ok = walk_valid_q & !any_match & any_free;
-    reg  [55:0] minus_value;   // new parent counter of the engine's own fetch
+    wire       reserve_ok = walk_valid_b & !any_match & any_free;
+    wire       repeat_a   = reserve_ok & (walk_node_b == walk_node_q);
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst) begin
+            walk_valid_b <= 1'b0;
             reserve_done <= 1'b0;
-        else
-            reserve_done <= walk_valid_q;
+        end else begin
+            walk_valid_b <= walk_valid_q;
+            reserve_done <= walk_valid_b;
+        end
+    end
+
+    always @(posedge clk) begin
+        walk_node_b     <= walk_node_q;
+        walk_minus_b    <= walk_minus_q;
+        walk_value_b    <= walk_value_q;
+        walk_previous_b <= walk_value_q - 56'd1;
+        match_b         <= walk_match & in_use;
+        repeat_b        <= repeat_a;
     end
 
     always @(posedge clk) begin
@@ -212,11 +267,11 @@ module itree_fetch (
             reserve_outcome <= 2'd0;
         else
             reserve_outcome <= 2'd2;
-        if (reserve_ok & walk_minus_q)
-            minus_value <= walk_value_q;
+        if (reserve_ok & walk_minus_b) begin
+            minus_value    <= walk_value_b;
+            minus_previous <= walk_previous_b;
+        end
     end
-
-    wire [55:0] minus_previous = minus_value - 56'd1;
 
     // LINK READ SLOT
     reg        slot_valid;
@@ -282,33 +337,58 @@ module itree_fetch (
     wire answer_equal = (answer_expected == answer_mac);
 
     // FILL REQUEST
-    // A fill of the engine's node waits while the engine holds it and has not
-    // yet incremented the parent, because it would otherwise install clean
-    // after the engine's DIRTY has missed.
+    // The request to the router comes from a register, so that the router's issue
+    // decision does not wait for the buffer states. A fill of the engine's node
+    // waits while the engine holds it and has not yet incremented the parent,
+    // because it would otherwise install clean after the engine's DIRTY has missed.
+    reg        request_valid;
+    reg  [1:0] request_buffer;
+    reg [29:0] request_node;
+    reg  [1:0] request_bank;
+    reg        request_failed;
     reg  [1:0] fill_turn;
-    wire [3:0] fill_mask = is_fill & ~engine_hold_all;
-    wire [1:0] fill_pick = pick_from(fill_mask, fill_turn);
-    wire       fill_taken = fill_valid & fill_ready;
-    wire [3:0] fill_select = {4{|fill_mask}} & (4'd1 << fill_pick);
 
-    assign fill_valid = |fill_mask;
-    assign fill_node  = node_all[30*fill_pick +: 30];
-    assign fill_bank  = fill_node[1:0];
-    assign fill_dirty = minus_all[fill_pick] | engine_dirty_all[fill_pick];
+    wire        request_held = engine_hold_all[request_buffer];
+    wire        fill_taken   = fill_valid & fill_ready;
+    wire [3:0]  request_mask = {4{request_valid}} & (4'd1 << request_buffer);
+    wire [3:0]  fill_mask    = is_fill & ~engine_hold_all & ~request_mask;
+    wire [1:0]  fill_pick    = pick_from(fill_mask, fill_turn);
+    wire        request_load = !request_valid | fill_taken | request_held;
+    wire [29:0] pick_node    = node_all[30*fill_pick +: 30];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            request_valid <= 1'b0;
+            fill_turn     <= 2'd0;
+        end else if (request_load) begin
+            request_valid <= |fill_mask;
+            if (|fill_mask)
+                fill_turn <= fill_pick + 2'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (request_load) begin
+            request_buffer <= fill_pick;
+            request_node   <= pick_node;
+            request_bank   <= pick_node[1:0] ^ pick_node[29:28];
+            request_failed <= failed_all[fill_pick];
+        end
+    end
+
+    wire [3:0] fill_select = request_mask;
+
+    assign fill_valid = request_valid & !request_held;
+    assign fill_node  = request_node;
+    assign fill_bank  = request_bank;
+    assign fill_dirty = minus_all[request_buffer] | engine_dirty_all[request_buffer];
 
     // A node that fails its MAC check still goes out as a failed FILL, because
     // the memory copy of a cached node can be older than the cached line. The
     // bank drops it if the node is present and refuses it otherwise, and the
     // buffer holds its wake until that result comes back.
-    assign fill_failed = failed_all[fill_pick];
-    assign fill_buffer = fill_pick;
-
-    always @(posedge clk) begin
-        if (rst)
-            fill_turn <= 2'd0;
-        else if (fill_valid)
-            fill_turn <= fill_pick + 2'd1;
-    end
+    assign fill_failed = request_failed;
+    assign fill_buffer = request_buffer;
 
     // A zero install selects no buffer, so its counters and MAC read as 0.
     wire [511:0] fill_source = ({512{fill_select[0] & !zero_all[0]}} & data_all[511:0])
@@ -317,7 +397,7 @@ module itree_fetch (
                              | ({512{fill_select[3] & !zero_all[3]}} & data_all[2047:1536]);
 
     // A dirty install stores the new parent counter in the MAC field.
-    wire [63:0] dirty_field = {8'd0, minus_all[fill_pick] ? minus_value : upg_counter_q};
+    wire [63:0] dirty_field = {8'd0, minus_all[request_buffer] ? minus_value : upg_counter_q};
 
     generate
         for (w = 0; w < 8; w = w + 1) begin : g_fill_word
@@ -332,8 +412,9 @@ module itree_fetch (
     wire [1:0] pick_kind = kind_all[2*wake_pick +: 2];
     wire [3:0] wake_sent = {4{wake_any}} & (4'd1 << wake_pick);
     wire       wake_last;
+    wire [3:0] freed;
 
-    assign buffer_release = wake_sent & {4{wake_last}};
+    assign buffer_release = freed;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -341,7 +422,7 @@ module itree_fetch (
             buf_free   <= 1'b0;
         end else begin
             wake_valid <= wake_any;
-            buf_free   <= wake_any & wake_last;
+            buf_free   <= |freed;
         end
     end
 
@@ -367,6 +448,9 @@ module itree_fetch (
             reg  [1:0]   kind;
             reg          engine_dirty;
             reg          engine_hold;
+            reg          issued;       // FILL sent to the router
+            reg          done;         // its DONE is back
+            reg  [3:0]   linger;
             reg  [511:0] data;
             wire         data_clk;
 
@@ -378,7 +462,11 @@ module itree_fetch (
             wire sent     = wake_sent[b];
             wire started  = verify_start & (verify_tag == b);
             wire read     = read_taken & (slot_buffer == b);
-            wire returned = result_valid & (result_buffer == b) & is_result[b];
+            wire returned = result_valid & (result_buffer == b) & issued;
+            wire last     = sent & wake_last;
+            wire settled  = done | returned;
+
+            assign freed[b] = (last & !issued) | (is_linger[b] & (linger == 4'd0));
 
             // While the engine has incremented this node's parent, the node
             // in memory was signed with the new counter minus one.
@@ -414,10 +502,41 @@ module itree_fetch (
                     state <= STATE_RESULT;
                 else if (filled)
                     state <= STATE_WAKE;
-                else if (returned)
+                else if (is_result[b] & returned)
                     state <= STATE_WAKE;
-                else if (sent & wake_last)
+                else if (last & !issued)
                     state <= STATE_FREE;
+                else if (last & settled)
+                    state <= STATE_LINGER;
+                else if (last)
+                    state <= STATE_SETTLE;
+                else if (is_settle[b] & returned)
+                    state <= STATE_LINGER;
+                else if (freed[b])
+                    state <= STATE_FREE;
+            end
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    issued <= 1'b0;
+                    done   <= 1'b0;
+                end else begin
+                    if (reserve)
+                        issued <= 1'b0;
+                    else if (filled)
+                        issued <= 1'b1;
+                    if (reserve)
+                        done <= 1'b0;
+                    else if (returned)
+                        done <= 1'b1;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (!is_linger[b])
+                    linger <= LINGER_CYCLES;
+                else
+                    linger <= linger - 4'd1;
             end
 
             always @(posedge clk) begin
@@ -428,7 +547,7 @@ module itree_fetch (
                     dirty_wake <= 1'b0;
                 end else begin
                     if (reserve)
-                        minus <= walk_minus_q;
+                        minus <= walk_minus_b;
                     if (reserve)
                         zero <= 1'b0;
                     else if ((is_check[b] | is_verify[b]) & verify_zero[b])
@@ -446,7 +565,7 @@ module itree_fetch (
 
             always @(posedge clk) begin
                 if (reserve)
-                    node <= walk_node_q;
+                    node <= walk_node_b;
                 if (probed)
                     parent <= probe_counter_q;
                 if (probed & probe_error_q)
@@ -459,8 +578,8 @@ module itree_fetch (
                     kind <= WAKE_ERROR;
                 else if (sent)
                     kind <= WAKE_DIRTY;
-                engine_dirty <= upg_valid & upg_incremented & (upg_node == node);
-                engine_hold  <= upg_valid & !upg_incremented & (upg_node == node);
+                engine_dirty <= upg_valid_q & upg_incremented_q & (upg_node_q == node);
+                engine_hold  <= upg_valid_q & !upg_incremented_q & (upg_node_q == node);
             end
 
             itree_clock_gate u_data_gate (

@@ -18,6 +18,8 @@ module itree_intake (
     // ISSUE REGISTER
     output reg         check_valid,
     output reg         check_fresh,     // chk_block refers to this check
+    output reg         check_clear,     // this check was seen unblocked while it waited
+    input  wire        chk_block,
     output reg         check_direct,    // out of region or malformed op
     output reg  [1:0]  check_op,
     output reg  [13:0] check_id,
@@ -95,24 +97,33 @@ module itree_intake (
     // subtraction give early, so chk_node does not wait for the range check.
     wire [30:0] low_difference = {1'b0, head_data[29:0]} - {1'b0, prot_base[29:0]};
     wire [29:0] offset_low     = low_difference[29:0];
-    wire [17:0] offset_high    = head_data[47:30] - prot_base[47:30] - {17'd0, low_difference[30]};
-    wire        in_region      = offset_high == 18'd0;
+    // A line below PROT_BASE must not wrap into the region, so the borrow out of bit 47 counts.
+    wire [18:0] offset_high    = {1'b0, head_data[47:30]} - {1'b0, prot_base[47:30]} - {18'd0, low_difference[30]};
+    wire        in_region      = offset_high == 19'd0;
     wire        op_valid       = !head_data[63];
 
     // ISSUE REGISTER
     // The scheduler answers chk_node a cycle late, so a check may only issue
     // when chk_node showed its own node in the previous cycle (check_fresh).
+    // A check that was seen unblocked and waits for another reason keeps that
+    // clearance (check_clear), so chk_node moves on to the next check and no
+    // cycle is lost when it finally issues. The node can only become blocked
+    // meanwhile by an earlier check's reject, and the bank then rejects this
+    // one as HELD.
     wire fresh_next = head_move ? !present_issue : present_issue;
+    wire clear_next = !issue_free & (check_clear | (check_valid & check_fresh & !chk_block));
 
     always @(posedge clk) begin
         if (rst) begin
             check_valid   <= 1'b0;
             check_fresh   <= 1'b0;
+            check_clear   <= 1'b0;
             present_issue <= 1'b0;
         end else begin
             check_valid   <= check_valid_next;
             check_fresh   <= fresh_next;
-            present_issue <= check_valid_next & (!fresh_next | !head_valid_next);
+            check_clear   <= clear_next;
+            present_issue <= check_valid_next & !clear_next & (!fresh_next | !head_valid_next);
         end
     end
 

@@ -7,6 +7,7 @@ module itree_router (
     // NEW CHECKS
     input  wire          check_valid,
     input  wire          check_fresh,
+    input  wire          check_clear,
     input  wire          check_direct,
     input  wire [1:0]    check_op,
     input  wire [13:0]   check_id,
@@ -74,6 +75,7 @@ module itree_router (
     output wire [223:0]  bank_value,
     output wire [3:0]    bank_fill_dirty,
     output wire [3:0]    bank_fill_failed,
+    output wire [3:0]    bank_merge,        // INC that spent no credit
     output reg  [511:0]  bank_fill_data,
     output wire [3:0]    bank_inj_arm,
 
@@ -90,7 +92,6 @@ module itree_router (
     output wire [13:0]   direct_id
 );
 
-    localparam [2:0] OP_READ  = 3'd0;
     localparam [2:0] OP_INC   = 3'd1;
     localparam [2:0] OP_PINC  = 3'd3;
     localparam [2:0] OP_DIRTY = 3'd4;
@@ -124,15 +125,24 @@ module itree_router (
     // A root op names the root counter's pseudo-node: level 7 with index bit 26 set,
     // and the level-7 child's index in bits 5:0.
     wire       op_root   = (op_node[29:27] == 3'd7) & op_node[26];
-    wire [1:0] op_bank   = op_node[1:0];
-    wire       op_writes = (op_code == OP_READ) | (op_code == OP_INC) | (op_code == OP_PINC) | (op_code == OP_DIRTY);
+    wire [1:0] op_bank   = op_node[1:0] ^ op_node[29:28];
+    wire       op_writes = (op_code == OP_INC) | (op_code == OP_PINC) | (op_code == OP_DIRTY);
     wire       op_spends = !op_root & op_writes;
 
-    wire [1:0] check_bank = check_offset[4:3];
+    wire [1:0] check_bank   = check_offset[4:3];
+    // An INC check right behind an INC check of the same node merges into that
+    // one's queue entry, or is rejected like it, so it needs no credit.
+    reg        follow_valid;
+    reg [26:0] follow_node;
+
+    wire       check_inc    = (check_op == OP_INC[1:0]);
+    wire       check_follow = follow_valid & (follow_node == check_offset[29:3]);
+    wire       check_spends = check_inc & !check_follow;
 
     wire fill_go  = fill_valid & wb_avail & credit_ok[fill_bank];
     wire op_go    = op_valid & (!op_spends | credit_ok[op_bank]);
-    wire check_go = check_valid & (check_direct | (check_fresh & !chk_block & free_valid & credit_ok[check_bank]));
+    wire check_open = check_clear | (check_fresh & !chk_block);
+    wire check_go   = check_valid & (check_direct | (check_open & free_valid & (!check_spends | credit_ok[check_bank])));
 
     // PRIORITY
     // The scheduler offers either an op or an error retire, and op_ready takes both.
@@ -142,6 +152,17 @@ module itree_router (
     wire take_check = !take_fill & !take_error & !take_op & check_go;
 
     wire check_bank_op = take_check & !check_direct;
+
+    always @(posedge clk) begin
+        if (rst)
+            follow_valid <= 1'b0;
+        else
+            follow_valid <= check_bank_op & check_inc;
+    end
+
+    always @(posedge clk) begin
+        follow_node <= check_offset[29:3];
+    end
 
     assign fill_ready = take_fill;
     assign wb_reserve = take_fill;
@@ -156,7 +177,7 @@ module itree_router (
         for (g = 0; g < 4; g = g + 1) begin : g_spend
             assign spend[g] = (take_fill & (fill_bank == g)) |
                               (take_op & op_spends & (op_bank == g)) |
-                              (check_bank_op & (check_bank == g));
+                              (check_bank_op & check_spends & (check_bank == g));
         end
     endgenerate
 
@@ -205,6 +226,7 @@ module itree_router (
             reg [55:0] value;
             reg        fill_dirty_bit;
             reg        fill_failed_bit;
+            reg        merge_bit;
 
             always @(posedge transport_clk) begin
                 op             <= issue_op;
@@ -215,6 +237,7 @@ module itree_router (
                 value          <= op_value;
                 fill_dirty_bit <= take_fill & fill_dirty;
                 fill_failed_bit <= take_fill & fill_failed;
+                merge_bit      <= check_bank_op & check_inc & check_follow;
             end
 
             assign bank_op[3*g +: 3]      = op;
@@ -225,6 +248,7 @@ module itree_router (
             assign bank_value[56*g +: 56] = value;
             assign bank_fill_dirty[g]     = fill_dirty_bit;
             assign bank_fill_failed[g]    = fill_failed_bit;
+            assign bank_merge[g]          = merge_bit;
         end
     endgenerate
 
@@ -303,11 +327,11 @@ module itree_router (
         walk_value <= op_value;
     end
 
-    // The reservation outcome comes two cycles after walk_valid and is delayed
+    // The reservation outcome comes three cycles after walk_valid and is delayed
     // to meet the walk step's result from the bank or the root unit.
     reg [4:0] walk_pipe;
-    reg [5:0] outcome_pipe;
-    reg [5:0] buffer_pipe;
+    reg [3:0] outcome_pipe;
+    reg [3:0] buffer_pipe;
 
     always @(posedge clk) begin
         if (rst)
@@ -321,12 +345,12 @@ module itree_router (
             outcome_pipe[1:0] <= reserve_outcome;
             buffer_pipe[1:0]  <= reserve_buffer;
         end
-        outcome_pipe[5:2] <= outcome_pipe[3:0];
-        buffer_pipe[5:2]  <= buffer_pipe[3:0];
+        outcome_pipe[3:2] <= outcome_pipe[1:0];
+        buffer_pipe[3:2]  <= buffer_pipe[1:0];
     end
 
     assign walk_step    = walk_pipe[4];
-    assign walk_outcome = outcome_pipe[5:4];
-    assign walk_buffer  = buffer_pipe[5:4];
+    assign walk_outcome = outcome_pipe[3:2];
+    assign walk_buffer  = buffer_pipe[3:2];
 
 endmodule
