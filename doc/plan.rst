@@ -139,8 +139,15 @@ Result return
   Bank results are registered at the bank's north edge and cross the top in
   one cycle. Because every target has the same latency and the router issues
   one operation per cycle, the results merge into one bus without
-  arbitration. The bus feeds the grant register at the west edge, the
-  scheduler and the fetch unit.
+  arbitration. The bus feeds the grant register at the west edge and the
+  scheduler.
+
+  The fetch unit does not take the bus. Each bank's result is registered once
+  more in the channel at the bank's north edge, and the root unit's beside it.
+  These copies are merged on the way south and registered again at the fetch
+  unit, so a walk step's PROBE result and a FILL's DONE reach the buffers two
+  cycles after the bus. The router delays the walk outcome for the fetch unit
+  by the same cycle, and the grant path keeps its latency.
 
 Fetch unit
   Four fill buffers, each holding ``{node, state, parent counter,
@@ -241,7 +248,19 @@ counter a cycle apart see each other's result. Each SRAM drains its queued
 word in its own idle cycles. The router reserves an entry for every
 operation that may write (four credits per bank), and the bank returns the
 credit by ``wq_credit`` when the operation wrote nothing, merged, or its
-entry drained. A merge-marked INC brought no credit and returns none.
+entry drained. A merge-marked INC brought no credit and returns none. A fifth,
+spare entry is taken in B0 by an operation that needs a new entry, whose
+credit then returns at once, and it is free again when it drains.
+
+An operation that takes an entry of its own (a new entry or the spare) costs
+a read and a drain of the check SRAM. The bank never returns the credits of
+two such operations in consecutive cycles, and other credits fill the cycles
+between. Credits
+returned back to back let the router issue these operations in bursts, and
+the drains then waited behind the reads (0.42 grants per cycle for INCs to
+distinct nodes of one bank). Returned every other cycle, they keep the reads
+apart, each drain falls between two reads and the stream runs at one grant
+per two cycles.
 
 SEC-DED uses eight check bits per 64-bit word. A single-bit error is
 corrected on read, and the corrected word is stored by the next write of the
@@ -533,7 +552,10 @@ stitched in the layout, so ``scan_out`` is tied low in the RTL.
 
 Wide register groups (fill and write-back buffers, queue entries, payload
 staging) are clock-gated through ``itree_clock_gate``, whose test enable is
-``scan_en``, so every gate is open in ``shift``.
+``scan_en``, so every gate is open in ``shift``. The bank's B0 payload is
+loaded every cycle, and its gating starts at B1. A gate enabled from the
+request pins misses its check, because the gate's clock pin sits ahead of the
+register clock from which the input budget counts.
 
 Floorplan (est.)
 ----------------
@@ -559,7 +581,8 @@ north edge and another along the south edge.
        131, 262 and 393, with 12 um channels between.
    * - Channel
      - 12 um, y 196 to 208
-     - Control buses to the bank north edges.
+     - Control buses to the bank north edges, and the registered copies of
+       the bank results for the fetch unit.
    * - North band
      - 512 x 48 um, y 208 to 256
      - Intake, router, grant register and root unit at the west end under

@@ -51,6 +51,8 @@ module itree (
     // (u_bank0 1:0 to u_bank3 7:6, u_sched 9:8), and bit 10 feeds the ring_clk chain.
     assign scan_out = 11'd0;
 
+    localparam [2:0] OP_FILL = 3'd5;
+
     // RESETS
     wire chk_enable;
     wire quiesce;
@@ -289,6 +291,9 @@ module itree (
     wire         walk_step;
     wire [1:0]   walk_outcome;
     wire [1:0]   walk_buffer;
+    wire         fetch_step;
+    wire [1:0]   fetch_outcome;
+    wire [1:0]   fetch_buffer;
 
     wire [3:0]   wq_credit;
 
@@ -366,6 +371,9 @@ module itree (
         .walk_step       (walk_step),
         .walk_outcome    (walk_outcome),
         .walk_buffer     (walk_buffer),
+        .fetch_step      (fetch_step),
+        .fetch_outcome   (fetch_outcome),
+        .fetch_buffer    (fetch_buffer),
         .wq_credit       (wq_credit),
         .inj_arm         (inj_arm),
         .inj_bank        (inj_bank),
@@ -630,8 +638,6 @@ module itree (
     );
 
     // RESULTS
-    wire         probe_valid;
-    wire [1:0]   probe_buffer;
     wire         fill_done;
     wire         wb_valid;
     wire [29:0]  wb_node;
@@ -686,8 +692,8 @@ module itree (
         .wake_valid     (wake_valid),
         .wake_node      (wake_node),
         .wake_kind      (wake_kind),
-        .probe_valid    (probe_valid),
-        .probe_buffer   (probe_buffer),
+        .probe_valid    (),
+        .probe_buffer   (),
         .fill_done      (fill_done),
         .wb_valid       (wb_valid),
         .wb_node        (wb_node),
@@ -696,6 +702,57 @@ module itree (
         .gnt_valid      (gnt_valid),
         .gnt_data       (gnt_data)
     );
+
+    // RESULT COPIES FOR THE FETCH UNIT
+    // Each bank's result is registered in the channel at its north edge, and the root
+    // unit's next to it, before the fetch unit uses them. The grant path does not wait for
+    // these copies, and the router delays the walk outcome by the same cycle.
+    reg  [4:0]   copy_valid;
+    reg  [14:0]  copy_kind;
+    reg  [14:0]  copy_op;
+    reg  [9:0]   copy_buffer;
+    reg  [279:0] copy_counter;
+    reg  [3:0]   copy_error;
+
+    always @(posedge clk) begin
+        if (block_rst)
+            copy_valid <= 5'd0;
+        else
+            copy_valid <= {root_rsp_valid, bank_rsp_valid};
+    end
+
+    always @(posedge clk) begin
+        copy_kind    <= {root_rsp_kind, bank_rsp_kind};
+        copy_op      <= {root_rsp_op, bank_rsp_op};
+        copy_buffer  <= {root_rsp_tag[1:0], bank_rsp_tag[61:60], bank_rsp_tag[41:40], bank_rsp_tag[21:20], bank_rsp_tag[1:0]};
+        copy_counter <= {root_rsp_counter, bank_rsp_counter};
+        copy_error   <= bank_rsp_error;
+    end
+
+    reg [2:0]  late_kind;
+    reg [2:0]  late_op;
+    reg [1:0]  late_buffer;
+    reg [55:0] late_counter;
+
+    integer source;
+
+    always @(*) begin
+        late_kind    = 3'd0;
+        late_op      = 3'd0;
+        late_buffer  = 2'd0;
+        late_counter = 56'd0;
+        for (source = 0; source < 5; source = source + 1) begin
+            late_kind    = late_kind    | ({3{copy_valid[source]}}  & copy_kind[3*source +: 3]);
+            late_op      = late_op      | ({3{copy_valid[source]}}  & copy_op[3*source +: 3]);
+            late_buffer  = late_buffer  | ({2{copy_valid[source]}}  & copy_buffer[2*source +: 2]);
+            late_counter = late_counter | ({56{copy_valid[source]}} & copy_counter[56*source +: 56]);
+        end
+    end
+
+    wire late_valid     = |copy_valid;
+    wire late_error     = |(copy_valid[3:0] & copy_error);
+    wire late_probe     = late_valid & fetch_step;
+    wire late_fill_done = late_valid & (late_op == OP_FILL);
 
     // FETCH UNIT
     wire         read_valid;
@@ -734,12 +791,12 @@ module itree (
         .reserve_done    (reserve_done),
         .reserve_outcome (reserve_outcome),
         .reserve_buffer  (reserve_buffer),
-        .probe_valid     (probe_valid),
-        .probe_kind      (res_kind),
-        .probe_resv      (res_resv),
-        .probe_buffer    (probe_buffer),
-        .probe_error     (res_error),
-        .probe_counter   (res_counter),
+        .probe_valid     (late_probe),
+        .probe_kind      (late_kind),
+        .probe_resv      (fetch_outcome),
+        .probe_buffer    (fetch_buffer),
+        .probe_error     (late_error),
+        .probe_counter   (late_counter),
         .upg_valid       (upg_valid),
         .upg_node        (upg_node),
         .upg_counter     (upg_counter),
@@ -752,9 +809,9 @@ module itree (
         .fill_failed     (fill_failed),
         .fill_buffer     (fill_buffer),
         .fill_data       (fill_data),
-        .result_valid    (fill_done),
-        .result_buffer   (res_tag[1:0]),
-        .result_error    (res_error),
+        .result_valid    (late_fill_done),
+        .result_buffer   (late_buffer),
+        .result_error    (late_error),
         .wake_valid      (fetch_wake_valid),
         .wake_node       (fetch_wake_node),
         .wake_kind       (fetch_wake_kind),

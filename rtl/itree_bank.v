@@ -82,7 +82,6 @@ module itree_bank (
     reg          b0_fill_failed;
     reg          b0_merge;
     reg  [511:0] b0_payload;        // fill line, or the DIRTY value in [55:0]
-    wire         b0_payload_clk;
     wire [5:0]   b0_set;
     wire         b0_writer;
     wire         b0_match;
@@ -96,8 +95,13 @@ module itree_bank (
     wire         inject_used;
 
     reg          spare_free;
-    reg  [2:0]   credit_pending;
-    wire [3:0]   credit_total;
+    reg  [2:0]   early_pending;
+    reg  [2:0]   drained_pending;
+    reg          drained_sent;
+    wire [3:0]   early_total;
+    wire [3:0]   drained_total;
+    wire         send_early;
+    wire         send_drained;
 
     wire [111:0] tag_read;
     wire [3:0]   tag_write;
@@ -127,14 +131,10 @@ module itree_bank (
         b0_merge <= req_merge;
     end
 
-    itree_clock_gate u_b0_payload_gate (
-        .clk       (clk),
-        .enable    (req_valid && ((req_op == OP_FILL) || (req_op == OP_DIRTY))),
-        .scan_en   (scan_en),
-        .gated_clk (b0_payload_clk)
-    );
-
-    always @(posedge b0_payload_clk) begin
+    // The B0 payload loads every cycle. A gate enabled from the request pins would sample
+    // them at its own clock pin, which sits far ahead of the register clock that the input
+    // budget counts from. The gates start at B1, where the enable comes from B0 registers.
+    always @(posedge clk) begin
         b0_payload[511:56] <= fill_data[511:56];
         b0_payload[55:0] <= (req_op == OP_DIRTY) ? req_value : fill_data[55:0];
     end
@@ -758,16 +758,27 @@ module itree_bank (
     );
 
     // Credit return, one pulse a cycle
-    assign credit_total = {3'd0, release_b0} + {3'd0, release_b1} + {1'b0, wq_returns} + {1'b0, credit_pending};
+    // A credit whose op took a queue entry of its own (a drained entry or the spare) is
+    // never returned right after another such credit. Each of those ops costs a read and a
+    // drain of the check SRAM, and returning them back to back lets the router issue them in
+    // bursts that leave the drains queued behind the reads. Other credits fill the cycles between.
+    assign early_total = {3'd0, release_b0 && !take_spare} + {3'd0, release_b1} + {1'b0, early_pending};
+    assign drained_total = {3'd0, take_spare} + {1'b0, wq_returns} + {1'b0, drained_pending};
+    assign send_drained = !drained_sent && (drained_total != 4'd0);
+    assign send_early = !send_drained && (early_total != 4'd0);
 
     always @(posedge clk) begin
         if (rst) begin
             wq_credit <= 1'b0;
-            credit_pending <= 3'd0;
+            early_pending <= 3'd0;
+            drained_pending <= 3'd0;
+            drained_sent <= 1'b0;
             spare_free <= 1'b1;
         end else begin
-            wq_credit <= credit_total != 4'd0;
-            credit_pending <= (credit_total == 4'd0) ? 3'd0 : credit_total[2:0] - 3'd1;
+            wq_credit <= send_early || send_drained;
+            early_pending <= early_total[2:0] - {2'd0, send_early};
+            drained_pending <= drained_total[2:0] - {2'd0, send_drained};
+            drained_sent <= send_drained;
             spare_free <= (spare_free && !take_spare) || spare_back || spare_return;
         end
     end

@@ -12,7 +12,7 @@ module itree_fetch (
     output reg  [1:0]   reserve_outcome,   // 0 reserved, 1 already reserved, 2 no buffer
     output reg  [1:0]   reserve_buffer,    // with outcome 0
 
-    input  wire         probe_valid,       // result of a walk-step PROBE
+    input  wire         probe_valid,       // result of a walk-step PROBE, from the result copies
     input  wire [2:0]   probe_kind,        // 2 PROBE_HIT, 3 PROBE_MISS
     input  wire [1:0]   probe_resv,        // outcome carried with the PROBE
     input  wire [1:0]   probe_buffer,      // buffer carried with the PROBE
@@ -32,7 +32,7 @@ module itree_fetch (
     output wire         fill_failed,       // the node failed its MAC check
     output wire [1:0]   fill_buffer,       // the FILL's tag
     output wire [511:0] fill_data,
-    input  wire         result_valid,      // a FILL's DONE on the result bus
+    input  wire         result_valid,      // a FILL's DONE, from the result copies
     input  wire [1:0]   result_buffer,
     input  wire         result_error,      // a failed FILL found no cached copy
 
@@ -115,6 +115,8 @@ module itree_fetch (
     endfunction
 
     // INPUT REGISTERS
+    // Bank results come from registered copies in the channel and are registered again
+    // here, since the copies sit at the banks' north edges, far from the buffers.
     reg         walk_valid_q;
     reg  [29:0] walk_node_q;
     reg         walk_minus_q;
@@ -124,6 +126,9 @@ module itree_fetch (
     reg         probe_hit_q;
     reg         probe_error_q;
     reg  [55:0] probe_counter_q;
+    reg         result_valid_q;
+    reg  [1:0]  result_buffer_q;
+    reg         result_error_q;
     reg         upg_valid_q;
     reg  [29:0] upg_node_q;
     reg         upg_incremented_q;
@@ -136,11 +141,13 @@ module itree_fetch (
 
     always @(posedge clk) begin
         if (rst) begin
-            walk_valid_q  <= 1'b0;
-            probe_valid_q <= 1'b0;
+            walk_valid_q   <= 1'b0;
+            probe_valid_q  <= 1'b0;
+            result_valid_q <= 1'b0;
         end else begin
-            walk_valid_q  <= walk_valid;
-            probe_valid_q <= probe_taken;
+            walk_valid_q   <= walk_valid;
+            probe_valid_q  <= probe_taken;
+            result_valid_q <= result_valid;
         end
     end
 
@@ -152,6 +159,8 @@ module itree_fetch (
         probe_hit_q     <= (probe_kind == KIND_PROBE_HIT);
         probe_error_q   <= probe_error;
         probe_counter_q <= probe_counter;
+        result_buffer_q <= result_buffer;
+        result_error_q  <= result_error;
     end
 
     // The engine's outputs come from across the die, so they are registered here
@@ -462,7 +471,7 @@ module itree_fetch (
             wire sent     = wake_sent[b];
             wire started  = verify_start & (verify_tag == b);
             wire read     = read_taken & (slot_buffer == b);
-            wire returned = result_valid & (result_buffer == b) & issued;
+            wire returned = result_valid_q & (result_buffer_q == b) & issued;
             wire last     = sent & wake_last;
             wire settled  = done | returned;
 
@@ -574,7 +583,7 @@ module itree_fetch (
                     kind <= WAKE_RELEASED;
                 else if (filled)
                     kind <= WAKE_FILL;
-                else if (returned & result_error)
+                else if (returned & result_error_q)
                     kind <= WAKE_ERROR;
                 else if (sent)
                     kind <= WAKE_DIRTY;

@@ -59,6 +59,9 @@ module itree_router (
     output wire          walk_step,         // the result in this cycle is a walk step's
     output wire [1:0]    walk_outcome,
     output wire [1:0]    walk_buffer,
+    output wire          fetch_step,        // the same, a cycle later for the fetch unit
+    output wire [1:0]    fetch_outcome,
+    output wire [1:0]    fetch_buffer,
 
     // CREDITS AND INJECTION
     input  wire [3:0]    wq_credit,
@@ -328,16 +331,18 @@ module itree_router (
     end
 
     // The reservation outcome comes three cycles after walk_valid and is delayed
-    // to meet the walk step's result from the bank or the root unit.
-    reg [4:0] walk_pipe;
-    reg [3:0] outcome_pipe;
-    reg [3:0] buffer_pipe;
+    // to meet the walk step's result from the bank or the root unit. The fetch unit
+    // sees that result a cycle later, through the copies in the channel, and its
+    // outcome is delayed once more.
+    reg [5:0] walk_pipe;
+    reg [5:0] outcome_pipe;
+    reg [5:0] buffer_pipe;
 
     always @(posedge clk) begin
         if (rst)
-            walk_pipe <= 5'd0;
+            walk_pipe <= 6'd0;
         else
-            walk_pipe <= {walk_pipe[3:0], walk_valid};
+            walk_pipe <= {walk_pipe[4:0], walk_valid};
     end
 
     always @(posedge clk) begin
@@ -345,12 +350,15 @@ module itree_router (
             outcome_pipe[1:0] <= reserve_outcome;
             buffer_pipe[1:0]  <= reserve_buffer;
         end
-        outcome_pipe[3:2] <= outcome_pipe[1:0];
-        buffer_pipe[3:2]  <= buffer_pipe[1:0];
+        outcome_pipe[5:2] <= outcome_pipe[3:0];
+        buffer_pipe[5:2]  <= buffer_pipe[3:0];
     end
 
-    assign walk_step    = walk_pipe[4];
-    assign walk_outcome = outcome_pipe[3:2];
-    assign walk_buffer  = buffer_pipe[3:2];
+    assign walk_step     = walk_pipe[4];
+    assign walk_outcome  = outcome_pipe[3:2];
+    assign walk_buffer   = buffer_pipe[3:2];
+    assign fetch_step    = walk_pipe[5];
+    assign fetch_outcome = outcome_pipe[5:4];
+    assign fetch_buffer  = buffer_pipe[5:4];
 
 endmodule
