@@ -39,7 +39,7 @@ set_clock_latency 0 [all_clocks]
 
 # BUILD
 file mkdir $::env(SYNTH_REPORTS)
-synthesize -effort high -stages $::env(SYNTH_STAGES)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
 
 # RESULTS
 report_results > $::env(SYNTH_REPORTS)/results.txt

@@ -12,6 +12,11 @@ THREADS ?= 8
 # The script reads its inputs from the SYNTH_* variables that the Makefile exports.
 SYNTH_CMD = $(SYNTH_EXE) $(ROOT)/tools/synth.tcl
 
+# The scheduler's release loop is deep logic that misses its clock, where the longest search
+# gains most (run 016).
+SYNTH_EFFORT ?= high
+itree_sched_SYNTH_EFFORT ?= max
+
 # LAYOUT
 # The stock flow runs on the place-and-route program, and pictures come from the viewer, because
 # the place-and-route program draws none and the viewer cannot read its databases.
