@@ -81,6 +81,7 @@ $(BUILD)/$(1)/synth/$(1).v: $$($(1)_RTL) $(ROOT)/constraints/$(1)_flow.sdc $(ROO
 	SYNTH_MACRO_LIBS="$$(foreach macro,$$($(1)_MACROS),$(LIB_DIR)/$$(macro).lib) $$(wildcard $$(addsuffix _slow.lib,$$($(1)_VIEWS)))" \
 	SYNTH_LEFS="$(CELL_LEFS) $$(foreach macro,$$($(1)_MACROS),$(PLATFORM_DIR)/lef/$$(macro).lef) $$(wildcard $$(addsuffix .lef,$$($(1)_VIEWS)))" \
 	SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_EFFORT=$$(or $$($(1)_SYNTH_EFFORT),$(SYNTH_EFFORT)) \
 	SYNTH_SDC=$(ROOT)/constraints/$(1)_flow.sdc \
 	SYNTH_STAGES=$(BUILD)/$(1)/synth/stages \
 	SYNTH_REPORTS=$(BUILD)/$(1)/synth/reports \

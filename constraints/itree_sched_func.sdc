@@ -15,6 +15,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Input minimums stay at 0. The top's launching flop gives at least 21 ps at FF (DFFHQNx1 or
+# SDFHx1 in SLVT, 0.95 early derate), but sign-off lets a port register be clocked 58.8 ps (5% of
+# the period) from the mean arrival, so a positive minimum could hide a hold miss.
+
 # RESET
 # The last register of the top's reset pipeline stands beside the pin, so the scheduler keeps
 # most of the cycle to spread the reset.

@@ -8,3 +8,10 @@ run,id,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 009,bank-second-netlist,itree_bank,place,16.0,0.0,-5.7,0.0989,,12281.2,34496
 010,sched-second-outline,itree_sched,place,-117.8,-46385.2,-17.6,0.0996,,3035.1,23870
 011,top-second-netlist,itree,place,-1153.7,-147586.5,2.6,0.0995,,113205.9,59026
+012,bank-third-netlist,itree_bank,place,9.8,0.0,-4.3,0.0999,,12275.4,34472
+013,bank-third-53pct,itree_bank,place,24.9,0.0,-4.4,0.0988,,12271.1,34378
+014,sched-path-groups,itree_sched,place,-117.8,-46385.2,-17.6,0.0996,,3035.1,23870
+015,top-third-netlist,itree,place,-1331.4,-234378.1,3.7,0.0997,,110554.9,57428
+016,sched-synthesis-effort,itree_sched,place,-100.4,-15875.6,-17.2,0.0996,,3062.7,23718
+017,top-second-sched-view,itree,place,-418.2,-115610.6,2.6,0.0988,,110660.0,57301
+018,bank-fourth-netlist,itree_bank,place,10.4,0.0,-4.4,0.0996,,12274.5,34204

@@ -24,8 +24,8 @@ export GDS_ALLOW_EMPTY  = fakeram.*
 # FLOORPLAN
 # The core is on the row and site grid, 1.08 um inside the die, and sized for about 53%
 # utilization after placement.
-export DIE_AREA  = 0 0 128.52 190.62
-export CORE_AREA = 1.08 1.08 127.44 189.54
+export DIE_AREA  = 0 0 128.52 185.49
+export CORE_AREA = 1.08 1.08 127.44 184.41
 
 export POST_FLOORPLAN_TCL  = $(ITREE_ROOT)/flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ITREE_ROOT)/flow/scripts/bank_macros.tcl
