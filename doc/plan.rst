@@ -122,8 +122,16 @@ Router
   FILL. An INC check issued right after an INC check of the same node spends
   none and is marked as a merge for the bank, because it either joins that
   one's queue entry or is rejected as that one was. A FILL also needs a free
-  write-back buffer, reserved at issue and given back by the FILL's DONE when
-  it brings no victim. A FILL carries its fill buffer as its tag.
+  write-back buffer. The router counts the free buffers itself, takes one at
+  issue and adds those that the write-back unit gives back. A FILL carries its
+  fill buffer as its tag.
+
+  The router decides a FILL from a copy of the fetch unit's request registers,
+  taken at the north band, and from its own registers only. It answers with a
+  registered grant, or with a refusal while the upgrade engine holds the node
+  or has incremented its parent and the request is clean. The copy is ignored
+  for three cycles after an answer, until the fetch unit has formed its next
+  request, so a FILL can issue at most every fourth cycle.
 
   A check whose ``chk_block`` was seen low keeps that clearance while it waits
   for a credit or a higher priority, so the filter does not cost a cycle
@@ -157,9 +165,12 @@ Fetch unit
   own, and the reservation is made in the next, so the outcome reaches the
   router three cycles after the walk step. The unit adds the node's memory
   address, sends the link read with the buffer as tag, frames the verify,
-  compares the MAC and issues the FILL. The FILL request to the router comes
-  from a register, which costs a cycle of fill latency. A read waits while a
-  write-back buffer holds an unsent write of the same node.
+  compares the MAC and issues the FILL. The FILL request, its dirty choice and
+  its 512-bit data are registered here and held until the router's answer
+  arrives, and the data register drives the banks' ``fill_data`` pins. The
+  copy at the router and the answer's way back cost one cycle before the issue
+  and two after it. A read waits while a write-back buffer holds an unsent
+  write of the same node.
 
   Every buffer that issued a FILL keeps its node until the FILL's DONE is
   back and its wakes are sent, and then for 12 cycles more. A walk step picked just before the fill wake reaches
@@ -178,7 +189,9 @@ Fetch unit
   the router.
 
 Write-back unit
-  Two write-back buffers filled from a FILL's victim over the south bus. The
+  Two write-back buffers filled from a FILL's victim over the south bus. A
+  buffer is given back to the router by a registered count when its write has
+  gone out, or when a FILL's DONE from the result copies brought no victim. The
   unit frames the sign with the parent counter stored in the victim's MAC
   field and sends the link write with the MAC, inverted when the victim is
   poisoned. The first poisoned node id is latched for ERR_NODE.
@@ -201,8 +214,9 @@ Ring node and registers
 
 Reset synchronizers and sequencer
   One ``itree_reset_sync`` per reset and clock (``por_n`` and ``rst_n`` on
-  ``clk``, ``ring_rst_n`` on ``ring_clk`` and a copy on ``clk``) and the
-  sequencer described in `Resets`_.
+  ``clk``, ``ring_rst_n`` on ``ring_clk`` and a copy on ``clk``), with two
+  more pairs for ``por_n`` and ``rst_n`` at the check port and at the link and
+  MAC ports, and the sequencer described in `Resets`_.
 
 Bank partition
 --------------
@@ -467,19 +481,23 @@ Resets
 Every reset is asserted asynchronously at the port and released through a
 two-flop ``itree_reset_sync``. The logic behind it resets synchronously,
 because ASAP7 scan flops have no asynchronous reset. ``chk_ready`` is gated
-by the synchronizer output, so no check is taken at the edge that samples a
-reset. The port valid registers (``gnt_valid``, ``md_req_valid``,
-``mac_req_valid`` and ``ring_out_valid``) and the registers that sample
-``md_req_credit``, ``md_rsp_valid`` and ``mac_rsp_valid`` clear straight from
-the synchronizer outputs. They are low from the first edge in reset, and the
-inputs are sampled again from the third edge after release. No logic sits on
-the reset pins ahead of the synchronizers. In simulation a reset that is low
+by the outputs of a synchronizer pair at the west edge, so no check is taken
+at the edge that samples a reset. The port valid registers (``gnt_valid``,
+``md_req_valid``, ``mac_req_valid`` and ``ring_out_valid``) and the registers
+that sample ``md_req_credit``, ``md_rsp_valid`` and ``mac_rsp_valid`` clear
+straight from the outputs of the synchronizers at their own edge. They are
+low from the first edge in reset, and the inputs are sampled again from the
+third edge after release. No logic sits on the reset pins ahead of the
+synchronizers. In simulation a reset that is low
 from time zero gives the synchronizer no falling edge, so it clears at its
 first edge and the port registers at the second, and the testbench judges the
 first reset from its third edge. The register block clears its core
 registers and holds writes from local copies one edge later, which keeps the
 wide reset nets off the write decode. The partition reset is registered three
-times on its way (twice in the top, once at the partition input).
+times on its way (twice in the top, once at the partition input), and each
+partition has its own second register. The rest of the top's logic resets from
+two registered copies of the sequencer's reset, one for the north band and one
+for the south band, so it is cleared one edge after the port registers.
 
 ``por_n`` clears everything in the core domain at once, including the
 records of outstanding link and MAC tags, the MAC frame state and both
@@ -488,18 +506,18 @@ credit counts. The data path and the MAC engine are reset with it, and
 and root counters are cleared in 64 cycles with ``chk_ready`` low, and four
 response credits are returned.
 
-``rst_n`` alone starts the sequencer. The top's own logic is held in reset
-from the first edge until the end of the clear, which stops grants and new
-checks and drops the checks in flight and the unsent write-backs. Link reads
-and MAC frames stop, a MAC frame already started is completed, and every
-outstanding read response and MAC result is taken and discarded, with a
-response credit for each read. The partitions and the rest of the core are
-then reset except the credit counts, the base registers and ERR_NODE, and the
-tag SRAMs and root counters are cleared. The sequencer and its tag records
-are reset only by ``por_n``, so that a power-up state cannot make it wait for
-a response that was never requested. Once started, it finishes the drain even
-if ``rst_n`` rises early. Register writes wait at the handshake until it is
-done.
+``rst_n`` alone starts the sequencer. Grants, new checks, link reads and new
+MAC frames stop from the first edge. The top's own logic is held in reset
+from the second edge until one edge after the end of the clear, which drops
+the checks in flight and the unsent write-backs. A MAC frame already started
+is completed, and every outstanding read response and MAC result is taken
+and discarded, with a response credit for each read. The partitions and the
+rest of the core are then reset except the credit counts, the base registers
+and ERR_NODE, and the tag SRAMs and root counters are cleared. The sequencer
+and its tag records are reset only by ``por_n``, so that a power-up state
+cannot make it wait for a response that was never requested. Once started,
+it finishes the drain even if ``rst_n`` rises early. Register writes wait at
+the handshake until it is done.
 
 ``ring_rst_n`` resets the ring node and the ring side of the handshake. A
 core-domain copy clears only the core side of the handshake, so traffic goes
@@ -646,7 +664,8 @@ edge (est.). Every port is therefore registered next to its edge.
      - 4.7 ns
 
 A crossing of the top takes a full cycle between a register at a partition
-edge and one at its destination.
+edge and one at its destination. The same holds between the south and north
+bands, so every signal between them leaves a register and arrives at one.
 
 .. list-table:: Hit latency without contention
    :header-rows: 1

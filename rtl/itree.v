@@ -54,16 +54,21 @@ module itree (
     localparam [2:0] OP_FILL = 3'd5;
 
     // RESETS
-    wire chk_enable;
-    wire quiesce;
-    wire por;
-    wire block_rst;
-    wire rst;
-    wire clear;
-    wire ring_core_rst;
-    wire ring_rst;
-    wire link_idle;
-    wire mac_idle;
+    wire       chk_enable;
+    wire       grant_rst;
+    wire       por;
+    wire       block_rst;
+    wire       north_rst;
+    wire       south_rst;
+    wire       port_por;
+    wire       port_quiesce;
+    wire [3:0] bank_rst;
+    wire       sched_rst;
+    wire       clear;
+    wire       ring_core_rst;
+    wire       ring_rst;
+    wire       link_idle;
+    wire       mac_idle;
 
     itree_reset_ctrl u_reset_ctrl (
         .clk           (clk),
@@ -74,10 +79,15 @@ module itree (
         .link_idle     (link_idle),
         .mac_idle      (mac_idle),
         .chk_enable    (chk_enable),
-        .quiesce       (quiesce),
+        .grant_rst     (grant_rst),
         .por           (por),
         .block_rst     (block_rst),
-        .rst           (rst),
+        .north_rst     (north_rst),
+        .south_rst     (south_rst),
+        .port_por      (port_por),
+        .port_quiesce  (port_quiesce),
+        .bank_rst      (bank_rst),
+        .sched_rst     (sched_rst),
         .clear         (clear),
         .ring_core_rst (ring_core_rst),
         .ring_rst      (ring_rst)
@@ -156,7 +166,7 @@ module itree (
 
     itree_intake u_intake (
         .clk          (clk),
-        .rst          (block_rst),
+        .rst          (north_rst),
         .scan_en      (scan_en),
         .chk_enable   (chk_enable),
         .chk_valid    (chk_valid),
@@ -223,7 +233,7 @@ module itree (
 
     itree_sched u_sched (
         .clk             (clk),
-        .rst             (rst),
+        .rst             (sched_rst),
         .scan_en         (scan_en),
         .scan_in         (scan_in[9:8]),
         .scan_out        (),
@@ -271,15 +281,15 @@ module itree (
 
     // ROUTER
     wire         fill_valid;
-    wire         fill_ready;
     wire [29:0]  fill_node;
     wire [1:0]   fill_bank;
     wire         fill_dirty;
     wire         fill_failed;
     wire [1:0]   fill_buffer;
     wire [511:0] fill_data;
-    wire         wb_avail;
-    wire         wb_reserve;
+    wire         fill_grant;
+    wire         fill_refuse;
+    wire [1:0]   wb_return;
 
     wire         walk_valid;
     wire [29:0]  walk_node;
@@ -307,7 +317,6 @@ module itree (
     wire [3:0]   bank_req_fill_dirty;
     wire [3:0]   bank_req_fill_failed;
     wire [3:0]   bank_req_merge;
-    wire [511:0] bank_fill_data;
     wire [3:0]   bank_inj_arm;
 
     wire         root_req_valid;
@@ -322,7 +331,7 @@ module itree (
 
     itree_router u_router (
         .clk             (clk),
-        .rst             (block_rst),
+        .rst             (north_rst),
         .scan_en         (scan_en),
         .check_valid     (check_valid),
         .check_fresh     (check_fresh),
@@ -352,15 +361,17 @@ module itree (
         .err_valid       (retire_valid),
         .err_id          (retire_id),
         .fill_valid      (fill_valid),
-        .fill_ready      (fill_ready),
         .fill_node       (fill_node),
         .fill_bank       (fill_bank),
         .fill_dirty      (fill_dirty),
         .fill_failed     (fill_failed),
         .fill_buffer     (fill_buffer),
-        .fill_data       (fill_data),
-        .wb_avail        (wb_avail),
-        .wb_reserve      (wb_reserve),
+        .fill_grant      (fill_grant),
+        .fill_refuse     (fill_refuse),
+        .wb_return       (wb_return),
+        .upg_valid       (upg_valid),
+        .upg_node        (upg_node),
+        .upg_incremented (upg_incremented),
         .walk_valid      (walk_valid),
         .walk_node       (walk_node),
         .walk_minus      (walk_minus),
@@ -387,7 +398,6 @@ module itree (
         .bank_fill_dirty (bank_req_fill_dirty),
         .bank_fill_failed (bank_req_fill_failed),
         .bank_merge      (bank_req_merge),
-        .bank_fill_data  (bank_fill_data),
         .bank_inj_arm    (bank_inj_arm),
         .root_valid      (root_req_valid),
         .root_op         (root_req_op),
@@ -417,7 +427,7 @@ module itree (
 
     itree_bank u_bank0 (
         .clk            (clk),
-        .rst            (rst),
+        .rst            (bank_rst[0]),
         .scan_en        (scan_en),
         .scan_in        (scan_in[1:0]),
         .scan_out       (),
@@ -431,7 +441,7 @@ module itree (
         .req_fill_dirty (bank_req_fill_dirty[0]),
         .req_fill_failed (bank_req_fill_failed[0]),
         .req_merge      (bank_req_merge[0]),
-        .fill_data      (bank_fill_data),
+        .fill_data      (fill_data),
         .inj_arm        (bank_inj_arm[0]),
         .inj_word       (inj_word),
         .inj_double     (inj_double),
@@ -455,7 +465,7 @@ module itree (
 
     itree_bank u_bank1 (
         .clk            (clk),
-        .rst            (rst),
+        .rst            (bank_rst[1]),
         .scan_en        (scan_en),
         .scan_in        (scan_in[3:2]),
         .scan_out       (),
@@ -469,7 +479,7 @@ module itree (
         .req_fill_dirty (bank_req_fill_dirty[1]),
         .req_fill_failed (bank_req_fill_failed[1]),
         .req_merge      (bank_req_merge[1]),
-        .fill_data      (bank_fill_data),
+        .fill_data      (fill_data),
         .inj_arm        (bank_inj_arm[1]),
         .inj_word       (inj_word),
         .inj_double     (inj_double),
@@ -493,7 +503,7 @@ module itree (
 
     itree_bank u_bank2 (
         .clk            (clk),
-        .rst            (rst),
+        .rst            (bank_rst[2]),
         .scan_en        (scan_en),
         .scan_in        (scan_in[5:4]),
         .scan_out       (),
@@ -507,7 +517,7 @@ module itree (
         .req_fill_dirty (bank_req_fill_dirty[2]),
         .req_fill_failed (bank_req_fill_failed[2]),
         .req_merge      (bank_req_merge[2]),
-        .fill_data      (bank_fill_data),
+        .fill_data      (fill_data),
         .inj_arm        (bank_inj_arm[2]),
         .inj_word       (inj_word),
         .inj_double     (inj_double),
@@ -531,7 +541,7 @@ module itree (
 
     itree_bank u_bank3 (
         .clk            (clk),
-        .rst            (rst),
+        .rst            (bank_rst[3]),
         .scan_en        (scan_en),
         .scan_in        (scan_in[7:6]),
         .scan_out       (),
@@ -545,7 +555,7 @@ module itree (
         .req_fill_dirty (bank_req_fill_dirty[3]),
         .req_fill_failed (bank_req_fill_failed[3]),
         .req_merge      (bank_req_merge[3]),
-        .fill_data      (bank_fill_data),
+        .fill_data      (fill_data),
         .inj_arm        (bank_inj_arm[3]),
         .inj_word       (inj_word),
         .inj_double     (inj_double),
@@ -595,7 +605,7 @@ module itree (
 
     itree_root u_root (
         .clk                (clk),
-        .rst                (block_rst),
+        .rst                (north_rst),
         .scan_en            (scan_en),
         .req_valid          (root_req_valid),
         .req_op             (root_req_op),
@@ -628,7 +638,7 @@ module itree (
 
     itree_direct u_direct (
         .clk          (clk),
-        .rst          (block_rst),
+        .rst          (north_rst),
         .issue_valid  (direct_issue_valid),
         .issue_status (direct_issue_status),
         .issue_id     (direct_issue_id),
@@ -638,7 +648,6 @@ module itree (
     );
 
     // RESULTS
-    wire         fill_done;
     wire         wb_valid;
     wire [29:0]  wb_node;
     wire [511:0] wb_data;
@@ -646,7 +655,8 @@ module itree (
 
     itree_result u_result (
         .clk            (clk),
-        .rst            (block_rst),
+        .rst            (north_rst),
+        .grant_rst      (grant_rst),
         .scan_en        (scan_en),
         .bank_valid     (bank_rsp_valid),
         .bank_kind      (bank_rsp_kind),
@@ -694,7 +704,6 @@ module itree (
         .wake_kind      (wake_kind),
         .probe_valid    (),
         .probe_buffer   (),
-        .fill_done      (fill_done),
         .wb_valid       (wb_valid),
         .wb_node        (wb_node),
         .wb_data        (wb_data),
@@ -715,7 +724,7 @@ module itree (
     reg  [3:0]   copy_error;
 
     always @(posedge clk) begin
-        if (block_rst)
+        if (north_rst)
             copy_valid <= 5'd0;
         else
             copy_valid <= {root_rsp_valid, bank_rsp_valid};
@@ -782,7 +791,7 @@ module itree (
 
     itree_fetch u_fetch (
         .clk             (clk),
-        .rst             (block_rst),
+        .rst             (south_rst),
         .scan_en         (scan_en),
         .walk_valid      (walk_valid),
         .walk_node       (walk_node),
@@ -802,13 +811,14 @@ module itree (
         .upg_counter     (upg_counter),
         .upg_incremented (upg_incremented),
         .fill_valid      (fill_valid),
-        .fill_ready      (fill_ready),
         .fill_node       (fill_node),
         .fill_bank       (fill_bank),
         .fill_dirty      (fill_dirty),
         .fill_failed     (fill_failed),
         .fill_buffer     (fill_buffer),
         .fill_data       (fill_data),
+        .fill_grant      (fill_grant),
+        .fill_refuse     (fill_refuse),
         .result_valid    (late_fill_done),
         .result_buffer   (late_buffer),
         .result_error    (late_error),
@@ -847,12 +857,11 @@ module itree (
 
     itree_writeback u_writeback (
         .clk          (clk),
-        .rst          (block_rst),
-        .por          (por),
+        .rst          (south_rst),
+        .por          (port_por),
         .scan_en      (scan_en),
-        .wb_avail     (wb_avail),
-        .wb_reserve   (wb_reserve),
-        .fill_done    (fill_done),
+        .wb_return    (wb_return),
+        .fill_done    (late_fill_done),
         .wb_valid     (wb_valid),
         .wb_node      (wb_node),
         .wb_data      (wb_data),
@@ -880,9 +889,9 @@ module itree (
     // LINK AND MAC PORTS
     itree_link u_link (
         .clk            (clk),
-        .por            (por),
-        .block_rst      (block_rst),
-        .quiesce        (quiesce),
+        .por            (port_por),
+        .block_rst      (south_rst),
+        .quiesce        (port_quiesce),
         .scan_en        (scan_en),
         .tree_base      (tree_base),
         .read_valid     (read_valid),
@@ -912,8 +921,8 @@ module itree (
 
     itree_mac_port u_mac_port (
         .clk           (clk),
-        .por           (por),
-        .quiesce       (quiesce),
+        .por           (port_por),
+        .quiesce       (port_quiesce),
         .scan_en       (scan_en),
         .channel       (ring_node_id),
         .verify_valid  (verify_valid),

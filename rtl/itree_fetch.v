@@ -24,14 +24,15 @@ module itree_fetch (
     input  wire [55:0]  upg_counter,
     input  wire         upg_incremented,
 
-    output wire         fill_valid,        // FILL request to the router
-    input  wire         fill_ready,
-    output wire [29:0]  fill_node,
-    output wire [1:0]   fill_bank,
-    output wire         fill_dirty,
-    output wire         fill_failed,       // the node failed its MAC check
-    output wire [1:0]   fill_buffer,       // the FILL's tag
-    output wire [511:0] fill_data,
+    output reg          fill_valid,        // FILL request to the router
+    output reg  [29:0]  fill_node,
+    output reg  [1:0]   fill_bank,
+    output reg          fill_dirty,
+    output reg          fill_failed,       // the node failed its MAC check
+    output reg  [1:0]   fill_buffer,       // the FILL's tag
+    output reg  [511:0] fill_data,         // to the banks' fill pins
+    input  wire         fill_grant,        // from the router, a cycle after its issue
+    input  wire         fill_refuse,
     input  wire         result_valid,      // a FILL's DONE, from the result copies
     input  wire [1:0]   result_buffer,
     input  wire         result_error,      // a failed FILL found no cached copy
@@ -237,7 +238,8 @@ module itree_fetch (
     reg  [29:0] walk_node_b;
     reg         walk_minus_b;
     reg  [55:0] walk_value_b;
-    reg  [55:0] walk_previous_b;
+    reg  [27:0] walk_previous_b;  // low half of walk_value - 1
+    reg         walk_borrow_b;
     reg  [3:0]  match_b;
     reg         repeat_b;
     reg  [55:0] minus_value;      // new parent counter of the engine's own fetch
@@ -263,7 +265,8 @@ module itree_fetch (
         walk_node_b     <= walk_node_q;
         walk_minus_b    <= walk_minus_q;
         walk_value_b    <= walk_value_q;
-        walk_previous_b <= walk_value_q - 56'd1;
+        walk_previous_b <= walk_value_q[27:0] - 28'd1;
+        walk_borrow_b   <= (walk_value_q[27:0] == 28'd0);
         match_b         <= walk_match & in_use;
         repeat_b        <= repeat_a;
     end
@@ -278,7 +281,7 @@ module itree_fetch (
             reserve_outcome <= 2'd2;
         if (reserve_ok & walk_minus_b) begin
             minus_value    <= walk_value_b;
-            minus_previous <= walk_previous_b;
+            minus_previous <= {walk_value_b[55:28] - {27'd0, walk_borrow_b}, walk_previous_b};
         end
     end
 
@@ -346,74 +349,88 @@ module itree_fetch (
     wire answer_equal = (answer_expected == answer_mac);
 
     // FILL REQUEST
-    // The request to the router comes from a register, so that the router's issue
-    // decision does not wait for the buffer states. A fill of the engine's node
-    // waits while the engine holds it and has not yet incremented the parent,
-    // because it would otherwise install clean after the engine's DIRTY has missed.
-    reg        request_valid;
-    reg  [1:0] request_buffer;
-    reg [29:0] request_node;
-    reg  [1:0] request_bank;
-    reg        request_failed;
+    // The request, its data and its dirty choice are registered here and stay
+    // until the router's answer comes back, because the router decides from a
+    // copy of these registers. A refused request is formed again from the
+    // buffers. Buffers that the engine holds are not picked, since the router
+    // would refuse them.
+    reg        grant_q;
+    reg        refuse_q;
     reg  [1:0] fill_turn;
-
-    wire        request_held = engine_hold_all[request_buffer];
-    wire        fill_taken   = fill_valid & fill_ready;
-    wire [3:0]  request_mask = {4{request_valid}} & (4'd1 << request_buffer);
-    wire [3:0]  fill_mask    = is_fill & ~engine_hold_all & ~request_mask;
-    wire [1:0]  fill_pick    = pick_from(fill_mask, fill_turn);
-    wire        request_load = !request_valid | fill_taken | request_held;
-    wire [29:0] pick_node    = node_all[30*fill_pick +: 30];
 
     always @(posedge clk) begin
         if (rst) begin
-            request_valid <= 1'b0;
-            fill_turn     <= 2'd0;
+            grant_q  <= 1'b0;
+            refuse_q <= 1'b0;
+        end else begin
+            grant_q  <= fill_grant;
+            refuse_q <= fill_refuse;
+        end
+    end
+
+    wire [3:0]  fill_select  = {4{fill_valid}} & (4'd1 << fill_buffer);
+    wire [3:0]  fill_mask    = is_fill & ~engine_hold_all & ~fill_select;
+    wire [1:0]  fill_pick    = pick_from(fill_mask, fill_turn);
+    wire        fill_any     = |fill_mask;
+    wire        request_load = !fill_valid | grant_q | refuse_q;
+    wire        fill_taken   = grant_q;
+    wire [29:0] pick_node    = node_all[30*fill_pick +: 30];
+    wire        pick_minus   = minus_all[fill_pick];
+    wire        pick_dirty   = pick_minus | engine_dirty_all[fill_pick];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            fill_valid <= 1'b0;
+            fill_turn  <= 2'd0;
         end else if (request_load) begin
-            request_valid <= |fill_mask;
-            if (|fill_mask)
+            fill_valid <= fill_any;
+            if (fill_any)
                 fill_turn <= fill_pick + 2'd1;
         end
     end
 
     always @(posedge clk) begin
         if (request_load) begin
-            request_buffer <= fill_pick;
-            request_node   <= pick_node;
-            request_bank   <= pick_node[1:0] ^ pick_node[29:28];
-            request_failed <= failed_all[fill_pick];
+            fill_buffer <= fill_pick;
+            fill_node   <= pick_node;
+            fill_bank   <= pick_node[1:0] ^ pick_node[29:28];
+            fill_failed <= failed_all[fill_pick];
+            fill_dirty  <= pick_dirty;
         end
     end
-
-    wire [3:0] fill_select = request_mask;
-
-    assign fill_valid = request_valid & !request_held;
-    assign fill_node  = request_node;
-    assign fill_bank  = request_bank;
-    assign fill_dirty = minus_all[request_buffer] | engine_dirty_all[request_buffer];
 
     // A node that fails its MAC check still goes out as a failed FILL, because
     // the memory copy of a cached node can be older than the cached line. The
     // bank drops it if the node is present and refuses it otherwise, and the
     // buffer holds its wake until that result comes back.
-    assign fill_failed = request_failed;
-    assign fill_buffer = request_buffer;
 
-    // A zero install selects no buffer, so its counters and MAC read as 0.
-    wire [511:0] fill_source = ({512{fill_select[0] & !zero_all[0]}} & data_all[511:0])
-                             | ({512{fill_select[1] & !zero_all[1]}} & data_all[1023:512])
-                             | ({512{fill_select[2] & !zero_all[2]}} & data_all[1535:1024])
-                             | ({512{fill_select[3] & !zero_all[3]}} & data_all[2047:1536]);
-
-    // A dirty install stores the new parent counter in the MAC field.
-    wire [63:0] dirty_field = {8'd0, minus_all[request_buffer] ? minus_value : upg_counter_q};
+    // FILL DATA
+    // A zero install reads as 0, and a dirty install stores the new parent
+    // counter in the MAC field. The bank takes the data two cycles after the
+    // router's issue, and the next request loads only after the answer.
+    wire [511:0] pick_data   = data_all[512*fill_pick +: 512] & {512{!zero_all[fill_pick]}};
+    wire [63:0]  dirty_field = {8'd0, pick_minus ? minus_value : upg_counter_q};
+    wire [511:0] pick_fill;
 
     generate
         for (w = 0; w < 8; w = w + 1) begin : g_fill_word
-            assign fill_data[64*w+55:64*w]    = fill_source[64*w+55:64*w];
-            assign fill_data[64*w+63:64*w+56] = fill_dirty ? dirty_field[8*w+7:8*w] : fill_source[64*w+63:64*w+56];
+            assign pick_fill[64*w+55:64*w]    = pick_data[64*w+55:64*w];
+            assign pick_fill[64*w+63:64*w+56] = pick_dirty ? dirty_field[8*w+7:8*w] : pick_data[64*w+63:64*w+56];
         end
     endgenerate
+
+    wire fill_data_clk;
+
+    itree_clock_gate u_fill_data_gate (
+        .clk       (clk),
+        .enable    (request_load & fill_any),
+        .scan_en   (scan_en),
+        .gated_clk (fill_data_clk)
+    );
+
+    always @(posedge fill_data_clk) begin
+        fill_data <= pick_fill;
+    end
 
     // WAKES
     wire [1:0] wake_pick = pick_from(is_wake, 2'd0);

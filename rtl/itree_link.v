@@ -22,7 +22,7 @@ module itree_link (
     output reg          response_valid,    // a fill buffer was loaded at the last edge
     output reg  [1:0]   response_tag,
     input  wire [3:0]   buffer_release,    // fill buffer i is free again
-    output wire         link_idle,
+    output reg          link_idle,
 
     output reg          md_req_valid,
     output reg          md_req_write,
@@ -184,7 +184,9 @@ module itree_link (
         end
     end
 
-    assign link_idle = (outstanding == 4'd0);
+    always @(posedge clk) begin
+        link_idle <= (outstanding == 4'd0);
+    end
 
     // RESPONSE CREDITS
     // After por_n the four initial credits go out one per cycle.

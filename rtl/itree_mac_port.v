@@ -20,7 +20,7 @@ module itree_mac_port (
     output reg          answer_valid,
     output reg  [2:0]   answer_tag,
     output reg  [63:0]  answer_mac,
-    output wire         mac_idle,
+    output reg          mac_idle,
 
     output reg          mac_req_valid,
     input  wire         mac_req_ready,
@@ -138,6 +138,8 @@ module itree_mac_port (
             outstanding <= (outstanding | started) & ~answered;
     end
 
-    assign mac_idle = !frame_open & !mac_req_valid & (outstanding == 6'd0);
+    always @(posedge clk) begin
+        mac_idle <= !frame_open & !mac_req_valid & (outstanding == 6'd0);
+    end
 
 endmodule

@@ -5,13 +5,18 @@ module itree_reset_ctrl (
     input  wire       por_n,
     input  wire       rst_n,
     input  wire       ring_rst_n,
-    input  wire       link_idle,      // no link read outstanding
-    input  wire       mac_idle,       // no MAC frame open, no MAC answer outstanding
+    input  wire       link_idle,      // no link read outstanding, registered
+    input  wire       mac_idle,       // no MAC frame open, no MAC answer outstanding, registered
     output wire       chk_enable,     // checks may be taken; falls asynchronously with por_n or rst_n
-    output wire       quiesce,        // send no new link request or MAC frame
+    output wire       grant_rst,      // clears the grant register from the first edge of a core reset
     output wire       por,            // power-on reset, active high, from the synchronizer
     output wire       block_rst,      // clear of the top's own logic, from the first edge of a core reset
-    output wire       rst,            // partition reset, two registers after the sequencer
+    output reg        north_rst,      // block_rst a cycle later, for the north band
+    output reg        south_rst,      // block_rst a cycle later, for the south band
+    output wire       port_por,       // por_n for the link and MAC ports, from their synchronizer
+    output wire       port_quiesce,   // send no new link request or MAC frame
+    output reg  [3:0] bank_rst,       // partition resets, two registers after the sequencer
+    output reg        sched_rst,
     output reg        clear,          // root counter clear, high for 64 cycles
     output reg        ring_core_rst,  // core-domain copy of ring_rst_n, active high
     output wire       ring_rst        // ring node reset, ring_clk domain, from the synchronizer
@@ -28,8 +33,16 @@ module itree_reset_ctrl (
     localparam [6:0] SWEEP_LAST  = 7'd65;
 
     // SYNCHRONIZERS
+    // The sequencer, the check port and the link and MAC ports each have their
+    // own pair for por_n and rst_n. Ports that must be quiet from the first
+    // edge of a reset then clear from a synchronizer next to them, and no
+    // reset net crosses the die within a cycle.
     wire por_sync_n;
     wire rst_sync_n;
+    wire por_west_n;
+    wire rst_west_n;
+    wire por_port_n;
+    wire rst_port_n;
     wire ring_sync_n;
     wire ring_core_sync_n;
 
@@ -43,6 +56,30 @@ module itree_reset_ctrl (
         .clk         (clk),
         .reset_in_n  (rst_n),
         .reset_out_n (rst_sync_n)
+    );
+
+    itree_reset_sync u_por_west_sync (
+        .clk         (clk),
+        .reset_in_n  (por_n),
+        .reset_out_n (por_west_n)
+    );
+
+    itree_reset_sync u_rst_west_sync (
+        .clk         (clk),
+        .reset_in_n  (rst_n),
+        .reset_out_n (rst_west_n)
+    );
+
+    itree_reset_sync u_por_port_sync (
+        .clk         (clk),
+        .reset_in_n  (por_n),
+        .reset_out_n (por_port_n)
+    );
+
+    itree_reset_sync u_rst_port_sync (
+        .clk         (clk),
+        .reset_in_n  (rst_n),
+        .reset_out_n (rst_port_n)
     );
 
     itree_reset_sync u_ring_core_sync (
@@ -102,23 +139,40 @@ module itree_reset_ctrl (
     // OUTPUTS
     reg block_hold;
     reg rst_stage;
-    reg rst_out;
+    reg quiesce_hold;
 
     always @(posedge clk) begin
         running    <= !por & (state == STATE_RUN) & rst_sync_n;
         block_hold <= por | (state != STATE_RUN);
         clear      <= !por & (state == STATE_CLEAR) & (count >= SWEEP_FIRST) & (count <= SWEEP_LAST);
         rst_stage  <= por | (state == STATE_CLEAR);
-        rst_out    <= rst_stage;
     end
 
     // The top's logic is held through the drain as well, so checks in flight
     // get no grant and unsent write-backs are dropped.
     wire core_reset = por | !rst_sync_n;
+    wire quiesce    = core_reset | (state != STATE_RUN);
 
-    assign quiesce    = core_reset | (state != STATE_RUN);
-    assign block_rst  = core_reset | block_hold;
-    assign rst        = rst_out;
-    assign chk_enable = por_sync_n & rst_sync_n & running;
+    assign block_rst = core_reset | block_hold;
+
+    // RESET TREE
+    // One register for each band and partition. The copies of block_rst and
+    // quiesce take over from the synchronizers at the first edge, so the
+    // port resets never drop for a cycle.
+    reg running_west;
+
+    always @(posedge clk) begin
+        north_rst    <= block_rst;
+        south_rst    <= block_rst;
+        quiesce_hold <= quiesce;
+        running_west <= running;
+        bank_rst     <= {4{rst_stage}};
+        sched_rst    <= rst_stage;
+    end
+
+    assign chk_enable   = por_west_n & rst_west_n & running_west;
+    assign grant_rst    = !por_west_n | !rst_west_n | north_rst;
+    assign port_por     = !por_port_n;
+    assign port_quiesce = !por_port_n | !rst_port_n | quiesce_hold;
 
 endmodule

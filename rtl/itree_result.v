@@ -2,6 +2,7 @@
 module itree_result (
     input  wire         clk,
     input  wire         rst,
+    input  wire         grant_rst,          // clears gnt_valid from the first edge of a reset
     input  wire         scan_en,
 
     // BANK RESULTS (bank i in slice i)
@@ -65,7 +66,6 @@ module itree_result (
     // FETCH AND WRITE-BACK
     output wire         probe_valid,
     output wire [1:0]   probe_buffer,
-    output wire         fill_done,
     output wire         wb_valid,
     output wire [29:0]  wb_node,
     output wire [511:0] wb_data,
@@ -77,7 +77,6 @@ module itree_result (
 );
 
     localparam OP_DIRTY   = 3'd4;
-    localparam OP_FILL    = 3'd5;
     localparam KIND_GRANT = 3'd0;
     localparam KIND_DONE  = 3'd4;
 
@@ -145,7 +144,6 @@ module itree_result (
     assign probe_buffer = walk_buffer;
 
     // Victims arrive with their FILL's DONE on the south side.
-    assign fill_done = res_valid & (op_or == OP_FILL);
     assign wb_valid  = |bank_wb_valid;
     assign wb_node   = wb_node_or;
     assign wb_data   = wb_data_or;
@@ -205,7 +203,7 @@ module itree_result (
     wire [13:0] grant_id = direct_valid ? direct_id : tag_or[19:6];
 
     always @(posedge clk) begin
-        if (rst)
+        if (grant_rst)
             gnt_valid <= 1'b0;
         else
             gnt_valid <= grant_load;

@@ -37,16 +37,20 @@ module itree_router (
     input  wire [13:0]   err_id,
 
     // FILLS
-    input  wire          fill_valid,
-    output wire          fill_ready,
+    input  wire          fill_valid,        // registered request of the fetch unit
     input  wire [29:0]   fill_node,
     input  wire [1:0]    fill_bank,
     input  wire          fill_dirty,
     input  wire          fill_failed,
     input  wire [1:0]    fill_buffer,
-    input  wire [511:0]  fill_data,
-    input  wire          wb_avail,
-    output wire          wb_reserve,
+    output reg           fill_grant,        // the request was issued
+    output reg           fill_refuse,       // the request must be formed again
+    input  wire [1:0]    wb_return,         // write-back buffers given back
+
+    // UPGRADE ENGINE
+    input  wire          upg_valid,
+    input  wire [29:0]   upg_node,
+    input  wire          upg_incremented,
 
     // WALK RESERVATION
     output reg           walk_valid,
@@ -79,7 +83,6 @@ module itree_router (
     output wire [3:0]    bank_fill_dirty,
     output wire [3:0]    bank_fill_failed,
     output wire [3:0]    bank_merge,        // INC that spent no credit
-    output reg  [511:0]  bank_fill_data,
     output wire [3:0]    bank_inj_arm,
 
     // ROOT TRANSPORT
@@ -142,7 +145,68 @@ module itree_router (
     wire       check_follow = follow_valid & (follow_node == check_offset[29:3]);
     wire       check_spends = check_inc & !check_follow;
 
-    wire fill_go  = fill_valid & wb_avail & credit_ok[fill_bank];
+    // FILL COPY
+    // The fill request is copied here from the fetch unit's registers, and the
+    // issue decision uses only this copy and other registers of this band. The
+    // copy keeps showing a request for three cycles after it was answered, until
+    // the fetch unit has seen the answer, so it is ignored for that long.
+    reg        copy_valid;
+    reg [29:0] copy_node;
+    reg [1:0]  copy_bank;
+    reg        copy_dirty;
+    reg        copy_failed;
+    reg [1:0]  copy_buffer;
+    reg [2:0]  copy_stale;
+
+    always @(posedge clk) begin
+        if (rst)
+            copy_valid <= 1'b0;
+        else
+            copy_valid <= fill_valid;
+    end
+
+    always @(posedge clk) begin
+        copy_node   <= fill_node;
+        copy_bank   <= fill_bank;
+        copy_dirty  <= fill_dirty;
+        copy_failed <= fill_failed;
+        copy_buffer <= fill_buffer;
+    end
+
+    // A fill of the engine's node must not install clean once the engine can
+    // have incremented the parent, because the engine's DIRTY would then miss
+    // it. While the engine holds the node, or has incremented its parent and
+    // the request is clean, the request goes back to be formed again.
+    reg        engine_valid;
+    reg [29:0] engine_node;
+    reg        engine_incremented;
+
+    always @(posedge clk) begin
+        if (rst)
+            engine_valid <= 1'b0;
+        else
+            engine_valid <= upg_valid;
+    end
+
+    always @(posedge clk) begin
+        engine_node        <= upg_node;
+        engine_incremented <= upg_incremented;
+    end
+
+    wire copy_engine = engine_valid & (engine_node == copy_node);
+    wire copy_wrong  = copy_engine & (!engine_incremented | !copy_dirty);
+    wire copy_open   = copy_valid & (copy_stale == 3'd0);
+
+    // WRITE-BACK BUFFERS
+    // A FILL reserves a write-back buffer for its victim. The write-back unit
+    // gives a buffer back when its write has gone out or when a DONE brought
+    // no victim.
+    reg [1:0] wb_free;
+    reg [1:0] wb_return_q;
+
+    wire wb_ok = (wb_free != 2'd0);
+
+    wire fill_go  = copy_open & !copy_wrong & wb_ok & credit_ok[copy_bank];
     wire op_go    = op_valid & (!op_spends | credit_ok[op_bank]);
     wire check_open = check_clear | (check_fresh & !chk_block);
     wire check_go   = check_valid & (check_direct | (check_open & free_valid & (!check_spends | credit_ok[check_bank])));
@@ -167,8 +231,24 @@ module itree_router (
         follow_node <= check_offset[29:3];
     end
 
-    assign fill_ready = take_fill;
-    assign wb_reserve = take_fill;
+    wire refuse_fill = copy_open & copy_wrong;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            fill_grant  <= 1'b0;
+            fill_refuse <= 1'b0;
+            copy_stale  <= 3'd0;
+            wb_free     <= 2'd2;
+            wb_return_q <= 2'd0;
+        end else begin
+            fill_grant  <= take_fill;
+            fill_refuse <= refuse_fill;
+            copy_stale  <= {copy_stale[1:0], take_fill | refuse_fill};
+            wb_free     <= wb_free - {1'b0, take_fill} + wb_return_q;
+            wb_return_q <= wb_return;
+        end
+    end
+
     assign op_ready   = take_op | take_error;
     assign check_take = take_check;
 
@@ -178,7 +258,7 @@ module itree_router (
 
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_spend
-            assign spend[g] = (take_fill & (fill_bank == g)) |
+            assign spend[g] = (take_fill & (copy_bank == g)) |
                               (take_op & op_spends & (op_bank == g)) |
                               (check_bank_op & check_spends & (check_bank == g));
         end
@@ -189,7 +269,7 @@ module itree_router (
 
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_to_bank
-            assign to_bank[g] = (take_fill & (fill_bank == g)) |
+            assign to_bank[g] = (take_fill & (copy_bank == g)) |
                                 (take_op & !op_root & (op_bank == g)) |
                                 (check_bank_op & (check_bank == g));
         end
@@ -197,10 +277,10 @@ module itree_router (
 
     wire [2:0]  issue_op     = take_fill ? OP_FILL : take_op ? op_code : {1'b0, check_op};
     wire        issue_replay = take_op & op_replay;
-    wire [29:0] issue_node   = take_fill ? fill_node : take_op ? op_node : {3'd0, check_offset[29:3]};
+    wire [29:0] issue_node   = take_fill ? copy_node : take_op ? op_node : {3'd0, check_offset[29:3]};
     wire [2:0]  issue_slot   = take_op ? op_slot : check_offset[2:0];
     // A FILL carries its fill buffer as the tag, so the fetch unit knows whose result it is.
-    wire [19:0] issue_tag    = take_fill ? {18'd0, fill_buffer} : take_op ? op_tag : {check_id, 1'b0, free_entry};
+    wire [19:0] issue_tag    = take_fill ? {18'd0, copy_buffer} : take_op ? op_tag : {check_id, 1'b0, free_entry};
 
     // BANK TRANSPORT REGISTERS
     always @(posedge clk) begin
@@ -238,8 +318,8 @@ module itree_router (
                 slot           <= issue_slot;
                 tag            <= issue_tag;
                 value          <= op_value;
-                fill_dirty_bit <= take_fill & fill_dirty;
-                fill_failed_bit <= take_fill & fill_failed;
+                fill_dirty_bit <= take_fill & copy_dirty;
+                fill_failed_bit <= take_fill & copy_failed;
                 merge_bit      <= check_bank_op & check_inc & check_follow;
             end
 
@@ -254,19 +334,6 @@ module itree_router (
             assign bank_merge[g]          = merge_bit;
         end
     endgenerate
-
-    wire fill_data_clk;
-
-    itree_clock_gate u_fill_data_gate (
-        .clk       (clk),
-        .enable    (take_fill),
-        .scan_en   (scan_en),
-        .gated_clk (fill_data_clk)
-    );
-
-    always @(posedge fill_data_clk) begin
-        bank_fill_data <= fill_data;
-    end
 
     generate
         for (g = 0; g < 4; g = g + 1) begin : g_inject

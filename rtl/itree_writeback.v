@@ -5,10 +5,9 @@ module itree_writeback (
     input  wire         por,               // clears ERR_NODE
     input  wire         scan_en,
 
-    output wire         wb_avail,          // a buffer is free for one more FILL
-    input  wire         wb_reserve,        // router issued a FILL
-    input  wire         fill_done,         // DONE of a FILL, in issue order
-    input  wire         wb_valid,          // dirty victim with that DONE
+    output reg  [1:0]   wb_return,         // buffers given back to the router
+    input  wire         fill_done,         // DONE of a FILL, from the result copies
+    input  wire         wb_valid,          // dirty victim with a FILL's DONE
     input  wire [29:0]  wb_node,
     input  wire [511:0] wb_data,           // MAC field holds the parent counter
     input  wire         wb_poison,
@@ -55,29 +54,18 @@ module itree_writeback (
         end
     endgenerate
 
-    // RESERVATIONS
+    // BUFFER STATE
     reg  [1:0] state0;
     reg  [1:0] state1;
-    reg  [1:0] reserved;
 
     wire free0 = (state0 == STATE_FREE);
     wire free1 = (state1 == STATE_FREE);
-    wire [1:0] free_count = {1'b0, free0} + {1'b0, free1};
 
-    assign wb_avail = (free_count > reserved);
-
-    always @(posedge clk) begin
-        if (rst)
-            reserved <= 2'd0;
-        else
-            reserved <= reserved + {1'b0, wb_reserve} - {1'b0, fill_done};
-    end
-
-    wire capture  = fill_done & wb_valid;
+    // The router reserves a buffer for every FILL, so a victim always finds one.
+    wire capture  = wb_valid;
     wire capture0 = capture & free0;
     wire capture1 = capture & !free0;
 
-    // BUFFER STATE
     wire answer0 = answer_valid & (answer_tag == 3'd4);
     wire answer1 = answer_valid & (answer_tag == 3'd5);
 
@@ -113,6 +101,27 @@ module itree_writeback (
             state1 <= STATE_WRITE;
         else if (written1)
             state1 <= STATE_FREE;
+    end
+
+    // BUFFER RETURNS
+    // A FILL's DONE reaches this unit through the result copies two cycles after
+    // its victim, so the victim flag is delayed to meet it.
+    reg       done_q;
+    reg [1:0] victim_pipe;
+
+    wire victimless = done_q & !victim_pipe[1];
+    wire written    = written0 | written1;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            done_q      <= 1'b0;
+            victim_pipe <= 2'd0;
+            wb_return   <= 2'd0;
+        end else begin
+            done_q      <= fill_done;
+            victim_pipe <= {victim_pipe[0], wb_valid};
+            wb_return   <= {1'b0, victimless} + {1'b0, written};
+        end
     end
 
     // BUFFER DATA
