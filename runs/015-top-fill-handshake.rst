@@ -1,5 +1,5 @@
-Top, third netlist
-==================
+Top, third to fifth netlists
+============================
 
 The top was synthesized and placed again with the placed views of the bank of run 013 and the
 scheduler of run 014 (run 015). Its RTL now registers the fill buffer's request to the router
@@ -124,8 +124,102 @@ and ``g_buffer[*].state``                                                    and
 The partitions' resets and the MAC output pins meet in run 017. They depend on placement as much
 as the rest, so the fixes below still cover them.
 
+Fourth netlist
+--------------
+
+Run 021 took the next top RTL, which registers each bank's result in the channel at the bank's
+north edge before the fetch unit uses it, and the scheduler of run 020, 24 um wider. Synthesis gave
+23,410 cells, 8,484 of them registers. Placement repair added 18,000 more buffers than in run 017.
+
+=============================== =============== ===============
+Figure                          017             021
+=============================== =============== ===============
+synthesized cells               22,720          23,410
+setup WNS at SS (ps)            -418.2          -1,314.4
+setup TNS (ps)                  -115,611        -830,556
+failing endpoints               694             2,568
+hold WNS at FF, ideal clock     +2.6            +1.6
+cells of the top (taps aside)   57,301          75,767
+utilization                     65.3%           67.0%
+SLVT share                      8.3%            10.4%
+overflow after placement        0.0988          0.0996
+=============================== =============== ===============
+
+The fill decision and the reset no longer lead. Most failing paths now lie in the south band
+itself, between units that placement spread along its 583 um:
+
+================================================ ====== ===== ===== ======== =======================
+Start to end                                     Slack  Cells Logic S/row/N  Kind
+================================================ ====== ===== ===== ======== =======================
+``u_fetch.upg_counter_in`` to                    -1314  49    22    28/9/12  upgrade counter compare
+``u_fetch.upg_previous_q``                                                   in the fetch unit
+``u_fetch.g_buffer[*].minus`` to                 -1256  55    13    43/11/1  verify value into the
+``u_mac_port.mac_req_data`` (250 ends)                                       MAC beat
+``u_fetch.walk_value_q`` to                      -1107  52    24    25/6/21  fetch unit, within a
+``u_fetch.walk_previous_b``                                                  cycle
+``u_fetch.request_buffer`` to                    -831   43    7     25/17/1  fill data select into
+``u_router.bank_fill_data`` (499 ends)                                       the router's fill bus
+``u_bank3/wb_valid`` to                          -697   33    4     19/8/6   eviction of the east
+``u_writeback.counters*`` (836 ends)                                         bank into the buffers
+``u_bank0/rsp_op``, ``rsp_valid`` to             -562   48    8     19/3/26  bank result into the
+``u_writeback.mac*``, ``poison*``                                            write-back buffers
+``u_writeback.state0`` to                        -550   37    5     32/3/2   write-back select into
+``u_link.md_req_data`` (351 ends)                                            the link
+================================================ ====== ===== ===== ======== =======================
+
+The south band holds 40,761 cells on 4,907 um2, 22% of its area, so it is not crowded. Its paths
+are long because the 512-bit buses join units that lie far apart along the band: in the worst MAC
+path, 42 of the 55 cells are buffers and inverters, and the 27 of them that drive 10 fF or more
+take 1,394 ps. Besides the RTL fixes below, the south band needs a floorplan of its own, with a
+region for each unit in the order of the data flow (link, fill buffers, fetch compare, MAC
+framing at the east end, write-back buffers), and the write-back buffers as close to the middle
+of the bank row as the link allows. The eviction and result buses of the east bank also need a
+register stage on their way to the write-back unit, as the bank results to the fetch unit now
+have. The ``minus`` and ``walk`` paths need the registers that run 005 proposed.
+
+Fifth netlist
+-------------
+
+Run 022 took the RTL that registers every crossing between the bands and gives the bands their own
+resets. The router now decides fills from a copy of the fetch unit's request (``u_router.copy_*``),
+and the fetch unit sees the answer from the router's registers. Synthesis gave 23,561 cells, 8,559
+of them registers, and estimated a miss of 3 ps.
+
+=============================== =============== ===============
+Figure                          021             022
+=============================== =============== ===============
+synthesized cells               23,410          23,561
+setup WNS at SS (ps)            -1,314.4        -808.1
+setup TNS (ps)                  -830,556        -107,716
+failing endpoints               2,568           349
+hold WNS at FF, ideal clock     +1.6            +4.1
+cells of the top (taps aside)   75,767          58,053
+utilization                     67.0%           66.1%
+SLVT share                      10.4%           6.9%
+overflow after placement        0.0996          0.0994
+=============================== =============== ===============
+
+The south band paths of run 021 are gone. 298 of the 349 failing endpoints start at
+``u_router.copy_valid``, which placement left at (287.8, 100.4) um, half way up the channel between
+``u_bank1`` and ``u_bank2``, because its data comes from the south band and its loads are in the
+north band. Its path to the router's decision is then half a crossing, and the decision reaches
+``u_sched/op_ready`` (-808 ps, 32 cells, 8 logic), the router's transport registers (-582 ps,
+244 ends) and the intake (-350 ps). ``u_router.fill_grant``, whose loads are in the fetch unit,
+went to the south band as intended. The rest are the bank result copies in the channels (-152 ps)
+and the reset from the port synchronizer (-123 ps, 43 ends).
+
+The crossing registers must stand at the far end of their crossing. We tried to keep each unit's
+registers in its band by placement regions (the router, intake, result, direct, register, root
+and ring units north of the bank row, and the fetch, write-back, link and MAC units south of it).
+Only registers carry their unit's name in the netlist, so their logic stayed free, and the trial
+missed by 5,560 ps with 125,194 cells. It is not in the flow. A region that holds only the
+router's ``copy_*`` registers and the north band's other crossing registers is the next trial. A
+common prefix for the crossing registers in the RTL would let the floorplan find them by pattern.
+
 What would fix them
 -------------------
+
+These were written after run 015. The RTL of run 022 takes up the crossings and the resets.
 
 No floorplan change can fit a round trip across the bank row into one cycle. The row is 186 um
 high, and the only ways through it are the three channels of 11.88 um and the die's sides. The
@@ -138,9 +232,8 @@ fixes are in the RTL:
   register a cycle earlier.
 - Return the router's take as a registered pulse, and mask the request in the router for the
   cycle after a take. Fills then issue at most every other cycle, and a verified fill already
-  takes four beats of the MAC port.
-  A request register in the north band with a registered credit back to the fetch unit would
-  serve as well.
+  takes four beats of the MAC port. A request register in the north band with a registered
+  credit back to the fetch unit would serve as well.
 - Give each partition its own copy of ``rst_out``, beside its ``rst`` pin on the bank's north edge
   or the scheduler's west edge. The bank and the scheduler take 876.5 ps of the cycle for their
   reset, so the top has only 300 ps.
@@ -148,7 +241,7 @@ fixes are in the RTL:
 - Give the link, fetch, write-back and MAC units local reset registers in the south band, so that
   the synchronizers' fan-out does not turn through the bank row or the north band.
 - Register bank results once in the channel before the fetch unit's probe register (as proposed
-  in run 005).
+  in run 005). The RTL of run 021 does this.
 
 Two are for the floorplan, once the RTL is fixed: the MAC output registers (``u_mac_port``) should
 be kept at the east end of the south band by a region, since placement pulls them 330 um west
@@ -161,5 +254,7 @@ Not checked
 -----------
 
 The partitions are timed by views of their placements with ideal clocks, so the figures are
-estimates. Clock tree, routing and flat timing were not run. The what-if analysis above is
-not part of the flow.
+estimates. Clock tree, routing and flat timing were not run. The what-if analysis and the region
+trial above are not part of the flow. The early sign-off runs on the placed DEFs of runs 015, 017
+and 022 passed (lock, placement, sdc, constrained and exceptions). The one of run 021 was stopped
+once run 022 replaced it.

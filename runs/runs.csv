@@ -15,3 +15,7 @@ run,id,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 016,sched-synthesis-effort,itree_sched,place,-100.4,-15875.6,-17.2,0.0996,,3062.7,23718
 017,top-second-sched-view,itree,place,-418.2,-115610.6,2.6,0.0988,,110660.0,57301
 018,bank-fourth-netlist,itree_bank,place,10.4,0.0,-4.4,0.0996,,12274.5,34204
+019,sched-leaf-order,itree_sched,place,-543.1,-249313.0,-17.4,0.0990,,3578.1,28000
+020,sched-leaf-order-48pct,itree_sched,place,-569.8,-241669.5,-17.5,0.0983,,3587.1,27959
+021,top-fourth-netlist,itree,place,-1314.4,-830555.9,1.6,0.0996,,113485.6,75767
+022,top-band-registers,itree,place,-808.1,-107715.9,4.1,0.0994,,111937.3,58053
