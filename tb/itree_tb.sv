@@ -686,6 +686,14 @@ module itree_tb;
     u_ring.confirm_writes();
   endtask
 
+  // Reads return the values last written, which the ring driver compares.
+  task automatic read_root_registers();
+    logic [31:0] value;
+    u_ring.read_register(REG_ROOT_INDEX, value);
+    u_ring.read_register(REG_ROOT_VALUE_LO, value);
+    u_ring.read_register(REG_ROOT_VALUE_HI, value);
+  endtask
+
   task automatic inject_ecc(int bank, int word, bit double_error);
     u_ring.write_register(REG_ECC_INJECT, {25'd0, double_error, word[2:0], bank[1:0], 1'b1});
     u_ring.confirm_writes();
@@ -760,7 +768,7 @@ module itree_tb;
       end
       current = next;
     end
-    root_value = random_counter(56'd1, 56'd1 << 30);
+    root_value = random_counter(56'd1 << 32, 56'd1 << 54);
     last_root_value = root_value;
     foreach (fresh[node]) begin
       image_counters[node] = fresh[node];
@@ -789,6 +797,7 @@ module itree_tb;
     while (prepare_served != prepare_requests)
       @(posedge clk);
     load_root(root, last_root_value);
+    read_root_registers();
   endtask
 
   initial begin
@@ -903,6 +912,8 @@ module itree_tb;
   localparam int SEGMENT_HOT_MISS = 4;
   localparam int SEGMENT_RANGE = 5;
   localparam int SEGMENT_HOT_HELD = 6;
+  localparam int SEGMENT_REPLACEMENT = 8;   // 8 to 11, one for each bank
+  localparam int SEGMENT_BANK_DISTINCT = 12;  // 12 to 15, one for each bank
 
   task automatic phase(string text);
     $display("phase cycle %0d: %s", cycle, text);
@@ -931,6 +942,13 @@ module itree_tb;
         return root;
     bench_error("bench: no untouched root left for a prepared tree");
     return 62;
+  endfunction
+
+  // Bank and set of a node, as {set, bank}.
+  function automatic logic [7:0] node_place(logic [29:0] node);
+    logic [1:0] pair;
+    pair = node[29:28];
+    return {node[7:2] ^ {3{pair}}, node[1:0] ^ pair};
   endfunction
 
   // Leaves whose paths part below level 6, so no two walks share a node under it.
@@ -1031,6 +1049,49 @@ module itree_tb;
     check_credits_idle("workload");
   endtask
 
+  // WALK STORMS
+  // All eight leaves of one level-1 node and of its neighbour, with several
+  // checks on some lines, so that many walks wait on one reserved node while
+  // others climb. With tamper set the first level-1 node fails its check, and
+  // every check below it is granted INTEGRITY while its neighbour's proceed.
+  task automatic walk_storm(int root, bit tamper);
+    logic [29:0] leaves [$];
+    logic [23:0] parent;
+    logic [29:0] leaf;
+    parent = {root[5:0], 18'(random_range(0, (1 << 18) - 1))};
+    for (int j = 0; j < 16; j++)
+      leaves.push_back(leaf_node({parent ^ 24'(j / 8), 3'(j)}));
+    prepare_tree(root, leaves, 56'd1, 56'd1 << 50);
+    if (tamper)
+      tamper_node(parent_of(leaves[0]));
+    for (int round = 0; round < 3; round++) begin
+      gap_percent = round == 0 ? 0 : 40;
+      for (int i = 0; i < 40; i++) begin
+        leaf = leaves[random_range(0, 15)];
+        case (random_range(0, 3))
+          0: begin
+            send(OP_INC, offset_in(leaf, 3));
+            send(OP_READ, offset_in(leaf, 3));
+          end
+          1: begin
+            send(OP_READ, offset_in(leaf, 3));
+            send(OP_INC, offset_in(leaf, 3));
+            send(OP_INC, offset_in(leaf, 4));
+          end
+          default: send(random_op(), offset_in(leaf, random_range(0, 7)));
+        endcase
+      end
+      wait_idle();
+      // Evict the leaves and their parents so the next round walks again.
+      foreach (leaves[j])
+        if (j % 8 == 0)
+          evict(parent_of(leaves[j]), root, 12);
+      for (int j = 0; j < 16; j += 3)
+        evict(leaves[j], root, 6);
+    end
+    gap_percent = 0;
+  endtask
+
   // WALKS
   task automatic test_walks();
     logic [29:0] leaves [$];
@@ -1096,6 +1157,10 @@ module itree_tb;
     for (int i = 0; i < 48; i++)
       send(random_op(), offset_in(leaf_node(random_leaf()), random_range(0, 7)));
     wait_idle();
+
+    phase("Walk storms on the leaves of two neighbouring nodes");
+    walk_storm(fresh_root(), 0);
+    walk_storm(fresh_root(), 0);
 
     phase("First and last nodes of the region");
     for (int s = 0; s < 8; s++) begin
@@ -1217,6 +1282,56 @@ module itree_tb;
   endtask
 
   // EVICTIONS
+  // Five leaves of one empty set per bank. After the touches B, A, C, D the
+  // pseudo-LRU victim of the fifth is B, so A must still hit. The set must
+  // be empty at the start, and no other node of these paths may use it.
+  task automatic check_replacement();
+    logic [29:0] leaves [4][5];
+    logic [7:0] places [4];
+    logic [26:0] index;
+    int order [4] = '{1, 0, 2, 3};
+    int count;
+    int worst;
+    bit clash;
+    for (int bank = 0; bank < 4; bank++)
+      places[bank] = {6'(random_range(0, 63)), 2'(bank)};
+    for (int bank = 0; bank < 4; bank++)
+      for (int i = 0; i < 5; i++) begin
+        do begin
+          index = {6'(random_range(0, 31)), 13'(random_range(0, 8191)), places[bank]};
+          clash = 0;
+          for (int level = 1; level < 8; level++)
+            foreach (places[other])
+              if (node_place(node_of({index, 3'd0}, level)) == places[other])
+                clash = 1;
+          for (int j = 0; j < i; j++)
+            if (leaves[bank][j][26:0] == index)
+              clash = 1;
+        end while (clash);
+        leaves[bank][i] = leaf_node(index);
+      end
+
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int i = 0; i < 4; i++) begin
+        send(OP_READ, offset_in(leaves[bank][i], 0));
+        wait_idle();
+      end
+      foreach (order[k])
+        send(OP_READ, offset_in(leaves[bank][order[k]], 1));
+      wait_idle();
+      send(OP_READ, offset_in(leaves[bank][4], 0));
+      wait_idle();
+      send(OP_READ, offset_in(leaves[bank][0], 2), SEGMENT_REPLACEMENT + bank);
+      send(OP_READ, offset_in(leaves[bank][2], 2), SEGMENT_REPLACEMENT + bank);
+      send(OP_READ, offset_in(leaves[bank][3], 2), SEGMENT_REPLACEMENT + bank);
+      wait_idle();
+      void'(segment_rate(SEGMENT_REPLACEMENT + bank, 0, count, worst));
+      if (count != 3 || worst > 10)
+        bench_error($sformatf("bank %0d set %0d: a line more recent than the pseudo-LRU victim missed (%0d grants, latency up to %0d)",
+                              bank, places[bank][7:2], count, worst));
+    end
+  endtask
+
   task automatic test_evictions();
     logic [29:0] crowd [$];
     logic [29:0] leaves [$];
@@ -1227,6 +1342,9 @@ module itree_tb;
     longint reads_before;
     start_up();
     root = fresh_root();
+
+    phase("Pseudo-LRU victim in an empty set of each bank");
+    check_replacement();
 
     phase("Dirty leaves in one set, more than its ways");
     low = 8'(random_range(0, 255));
@@ -1296,6 +1414,45 @@ module itree_tb;
     check_credits_idle("evictions");
   endtask
 
+  // Dirty leaves of every bank: sixteen nodes, four of them the ways of one
+  // set. INCs and READs mix over the ways of that set with gaps, then INCs
+  // that each touch another node run at the stated bound in every bank. The
+  // bound is measured on the twelve nodes in distinct sets, because nodes
+  // that share a set keep their queue entries longer.
+  task automatic bank_streams();
+    logic [29:0] leaves [4][16];
+    logic [29:0] leaf;
+    logic [5:0] set;
+    int count;
+    int worst;
+    real rate;
+    for (int bank = 0; bank < 4; bank++) begin
+      set = 6'(random_range(0, 63));
+      for (int j = 0; j < 16; j++)
+        leaves[bank][j] = leaf_node({6'(random_range(0, 31)), 13'(random_range(0, 8191)),
+                                     j < 4 ? set : 6'(set + 6'(j)), 2'(bank)});
+      for (int j = 0; j < 16; j++)
+        send(OP_INC, offset_in(leaves[bank][j], 0));
+    end
+    wait_idle(200);
+    for (int bank = 0; bank < 4; bank++) begin
+      gap_percent = 30;
+      for (int i = 0; i < 96; i++) begin
+        leaf = leaves[bank][random_range(0, 3)];
+        send(random_range(0, 2) == 0 ? OP_READ : OP_INC, offset_in(leaf, random_range(0, 3)));
+      end
+      wait_idle();
+      gap_percent = 0;
+      for (int slot = 0; slot < 8; slot++)
+        for (int j = 4; j < 16; j++)
+          send(OP_INC, offset_in(leaves[bank][j], slot), SEGMENT_BANK_DISTINCT + bank);
+      wait_idle(100);
+      rate = segment_rate(SEGMENT_BANK_DISTINCT + bank, 8, count, worst);
+      if (rate < 0.5)
+        bench_error($sformatf("INCs to distinct nodes of bank %0d run at %0.4f, below one per two cycles", bank, rate));
+    end
+  endtask
+
   // RACES
   task automatic test_races();
     logic [26:0] warm;
@@ -1325,6 +1482,9 @@ module itree_tb;
         send(random_op(), offset_in(leaf_node(warm), random_range(0, 7)));
       wait_idle();
     end
+
+    phase("Same-set mixes and distinct-node INCs in every bank");
+    bank_streams();
 
     phase("Checks of one absent line parked together and released by one fill");
     for (int pattern = 0; pattern < 10; pattern++) begin
@@ -1381,6 +1541,50 @@ module itree_tb;
     cousin = node[26:0] ^ 27'd1;
     send(OP_READ, offset_in(leaf_node({cousin[23:0], 3'd0}), 0));
     wait_idle(40);
+  endtask
+
+  // One leaf per bank is armed and filled in each round, each bank with its
+  // own word, so an arming that leaks into another bank shows as well.
+  task automatic inject_every_bank(int root, int rounds, int doubles);
+    logic [29:0] targets [$];
+    logic [26:0] index;
+    logic [29:0] leaf;
+    int word;
+    bit double_error;
+    for (int i = 0; i < 4 * rounds; i++) begin
+      index = {root[5:0], 19'(random_range(0, (1 << 19) - 1)), 2'(i % 4)};
+      targets.push_back(leaf_node(index));
+    end
+    prepare_tree(root, targets, 56'd1, 56'd1 << 55);
+    for (int round = 0; round < rounds; round++) begin
+      double_error = round >= rounds - doubles;
+      for (int bank = 0; bank < 4; bank++)
+        send(OP_READ, offset_in(leaf_node(targets[4 * round + bank][26:0] ^ 27'd1), 0));
+      wait_idle(40);
+      for (int bank = 0; bank < 4; bank++) begin
+        word = (round + 3 * bank) % 8;
+        u_ring.write_register(REG_ECC_INJECT, {25'd0, double_error, word[2:0], bank[1:0], 1'b1});
+        if (double_error)
+          u_ref.break_node(targets[4 * round + bank], 8'd1 << word);
+      end
+      u_ring.confirm_writes();
+      for (int bank = 0; bank < 4; bank++)
+        send(OP_READ, offset_in(targets[4 * round + bank], (round + 3 * bank) % 8));
+      wait_idle();
+      for (int bank = 0; bank < 4; bank++) begin
+        leaf = targets[4 * round + bank];
+        word = (round + 3 * bank) % 8;
+        for (int slot = 0; slot < 8; slot++)
+          send(OP_READ, offset_in(leaf, slot));
+        // A dirty line with a bad word would be written back poisoned, so
+        // only corrected lines take an INC.
+        if (!double_error) begin
+          send(OP_INC, offset_in(leaf, word));
+          send(OP_READ, offset_in(leaf, word));
+        end
+      end
+      wait_idle();
+    end
   endtask
 
   task automatic test_errors();
@@ -1460,6 +1664,13 @@ module itree_tb;
       send(OP_READ, offset_in(leaf_node(index), 4));
       wait_idle();
     end
+
+    phase("Walk storms under a node that fails its check");
+    walk_storm(fresh_root(), 1);
+    walk_storm(fresh_root(), 1);
+
+    phase("ECC injection in every bank and word");
+    inject_every_bank(fresh_root(), 10, 2);
 
     // ECC injection on a leaf that then goes dirty: written back poisoned and logged.
     phase("ECC injection on a leaf that then goes dirty");
@@ -1726,6 +1937,7 @@ module itree_tb;
     logic [29:0] leaves [$];
     logic [29:0] kept [$];
     logic [55:0] old_root_value;
+    longint reads_before;
     int root;
     int old_root;
     u_memory.answer_delay_max = 200;
@@ -1806,6 +2018,38 @@ module itree_tb;
     prepare_tree(root, leaves, 56'd1, 56'd1 << 40);
     traffic_on(root, leaves, 50);
     wait_idle();
+
+    // Dirty leaves in the last two sets of every bank and loads of the last
+    // two root counters, then a core reset. Afterwards every counter reads 0
+    // and nothing is read over the link.
+    phase("A core reset clears the last sets and root counters");
+    core_reset();
+    wait_ready();
+    load_root(62, random_counter(56'd1 << 40, 56'd1 << 54));
+    load_root(63, random_counter(56'd1 << 40, 56'd1 << 54));
+    read_root_registers();
+    kept.delete();
+    for (int set = 62; set < 64; set++)
+      for (int bank = 0; bank < 4; bank++)
+        kept.push_back(leaf_node({6'(random_range(0, 31)), 13'(random_range(0, 8191)), 6'(set), 2'(bank)}));
+    foreach (kept[i]) begin
+      send(OP_INC, offset_in(kept[i], i % 8));
+      send(OP_INC, offset_in(kept[i], i % 8));
+    end
+    wait_idle();
+    core_reset();
+    wait_ready();
+    reads_before = u_memory.reads_total;
+    foreach (kept[i]) begin
+      send(OP_READ, offset_in(kept[i], i % 8));
+      send(OP_INC, offset_in(kept[i], i % 8));
+    end
+    for (int i = 0; i < 8; i++)
+      send(i % 2 == 0 ? OP_READ : OP_INC, 30'(62 + i / 4) << 24 | 30'(random_range(0, (1 << 24) - 1)));
+    wait_idle();
+    if (u_memory.reads_total != reads_before)
+      bench_error($sformatf("%0d link reads after a core reset, where every root counter is 0",
+                            u_memory.reads_total - reads_before));
     check_credits_idle("resets together");
   endtask
 
