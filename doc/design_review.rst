@@ -3,10 +3,12 @@ itree design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it, and was then fixed as below. Cases S1 to
-S6 come from a second reading of the fixed plan, and M1 from the top-level
-testbench. Bench runs are named by
-their ``+test`` argument, and the Murphi models are ``itree_msg`` (messages)
-and ``itree_pipe`` (bank-to-scheduler pipeline).
+S6 come from a second reading of the fixed plan, M1 from the top-level
+testbench, and P1 to P8 from the protocol models (findings 1 to 8 of
+``model/README.rst``). Bench runs are named by their ``+test`` argument, and
+the Murphi models are ``itree_msg`` (messages, with the configurations
+``msg``, ``msg_errors``, ``msg_siblings`` and ``msg_written``) and
+``itree_pipe`` (bank-to-scheduler pipeline).
 
 .. list-table::
    :header-rows: 1
@@ -36,23 +38,27 @@ and ``itree_pipe`` (bank-to-scheduler pipeline).
      - A hold is cleared on the last waiter's replay while another reject
        for the line is in flight, and a later READ gets a stale counter.
      - serious
-     - Hold cleared only after a window from the node's last replay,
-       restarted by any reject for it.
-     - ``itree_pipe`` in-flight reject against hold clear, ``+test=races``
+     - Hold cleared only after a window from the last entry's retirement,
+       cancelled by any reject for the node, whose entry then clears it.
+     - ``itree_pipe`` grant counter with a hold clear of any window,
+       ``+test=races``
    * - R4
      - A walker whose probe was in flight during a fill fetches the node
        again, and the stale fill duplicates it or overwrites a dirty copy.
      - serious
-     - Fills enter the wake history at issue, a walker reserves its node
-       before probing, a FILL of a present node drops itself.
-     - ``itree_pipe``, ``+test=walks``
+     - Every walker records wakes from its pick to its result, a walker
+       reserves its node before probing, the fetch unit keeps a filled node
+       for 12 cycles after the FILL's DONE, a FILL of a present node drops
+       itself.
+     - ``itree_pipe`` and ``itree_msg`` ("tree consistent", "a fill waiter
+       has a fetch to wait for"), ``+test=walks``
    * - R5
      - Two first INCs under one clean parent increment the grandparent twice,
        and a deduplicated refetch verifies against the wrong counter.
      - serious
      - One upgrade engine for the block, and every fetch of its node uses
        its counter minus one.
-     - ``itree_msg`` with two leaves under one clean parent ("grant counter
+     - ``itree_msg`` in ``msg_siblings`` and ``msg_written`` ("grant counter
        differs from the reference", "tree consistent"), ``+test=upgrades``
    * - R6
      - The reject rule as worded rejects READs of clean lines.
@@ -155,8 +161,9 @@ and ``itree_pipe`` (bank-to-scheduler pipeline).
        rejected on a clean line and gets the old counter.
      - serious
      - A replayed INC rejected on a clean line sets the line's upgrade-wait
-       flag, which rejects every check until DIRTY clears it.
-     - ``itree_pipe`` counter order per line, ``+test=races``
+       flag, which rejects every check until DIRTY clears it. An INC
+       rejected on its first issue replays once to set it.
+     - ``itree_pipe`` grant counter, ``+test=races``
    * - S3
      - After ``rst_n`` alone the data path counts eight response credits and
        the block has no request credits, so misses hang.
@@ -171,8 +178,8 @@ and ``itree_pipe`` (bank-to-scheduler pipeline).
      - serious
      - A walk drops its reservation when it climbs and wakes the node's
        waiters, which walk again and meet the error themselves.
-     - ``itree_msg`` ("a fill waiter has a fetch to wait for", deadlock
-       check), ``+test=errors``
+     - ``itree_msg`` in ``msg_errors`` ("a fill waiter has a fetch to wait
+       for", deadlock check), ``+test=errors``
    * - S5
      - A node copied from another channel with the same id and parent
        counter verifies, because the MAC does not identify the channel.
@@ -197,3 +204,66 @@ and ``itree_pipe`` (bank-to-scheduler pipeline).
        leaves leaves and level-1 nodes where they were. At most four nodes of
        any path share a set.
      - ``+test=malformed``, ``+test=walks``
+   * - P1
+     - A walk step that finds no buffer misses the ``buf_free`` of a buffer
+       freed while its result is on the bus, and waits for good.
+     - serious
+     - ``buf_free`` is part of every walker's wake record, and the step is
+       issued again at once.
+     - ``itree_msg`` ("a fill waiter has a fetch to wait for")
+   * - P2
+     - An INC rejected CLEAN on its first issue sets no upgrade-wait flag, and
+       a READ one cycle behind it replays and gets the old counter.
+     - serious
+     - The first issue replays once, and the leaf order (P4) holds the READ
+       back as well.
+     - ``itree_pipe`` grant counter
+   * - P3
+     - An owner whose upgrade stopped on a climb miss replays, is rejected
+       UPWAIT and waits for an upgrade that nobody asks for.
+     - serious
+     - Every entry that waits for a made-dirty wake asks for the engine while
+       it is idle.
+     - ``itree_msg`` ("an upgrade waiter has an upgrade to wait for")
+   * - P4
+     - A replay that misses lets a younger replay of its line pass it, after
+       an eviction dropped the upgrade-wait flag or behind a fill that lands
+       between the two.
+     - serious
+     - A replay waits for every older pending entry of its leaf when either
+       is an INC, from link bits written at each reject.
+     - both models (grant counter), ``+test=races``
+   * - P5
+     - A PINC of a parent that was evicted and refetched clean is answered
+       MISS_OP, the owner walks for the present parent, and that fetch can
+       meet the engine's next upgrade of it and fail on honest data.
+     - serious
+     - A PINC answered MISS_OP sends the engine back to its climb, and the
+       engine records wakes from entering a step.
+     - ``itree_msg`` in ``msg_written`` ("honest node failed
+       verification")
+   * - P6
+     - A walker's fetch installs the engine's node dirty, the node is
+       evicted, the engine's DIRTY misses and its own fetch checks the node
+       against the wrong counter.
+     - serious
+     - A made-dirty wake of the node since the DIRTY step began ends that
+       step, also after a miss.
+     - ``itree_msg`` in ``msg_written`` ("honest node failed
+       verification")
+   * - P7
+     - A walk step reaches the fetch unit after its node's fill and starts a
+       second fetch, or, with the node kept after the fill, waits for a wake
+       that has gone.
+     - serious
+     - The fetch unit keeps the node after the FILL and must answer such a
+       step with outcome 3, on which the walker descends. Open until the
+       fetch unit answers 3.
+     - both models ("a fill waiter has a fetch to wait for")
+   * - P8
+     - The engine's own fetch finds the parent evicted after its PINC and
+       walks for its node again forever.
+     - serious
+     - The engine's fetch climbs through a walk subject, fetches the missing
+       ancestor and comes back down.
+     - ``itree_msg`` (liveness)

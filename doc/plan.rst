@@ -174,9 +174,10 @@ Fetch unit
 
   Every buffer that issued a FILL keeps its node until the FILL's DONE is
   back and its wakes are sent, and then for 12 cycles more. A walk step picked just before the fill wake reaches
-  its reservation several cycles later, and it then finds the node reserved
-  and descends on the wake, where it would otherwise fetch the node a second
-  time. The engine's ``upg_*`` outputs are registered at the unit before any
+  its reservation several cycles later. Until the buffer has sent its wakes
+  the step is answered 1 (already reserved) and descends on the wake. After
+  that it is answered 3 (filled a moment ago), reserves nothing and descends
+  at once, so a walker that comes after the wake never waits for it. The engine's ``upg_*`` outputs are registered at the unit before any
   compare.
 
   A node that fails the compare is still issued, as a failed FILL
@@ -338,66 +339,103 @@ Scheduler partition
 -------------------
 
 The pending table has ``PENDING_ENTRIES`` entries. Each entry keeps in flops
-its awaited node, wait kind, walk level, state and its row of the age
-matrix. The payload ``{op[1:0], id[13:0], offset[29:0]}`` sits in the 32x46
-two-port register file. An entry is allocated when the router issues a new
-check into it and is freed on the check's grant.
+its awaited node, wait kind, walk level, state and its rows of the age
+matrix and of the leaf links. The payload ``{op[1:0], id[13:0],
+offset[29:0]}`` sits in the 32x46 two-port register file. An entry is
+allocated when the router issues a new check into it and is freed on the
+check's grant.
 
 Release loop
-  In one cycle a wake is matched against every entry, ready bits are set,
-  the oldest ready entry is picked by the age matrix and its state is
-  updated.
-  The pick reads the payload, and the replay or walk step goes to the router
-  one cycle later. Dependent grants thus issue back to back.
+  In one cycle a wake or a result is matched against every entry, ready
+  bits are set, the oldest requester is picked by the age matrix and its
+  state is updated. The pick reads the payload, and the replay or walk step
+  goes to the router one cycle later, so independent replays issue back to
+  back.
 
 Rejects
-  HELD makes the entry ready at once. MISS starts a walk from the leaf node.
-  CLEAN waits for the leaf's made-dirty wake and asks for the upgrade engine,
-  and UPWAIT waits for that wake only.
+  HELD makes the entry ready at once. MISS starts a walk from the leaf node,
+  or replays again if the leaf was filled since the pick. CLEAN and UPWAIT
+  replay once after a first issue, so that an INC's replay, not a younger
+  check, sets the upgrade-wait flag. After a replay they make the entry wait
+  for the leaf's made-dirty wake. Every entry that waits for that wake asks
+  for the upgrade engine while the engine is idle, and the oldest one
+  starts it.
+
+Leaf order
+  A replay waits while an older entry of its leaf is pending and either of
+  the two is an INC. Without this a replay that misses lets a younger
+  replay of the same line pass it, behind an eviction that dropped the
+  upgrade-wait flag or behind a fill that lands between the two. Each
+  reject of a leaf check records, in a link bit per pair of entries, which
+  entries share the leaf, from the leaf compare that the result makes
+  anyway. Every older entry was allocated before that result, so the record
+  is complete when the entry next replays, and the age matrix tells which
+  of two linked entries goes first. The order is registered, to keep its
+  reduction out of the release loop, so a replay waits for the two cycles
+  after its reject. READs of a leaf still drain back to back, while the
+  INCs of a leaf replay one per round trip.
 
 Walks with fetch reservations
   A walk step for node X is a PROBE of X's parent that also asks the fetch
-  unit to reserve X. The reservation is settled when the router issues the
-  step and comes back with its result as reserved now, already reserved (the
-  entry waits for X's fill) or no buffer free (the entry waits for a freed
-  buffer). After a PROBE_HIT the fetch unit fetches X with the probed
-  counter. After a PROBE_MISS it drops the reservation and wakes the entries
-  waiting on X with a released wake, and the walk climbs to the parent. The
-  walkers released this way walk again on their own and so meet any error of
-  the parent themselves. After each fill the walk descends one level, and at
-  level 0 the entry replays.
+  unit to reserve X. The reservation is settled three cycles after the
+  router issues the step and comes back with its result. The outcomes are:
 
-Wake history
-  Every wake (fill issued, made dirty, released, error) enters a short
-  history that outlasts the longest issue-to-result time. An entry that
-  starts waiting on a node looks there first, so a wake that overtook its
-  reject is not lost.
+  ========  =============================================================
+  outcome   meaning and the walker's next step
+  ========  =============================================================
+  0         reserved now: after a PROBE_HIT the fetch unit fetches X with
+            the probed counter and the walker waits for X's fill. After a
+            PROBE_MISS it drops the reservation and sends a released wake,
+            and the walk climbs to the parent.
+  1         already reserved: the walker waits for X's fill
+  2         no buffer free: the walker waits for ``buf_free``
+  3         X was filled a moment ago and nothing is reserved: the walker
+            descends as on X's fill
+  ========  =============================================================
+
+  The walkers released by a PROBE_MISS walk again on their own and so meet
+  any error of the parent themselves. After each fill the walk descends one
+  level, and at level 0 the entry replays.
+
+Wake record
+  Each entry records the wakes of its awaited node and of that node's
+  parent, and ``buf_free``, from its pick to its result. A wake that
+  overtook the op is therefore not lost, and a walk step that found no
+  buffer is issued again at once when a buffer was freed meanwhile.
 
 Upgrade engine
-  One engine for the block, holding ``{node, level, phase, parent
+  One engine for the block, holding ``{node, walk subject, state, parent
   incremented, new counter}``. It climbs by PROBE to the lowest dirty
   ancestor or the root, then descends: PINC of the parent's slot gives the
-  new counter c, and DIRTY stores c in the child. If the child was evicted
-  clean in between, the engine fetches it itself. While the parent has been
-  incremented, any fetch of the engine's node verifies against c - 1 and
-  installs the node dirty holding c, and that fill counts as its made-dirty
-  wake. A miss during the climb ends the upgrade before anything is
-  incremented, and the owner walks for the missing node first. The leaf's
-  made-dirty wake releases its waiters, oldest first.
+  new counter c, and DIRTY stores c in the child. A PINC answered MISS_OP
+  (parent missing or clean) sends the engine back to its climb, so that the
+  owner never walks for a parent that is present. If DIRTY misses, the
+  engine fetches the node itself. While the parent has been incremented,
+  any fetch of the engine's node verifies against c - 1 and installs the
+  node dirty holding c. Such a made-dirty wake ends the engine's DIRTY step
+  or its fetch, also when the node has been evicted again since. When the
+  engine's own walk step finds the parent missing, the walk subject climbs
+  to the parent, which is fetched like any other node, and comes back
+  down. The engine records wakes from entering a step rather than from
+  loading its op, since the op can wait for the router, and keeps its
+  node's made-dirty wake from the DIRTY step until the node changes. A miss
+  during the climb ends the upgrade before anything is incremented, and the
+  owner walks for the missing node first. The engine stays busy until the
+  leaf's made-dirty wake, which releases the waiters.
 
 Hold clear window
-  When the last entry of a leaf node retires, the scheduler waits a fixed
-  window longer than the longest issue-to-reject time, restarted by any
-  reject for the node, and then issues HCLR unless a new entry for the node
-  has appeared. An entry that retires with an error hands the hold on in the
-  same way.
+  When the last entry of a leaf node retires after a reject, it keeps its
+  slot and counts down seven steps of two cycles, longer than the longest
+  issue-to-reject time, and then issues HCLR. A reject for the node cancels
+  the countdown, and the rejected entry arms its own when it retires. An
+  entry that retires with an error hands the hold on in the same way.
 
 New-check node filter
   The intake presents the leaf node of the next new check on ``chk_node``.
-  ``chk_block`` is registered and is 1 when that node has a valid entry or a
-  hold clear still to be issued. The router keeps the check back meanwhile,
-  so a busy node drains its waiters, clears its hold and then serves hits at
-  full rate.
+  ``chk_block`` is registered and is 1 when that node has an entry that has
+  been rejected, which includes one still counting down to its HCLR. The
+  router keeps the check back meanwhile, so a busy node drains its waiters,
+  clears its hold and then serves hits at full rate.
 
 Protocol rules
 --------------
@@ -405,10 +443,15 @@ Protocol rules
 - A READ is granted on a present line that is neither held nor
   upgrade-waiting. An INC is granted only on such a line when it is dirty.
   Every other check is rejected and parked. Checks on one protected line
-  therefore take effect in arrival order, and a READ parked behind an INC
-  waits for the INC's upgrade through the upgrade-wait flag.
+  take effect in arrival order: the hold keeps new checks behind parked
+  ones, the upgrade-wait flag keeps a check behind an INC that waits for
+  its upgrade, and the scheduler replays the entries of a leaf in age order
+  whenever an INC is among them.
 - A node is fetched once however many walks need it, and a fill of a
-  present node drops itself.
+  present node drops itself. A walk step never starts a fetch of a node
+  whose FILL has just been issued: until the fill's wakes are sent it finds
+  the node reserved and its walker sees the wake, and from then until the
+  buffer is freed the fetch unit must answer it with outcome 3.
 - At most one upgrade runs at a time, so a parent slot is incremented
   exactly once for each child that becomes dirty.
 - A dirty victim is signed with the parent counter stored in it and written
@@ -766,12 +809,17 @@ touched instances).
 Decisions the models or the bench must confirm
 -----------------------------------------------
 
-- The upgrade-wait flag keeps a READ parked behind an INC from overtaking it
-  after a fill (pipeline model, ``races``).
+- The upgrade-wait flag and the leaf order keep a check parked behind an
+  INC from overtaking it, also across an eviction (both models, ``races``).
 - Releasing a reservation on a climb lets every waiter of a failed walk
   retire (message model, ``errors``).
-- The hold clear window and the wake history are longer than the longest
-  issue-to-reject time (pipeline model).
+- The hold clear window and the wake records cover the issue-to-result
+  time, and a fetch unit that keeps a filled node for 12 cycles after the
+  FILL's DONE and answers outcome 3 covers every walk step picked before the
+  fill's wake (pipeline model).
+- The upgrade engine ends every upgrade it starts, when its node is
+  evicted, filled by another walker or left without a parent on the way
+  (message model).
 - The node filter lets a hot node leave the held state, and the workload
   reaches one grant per cycle at 8 cycles latency (``workload``).
 - Pseudo-LRU eviction of held lines makes progress when more than four

@@ -9,7 +9,7 @@ module itree_fetch (
     input  wire         walk_minus,        // op_fetch_minus
     input  wire [55:0]  walk_value,        // op_value with walk_minus
     output reg          reserve_done,      // three cycles after walk_valid
-    output reg  [1:0]   reserve_outcome,   // 0 reserved, 1 already reserved, 2 no buffer
+    output reg  [1:0]   reserve_outcome,   // 0 reserved, 1 already reserved, 2 no buffer, 3 filled a moment ago
     output reg  [1:0]   reserve_buffer,    // with outcome 0
 
     input  wire         probe_valid,       // result of a walk-step PROBE, from the result copies
@@ -246,6 +246,8 @@ module itree_fetch (
     reg  [55:0] minus_previous;   // minus_value - 1
 
     wire       any_match  = |(match_b & in_use) | repeat_b;
+    wire [3:0] wakes_sent = is_settle | is_linger;
+    wire       match_sent = |(match_b & in_use & wakes_sent) & !repeat_b & !(|(match_b & in_use & ~wakes_sent));
     wire       any_free   = ~&in_use;
     wire [1:0] free_pick  = pick_from(~in_use, 2'd0);
     wire       reserve_ok = walk_valid_b & !any_match & any_free;
@@ -273,7 +275,11 @@ module itree_fetch (
 
     always @(posedge clk) begin
         reserve_buffer <= free_pick;
-        if (any_match)
+        // A buffer that has already sent its wakes answers 3, so a walker that
+        // comes after the wake descends at once instead of waiting for it.
+        if (match_sent)
+            reserve_outcome <= 2'd3;
+        else if (any_match)
             reserve_outcome <= 2'd1;
         else if (any_free)
             reserve_outcome <= 2'd0;

@@ -252,6 +252,8 @@ module itree_sched (
     wire [PENDING_ENTRIES-1:0]    match;
     wire [PENDING_ENTRIES-1:0]    block;
     wire [PENDING_ENTRIES-1:0]    grant;
+    wire [PENDING_ENTRIES-1:0]    related;
+    wire [PENDING_ENTRIES-1:0]    behind;
 
     wire [PENDING_ENTRIES-1:0]    alloc_select;
     wire [PENDING_ENTRIES-1:0]    result_select;
@@ -267,6 +269,8 @@ module itree_sched (
     wire [2:0]  engine_code;
     wire        engine_parent;
     wire        engine_walk;
+    wire        engine_minus;
+    wire [29:0] engine_subject;
     wire [29:0] engine_node;
     wire [55:0] engine_counter;
     wire        engine_incremented;
@@ -297,6 +301,7 @@ module itree_sched (
     reg  [29:0] offer_subject;
     reg         offer_parent;
     reg         offer_walk;
+    reg         offer_minus;
     reg         offer_upgrade;
     reg  [4:0]  offer_entry;
     reg         offer_leaves;
@@ -344,6 +349,7 @@ module itree_sched (
                 .engine_level          (owner_level),
                 .picked                (pick_enable & grant[e]),
                 .taken                 (taken_leave & offer_select[e]),
+                .behind                (behind[e]),
                 .valid                 (valid[e]),
                 .flagged               (flagged[e]),
                 .request               (request[e]),
@@ -359,14 +365,30 @@ module itree_sched (
         end
     endgenerate
 
+    // LEAF ORDER
+    // A check rejected for a leaf records which entries share that leaf, from the compare that the
+    // result makes anyway. A replay then waits behind the older ones of these when either of the two
+    // is an INC. Every entry older than the rejected one was allocated before its result, so the
+    // record is complete whenever the entry next replays.
+    wire [PENDING_ENTRIES-1:0] reject_select;
+    wire                       result_increment;
+
+    assign reject_select = result_select & {PENDING_ENTRIES{result_reject_leaf}};
+    assign result_increment = result_op[0];
+    assign related = match & (increment | {PENDING_ENTRIES{result_increment}});
+
     // AGE ORDER
     itree_sched_age #(
         .ENTRIES (PENDING_ENTRIES)
     ) u_age (
         .clk     (clk),
         .alloc   (alloc_select),
+        .reject  (reject_select),
+        .related (related),
+        .valid   (valid),
         .request (request),
-        .grant   (grant)
+        .grant   (grant),
+        .behind  (behind)
     );
 
     // RETIREMENT
@@ -509,14 +531,16 @@ module itree_sched (
             offer_replay <= 1'b0;
             offer_parent <= 1'b0;
             offer_walk <= 1'b0;
+            offer_minus <= 1'b0;
             offer_upgrade <= 1'b0;
             offer_leaves <= 1'b0;
         end else if (engine_request) begin
             offer_code <= engine_code;
             offer_replay <= 1'b0;
-            offer_subject <= engine_node;
+            offer_subject <= engine_subject;
             offer_parent <= engine_parent;
             offer_walk <= engine_walk;
+            offer_minus <= engine_walk & engine_minus;
             offer_upgrade <= 1'b1;
             offer_entry <= engine_owner;
             offer_leaves <= 1'b0;
@@ -526,6 +550,7 @@ module itree_sched (
             offer_subject <= {subject_level, subject_index};
             offer_parent <= (pick_kind == DO_WALK);
             offer_walk <= (pick_kind == DO_WALK);
+            offer_minus <= 1'b0;
             offer_upgrade <= 1'b0;
             offer_entry <= pick_entry;
             offer_leaves <= (pick_kind == DO_ERROR) | (pick_kind == DO_HCLR);
@@ -563,7 +588,7 @@ module itree_sched (
     assign op_value = engine_counter;
     assign op_walk = offer_walk;
     assign op_walk_node = offer_subject;
-    assign op_fetch_minus = offer_walk & offer_upgrade;
+    assign op_fetch_minus = offer_minus;
     assign op_payload = payload;
     assign err_id = payload[43:30];
 
@@ -600,6 +625,8 @@ module itree_sched (
         .request_code    (engine_code),
         .request_parent  (engine_parent),
         .request_walk    (engine_walk),
+        .request_minus   (engine_minus),
+        .subject         (engine_subject),
         .node            (engine_node),
         .counter         (engine_counter),
         .incremented     (engine_incremented),

@@ -40,6 +40,7 @@ module itree_sched_entry (
 
     input  wire        picked,
     input  wire        taken,
+    input  wire        behind,
 
     output reg         valid,
     output reg         flagged,
@@ -204,7 +205,8 @@ module itree_sched_entry (
                         end
                     end else if (now_error) begin
                         next_action = ERROR;
-                    end else if (now_present) begin
+                    end else if (now_present || result_resv == 2'd3) begin
+                        // Outcome 3: the node was filled a moment ago and nothing was reserved.
                         next_action = descend_action;
                         next_level = descend_level;
                         next_direct = 1'b0;
@@ -279,13 +281,38 @@ module itree_sched_entry (
         endcase
     end
 
+    // LEAF ORDER
+    // A replay waits while an older entry of its leaf that it must follow is pending, because that
+    // entry's replay can still miss and let this one pass it. The order is taken a cycle late to keep
+    // it off the release loop. Its links for this entry are written by the entry's own reject, so a
+    // replay waits for the two cycles after a reject until they show.
+    wire reject_here;
+    reg  behind_late;
+    reg  rejected;
+    wire order_wait;
+
+    assign reject_here = result_here & result_check & ~result_grant & (state == FLIGHT) & (action == REPLAY);
+    assign order_wait = behind_late | rejected | reject_here;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            behind_late <= 1'b0;
+            rejected <= 1'b0;
+        end else begin
+            behind_late <= behind;
+            rejected <= reject_here;
+        end
+    end
+
     // PICK REQUEST
     // Retirement never makes a request, so only the cancel is taken out here. This keeps op_ready and the
     // retire compares off the pick path.
     wire upgrade_request;
+    wire ready_request;
 
     assign upgrade_request = (next_state == WAIT) & (next_wait == ON_UPGRADE) & engine_idle;
-    assign request = valid & ~cancel & ((next_state == READY) | upgrade_request);
+    assign ready_request = (next_state == READY) & ~(order_wait & (next_action == REPLAY));
+    assign request = valid & ~cancel & (ready_request | upgrade_request);
     assign request_kind = (next_state == WAIT) ? 3'd4 : {1'b0, next_action};
     assign request_level = next_level;
 
@@ -294,10 +321,8 @@ module itree_sched_entry (
 
     // STATE
     wire issue;
-    wire reject_here;
 
     assign issue = picked & (next_state == READY);
-    assign reject_here = result_here & result_check & ~result_grant & (state == FLIGHT) & (action == REPLAY);
 
     always @(posedge clk) begin
         if (rst) begin

@@ -24,8 +24,8 @@ export GDS_ALLOW_EMPTY  = fakeregfile.*
 # FLOORPLAN
 # The scheduler fills the height of the north band of the top. The core is on the row and site
 # grid, 1.08 um inside the die, and its width gives 48% utilization after placement.
-export DIE_AREA  = 0 0 138.348 48.6
-export CORE_AREA = 1.08 1.08 137.268 47.52
+export DIE_AREA  = 0 0 162.702 48.6
+export CORE_AREA = 1.08 1.08 161.622 47.52
 
 export POST_FLOORPLAN_TCL  = $(ITREE_ROOT)/flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ITREE_ROOT)/flow/scripts/sched_macros.tcl
