@@ -203,7 +203,7 @@ bench:
 # The bank partition runs through placement, then its netlist is proved against the RTL and the
 # floorplan and scan targets are checked. The scheduler and the top, which CI does not place, have
 # their constraints checked on the synthesized netlist.
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 
 ci-flow:
 	$(MAKE) place-itree_bank
