@@ -6,19 +6,27 @@ const
   WAYS: 2;
   MAXC: 3;            -- counter ceiling, leaf counters saturate here
   EVICTS: 2;          -- foreign fills that evict one of our nodes
-  TAMPERS: 1;         -- memory nodes overwritten by an attacker
-  ECCS: 1;            -- leaf fills written with an uncorrectable word
-  FREED_SEEN: true;   -- false: buf_free stays out of the wake history
-  CLEAN_UPWAIT: false; -- true: every CLEAN reject sets upgrade-wait, not only a replay's
-  ASK_ALWAYS: false;  -- true: every entry waiting for a made-dirty wake keeps asking for the engine
-  LINE_ORDER: false;  -- true: a replay waits for every older parked entry of its line
-  INSTALL_ENDS_DIRTY: true; -- the engine takes a dirty install of cur as its DIRTY step
-  PINC_CLEAN_CLIMBS: true;  -- PINC on a clean parent is refused and the engine climbs again from cur
-  MINUS_LATCHED: true;      -- verify-minus-one is latched when the probe result starts the fetch
+  TAMPERS: 0;         -- memory nodes overwritten by an attacker
+  ECCS: 0;            -- leaf fills written with an uncorrectable word
+  START: 0;           -- every counter in memory and the root start at this value
+
+  -- RTL rules, each false only to show its finding
+  FREED_SEEN: true;   -- buf_free enters the wake record (finding 1)
+  FIRST_REPLAY: true; -- a first issue rejected CLEAN or UPWAIT replays once (finding 2)
+  ASK_ALWAYS: true;   -- an entry waiting for an upgrade asks for the engine whenever it is idle (finding 3)
+  LEAF_ORDER: true;   -- a replay waits for every older entry of its leaf that it must follow (finding 4)
+  PINC_CLIMBS: true;  -- a PINC answered MISS_OP sends the engine back to its climb (finding 5)
+  ENTRY_RECORD: true; -- the engine's wake record restarts when it enters a step, not when the op is loaded
+  DIRTY_SEEN: true;   -- a made-dirty wake since the PINC ends the DIRTY step, also when DIRTY misses (finding 6)
+  FETCH_CLIMBS: true; -- the engine's own fetch walks for a missing parent first (finding 8)
+
+  -- the fetch unit as built answers a walk step for a node it keeps after its fill with outcome 1,
+  -- true: with outcome 3 (finding 7)
+  RECENT_FILL: true;
 
   NODES: LEAVES + 1;
   TOP: LEAVES;        -- the level-1 node, child of the root counter
-  ENGINE: ENTRIES;    -- walker slot of the upgrade engine
+  ENGINE: ENTRIES;    -- result owner and offer slot of the upgrade engine
 
 type
   Node: 0..NODES-1;
@@ -27,45 +35,54 @@ type
   Count: 0..MAXC;
   Entry: 0..ENTRIES-1;
   Agent: 0..ENTRIES;
+  Level: 0..1;
 
   Check: enum { READ, INC };
-  Code: enum { C_CHECK, C_PROBE, C_PINC, C_DIRTY, C_ERR };
-  Kind: enum { K_GRANT, K_REJECT, K_HIT, K_MISS, K_DONE, K_MISSOP, K_RETIRE };
+  Code: enum { C_CHECK, C_PROBE, C_PINC, C_DIRTY };
+  Kind: enum { K_GRANT, K_REJECT, K_HIT, K_MISS, K_DONE, K_MISSOP };
   Reason: enum { R_MISS, R_UPWAIT, R_HELD, R_CLEAN };
-  Resv: enum { V_NEW, V_WAIT, V_NOBUF };
+  Resv: enum { V_NEW, V_WAIT, V_NOBUF, V_RECENT };
   WakeKind: enum { W_FILL, W_DIRTY, W_RELEASED, W_ERROR };
-  State: enum { FREE, FLIGHT, REPLAY, WALK, WFILL, WBUF, WDIRTY, RETIRE };
-  Phase: enum { IDLE, CLIMB, PINC, DIRTY, FETCH };
-  BufState: enum { B_FREE, B_RESV, B_READ, B_VERIFY, B_FILL };
+  State: enum { FREE, FLIGHT, READY, WAIT, CLEARING };
+  Action: enum { REPLAY, WALK, RETIRE, HCLR };
+  WaitKind: enum { ON_FILL, ON_BUFFER, ON_DIRTY, ON_UPGRADE, ON_WAKE };
+  Phase: enum { IDLE, CLIMB, CLIMB_WAIT, PINC, PINC_WAIT, DIRTY, DIRTY_WAIT,
+                FETCH, FETCH_WAIT, FETCH_HOLD, FINISH };
+  BufState: enum { B_FREE, B_RESV, B_READ, B_VERIFY, B_FILL, B_LINGER };
 
   Counters: array[Slot] of Count;
 
-  Wakes: record
-    fill: boolean;
+  -- wakes since the record restarted
+  Seen: record
+    present: boolean;   -- FILL or made-dirty wake of the awaited node
+    parent: boolean;    -- FILL or made-dirty wake of its parent
     dirty: boolean;
     released: boolean;
     failed: boolean;
+    freed: boolean;     -- buf_free
   end;
-  Seen: array[Node] of Wakes;
 
-  Walker: record
+  Pending: record
     st: State;
+    action: Action;
+    wait: WaitKind;
+    level: Level;       -- walk level, the awaited node is the leaf's ancestor there
+    direct: boolean;    -- replay on the awaited node's fill instead of descending
+    replayed: boolean;  -- the check on the bus is a replay
+    flagged: boolean;   -- rejected at least once
+    issued: boolean;    -- the picked op has left the router
     op: Check;
     line: Line;
-    node: Node;         -- walk node
-    direct: boolean;    -- replay on the walk node's fill instead of descending
-    ask: boolean;       -- wants the upgrade engine
-    parked: boolean;    -- rejected at least once
+    age: Entry;         -- 0 is the oldest
     expect: Count;      -- reference counter for the grant
     saturate: boolean;
-    age: Entry;         -- 0 is the oldest
-    seen: Seen;         -- wakes since the op in flight was issued
-    freed: boolean;     -- a fill buffer was freed since then
+    seen: Seen;
   end;
 
   Result: record
-    agent: Agent;
+    who: Agent;
     code: Code;
+    node: Node;
     kind: Kind;
     reason: Reason;
     value: Count;
@@ -95,8 +112,10 @@ type
   FillBuffer: record
     st: BufState;
     node: Node;
-    pc: Count;
-    minus: boolean;     -- verify against pc - 1
+    pc: Count;          -- probed parent counter
+    minus: boolean;     -- the engine's own fetch
+    value: Count;       -- its new parent counter
+    failed: boolean;    -- the MAC check failed, the FILL goes out as a failed FILL
     data: MemNode;
   end;
 
@@ -111,15 +130,19 @@ type
   Upgrade: record
     phase: Phase;
     owner: Entry;
-    orphan: boolean;    -- owner retired
+    owned: boolean;     -- the owner still waits for this upgrade
     leaf: Node;
-    cur: Node;
+    node: Node;
+    subject: Node;      -- node its own fetch walks for, the node or one of its ancestors
     incremented: boolean;
     value: Count;
+    bufwait: boolean;   -- its own walk step found no buffer
+    seen: Seen;
   end;
 
 var
-  ag: array[Agent] of Walker;
+  ag: array[Entry] of Pending;
+  offer: record valid: boolean; who: Agent; end;
   fifo: array[Agent] of Result;
   depth: 0..ENTRIES+1;
   cache: array[Node] of CacheLine;
@@ -128,8 +151,7 @@ var
   buf: FillBuffer;
   wb: WriteBuffer;
   eng: Upgrade;
-  rejected: array[Node] of boolean;   -- a check on the leaf was rejected since its last hold clear
-  hclr: array[Node] of boolean;       -- hold clear pending
+  bumped: boolean;    -- the engine's PINC has taken effect and its node is not dirty yet
   ghost: array[Line] of Count;
   broken: array[Line] of boolean;     -- line saw an INTEGRITY grant, values no longer checked
   evicts: 0..EVICTS;
@@ -152,34 +174,18 @@ begin
   return l / LEAVES;
 end;
 
+function NodeAt(e: Entry; k: Level): Node;
+begin
+  if k = 0 then
+    return LeafOf(ag[e].line);
+  else
+    return TOP;
+  endif;
+end;
+
 function Valid(e: Entry): boolean;
 begin
   return ag[e].st != FREE;
-end;
-
-function Walking(a: Agent): boolean;
-begin
-  return ag[a].st = WALK | ag[a].st = WFILL | ag[a].st = WBUF;
-end;
-
-function Ready(e: Entry): boolean;
-begin
-  return ag[e].st = REPLAY | ag[e].st = WALK | ag[e].st = RETIRE;
-end;
-
--- an older parked entry of the same line, even one whose replay is in flight, because that
--- replay can still miss
-function Behind(e: Entry): boolean;
-begin
-  return exists f: Entry do
-    f != e & Valid(f) & ag[f].age < ag[e].age & ag[f].line = ag[e].line & ag[f].parked &
-    ag[f].st != RETIRE
-  endexists;
-end;
-
-function Oldest(e: Entry): boolean;
-begin
-  return forall f: Entry do (f != e & Ready(f)) -> ag[f].age > ag[e].age endforall;
 end;
 
 function Present(): 0..NODES;
@@ -192,21 +198,15 @@ begin
   return n;
 end;
 
--- UPGRADE STATE SEEN BY THE FETCH UNIT
+-- FETCH UNIT VIEW OF THE ENGINE
 function UpgOn(x: Node): boolean;
 begin
-  return eng.phase != IDLE & eng.incremented & eng.cur = x;
+  return eng.phase != IDLE & eng.incremented & eng.node = x;
 end;
 
--- the engine's PINC has reached the parent and its DIRTY has not reached cur, results may still be on the bus
-function Bumped(x: Node): boolean;
+function UpgHold(x: Node): boolean;
 begin
-  if exists i: Agent do i < depth & fifo[i].agent = ENGINE & fifo[i].code = C_DIRTY & fifo[i].kind = K_DONE endexists then
-    return false;
-  endif;
-  return UpgOn(x) |
-    (eng.phase = PINC & eng.cur = x &
-     exists i: Agent do i < depth & fifo[i].agent = ENGINE & fifo[i].code = C_PINC & fifo[i].kind = K_DONE endexists);
+  return eng.phase != IDLE & !eng.incremented & eng.node = x;
 end;
 
 -- counter of x held by its parent, wherever the parent currently lives
@@ -234,7 +234,8 @@ end;
 
 function Signed(x: Node): boolean;
 begin
-  return MemPc(x) = ParentCount(x) | (Bumped(x) & MemPc(x) + 1 = ParentCount(x));
+  return MemPc(x) = ParentCount(x) |
+    (bumped & eng.node = x & MemPc(x) + 1 = ParentCount(x));
 end;
 
 -- RESULT FIFO
@@ -255,31 +256,65 @@ begin
   undefine fifo[depth];
 end;
 
-procedure Launch(a: Agent);
+procedure Forget(var s: Seen);
 begin
-  ag[a].st := FLIGHT;
-  ag[a].freed := false;
-  for x: Node do
-    ag[a].seen[x].fill := false;
-    ag[a].seen[x].dirty := false;
-    ag[a].seen[x].released := false;
-    ag[a].seen[x].failed := false;
+  s.present := false;
+  s.parent := false;
+  s.dirty := false;
+  s.released := false;
+  s.failed := false;
+  s.freed := false;
+end;
+
+-- wake of node x seen from a walker awaiting node y
+procedure Note(var s: Seen; y: Node; x: Node; k: WakeKind);
+begin
+  if x = y then
+    switch k
+    case W_FILL:
+      s.present := true;
+    case W_DIRTY:
+      s.present := true;
+      s.dirty := true;
+    case W_RELEASED:
+      s.released := true;
+    case W_ERROR:
+      s.failed := true;
+    endswitch;
+  elsif y != TOP & x = TOP & (k = W_FILL | k = W_DIRTY) then
+    s.parent := true;
+  endif;
+end;
+
+-- fields that no longer matter are reset, so that equal states compare equal
+procedure Canon();
+begin
+  for e: Entry do
+    if Valid(e) then
+      if ag[e].st != FLIGHT then
+        Forget(ag[e].seen);
+        ag[e].issued := true;
+      endif;
+      if ag[e].st != WAIT then
+        undefine ag[e].wait;
+      endif;
+    endif;
   endfor;
+  if eng.phase != IDLE & eng.phase != FETCH_HOLD then
+    eng.bufwait := false;
+  endif;
 end;
 
 -- ENTRY RETIRE
-procedure Retire(e: Entry);
+-- alone: no other entry of the leaf, apart from one that is clearing, is pending
+function Alone(e: Entry): boolean;
 begin
-  ag[e].st := RETIRE;
-  ag[e].ask := false;
-  ag[e].direct := false;
-  undefine ag[e].node;
+  return !(exists f: Entry do
+    f != e & Valid(f) & ag[f].action != HCLR & LeafOf(ag[f].line) = LeafOf(ag[e].line) endexists);
 end;
 
 procedure Free(e: Entry);
-var leaf: Node;
 begin
-  leaf := LeafOf(ag[e].line);
   for f: Entry do
     if Valid(f) & ag[f].age > ag[e].age then
       ag[f].age := ag[f].age - 1;
@@ -287,163 +322,233 @@ begin
   endfor;
   undefine ag[e];
   ag[e].st := FREE;
+end;
 
-  if eng.phase != IDLE & !eng.orphan then
-    if eng.owner = e then
-      eng.orphan := true;
-      undefine eng.owner;
-    endif;
-  endif;
-
-  -- last entry of a leaf that saw a reject arms the hold clear
-  if rejected[leaf] & !(exists f: Entry do Valid(f) & LeafOf(ag[f].line) = leaf endexists) then
-    rejected[leaf] := false;
-    hclr[leaf] := true;
+-- a flagged entry that retires alone keeps its slot for the hold clear
+procedure Retire(e: Entry);
+begin
+  if ag[e].flagged & Alone(e) then
+    ag[e].st := CLEARING;
+    ag[e].action := HCLR;
+    undefine ag[e].wait;
+    ag[e].direct := false;
+    ag[e].level := 0;
+    Forget(ag[e].seen);
+  else
+    Free(e);
   endif;
 end;
 
+-- a reject of a leaf check cancels a hold clear still waiting for that leaf
+procedure Cancel(x: Node);
+begin
+  for f: Entry do
+    if Valid(f) & ag[f].action = HCLR & ag[f].st != FLIGHT & LeafOf(ag[f].line) = x then
+      Free(f);
+    endif;
+  endfor;
+end;
+
+procedure Descend(e: Entry);
+begin
+  ag[e].st := READY;
+  if ag[e].level = 0 | ag[e].direct then
+    ag[e].action := REPLAY;
+    ag[e].level := 0;
+  else
+    ag[e].action := WALK;
+    ag[e].level := ag[e].level - 1;
+  endif;
+  ag[e].direct := false;
+end;
+
 -- UPGRADE ENGINE
+-- The made-dirty wake of the node itself is kept from the DIRTY step until the node changes, because a
+-- fill by another walker can make the node dirty while the engine's own fetch walks for an ancestor.
+procedure Restart();
+var dirty: boolean;
+begin
+  dirty := eng.seen.dirty;
+  Forget(eng.seen);
+  if ENTRY_RECORD then
+    eng.seen.dirty := dirty;
+  endif;
+end;
+
 procedure EngineIdle();
 begin
   undefine eng;
   eng.phase := IDLE;
-  undefine ag[ENGINE];
-  ag[ENGINE].st := FREE;
+  bumped := false;
 end;
 
--- cur is in the bank and dirty (own fetch installed it dirty)
-procedure EngineFilled();
+procedure OwnerWaiting();
 begin
-  undefine ag[ENGINE];
-  ag[ENGINE].st := FREE;
-  if eng.cur = eng.leaf then
-    EngineIdle();
-  else
-    eng.cur := eng.leaf;
-    eng.incremented := false;
-    undefine eng.value;
-    eng.phase := PINC;
+  if eng.phase != IDLE & eng.owned then
+    if ag[eng.owner].st != WAIT then
+      eng.owned := false;
+    endif;
   endif;
 end;
 
--- own fetch failed: the owner and every entry waiting for the leaf to turn dirty retire
-procedure EngineFail();
-var leaf: Node;
+-- the engine stops: its owner walks for the missing node, or retires with INTEGRITY
+procedure Stop(walk: boolean);
+var e: Entry; owned: boolean;
 begin
-  leaf := eng.leaf;
+  owned := eng.owned;
+  e := eng.owner;
   EngineIdle();
-  for e: Entry do
-    if Valid(e) then
-      if LeafOf(ag[e].line) = leaf then
-        if ag[e].st = FLIGHT then
-          ag[e].seen[leaf].failed := true;
-        elsif ag[e].st = WDIRTY then
-          Retire(e);
-        endif;
-      endif;
+  if owned then
+    ag[e].st := READY;
+    if walk then
+      ag[e].action := WALK;
+      ag[e].level := 1;
+      ag[e].direct := true;
+    else
+      ag[e].action := RETIRE;
     endif;
-  endfor;
+  endif;
+end;
+
+-- the record restarts when the engine enters a step (before the fix, when the step's op was loaded)
+procedure Enter(p: Phase);
+begin
+  if ENTRY_RECORD & p != eng.phase then
+    Restart();
+    if p = DIRTY then
+      eng.seen.dirty := false;
+    endif;
+  endif;
+  eng.phase := p;
+end;
+
+-- the engine's node is dirty: go down towards the leaf or finish there
+procedure Advance();
+begin
+  eng.incremented := false;
+  undefine eng.value;
+  bumped := false;
+  if eng.node != eng.leaf then
+    eng.node := eng.leaf;
+    eng.subject := eng.leaf;
+    eng.seen.dirty := false;
+    Enter(PINC);
+  elsif eng.seen.dirty then
+    EngineIdle();
+  else
+    eng.phase := FINISH;
+  endif;
+end;
+
+-- the node its own fetch walked for is present: its node is dirty, or walk one level down
+procedure Fetched();
+begin
+  if eng.subject = eng.node then
+    Advance();
+  else
+    eng.subject := eng.node;
+    Restart();
+    eng.phase := FETCH;
+  endif;
+end;
+
+-- conditions the engine watches while it waits for a wake
+procedure EngineWatch(freed: boolean);
+begin
+  if eng.phase = FETCH then
+    if FETCH_CLIMBS & eng.seen.dirty then
+      Advance();
+    elsif eng.seen.failed then
+      Stop(false);
+    elsif eng.seen.present then
+      Fetched();
+    endif;
+  elsif eng.phase = FETCH_HOLD then
+    if FETCH_CLIMBS & eng.seen.dirty then
+      Advance();
+    elsif eng.seen.failed then
+      Stop(false);
+    elsif eng.seen.present then
+      Fetched();
+    elsif eng.seen.released | (eng.bufwait & freed) then
+      Enter(FETCH);
+    endif;
+  elsif eng.phase = FINISH then
+    if eng.seen.dirty then
+      EngineIdle();
+    endif;
+  endif;
 end;
 
 -- WAKES
-procedure React(a: Agent; x: Node; k: WakeKind);
+procedure React(e: Entry; x: Node; k: WakeKind);
+var y: Node;
 begin
-  if Walking(a) then
-    if ag[a].node = x then
-      switch k
-      case W_FILL:
-        if a = ENGINE then
-          if x = eng.cur then
-            EngineFilled();
-          else
-            ag[a].node := eng.cur;
-            ag[a].st := WALK;
-          endif;
-        elsif IsLeaf(x) | ag[a].direct then
-          ag[a].st := REPLAY;
-          ag[a].direct := false;
-          undefine ag[a].node;
-        else
-          ag[a].node := LeafOf(ag[a].line);
-          ag[a].st := WALK;
-        endif;
-      case W_RELEASED:
-        ag[a].st := WALK;
-      case W_ERROR:
-        if a = ENGINE then
-          EngineFail();
-        else
-          Retire(a);
-        endif;
-      else
-      endswitch;
+  y := NodeAt(e, ag[e].level);
+  switch ag[e].st
+  case WAIT:
+    if x = y & k = W_ERROR then
+      ag[e].st := READY;
+      ag[e].action := RETIRE;
+    elsif ag[e].wait = ON_FILL | ag[e].wait = ON_BUFFER then
+      if x = y & (k = W_FILL | k = W_DIRTY) then
+        Descend(e);
+      elsif x = y & k = W_RELEASED then
+        ag[e].st := READY;
+        ag[e].action := WALK;
+      endif;
+    elsif x = y & k = W_DIRTY then
+      ag[e].st := READY;
+      ag[e].action := REPLAY;
     endif;
-  elsif a = ENGINE then
-    if INSTALL_ENDS_DIRTY & k = W_DIRTY & eng.phase = DIRTY & eng.cur = x then
-      EngineFilled();
-    endif;
-  elsif ag[a].st = WDIRTY then
-    if LeafOf(ag[a].line) = x then
-      if k = W_DIRTY then
-        ag[a].st := REPLAY;
-        ag[a].ask := false;
-      elsif k = W_ERROR then
-        Retire(a);
+  case READY:
+    if ag[e].action = WALK & x = y then
+      if k = W_ERROR then
+        ag[e].action := RETIRE;
+      elsif k = W_FILL | k = W_DIRTY then
+        Descend(e);
       endif;
     endif;
-  endif;
+  else
+  endswitch;
 end;
 
 procedure Wake(x: Node; k: WakeKind);
+var dirty: boolean;
 begin
-  for a: Agent do
-    if ag[a].st = FLIGHT then
-      switch k
-      case W_FILL: ag[a].seen[x].fill := true;
-      case W_DIRTY: ag[a].seen[x].dirty := true;
-      case W_RELEASED: ag[a].seen[x].released := true;
-      case W_ERROR: ag[a].seen[x].failed := true;
-      endswitch;
-    else
-      React(a, x, k);
+  for e: Entry do
+    if Valid(e) then
+      if ag[e].st = FLIGHT then
+        Note(ag[e].seen, NodeAt(e, ag[e].level), x, k);
+      else
+        React(e, x, k);
+      endif;
     endif;
   endfor;
+  if eng.phase != IDLE then
+    dirty := eng.seen.dirty;
+    Note(eng.seen, eng.subject, x, k);
+    eng.seen.dirty := dirty | (x = eng.node & k = W_DIRTY);
+    EngineWatch(false);
+  endif;
 end;
 
 procedure BufFree();
 begin
-  for a: Agent do
-    if ag[a].st = WBUF then
-      ag[a].st := WALK;
-    elsif ag[a].st = FLIGHT then
-      ag[a].freed := true;
-    endif;
-  endfor;
-end;
-
--- an agent that stops waiting on the result bus replays the history it missed
-procedure Settle(a: Agent; s: Seen);
-var x: Node;
-begin
-  for i: 0..1 do
-    if Walking(a) then
-      x := ag[a].node;
-      if s[x].fill then
-        React(a, x, W_FILL);
-      elsif s[x].failed then
-        React(a, x, W_ERROR);
-      elsif s[x].released & ag[a].st != WALK then
-        React(a, x, W_RELEASED);
-      endif;
-    elsif a != ENGINE & ag[a].st = WDIRTY then
-      x := LeafOf(ag[a].line);
-      if s[x].dirty then
-        React(a, x, W_DIRTY);
-      elsif s[x].failed then
-        React(a, x, W_ERROR);
+  for e: Entry do
+    if Valid(e) then
+      if ag[e].st = FLIGHT then
+        ag[e].seen.freed := true;
+      elsif ag[e].st = WAIT & ag[e].wait = ON_BUFFER then
+        ag[e].st := READY;
+        ag[e].action := WALK;
       endif;
     endif;
   endfor;
+  if eng.phase != IDLE then
+    eng.seen.freed := true;
+    EngineWatch(true);
+  endif;
 end;
 
 -- BANK
@@ -461,13 +566,13 @@ begin
   cache[v].valid := false;
 end;
 
-procedure BankCheck(a: Agent; replay: boolean);
+procedure BankCheck(e: Entry; replay: boolean);
 var x: Node; s: Slot; r: Result;
 begin
-  x := LeafOf(ag[a].line);
-  s := SlotOf(ag[a].line);
+  x := LeafOf(ag[e].line);
+  s := SlotOf(ag[e].line);
   undefine r;
-  r.agent := a;
+  r.who := e;
   r.code := C_CHECK;
   r.kind := K_REJECT;
   if !cache[x].valid then
@@ -476,16 +581,16 @@ begin
     r.reason := R_UPWAIT;
   elsif cache[x].hold & !replay then
     r.reason := R_HELD;
-  elsif ag[a].op = INC & !cache[x].dirty then
+  elsif ag[e].op = INC & !cache[x].dirty then
     r.reason := R_CLEAN;
-    if replay | CLEAN_UPWAIT then
+    if replay then
       cache[x].upwait := true;
     endif;
   else
     r.kind := K_GRANT;
     r.failed := cache[x].bad;
     r.saturated := false;
-    if ag[a].op = INC & !cache[x].bad then
+    if ag[e].op = INC & !cache[x].bad then
       if cache[x].ctr[s] = MAXC then
         r.saturated := true;
       else
@@ -494,7 +599,8 @@ begin
     endif;
     r.value := cache[x].ctr[s];
   endif;
-  if r.kind = K_REJECT & cache[x].valid & !replay then
+  -- every reject of a present line sets its hold, a replay's too
+  if r.kind = K_REJECT & cache[x].valid then
     cache[x].hold := true;
   endif;
   Push(r);
@@ -505,14 +611,14 @@ procedure BankProbe(a: Agent; x: Node; resv: Resv);
 var r: Result;
 begin
   undefine r;
-  r.agent := a;
+  r.who := a;
   r.code := C_PROBE;
   r.resv := resv;
+  r.failed := false;
   if x = TOP then
     r.kind := K_HIT;
     r.value := root;
     r.dirty := true;
-    r.failed := false;
   elsif cache[TOP].valid then
     r.kind := K_HIT;
     r.value := cache[TOP].ctr[x];
@@ -529,30 +635,73 @@ procedure BufRelease();
 begin
   undefine buf;
   buf.st := B_FREE;
-  BufFree();
 end;
 
--- walk step: the fetch unit decides the reservation as the router issues the PROBE
-ruleset a: Agent do
-  rule "walk step"
-    ag[a].st = WALK & (a = ENGINE | Oldest(a))
-  ==>
-  var x: Node; resv: Resv;
-  begin
-    x := ag[a].node;
-    if buf.st != B_FREE & buf.node = x then
-      resv := V_WAIT;
-    elsif buf.st = B_FREE then
-      resv := V_NEW;
-      buf.st := B_RESV;
-      buf.node := x;
-    else
-      resv := V_NOBUF;
+-- reservation, decided as the router issues the walk step
+procedure Reserve(x: Node; minus: boolean; var resv: Resv);
+begin
+  if RECENT_FILL & buf.st = B_LINGER & buf.node = x then
+    resv := V_RECENT;
+  elsif buf.st != B_FREE & buf.node = x then
+    resv := V_WAIT;
+  elsif buf.st = B_FREE then
+    resv := V_NEW;
+    buf.st := B_RESV;
+    buf.node := x;
+    buf.minus := minus;
+    buf.failed := false;
+    if minus then
+      buf.value := eng.value;
     endif;
-    Launch(a);
-    BankProbe(a, x, resv);
-  endrule;
-endruleset;
+  else
+    resv := V_NOBUF;
+  endif;
+end;
+
+-- parent counter a fetch of the buffer's node checks the MAC against
+function Expected(): Count;
+begin
+  if buf.minus then
+    return buf.value - 1;
+  elsif UpgOn(buf.node) then
+    return eng.value - 1;
+  else
+    return buf.pc;
+  endif;
+end;
+
+procedure ZeroFill();
+begin
+  buf.data.pc := 0;
+  buf.data.ctr[0] := 0;
+  buf.data.ctr[1] := 0;
+  buf.data.tamper := false;
+  buf.data.poison := false;
+  buf.st := B_FILL;
+end;
+
+-- a walk-step result as the fetch unit sees it
+procedure FetchProbe(r: Result);
+var x: Node;
+begin
+  x := buf.node;
+  if r.kind = K_MISS then
+    BufRelease();
+    Wake(x, W_RELEASED);
+    BufFree();
+  elsif r.failed then
+    BufRelease();
+    Wake(x, W_ERROR);
+    BufFree();
+  else
+    buf.pc := r.value;
+    if Expected() = 0 then
+      ZeroFill();
+    else
+      buf.st := B_READ;
+    endif;
+  endif;
+end;
 
 rule "link read"
   buf.st = B_READ & !(wb.busy & wb.node = buf.node)
@@ -568,39 +717,43 @@ rule "mac compare"
 var expected: Count; x: Node;
 begin
   x := buf.node;
-  if MINUS_LATCHED & buf.minus then
-    expected := buf.pc - 1;
-  elsif !MINUS_LATCHED & UpgOn(x) then
-    expected := eng.value - 1;
+  expected := Expected();
+  if expected = 0 then
+    ZeroFill();
   else
-    expected := buf.pc;
-  endif;
-  if !buf.data.tamper & !buf.data.poison & buf.data.pc = expected then
+    buf.failed := buf.data.tamper | buf.data.poison | buf.data.pc != expected;
     buf.st := B_FILL;
-  else
-    assert buf.data.tamper | buf.data.poison "honest node failed verification";
-    BufRelease();
-    Wake(x, W_ERROR);
   endif;
 end;
 
--- FILL through the router; victim is any present way when the set is full
+-- FILL through the router; victim is any present way when the set is full. A fill of the engine's
+-- node waits while the engine holds it without having incremented its parent. A failed FILL is dropped
+-- by a present node and refused by an absent one, which wakes the waiters with an error.
 ruleset v: Node; inject: boolean do
   rule "fill"
-    buf.st = B_FILL & !wb.busy &
-    (inject -> (eccs > 0 & IsLeaf(buf.node) & !cache[buf.node].valid)) &
-    (cache[buf.node].valid | Present() < WAYS -> v = buf.node) &
-    (!cache[buf.node].valid & Present() = WAYS -> (v != buf.node & cache[v].valid))
+    buf.st = B_FILL & !wb.busy & !UpgHold(buf.node) &
+    (inject -> (eccs > 0 & IsLeaf(buf.node) & !cache[buf.node].valid & !buf.failed)) &
+    (cache[buf.node].valid | Present() < WAYS | buf.failed -> v = buf.node) &
+    (!cache[buf.node].valid & Present() = WAYS & !buf.failed -> (v != buf.node & cache[v].valid))
   ==>
   var x: Node; dirty: boolean;
   begin
     x := buf.node;
-    dirty := false;
-    if !cache[x].valid then
+    dirty := buf.minus | UpgOn(x);
+    if cache[x].valid then
+      cache[x].hold := true;
+      dirty := false;
+    elsif buf.failed then
+      assert buf.data.tamper | buf.data.poison "honest node failed verification";
+      buf.st := B_LINGER;
+      Wake(x, W_ERROR);
+      OwnerWaiting();
+      Canon();
+      return;
+    else
       if v != x then
         Evict(v);
       endif;
-      dirty := UpgOn(x);
       cache[x].valid := true;
       cache[x].dirty := dirty;
       cache[x].hold := true;
@@ -608,19 +761,42 @@ ruleset v: Node; inject: boolean do
       cache[x].bad := inject;
       cache[x].ctr := buf.data.ctr;
       if dirty then
-        cache[x].mpc := eng.value;
+        if buf.minus then
+          cache[x].mpc := buf.value;
+        else
+          cache[x].mpc := eng.value;
+        endif;
+        if eng.phase != IDLE & eng.node = x then
+          bumped := false;
+        endif;
       endif;
       if inject then
         eccs := eccs - 1;
       endif;
     endif;
-    BufRelease();
+    buf.st := B_LINGER;
     Wake(x, W_FILL);
     if dirty then
       Wake(x, W_DIRTY);
     endif;
+    OwnerWaiting();
+    Canon();
   endrule;
 endruleset;
+
+-- A buffer keeps its node for some cycles after the FILL. They cover every walk step picked before the
+-- scheduler saw the fill's wake: such a step has the wake in its record while it waits for the router.
+rule "linger ends"
+  buf.st = B_LINGER &
+  !(offer.valid & offer.who != ENGINE & ag[offer.who].action = WALK &
+    NodeAt(offer.who, ag[offer.who].level) = buf.node & ag[offer.who].seen.present) &
+  !(offer.valid & offer.who = ENGINE & eng.phase = FETCH_WAIT & eng.subject = buf.node & eng.seen.present)
+==>
+begin
+  BufRelease();
+  BufFree();
+  Canon();
+end;
 
 -- WRITE-BACK UNIT
 rule "write back"
@@ -657,8 +833,7 @@ endruleset;
 -- NEW CHECKS
 function Blocked(leaf: Node): boolean;
 begin
-  return hclr[leaf] |
-    exists e: Entry do Valid(e) & ag[e].parked & LeafOf(ag[e].line) = leaf endexists;
+  return exists e: Entry do Valid(e) & ag[e].flagged & LeafOf(ag[e].line) = leaf endexists;
 end;
 
 ruleset op: Check; l: Line; e: Entry do
@@ -672,13 +847,18 @@ ruleset op: Check; l: Line; e: Entry do
       if Valid(f) then n := n + 1; endif;
     endfor;
     undefine ag[e];
+    ag[e].st := FLIGHT;
+    ag[e].action := REPLAY;
+    ag[e].level := 0;
+    ag[e].direct := false;
+    ag[e].replayed := false;
+    ag[e].flagged := false;
+    ag[e].issued := true;
     ag[e].op := op;
     ag[e].line := l;
-    ag[e].direct := false;
-    ag[e].ask := false;
-    ag[e].parked := false;
     ag[e].age := n;
     ag[e].saturate := false;
+    Forget(ag[e].seen);
 
     -- reference counter in arrival order
     if broken[l] then
@@ -694,319 +874,314 @@ ruleset op: Check; l: Line; e: Entry do
       ag[e].expect := ghost[l];
     endif;
 
-    Launch(e);
     BankCheck(e, false);
   endrule;
 endruleset;
 
--- SCHEDULER OPS
+-- RELEASE LOOP
+-- a replay waits for every older entry of its leaf when either of the two is an INC
+function Behind(e: Entry): boolean;
+begin
+  return exists f: Entry do
+    f != e & Valid(f) & ag[f].age < ag[e].age & LeafOf(ag[f].line) = LeafOf(ag[e].line) &
+    (ag[f].op = INC | ag[e].op = INC)
+  endexists;
+end;
+
+function EngineRequest(): boolean;
+begin
+  return eng.phase = CLIMB | eng.phase = PINC | eng.phase = DIRTY | eng.phase = FETCH;
+end;
+
+function Requests(e: Entry): boolean;
+begin
+  return ((ag[e].st = READY | ag[e].st = CLEARING) & !(LEAF_ORDER & ag[e].action = REPLAY & Behind(e))) |
+    (ag[e].st = WAIT & ag[e].wait = ON_UPGRADE & eng.phase = IDLE);
+end;
+
+function Oldest(e: Entry): boolean;
+begin
+  return forall f: Entry do (f != e & Requests(f)) -> ag[f].age > ag[e].age endforall;
+end;
+
 ruleset e: Entry do
-  rule "replay"
-    ag[e].st = REPLAY & Oldest(e) & !(LINE_ORDER & Behind(e))
+  rule "pick"
+    !offer.valid & !EngineRequest() & Requests(e) & Oldest(e)
   ==>
   begin
-    Launch(e);
-    BankCheck(e, true);
-  endrule;
-
-  rule "error retire"
-    ag[e].st = RETIRE & Oldest(e)
-  ==>
-  var r: Result;
-  begin
-    Launch(e);
-    undefine r;
-    r.agent := e;
-    r.code := C_ERR;
-    r.kind := K_RETIRE;
-    Push(r);
-  endrule;
-
-  rule "upgrade start"
-    eng.phase = IDLE & ag[e].st = WDIRTY & ag[e].ask &
-    (forall f: Entry do (f != e & ag[f].st = WDIRTY & ag[f].ask) -> ag[f].age > ag[e].age endforall)
-  ==>
-  var leaf: Node;
-  begin
-    leaf := LeafOf(ag[e].line);
-    eng.phase := CLIMB;
-    eng.owner := e;
-    eng.orphan := false;
-    eng.leaf := leaf;
-    eng.cur := leaf;
-    eng.incremented := false;
-    ag[e].ask := false;
-    for f: Entry do
-      if ag[f].st = WDIRTY & !ASK_ALWAYS then
-        if LeafOf(ag[f].line) = leaf then
-          ag[f].ask := false;
-        endif;
-      endif;
-    endfor;
-  endrule;
-endruleset;
-
-ruleset n: Node do
-  rule "hold clear"
-    hclr[n] &
-    !(exists i: Agent do i < depth & fifo[i].code = C_CHECK & LeafOf(ag[fifo[i].agent].line) = n endexists)
-  ==>
-  begin
-    hclr[n] := false;
-    if cache[n].valid then
-      cache[n].hold := false;
-      cache[n].upwait := false;
+    if ag[e].st = WAIT then
+      -- the oldest upgrade waiter starts the engine and waits for its leaf
+      eng.phase := CLIMB;
+      eng.owner := e;
+      eng.owned := true;
+      eng.leaf := LeafOf(ag[e].line);
+      eng.node := eng.leaf;
+      eng.subject := eng.leaf;
+      eng.incremented := false;
+      eng.bufwait := false;
+      undefine eng.value;
+      Forget(eng.seen);
+      ag[e].wait := ON_DIRTY;
+    else
+      ag[e].st := FLIGHT;
+      ag[e].issued := false;
+      ag[e].replayed := ag[e].action = REPLAY;
+      Forget(ag[e].seen);
+      offer.valid := true;
+      offer.who := e;
     endif;
+    Canon();
   endrule;
 endruleset;
 
-rule "upgrade climb"
-  eng.phase = CLIMB & ag[ENGINE].st = FREE
+rule "engine load"
+  !offer.valid & EngineRequest()
 ==>
 begin
-  Launch(ENGINE);
-  BankProbe(ENGINE, eng.cur, V_WAIT);
+  switch eng.phase
+  case CLIMB: eng.phase := CLIMB_WAIT;
+  case PINC: eng.phase := PINC_WAIT;
+  case DIRTY: eng.phase := DIRTY_WAIT;
+  case FETCH: eng.phase := FETCH_WAIT;
+  endswitch;
+  if !ENTRY_RECORD then
+    Restart();
+  endif;
+  offer.valid := true;
+  offer.who := ENGINE;
 end;
 
-rule "upgrade pinc"
-  eng.phase = PINC & ag[ENGINE].st = FREE
-==>
-var r: Result;
+procedure IssueEntry(e: Entry);
+var x: Node; resv: Resv;
 begin
-  Launch(ENGINE);
-  undefine r;
-  r.agent := ENGINE;
-  r.code := C_PINC;
-  if eng.cur = TOP then
-    assert root < MAXC "model counter ceiling reached (root)";
-    root := root + 1;
-    r.kind := K_DONE;
-    r.value := root;
-  elsif cache[TOP].valid & (cache[TOP].dirty | !PINC_CLEAN_CLIMBS) then
-    assert cache[TOP].ctr[eng.cur] < MAXC "model counter ceiling reached (parent)";
-    cache[TOP].ctr[eng.cur] := cache[TOP].ctr[eng.cur] + 1;
-    r.kind := K_DONE;
-    r.value := cache[TOP].ctr[eng.cur];
-  elsif cache[TOP].valid then
-    r.kind := K_MISSOP;
-    r.reason := R_CLEAN;
-  else
-    r.kind := K_MISSOP;
-  endif;
-  Push(r);
+  switch ag[e].action
+  case REPLAY:
+    ag[e].issued := true;
+    BankCheck(e, true);
+  case WALK:
+    ag[e].issued := true;
+    x := NodeAt(e, ag[e].level);
+    Reserve(x, false, resv);
+    BankProbe(e, x, resv);
+  case RETIRE:
+    broken[ag[e].line] := true;
+    ghost[ag[e].line] := 0;
+    Retire(e);
+  case HCLR:
+    x := LeafOf(ag[e].line);
+    if cache[x].valid then
+      cache[x].hold := false;
+      cache[x].upwait := false;
+    endif;
+    Free(e);
+  endswitch;
 end;
 
-rule "upgrade dirty"
-  eng.phase = DIRTY & ag[ENGINE].st = FREE
-==>
-var r: Result; x: Node;
+procedure IssueEngine();
+var r: Result; x: Node; resv: Resv;
 begin
-  Launch(ENGINE);
+  x := eng.node;
   undefine r;
-  r.agent := ENGINE;
-  r.code := C_DIRTY;
-  x := eng.cur;
-  if cache[x].valid then
-    cache[x].dirty := true;
-    cache[x].mpc := eng.value;
-    cache[x].upwait := false;
-    r.kind := K_DONE;
+  r.who := ENGINE;
+  switch eng.phase
+  case CLIMB_WAIT:
+    BankProbe(ENGINE, x, V_WAIT);
+  case PINC_WAIT:
+    r.code := C_PINC;
+    if x = TOP then
+      assert root < MAXC "model counter ceiling reached (root)";
+      root := root + 1;
+      r.kind := K_DONE;
+      r.value := root;
+      bumped := true;
+    elsif cache[TOP].valid & cache[TOP].dirty then
+      assert cache[TOP].ctr[x] < MAXC "model counter ceiling reached (parent)";
+      cache[TOP].ctr[x] := cache[TOP].ctr[x] + 1;
+      r.kind := K_DONE;
+      r.value := cache[TOP].ctr[x];
+      bumped := true;
+    else
+      r.kind := K_MISSOP;
+    endif;
+    Push(r);
+  case DIRTY_WAIT:
+    r.code := C_DIRTY;
+    r.node := x;
+    if cache[x].valid then
+      cache[x].dirty := true;
+      cache[x].mpc := eng.value;
+      cache[x].upwait := false;
+      bumped := false;
+      r.kind := K_DONE;
+    else
+      r.kind := K_MISSOP;
+    endif;
+    Push(r);
+  case FETCH_WAIT:
+    Reserve(eng.subject, eng.subject = x, resv);
+    BankProbe(ENGINE, eng.subject, resv);
+  endswitch;
+end;
+
+rule "issue"
+  offer.valid
+==>
+begin
+  if offer.who = ENGINE then
+    IssueEngine();
   else
-    r.kind := K_MISSOP;
+    IssueEntry(offer.who);
   endif;
-  Push(r);
+  undefine offer;
+  offer.valid := false;
+  OwnerWaiting();
+  Canon();
 end;
 
 -- RESULT BUS
-procedure EntryResult(r: Result);
-var e: Entry; s: Seen; freed: boolean; leaf: Node; x: Node;
+procedure CheckResult(e: Entry; r: Result; s: Seen);
+var leaf: Node;
 begin
-  e := r.agent;
-  s := ag[e].seen;
-  freed := ag[e].freed;
-  undefine ag[e].seen;
-  undefine ag[e].freed;
   leaf := LeafOf(ag[e].line);
-
-  switch r.code
-  case C_CHECK:
-    if r.kind = K_GRANT then
-      if r.failed then
-        broken[ag[e].line] := true;
-        ghost[ag[e].line] := 0;
-      elsif !broken[ag[e].line] then
-        assert r.value = ag[e].expect "grant counter differs from the reference";
-        assert r.saturated = ag[e].saturate "saturation differs from the reference";
-      endif;
-      Free(e);
-      return;
+  if r.kind = K_GRANT then
+    if r.failed then
+      broken[ag[e].line] := true;
+      ghost[ag[e].line] := 0;
+    elsif !broken[ag[e].line] then
+      assert r.value = ag[e].expect "grant counter differs from the reference";
+      assert r.saturated = ag[e].saturate "saturation differs from the reference";
     endif;
-
-    ag[e].parked := true;
-    rejected[leaf] := true;
-    switch r.reason
-    case R_HELD:
-      ag[e].st := REPLAY;
-    case R_MISS:
-      ag[e].st := WALK;
-      ag[e].node := leaf;
-    case R_CLEAN:
-      ag[e].st := WDIRTY;
-      ag[e].ask := ASK_ALWAYS | !(eng.phase != IDLE & eng.leaf = leaf);
-    case R_UPWAIT:
-      ag[e].st := WDIRTY;
-      ag[e].ask := ASK_ALWAYS;
-    endswitch;
-
-  case C_PROBE:
-    x := ag[e].node;
-    if r.resv = V_NEW then
-      if r.kind = K_MISS then
-        ag[e].node := TOP;
-        ag[e].st := WALK;
-        BufRelease();
-        Wake(x, W_RELEASED);
-      elsif r.failed then
-        ag[e].st := WFILL;
-        BufRelease();
-        Wake(x, W_ERROR);
-      else
-        ag[e].st := WFILL;
-        buf.pc := r.value;
-        buf.minus := UpgOn(x);
-        if (UpgOn(x) & r.value = 1) | (!UpgOn(x) & r.value = 0) then
-          buf.data.pc := 0;
-          buf.data.ctr[0] := 0;
-          buf.data.ctr[1] := 0;
-          buf.data.tamper := false;
-          buf.data.poison := false;
-          buf.st := B_FILL;
-        else
-          buf.st := B_READ;
-        endif;
-      endif;
-    elsif r.resv = V_WAIT then
-      ag[e].st := WFILL;
-    elsif freed & FREED_SEEN then
-      ag[e].st := WALK;
-    else
-      ag[e].st := WBUF;
-    endif;
-
-  case C_ERR:
-    broken[ag[e].line] := true;
-    ghost[ag[e].line] := 0;
-    Free(e);
+    Retire(e);
     return;
-  endswitch;
+  endif;
 
-  Settle(e, s);
+  ag[e].flagged := true;
+  Cancel(leaf);
+  ag[e].st := READY;
+  switch r.reason
+  case R_HELD:
+  case R_MISS:
+    if s.failed then
+      ag[e].action := RETIRE;
+    elsif !s.present then
+      ag[e].action := WALK;
+    endif;
+  case R_CLEAN, R_UPWAIT:
+    -- a first issue replays once, so that its replay sets the upgrade-wait flag
+    if !s.dirty & (ag[e].replayed | !FIRST_REPLAY) then
+      ag[e].st := WAIT;
+      if ASK_ALWAYS | r.reason = R_CLEAN then
+        ag[e].wait := ON_UPGRADE;
+      else
+        ag[e].wait := ON_WAKE;
+      endif;
+    endif;
+  endswitch;
 end;
 
-procedure EngineStop(s: Seen);
-var e: Entry;
+procedure WalkResult(e: Entry; r: Result; s: Seen);
 begin
-  if eng.orphan then
-    EngineIdle();
+  ag[e].st := READY;
+  if r.failed then
+    ag[e].action := RETIRE;
+  elsif r.resv = V_NEW then
+    if r.kind = K_MISS & !s.parent then
+      ag[e].level := ag[e].level + 1;
+      ag[e].direct := false;
+    elsif r.kind = K_HIT then
+      ag[e].st := WAIT;
+      ag[e].wait := ON_FILL;
+    endif;
+  elsif s.failed then
+    ag[e].action := RETIRE;
+  elsif s.present | r.resv = V_RECENT then
+    Descend(e);
+  elsif s.released then
+  elsif r.resv = V_WAIT then
+    ag[e].st := WAIT;
+    ag[e].wait := ON_FILL;
+  elsif !(FREED_SEEN & s.freed) then
+    ag[e].st := WAIT;
+    ag[e].wait := ON_BUFFER;
+  endif;
+end;
+
+procedure EntryResult(r: Result);
+var e: Entry; s: Seen;
+begin
+  e := r.who;
+  s := ag[e].seen;
+  if r.code = C_CHECK then
+    CheckResult(e, r, s);
   else
-    e := eng.owner;
-    EngineIdle();
-    ag[e].st := WALK;
-    ag[e].node := TOP;
-    ag[e].direct := true;
-    ag[e].ask := false;
-    Settle(e, s);
+    WalkResult(e, r, s);
+    if r.resv = V_NEW then
+      FetchProbe(r);
+    endif;
   endif;
 end;
 
 procedure EngineResult(r: Result);
-var s: Seen; freed: boolean; x: Node; walked: Node;
+var s: Seen;
 begin
-  s := ag[ENGINE].seen;
-  freed := ag[ENGINE].freed;
-  if eng.phase = FETCH then
-    walked := ag[ENGINE].node;
-  endif;
-  undefine ag[ENGINE];
-  ag[ENGINE].st := FREE;
-
-  switch r.code
-  case C_PROBE:
-    if eng.phase = CLIMB then
-      if r.kind = K_MISS then
-        EngineStop(s);
-      elsif r.dirty then
-        eng.phase := PINC;
-      else
-        -- parent of TOP is the root, so the climb ends here
-        eng.cur := TOP;
-        eng.phase := PINC;
-      endif;
+  s := eng.seen;
+  switch eng.phase
+  case CLIMB_WAIT:
+    if r.failed then
+      Stop(false);
+    elsif r.kind = K_MISS & s.parent then
+      Enter(CLIMB);
+    elsif r.kind = K_MISS then
+      Stop(true);
+    elsif r.dirty then
+      Enter(PINC);
     else
-      -- own fetch walk step
-      x := walked;
-      ag[ENGINE].node := x;
-      if r.resv = V_NEW then
-        if r.kind = K_MISS then
-          ag[ENGINE].node := TOP;
-          ag[ENGINE].st := WALK;
-          BufRelease();
-          Wake(x, W_RELEASED);
-        else
-          ag[ENGINE].st := WFILL;
-          buf.pc := r.value;
-          buf.minus := UpgOn(x);
-          if (UpgOn(x) & r.value = 1) | (!UpgOn(x) & r.value = 0) then
-            buf.data.pc := 0;
-            buf.data.ctr[0] := 0;
-            buf.data.ctr[1] := 0;
-            buf.data.tamper := false;
-            buf.data.poison := false;
-            buf.st := B_FILL;
-          else
-            buf.st := B_READ;
-          endif;
-        endif;
-      elsif r.resv = V_WAIT then
-        ag[ENGINE].st := WFILL;
-      elsif freed & FREED_SEEN then
-        ag[ENGINE].st := WALK;
-      else
-        ag[ENGINE].st := WBUF;
-      endif;
-      if eng.phase != IDLE then
-        Settle(ENGINE, s);
-      endif;
+      -- the parent of TOP is a root counter, which needs no probe
+      eng.node := TOP;
+      eng.subject := TOP;
+      eng.seen.dirty := false;
+      Enter(PINC);
     endif;
 
-  case C_PINC:
-    if r.kind = K_MISSOP & !isundefined(r.reason) then
-      eng.phase := CLIMB;
+  case PINC_WAIT:
+    if r.kind = K_MISSOP & (PINC_CLIMBS | s.parent) then
+      Enter(CLIMB);
     elsif r.kind = K_MISSOP then
-      EngineStop(s);
+      Stop(true);
     else
       eng.incremented := true;
       eng.value := r.value;
-      eng.phase := DIRTY;
+      Enter(DIRTY);
     endif;
 
-  case C_DIRTY:
-    if r.kind = K_DONE then
-      x := eng.cur;
-      if eng.cur = eng.leaf then
-        EngineIdle();
-      else
-        eng.cur := eng.leaf;
-        eng.incremented := false;
-        undefine eng.value;
-        eng.phase := PINC;
-      endif;
-      Wake(x, W_DIRTY);
+  case DIRTY_WAIT:
+    if r.kind = K_MISSOP & !(DIRTY_SEEN & s.dirty) then
+      Enter(FETCH);
     else
+      Advance();
+    endif;
+
+  case FETCH_WAIT:
+    eng.bufwait := r.resv = V_NOBUF;
+    if FETCH_CLIMBS & s.dirty then
+      Advance();
+    elsif s.failed then
+      Stop(false);
+    elsif s.present then
+      Fetched();
+    elsif r.resv = V_RECENT & eng.subject != eng.node then
+      Fetched();
+    elsif FETCH_CLIMBS & r.resv = V_NEW & r.kind = K_MISS & !s.parent then
+      eng.subject := TOP;
+      Restart();
       eng.phase := FETCH;
-      ag[ENGINE].st := WALK;
-      ag[ENGINE].node := eng.cur;
-      Settle(ENGINE, s);
+    elsif s.released | (r.resv = V_NOBUF & FREED_SEEN & s.freed) | r.resv = V_RECENT then
+      Enter(FETCH);
+    else
+      eng.phase := FETCH_HOLD;
+    endif;
+    if r.resv = V_NEW then
+      FetchProbe(r);
     endif;
   endswitch;
 end;
@@ -1018,42 +1193,49 @@ var r: Result;
 begin
   r := fifo[0];
   Pop();
-  if r.agent = ENGINE then
+  if r.who = ENGINE then
     EngineResult(r);
+    -- the result unit turns a finished DIRTY into a made-dirty wake
+    if r.code = C_DIRTY & r.kind = K_DONE then
+      Wake(r.node, W_DIRTY);
+    endif;
   else
     EntryResult(r);
   endif;
+  OwnerWaiting();
+  Canon();
 end;
 
 -- START
 startstate
 begin
   undefine ag;
-  for a: Agent do
-    ag[a].st := FREE;
+  for e: Entry do
+    ag[e].st := FREE;
   endfor;
+  undefine offer;
+  offer.valid := false;
   undefine fifo;
   depth := 0;
   undefine cache;
   for x: Node do
     cache[x].valid := false;
-    mem[x].pc := 0;
-    mem[x].ctr[0] := 0;
-    mem[x].ctr[1] := 0;
+    mem[x].pc := START;
+    mem[x].ctr[0] := START;
+    mem[x].ctr[1] := START;
     mem[x].tamper := false;
     mem[x].poison := false;
-    rejected[x] := false;
-    hclr[x] := false;
   endfor;
-  root := 0;
+  root := START;
   undefine buf;
   buf.st := B_FREE;
   undefine wb;
   wb.busy := false;
   undefine eng;
   eng.phase := IDLE;
+  bumped := false;
   for l: Line do
-    ghost[l] := 0;
+    ghost[l] := START;
     broken[l] := false;
   endfor;
   evicts := EVICTS;
@@ -1079,20 +1261,29 @@ invariant "tree consistent"
     (!cache[x].valid & Signed(x))
   endforall;
 
+-- A buffer that lingers has sent its wakes already.
 invariant "a fill waiter has a fetch to wait for"
-  forall a: Agent do
-    (ag[a].st = WFILL -> buf.st != B_FREE & buf.node = ag[a].node) &
-    (ag[a].st = WBUF -> buf.st != B_FREE)
-  endforall;
+  (forall e: Entry do
+    (ag[e].st = WAIT & ag[e].wait = ON_FILL ->
+       buf.st != B_FREE & buf.st != B_LINGER & buf.node = NodeAt(e, ag[e].level)) &
+    (ag[e].st = WAIT & ag[e].wait = ON_BUFFER -> buf.st != B_FREE)
+  endforall) &
+  (eng.phase = FETCH_HOLD ->
+     buf.st != B_FREE & (!eng.bufwait -> buf.st != B_LINGER & buf.node = eng.subject));
 
+-- An owner waits for its own upgrade. An entry that does not ask needs the engine at work on its leaf,
+-- or another entry of the leaf that asks or may still ask.
 invariant "an upgrade waiter has an upgrade to wait for"
   forall e: Entry do
-    ag[e].st = WDIRTY ->
-      (eng.phase != IDLE & eng.leaf = LeafOf(ag[e].line)) |
-      (exists f: Entry do
-         ag[f].st != FREE & ag[f].st != WDIRTY & ag[f].st != RETIRE &
-         LeafOf(ag[f].line) = LeafOf(ag[e].line) & (ag[f].op = INC | ASK_ALWAYS) endexists) |
-      (exists f: Entry do ag[f].st = WDIRTY & ag[f].ask & LeafOf(ag[f].line) = LeafOf(ag[e].line) endexists)
+    (ag[e].st = WAIT & ag[e].wait = ON_DIRTY ->
+       eng.phase != IDLE & eng.owner = e & eng.owned) &
+    (ag[e].st = WAIT & ag[e].wait = ON_WAKE ->
+       (eng.phase != IDLE & eng.leaf = LeafOf(ag[e].line)) |
+       exists f: Entry do
+         f != e & Valid(f) & LeafOf(ag[f].line) = LeafOf(ag[e].line) &
+         ((ag[f].st = WAIT & ag[f].wait = ON_UPGRADE) |
+          ((ag[f].st = FLIGHT | ag[f].st = READY) & ag[f].op = INC))
+       endexists)
   endforall;
 
 liveness "every check can still retire"

@@ -4,14 +4,19 @@ const
   LINES: 2;           -- both lines sit in leaf N, words 0 and 1 of way 0
   MAXC: 2;            -- counters saturate here
   CREDITS: 2;         -- write-queue entries and router credits of N's bank
-  DEPTH: 6;           -- transport, B0, B1, B2, B3, result register
-  HISTORY: 7;         -- wake history length, longer than issue to result
-  WINDOW: 7;          -- hold clear window, longer than issue to reject
+  DEPTH: 7;           -- transport, B0, B1, B2, B3, result register, return to the scheduler
   EVICTS: 1;          -- foreign fills that evict N
   FOREIGN: MAXC + 1;  -- data word of the node that replaced N
-  CLEAN_UPWAIT: false; -- true: every CLEAN reject sets upgrade-wait, not only a replay's
-  ASK_ALWAYS: false;  -- true: an UPWAIT reject asks for the engine like CLEAN
-  LINE_ORDER: false;  -- true: a replay waits for every older parked entry of its line
+
+  -- RTL rules, each false only to show its finding
+  FIRST_REPLAY: true; -- a first issue rejected CLEAN or UPWAIT replays once (finding 2)
+  LEAF_ORDER: true;   -- a replay waits for every older entry of its leaf that it must follow (finding 4)
+
+  -- the fetch unit as built answers a walk step for a node it keeps after its fill with outcome 1,
+  -- true: with outcome 3 once the fill's wakes are sent (finding 7)
+  RECENT_FILL: true;
+  KEPT: 18;           -- cycles a buffer keeps its node after the FILL issues
+  SENT: 3;            -- cycles after the FILL by which its wakes are sent
 
 type
   Line: 0..LINES-1;
@@ -19,17 +24,18 @@ type
   Data: 0..FOREIGN;
   Entry: 0..ENTRIES-1;
   Stage: 0..DEPTH-1;
-  Age: 0..HISTORY;    -- HISTORY means expired
-  Window: 0..WINDOW;
+  Later: 0..3;        -- wake slots, 0 arrives at the scheduler in the current cycle
 
   Op: enum { READ, INC, PROBE, DIRTY, FILL, FFILL, HCLR };
   Who: enum { W_ENTRY, W_ENGINE, W_FETCH, W_SCHED, W_FOREIGN };
   Kind: enum { K_GRANT, K_REJECT, K_DONE, K_MISSOP, K_HIT };
   Reason: enum { R_MISS, R_UPWAIT, R_HELD, R_CLEAN };
-  Resv: enum { V_NEW, V_WAIT };
-  State: enum { FREE, FLIGHT, OFFER, REPLAY, WALK, WFILL, WDIRTY };
-  Engine: enum { E_IDLE, E_ASKED, E_OFFER, E_FLIGHT, E_WALK, E_WFILL };
-  Buffer: enum { B_FREE, B_RESV, B_FETCH, B_READY };
+  Resv: enum { V_NEW, V_WAIT, V_RECENT };
+  State: enum { FREE, FLIGHT, READY, WAIT, CLEARING };
+  Action: enum { REPLAY, WALK, UNHOLD };
+  WaitKind: enum { ON_FILL, ON_DIRTY, ON_UPGRADE };
+  Phase: enum { IDLE, HOLD, AWAY, DIRTYREQ, DIRTYWAIT, FETCHREQ, FETCHWAIT, FETCHHOLD, FINISH };
+  Buffer: enum { B_FREE, B_RESV, B_FETCH, B_READY, B_KEPT };
   Words: array[Line] of Data;
 
   Slot: record
@@ -41,26 +47,36 @@ type
     line: Line;
     kind: Kind;          -- decided in B1
     reason: Reason;
-    resv: Resv;
+    resv: Resv;          -- decided two cycles after issue
     victim: boolean;     -- FILL or FFILL evicts a dirty N
     value: Data;         -- word read in B2, result of B3
     saturated: boolean;
-    words: Words;        -- FILL data, or victim words read in B2
+    words: Words;        -- FILL data
     install: boolean;    -- FILL installs N dirty
     credit: boolean;     -- holds a write-queue reservation
   end;
 
   Check: enum { C_READ, C_INC };
 
+  Seen: record
+    present: boolean;
+    dirty: boolean;
+  end;
+
   Pending: record
     st: State;
+    action: Action;
+    wait: WaitKind;
     op: Check;
     line: Line;
     age: Entry;
-    parked: boolean;
-    walk: boolean;       -- the offered op is a walk step
+    flagged: boolean;
+    replayed: boolean;
+    seen: Seen;
     expect: Count;
     saturate: boolean;
+    rejected: 0..2;      -- cycles left in which a replay waits after a reject
+    behind: boolean;     -- the leaf order, a cycle late
   end;
 
   QueueEntry: record
@@ -68,6 +84,11 @@ type
     mask: array[Line] of boolean;
     words: Words;
     credits: 0..CREDITS;  -- reservations held until the drain
+  end;
+
+  WakeSlot: record
+    fill: boolean;
+    dirty: boolean;
   end;
 
 var
@@ -86,21 +107,23 @@ var
   -- intake and router
   intake: record valid: boolean; op: Check; line: Line; end;
   block: boolean;      -- registered chk_block
+  follow: boolean;     -- the router issued a new INC in the previous cycle
 
   -- scheduler
   pend: array[Entry] of Pending;
-  fillSeen: Age;       -- cycles since N's last FILL wake
-  dirtySeen: Age;      -- cycles since N's last made-dirty wake
-  hclrWait: boolean;   -- hold clear armed
-  hclrTimer: Window;
-  hclrOffer: boolean;
-  rejected: boolean;
+  offer: record valid: boolean; engine: boolean; entry: Entry; end;
+  wakes: array[Later] of WakeSlot;   -- wakes of N on their way to the scheduler
 
   -- fetch unit and upgrade engine
   buf: Buffer;
-  bufDirty: boolean;   -- install dirty: the engine has incremented N's parent
-  eng: Engine;
-  engIncremented: boolean;
+  bufAge: 0..KEPT;     -- cycles since the FILL of a buffer that keeps its node
+  bufDirty: boolean;   -- the fill installs N dirty (own fetch of the engine)
+  eng: Phase;
+  engOwner: Entry;
+  engOwned: boolean;
+  engSeen: Seen;
+  engHoldQ: boolean;   -- the fetch unit's registered copies of the engine state
+  engDirtyQ: boolean;
 
   ghost: array[Line] of Count;
   evicts: 0..EVICTS;
@@ -111,9 +134,9 @@ begin
   return pend[e].st != FREE;
 end;
 
-function Parked(): boolean;
+function Flagged(): boolean;
 begin
-  return exists e: Entry do Valid(e) & pend[e].parked endexists;
+  return exists e: Entry do Valid(e) & pend[e].flagged endexists;
 end;
 
 function FreeEntry(): boolean;
@@ -124,19 +147,30 @@ end;
 function Behind(e: Entry): boolean;
 begin
   return exists f: Entry do
-    f != e & Valid(f) & pend[f].age < pend[e].age & pend[f].line = pend[e].line & pend[f].parked
+    f != e & Valid(f) & pend[f].age < pend[e].age & (pend[f].op = C_INC | pend[e].op = C_INC)
   endexists;
 end;
 
-function Ready(e: Entry): boolean;
+function Incremented(): boolean;
 begin
-  return (pend[e].st = REPLAY & !(LINE_ORDER & Behind(e))) | pend[e].st = WALK;
+  return eng = DIRTYREQ | eng = DIRTYWAIT | eng = FETCHREQ | eng = FETCHWAIT | eng = FETCHHOLD;
+end;
+
+function HoldsN(): boolean;
+begin
+  return eng = HOLD | eng = FINISH;
 end;
 
 procedure Bubble(s: Stage);
 begin
   undefine pipe[s];
   pipe[s].valid := false;
+end;
+
+procedure Forget(var s: Seen);
+begin
+  s.present := false;
+  s.dirty := false;
 end;
 
 procedure FreePending(e: Entry);
@@ -148,108 +182,196 @@ begin
   endfor;
   undefine pend[e];
   pend[e].st := FREE;
+end;
 
-  if rejected & !(exists f: Entry do Valid(f) endexists) then
-    rejected := false;
-    hclrWait := true;
-    hclrTimer := WINDOW;
+-- a flagged entry that retires alone keeps its slot for the hold clear
+procedure Retire(e: Entry);
+begin
+  if pend[e].flagged & !(exists f: Entry do f != e & Valid(f) & pend[f].action != UNHOLD endexists) then
+    pend[e].st := CLEARING;
+    pend[e].action := UNHOLD;
+    undefine pend[e].wait;
+  else
+    FreePending(e);
+  endif;
+end;
+
+-- one wake a cycle: the result unit lets the fetch unit's wakes pass and queues a made-dirty wake
+procedure Schedule(k: Later; fill: boolean; dirtyWake: boolean);
+var i: Later; moved: boolean;
+begin
+  moved := false;
+  if fill then
+    if wakes[k].dirty & !wakes[k].fill then
+      moved := true;
+      wakes[k].dirty := false;
+    endif;
+    wakes[k].fill := true;
+    wakes[k].dirty := dirtyWake;
+  endif;
+  if moved | !fill then
+    i := k;
+    while wakes[i].fill | wakes[i].dirty do
+      i := i + 1;
+    endwhile;
+    wakes[i].dirty := true;
+  endif;
+end;
+
+-- UPGRADE ENGINE
+procedure EngineIdle();
+begin
+  eng := IDLE;
+  undefine engOwner;
+  engOwned := false;
+  Forget(engSeen);
+end;
+
+procedure EngineEnter(p: Phase);
+var dirtyWake: boolean;
+begin
+  -- the made-dirty wake of N is kept from the DIRTY step on
+  if p != eng then
+    dirtyWake := engSeen.dirty;
+    Forget(engSeen);
+    if p != DIRTYREQ then
+      engSeen.dirty := dirtyWake;
+    endif;
+  endif;
+  eng := p;
+end;
+
+procedure EngineAdvance();
+begin
+  if engSeen.dirty then
+    EngineIdle();
+  else
+    eng := FINISH;
   endif;
 end;
 
 -- WAKES
-procedure WakeFill();
+procedure WakeEntries(fill: boolean; dirtyWake: boolean);
 begin
-  fillSeen := 0;
   for e: Entry do
-    if pend[e].st = WFILL | pend[e].st = WALK then
-      pend[e].st := REPLAY;
-    elsif pend[e].st = OFFER then
-      pend[e].walk := false;
+    if pend[e].st = FLIGHT then
+      if fill | dirtyWake then
+        pend[e].seen.present := true;
+      endif;
+      if dirtyWake then
+        pend[e].seen.dirty := true;
+      endif;
+    endif;
+    if Valid(e) then
+      switch pend[e].st
+      case WAIT:
+        if pend[e].wait = ON_FILL then
+          if fill | dirtyWake then
+            pend[e].st := READY;
+            pend[e].action := REPLAY;
+          endif;
+        elsif dirtyWake then
+          pend[e].st := READY;
+          pend[e].action := REPLAY;
+        endif;
+      case READY:
+        if pend[e].action = WALK & (fill | dirtyWake) then
+          pend[e].action := REPLAY;
+        endif;
+      else
+      endswitch;
     endif;
   endfor;
-  if eng = E_WFILL | eng = E_WALK then
-    eng := E_IDLE;
-    engIncremented := false;
+
+  if eng != IDLE then
+    if fill | dirtyWake then
+      engSeen.present := true;
+    endif;
+    if dirtyWake then
+      engSeen.dirty := true;
+    endif;
+    if eng = FETCHHOLD & engSeen.present then
+      EngineAdvance();
+    elsif eng = FETCHREQ & engSeen.present then
+      EngineAdvance();
+    elsif eng = FINISH & engSeen.dirty then
+      EngineIdle();
+    endif;
   endif;
 end;
 
-procedure WakeDirty();
-begin
-  dirtySeen := 0;
-  for e: Entry do
-    if pend[e].st = WDIRTY then
-      pend[e].st := REPLAY;
-    endif;
-  endfor;
-end;
-
--- RESULT REGISTER TO SCHEDULER, FETCH UNIT AND ENGINE
+-- RESULT TO SCHEDULER, FETCH UNIT AND ENGINE
 procedure Deliver(r: Slot);
-var e: Entry;
+var e: Entry; s: Seen;
 begin
   if r.who = W_ENTRY then
     e := r.entry;
+    s := pend[e].seen;
     switch r.op
     case READ, INC:
       if r.kind = K_GRANT then
         assert r.value = pend[e].expect "grant counter differs from the reference";
         assert r.saturated = pend[e].saturate "saturation differs from the reference";
-        FreePending(e);
+        Retire(e);
       else
-        pend[e].parked := true;
-        rejected := true;
-        if hclrWait then
-          hclrTimer := WINDOW;
-        endif;
+        pend[e].flagged := true;
+        pend[e].rejected := 2;
+        -- a reject for N cancels a hold clear still waiting
+        for f: Entry do
+          if Valid(f) & pend[f].action = UNHOLD & pend[f].st != FLIGHT then
+            FreePending(f);
+          endif;
+        endfor;
+        pend[e].st := READY;
         switch r.reason
         case R_HELD:
-          pend[e].st := REPLAY;
         case R_MISS:
-          if fillSeen < HISTORY then
-            pend[e].st := REPLAY;
-          else
-            pend[e].st := WALK;
+          if !s.present then
+            pend[e].action := WALK;
           endif;
         case R_CLEAN, R_UPWAIT:
-          if dirtySeen < HISTORY then
-            pend[e].st := REPLAY;
-          else
-            pend[e].st := WDIRTY;
-            if (r.reason = R_CLEAN | ASK_ALWAYS) & eng = E_IDLE then
-              eng := E_ASKED;
-            endif;
+          if !s.dirty & (pend[e].replayed | !FIRST_REPLAY) then
+            pend[e].st := WAIT;
+            pend[e].wait := ON_UPGRADE;
           endif;
         endswitch;
       endif;
     case PROBE:
-      if fillSeen < HISTORY then
-        pend[e].st := REPLAY;
-      else
-        pend[e].st := WFILL;
-      endif;
+      -- the walk step always hits, the fetch unit then fetches N
+      pend[e].st := READY;
       if r.resv = V_NEW then
+        pend[e].st := WAIT;
+        pend[e].wait := ON_FILL;
         buf := B_FETCH;
+      elsif s.present | r.resv = V_RECENT then
+        pend[e].action := REPLAY;
+      else
+        pend[e].st := WAIT;
+        pend[e].wait := ON_FILL;
       endif;
     endswitch;
+    Forget(pend[e].seen);
 
   elsif r.who = W_ENGINE then
     if r.op = DIRTY then
-      if r.kind = K_DONE then
-        eng := E_IDLE;
-        engIncremented := false;
-        WakeDirty();
+      if r.kind = K_DONE | engSeen.dirty then
+        EngineAdvance();
       else
-        eng := E_WALK;
+        EngineEnter(FETCHREQ);
+      endif;
+      if r.kind = K_DONE then
+        Schedule(0, false, true);
       endif;
     elsif r.op = PROBE then
       if r.resv = V_NEW then
         buf := B_FETCH;
       endif;
-      if fillSeen < HISTORY then
-        eng := E_IDLE;
-        engIncremented := false;
+      if engSeen.present then
+        EngineAdvance();
+      elsif r.resv = V_RECENT then
+        EngineEnter(FETCHREQ);
       else
-        eng := E_WFILL;
+        eng := FETCHHOLD;
       endif;
     endif;
   endif;
@@ -350,13 +472,14 @@ begin
       s.reason := R_HELD;
     elsif s.op = INC & !dirty then
       s.reason := R_CLEAN;
-      if s.replay | CLEAN_UPWAIT then
+      if s.replay then
         upwait := true;
       endif;
     else
       s.kind := K_GRANT;
     endif;
-    if s.kind = K_REJECT & present & !s.replay then
+    -- every reject of a present line sets its hold, a replay's too
+    if s.kind = K_REJECT & present then
       hold := true;
     endif;
   case DIRTY:
@@ -369,13 +492,13 @@ begin
     endif;
   case FILL:
     s.kind := K_DONE;
+    hold := true;
     if present then
       -- dropped, data must not reach the queue
       s.op := PROBE;
     else
       present := true;
       dirty := s.install;
-      hold := true;
       upwait := false;
     endif;
   case FFILL:
@@ -394,6 +517,23 @@ begin
   endswitch;
 end;
 
+-- the fetch unit settles a walk step's reservation three cycles after the router issued it
+procedure Reserve(var s: Slot);
+begin
+  if !s.valid then return; endif;
+  if s.op = PROBE then
+    if RECENT_FILL & buf = B_KEPT & bufAge >= SENT then
+      s.resv := V_RECENT;
+    elsif buf != B_FREE then
+      s.resv := V_WAIT;
+    else
+      s.resv := V_NEW;
+      buf := B_RESV;
+      bufDirty := s.who = W_ENGINE;
+    endif;
+  endif;
+end;
+
 -- drain the queue when the data SRAM port is free this cycle
 procedure Drain(used: boolean);
 begin
@@ -410,7 +550,9 @@ begin
 end;
 
 -- ROUTER
-procedure Issue(var s: Slot; o: Op; w: Who);
+-- Only writers spend a write-queue credit. A new INC right behind a new INC of the same node merges
+-- into that one's queue entry, or is rejected like it, so it spends none.
+procedure Issue(var s: Slot; o: Op; w: Who; spend: boolean);
 begin
   undefine s;
   s.valid := true;
@@ -420,31 +562,77 @@ begin
   s.victim := false;
   s.install := false;
   s.credit := false;
-  if o = READ | o = INC | o = DIRTY | o = FILL | o = FFILL then
+  if spend then
     assert credits > 0 "router issued without a write-queue credit";
     credits := credits - 1;
     s.credit := true;
   endif;
 end;
 
-function Oldest(e: Entry): boolean;
+function NeedsCredit(): boolean;
 begin
-  return forall f: Entry do (f != e & Ready(f)) -> pend[f].age > pend[e].age endforall;
+  if offer.engine then
+    return eng = DIRTYWAIT;
+  else
+    return pend[offer.entry].action = REPLAY & pend[offer.entry].op = C_INC;
+  endif;
 end;
 
--- CYCLE
-ruleset arrive: 0..4; link: boolean; foreign: boolean; go: boolean do
-  rule "cycle"
-    (foreign -> evicts > 0) & (link -> buf = B_FETCH) & (go -> eng = E_ASKED) &
-    (arrive > 0 -> !intake.valid)
+-- RELEASE LOOP
+function Requests(e: Entry): boolean;
+begin
+  return (pend[e].st = READY &
+          !(LEAF_ORDER & pend[e].action = REPLAY & (pend[e].behind | pend[e].rejected > 0))) |
+    (pend[e].st = WAIT & pend[e].wait = ON_UPGRADE & eng = IDLE);
+end;
+
+function Oldest(e: Entry): boolean;
+begin
+  return forall f: Entry do (f != e & Requests(f)) -> pend[f].age > pend[e].age endforall;
+end;
+
+-- the hold clear window is left open: any length from zero up covers the RTL's countdown
+ruleset e: Entry do
+  rule "hold clear window ends"
+    pend[e].st = CLEARING
   ==>
-  var r: Slot; used: boolean; n: 0..ENTRIES; e: Entry; taken: boolean; fillWake: boolean; dirtyWake: boolean;
+  begin
+    pend[e].st := READY;
+  endrule;
+endruleset;
+
+-- CYCLE
+ruleset arrive: 0..4; link: boolean; foreign: boolean; step: 0..2 do
+  rule "cycle"
+    (foreign -> evicts > 0) & (link -> buf = B_FETCH) & (arrive > 0 -> !intake.valid) &
+    (step = 1 -> (eng = HOLD | eng = AWAY)) & (step = 2 -> eng = HOLD)
+  ==>
+  var r: Slot; used: boolean; n: 0..ENTRIES; e: Entry; taken: boolean; fillWake: boolean;
+      dirtyWake: boolean; install: boolean; picked: boolean; engReq: boolean; holdNow: boolean;
+      dirtyNow: boolean; spend: boolean; late: array[Entry] of boolean;
   begin
     used := false;
-    fillWake := false;
-    dirtyWake := false;
+    holdNow := HoldsN();
+    for f: Entry do
+      if Valid(f) then
+        late[f] := Behind(f);
+      endif;
+    endfor;
+    dirtyNow := Incremented();
 
-    -- result register
+    -- wakes and the result that reach the scheduler in this cycle
+    fillWake := wakes[0].fill;
+    dirtyWake := wakes[0].dirty;
+    for i: Later do
+      if i < 3 then
+        wakes[i] := wakes[i + 1];
+      endif;
+    endfor;
+    wakes[3].fill := false;
+    wakes[3].dirty := false;
+    if fillWake | dirtyWake then
+      WakeEntries(fillWake, dirtyWake);
+    endif;
     r := pipe[DEPTH - 1];
     if r.valid then
       Deliver(r);
@@ -456,6 +644,9 @@ ruleset arrive: 0..4; link: boolean; foreign: boolean; go: boolean do
     StageB1(pipe[2]);
     Drain(used);
 
+    -- fetch unit: walk steps three cycles old are settled
+    Reserve(pipe[2]);
+
     for i: Stage do
       if i > 0 then
         pipe[DEPTH - i] := pipe[DEPTH - i - 1];
@@ -463,76 +654,66 @@ ruleset arrive: 0..4; link: boolean; foreign: boolean; go: boolean do
     endfor;
     Bubble(0);
 
-    -- router: fills, scheduler ops, new checks
+    -- router: fills, the scheduler's offer, new checks
     taken := false;
-    if buf = B_READY & credits > 0 then
-      Issue(pipe[0], FILL, W_FETCH);
-      pipe[0].install := bufDirty | engIncremented;
+    if buf = B_READY & credits > 0 & !engHoldQ then
+      Issue(pipe[0], FILL, W_FETCH, true);
+      install := bufDirty | engDirtyQ;
+      pipe[0].install := install;
       for l: Line do
         pipe[0].words[l] := mem[l];
       endfor;
-      buf := B_FREE;
-      fillWake := true;
-      dirtyWake := pipe[0].install & !present;
+      -- the scheduler sees the FILL wake three cycles on, and the buffer keeps the node until the
+      -- FILL's DONE is back and 12 cycles more
+      buf := B_KEPT;
+      bufAge := 0;
+      Schedule(2, true, false);
+      if install then
+        Schedule(3, true, true);
+      endif;
       taken := true;
     elsif foreign & credits > 0 then
-      Issue(pipe[0], FFILL, W_FOREIGN);
+      Issue(pipe[0], FFILL, W_FOREIGN, true);
       for l: Line do
         pipe[0].words[l] := FOREIGN;
       endfor;
       evicts := evicts - 1;
       taken := true;
-    elsif hclrOffer then
-      Issue(pipe[0], HCLR, W_SCHED);
-      hclrOffer := false;
-      hclrWait := false;
-      taken := true;
-    elsif eng = E_OFFER & credits > 0 then
-      Issue(pipe[0], DIRTY, W_ENGINE);
-      eng := E_FLIGHT;
-      taken := true;
-    elsif eng = E_WALK then
-      Issue(pipe[0], PROBE, W_ENGINE);
-      if buf = B_FREE then
-        pipe[0].resv := V_NEW;
-        buf := B_RESV;
-        bufDirty := true;
+    elsif offer.valid & (!NeedsCredit() | credits > 0) then
+      if offer.engine then
+        if eng = DIRTYWAIT then
+          Issue(pipe[0], DIRTY, W_ENGINE, true);
+        else
+          Issue(pipe[0], PROBE, W_ENGINE, false);
+        endif;
       else
-        pipe[0].resv := V_WAIT;
+        e := offer.entry;
+        r.line := pend[e].line;
+        switch pend[e].action
+        case REPLAY:
+          Issue(pipe[0], (pend[e].op = C_INC ? INC : READ), W_ENTRY, pend[e].op = C_INC);
+          pipe[0].replay := true;
+        case WALK:
+          Issue(pipe[0], PROBE, W_ENTRY, false);
+        case UNHOLD:
+          Issue(pipe[0], HCLR, W_SCHED, false);
+          FreePending(e);
+        endswitch;
+        pipe[0].entry := e;
+        pipe[0].line := r.line;
       endif;
-      eng := E_FLIGHT;
+      undefine offer;
+      offer.valid := false;
       taken := true;
     endif;
 
-    -- replay or walk step picked last cycle
-    for f: Entry do
-      if !taken & pend[f].st = OFFER then
-        if pend[f].walk then
-          Issue(pipe[0], PROBE, W_ENTRY);
-          if buf = B_FREE then
-            pipe[0].resv := V_NEW;
-            buf := B_RESV;
-            bufDirty := false;
-          else
-            pipe[0].resv := V_WAIT;
-          endif;
-          pipe[0].entry := f;
-          pipe[0].line := pend[f].line;
-          pend[f].st := FLIGHT;
-          taken := true;
-        elsif credits > 0 then
-          Issue(pipe[0], (pend[f].op = C_INC ? INC : READ), W_ENTRY);
-          pipe[0].entry := f;
-          pipe[0].replay := true;
-          pipe[0].line := pend[f].line;
-          pend[f].st := FLIGHT;
-          taken := true;
-        endif;
-      endif;
-    endfor;
-
     -- new check
-    if !taken & intake.valid & !block & credits > 0 & FreeEntry() then
+    spend := false;
+    if intake.valid then
+      spend := intake.op = C_INC & !follow;
+    endif;
+    follow := false;
+    if !taken & intake.valid & !block & (!spend | credits > 0) & FreeEntry() then
       e := 0;
       n := 0;
       for f: Entry do
@@ -544,11 +725,16 @@ ruleset arrive: 0..4; link: boolean; foreign: boolean; go: boolean do
       endfor;
       undefine pend[e];
       pend[e].st := FLIGHT;
+      pend[e].action := REPLAY;
       pend[e].op := intake.op;
       pend[e].line := intake.line;
       pend[e].age := n;
-      pend[e].parked := false;
+      pend[e].flagged := false;
+      pend[e].replayed := false;
+      Forget(pend[e].seen);
       pend[e].saturate := false;
+      pend[e].rejected := 0;
+      pend[e].behind := false;
       if intake.op = C_INC then
         if ghost[intake.line] = MAXC then
           pend[e].saturate := true;
@@ -558,53 +744,98 @@ ruleset arrive: 0..4; link: boolean; foreign: boolean; go: boolean do
       endif;
       pend[e].expect := ghost[intake.line];
 
-      Issue(pipe[0], (intake.op = C_INC ? INC : READ), W_ENTRY);
+      Issue(pipe[0], (intake.op = C_INC ? INC : READ), W_ENTRY, spend);
+      follow := intake.op = C_INC;
       pipe[0].entry := e;
       pipe[0].line := intake.line;
-      hclrWait := false;
       undefine intake;
       intake.valid := false;
-      taken := true;
     endif;
-
-    -- wake history ages, then this cycle's wakes
-    if fillSeen < HISTORY then fillSeen := fillSeen + 1; endif;
-    if dirtySeen < HISTORY then dirtySeen := dirtySeen + 1; endif;
-    if fillWake then WakeFill(); endif;
-    if dirtyWake then WakeDirty(); endif;
 
     -- fetch unit
     if link then
       buf := B_READY;
     endif;
-
-    -- upgrade engine: go stands for the PINC of N's parent
-    if go then
-      engIncremented := true;
-      eng := E_OFFER;
-    endif;
-
-    -- hold clear window
-    if hclrWait & !hclrOffer then
-      if hclrTimer = 0 then
-        hclrOffer := true;
+    if buf = B_KEPT then
+      if bufAge = KEPT then
+        buf := B_FREE;
+        bufAge := 0;
       else
-        hclrTimer := hclrTimer - 1;
+        bufAge := bufAge + 1;
       endif;
     endif;
 
-    -- release loop pick, the op leaves a cycle later
-    if !(exists f: Entry do pend[f].st = OFFER endexists) then
+    -- upgrade engine: step 1 climbs away from N or comes back, step 2 is its PINC of N's parent
+    if step = 1 then
+      eng := (eng = HOLD ? AWAY : HOLD);
+    elsif step = 2 then
+      EngineEnter(DIRTYREQ);
+    endif;
+    if engOwned & pend[engOwner].st != WAIT then
+      engOwned := false;
+    endif;
+
+    -- the fetch unit samples the engine a cycle late
+    engHoldQ := holdNow;
+    engDirtyQ := dirtyNow;
+
+    -- release loop: the engine's request goes first, else the oldest requesting entry is picked
+    engReq := eng = DIRTYREQ | eng = FETCHREQ;
+    if !offer.valid & engReq then
+      offer.valid := true;
+      offer.engine := true;
+      if eng = DIRTYREQ then
+        eng := DIRTYWAIT;
+      else
+        eng := FETCHWAIT;
+      endif;
+    elsif !offer.valid then
+      picked := false;
       for f: Entry do
-        if Ready(f) & Oldest(f) then
-          pend[f].walk := pend[f].st = WALK;
-          pend[f].st := OFFER;
+        if !picked & Requests(f) & Oldest(f) then
+          picked := true;
+          if pend[f].st = WAIT then
+            eng := HOLD;
+            engOwner := f;
+            engOwned := true;
+            Forget(engSeen);
+            pend[f].wait := ON_DIRTY;
+          else
+            pend[f].st := FLIGHT;
+            pend[f].replayed := pend[f].action = REPLAY;
+            Forget(pend[f].seen);
+            offer.valid := true;
+            offer.engine := false;
+            offer.entry := f;
+          endif;
         endif;
       endfor;
     endif;
 
+    -- fields that no longer matter are reset, so that equal states compare equal
+    if eng = HOLD | eng = AWAY then
+      Forget(engSeen);
+    endif;
+    if buf = B_FREE | buf = B_KEPT then
+      bufDirty := false;
+    endif;
+
+    -- the leaf order as the entries see it in the next cycle
+    for f: Entry do
+      if Valid(f) then
+        if pend[f].rejected > 0 then
+          pend[f].rejected := pend[f].rejected - 1;
+        endif;
+        if !isundefined(late[f]) then
+          pend[f].behind := late[f];
+        else
+          pend[f].behind := false;
+        endif;
+      endif;
+    endfor;
+
     -- chk_block for the next cycle
-    block := Parked() | hclrWait | hclrOffer;
+    block := Flagged();
 
     -- intake register
     if arrive > 0 then
@@ -636,20 +867,23 @@ begin
   undefine intake;
   intake.valid := false;
   block := false;
+  follow := false;
   for e: Entry do
     undefine pend[e];
     pend[e].st := FREE;
   endfor;
-  fillSeen := HISTORY;
-  dirtySeen := HISTORY;
-  hclrWait := false;
-  hclrTimer := 0;
-  hclrOffer := false;
-  rejected := false;
+  undefine offer;
+  offer.valid := false;
+  for i: Later do
+    wakes[i].fill := false;
+    wakes[i].dirty := false;
+  endfor;
   buf := B_FREE;
+  bufAge := 0;
   bufDirty := false;
-  eng := E_IDLE;
-  engIncremented := false;
+  EngineIdle();
+  engHoldQ := false;
+  engDirtyQ := false;
   evicts := EVICTS;
 end;
 
@@ -668,6 +902,22 @@ end;
 
 invariant "every write-queue reservation is accounted for"
   credits + (queue.valid ? queue.credits : 0) + Reserved() = CREDITS;
+
+function FillComing(): boolean;
+begin
+  return buf = B_RESV | buf = B_FETCH | buf = B_READY | exists i: Later do wakes[i].fill endexists;
+end;
+
+invariant "a fill waiter has a fetch to wait for"
+  (forall e: Entry do
+    pend[e].st = WAIT & pend[e].wait = ON_FILL -> FillComing()
+  endforall) &
+  (eng = FETCHHOLD -> FillComing());
+
+invariant "an upgrade waiter has an upgrade to wait for"
+  forall e: Entry do
+    pend[e].st = WAIT & pend[e].wait = ON_DIRTY -> eng != IDLE & engOwner = e & engOwned
+  endforall;
 
 liveness "every check can still retire"
   forall e: Entry do pend[e].st = FREE endforall;
