@@ -4,7 +4,7 @@ itree design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it, and was then fixed as below. Cases S1 to
 S6 come from a second reading of the fixed plan, M1 from the top-level
-testbench, and P1 to P8 from the protocol models (findings 1 to 8 of
+testbench, M2 from a unit test of the scheduler, and P1 to P8 from the protocol models (findings 1 to 8 of
 ``model/README.rst``). Bench runs are named by their ``+test`` argument, and
 the Murphi models are ``itree_msg`` (messages, with the configurations
 ``msg``, ``msg_errors``, ``msg_siblings`` and ``msg_written``) and
@@ -256,9 +256,8 @@ the Murphi models are ``itree_msg`` (messages, with the configurations
        second fetch, or, with the node kept after the fill, waits for a wake
        that has gone.
      - serious
-     - The fetch unit keeps the node after the FILL and must answer such a
-       step with outcome 3, on which the walker descends. Open until the
-       fetch unit answers 3.
+     - The fetch unit keeps the node after the FILL and answers such a step
+       with outcome 3, on which the walker descends.
      - both models ("a fill waiter has a fetch to wait for")
    * - P8
      - The engine's own fetch finds the parent evicted after its PINC and
@@ -267,3 +266,13 @@ the Murphi models are ``itree_msg`` (messages, with the configurations
      - The engine's fetch climbs through a walk subject, fetches the missing
        ancestor and comes back down.
      - ``itree_msg`` (liveness)
+   * - M2
+     - A walker fetches a node that another walk has already filled and the
+       upgrade engine has made dirty. Memory still holds the old copy, so
+       the compare against the incremented parent counter fails on honest
+       data and the waiters get INTEGRITY.
+     - serious
+     - A MAC mismatch is sent on as a failed FILL. The bank drops it when the
+       node is present, and only a refusal of an absent node wakes the
+       waiters with INTEGRITY.
+     - ``+test=errors``, ``+test=upgrades``
