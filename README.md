@@ -38,7 +38,7 @@ No level has been routed yet, so nothing is signed off.
 | Maximum transition | 100 ps (80 ps after the ECO) | not measured after routing | | open |
 | Static IR drop | 2% top, 1% per partition | not run | | open |
 | Hold buffers | at most 10% of cell area | 4.7% in the bank after its clock tree (run 008, older RTL) | run 008 | open at the other levels |
-| Sign-off | SIGNOFF PASS at every level | lock, design and bench pass; mutants open | `make ci` | open |
+| Sign-off | SIGNOFF PASS at every level | lock, design and bench pass; mutants 25/30 and 13/20 against 26 and 14 | `make ci` | open |
 
 
 ## Status
@@ -67,8 +67,8 @@ Open:
   63 ps short before placement.
   The top misses by 808 ps, mostly from the router's copy of the fill
   request, which placement leaves halfway across the die.
-- Mutants: the last full run caught 20 of 30 (bar 26) and 9 of 20 in
-  control logic (bar 14); `tb/pending` holds the row.
+- Mutants: the full run on commit 25cc065 caught 25 of 30 (bar 26) and 13
+  of 20 in control logic (bar 14); `tb/pending` holds the row.
 - Increments to four distinct lines of one set in one bank run at 0.474
   grants per cycle, under the stated bound of one per two cycles.
 - No level has been through the clock tree (the bank once, on older RTL),
