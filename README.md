@@ -58,7 +58,7 @@ Closed at this commit:
   scan flops and clock gates. The bank meets its clock at placement, and its
   placed netlist is proved equal to the RTL.
 
-Open:
+Open (each with its figure in `signoff/pending`):
 
 - Placed timing of the scheduler and the top. The scheduler's one-cycle
   release loop and its unregistered inputs miss by 100 ps, and an earlier
@@ -68,7 +68,7 @@ Open:
   The top misses by 808 ps, mostly from the router's copy of the fill
   request, which placement leaves halfway across the die.
 - Mutants: the full run on commit 25cc065 caught 25 of 30 (bar 26) and 13
-  of 20 in control logic (bar 14); `tb/pending` holds the row.
+  of 20 in control logic (bar 14).
 - Increments to four distinct lines of one set in one bank run at 0.474
   grants per cycle, under the stated bound of one per two cycles.
 - No level has been through the clock tree (the bank once, on older RTL),
@@ -105,7 +105,7 @@ result rebuilds from the committed files.
 ## Tools
 
 - `signoff`, the machine's sign-off command. Only its SIGNOFF PASS counts as
-  signed off; misses stand in `signoff/pending` and `tb/pending`.
+  signed off; every miss stands in `signoff/pending` with its figure.
 - OpenROAD-flow-scripts with its `asap7` platform, OpenROAD, Yosys, Verilator
   and KLayout.
 - `rumur` (Debian package) for `make model`.
