@@ -27,9 +27,9 @@ itree_bank_MACROS  := fakeram_256x64 fakeram7_64x28
 itree_sched_MACROS := fakeregfile_32x46
 itree_MACROS       := fakeregfile_64x64
 
-itree_bank_HOOKS  := scan_swap bank_macros partition_pdn bank_pins scan_stitch post_cts
-itree_sched_HOOKS := scan_swap sched_macros partition_pdn sched_pins scan_stitch post_cts
-itree_HOOKS       := scan_swap top_macros top_pdn top_pins scan_stitch post_cts
+itree_bank_HOOKS  := scan_swap bank_macros partition_pdn bank_pins scan_stitch post_cts routed_repair
+itree_sched_HOOKS := scan_swap sched_macros partition_pdn sched_pins scan_stitch post_cts routed_repair
+itree_HOOKS       := scan_swap top_macros top_bands top_pdn top_pins scan_stitch post_cts routed_repair
 
 itree_bank_CLOCKS  := clk
 itree_sched_CLOCKS := clk
@@ -58,9 +58,15 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 # Half-size cells are barred for routability, DFFHQx4 because it has no scan twin, and
-# falling-edge and generated clock gates because the RTL has none.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG* DHL* DLL*
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG* DHL* DLL*
+# falling-edge and generated clock gates because the RTL has none. The layout may use the
+# half-size delay cells (HB*xp67), because hold repair needs far fewer of them than buffers,
+# mostly on the scan chains' shift paths.
+HALF_SIZE := *x1p*_ASAP7* *xp*_ASAP7*
+HALF_SIZE_LOGIC := *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* NAND*xp*_ASAP7* \
+                   NOR*xp*_ASAP7* O2A1O1*xp*_ASAP7* OAI*xp*_ASAP7* XNOR2xp*_ASAP7* XOR2xp*_ASAP7* HAxp*_ASAP7* \
+                   FILLERxp*_ASAP7*
+DONT_USE := $(HALF_SIZE) DFFHQx4* DFFLQ* SDF* ICG* DHL* DLL*
+FLOW_DONT_USE := $(HALF_SIZE_LOGIC) DFFHQx4* DFFLQ* SDFL* ICG* DHL* DLL*
 
 # SYNTHESIS
 SYNTH_LEAK_PRICE ?= 0.3
@@ -117,6 +123,9 @@ floorplan-$(1) place-$(1) cts-$(1) route-$(1) finish-$(1): $(call flow_results,$
 $(call flow_results,$(1))/3_place.odb:
 	$(MAKE) place-$(1)
 
+$(call flow_results,$(1))/6_final.odb:
+	$(MAKE) finish-$(1)
+
 $(BUILD)/$(1)/placed.def: $(call flow_results,$(1))/3_place.odb
 	cd $(ROOT) && ITREE_ODB=$$< ITREE_DEF=$$@ $(PNR_CMD) $(ROOT)/flow/scripts/write_def.tcl
 
@@ -137,7 +146,17 @@ report-cts-$(1): $(call flow_results,$(1))/4_cts.odb
 	ITREE_FAST_LIBS="$$(call cell_libs,FF) $$(foreach macro,$$($(1)_MACROS),$(LIB_DIR)/$$(macro).lib) $$(addsuffix _fast.lib,$$($(1)_VIEWS))" \
 	$(PNR_CMD) $(ROOT)/flow/scripts/report_placed.tcl
 
-views-$(1): $(call flow_results,$(1))/3_place.odb
+report-final-$(1): $(call flow_results,$(1))/6_final.odb
+	cd $(ROOT) && ITREE_ODB=$$< ITREE_SDC=$(ROOT)/constraints/$(1)_func.sdc ITREE_REPORT=$(BUILD)/$(1)/final_timing.txt \
+	ITREE_CLOCK_TREE=1 ITREE_SPEF=$(call flow_results,$(1))/6_final.spef \
+	ITREE_SLOW_LIBS="$$(call cell_libs,SS) $$(foreach macro,$$($(1)_MACROS),$(LIB_DIR)/$$(macro).lib) $$(addsuffix _slow.lib,$$($(1)_VIEWS))" \
+	ITREE_FAST_LIBS="$$(call cell_libs,FF) $$(foreach macro,$$($(1)_MACROS),$(LIB_DIR)/$$(macro).lib) $$(addsuffix _fast.lib,$$($(1)_VIEWS))" \
+	$(PNR_CMD) $(ROOT)/flow/scripts/report_placed.tcl
+
+$(BUILD)/$(1)/final.def: $(call flow_results,$(1))/6_final.odb
+	cp $(call flow_results,$(1))/6_final.def $$@
+
+views-$(1): $(call flow_results,$(1))/6_final.odb
 	mkdir -p $(BUILD)/$(1)/views
 	cd $(ROOT) && for corner in slow typical fast; do \
 	    case $$$$corner in slow) kit=SS;; typical) kit=TT;; fast) kit=FF;; esac; \
@@ -145,7 +164,7 @@ views-$(1): $(call flow_results,$(1))/3_place.odb
 	          $(LIB_DIR)/asap7sc7p5t_INVBUF_$$(vt)_$$$${kit}_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$$(vt)_$$$${kit}_nldm_211120.lib.gz \
 	          $(LIB_DIR)/asap7sc7p5t_SEQ_$$(vt)_$$$${kit}_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SIMPLE_$$(vt)_$$$${kit}_nldm_211120.lib.gz) \
 	          $$(foreach macro,$$($(1)_MACROS),$(LIB_DIR)/$$(macro).lib)"; \
-	    ITREE_LEVEL=$(1) ITREE_CORNER=$$$$corner ITREE_LIBS="$$$$libs" ITREE_ODB=$$< \
+	    ITREE_LEVEL=$(1) ITREE_CORNER=$$$$corner ITREE_LIBS="$$$$libs" ITREE_ODB=$$< ITREE_SPEF=$(call flow_results,$(1))/6_final.spef \
 	    ITREE_SDC=$(ROOT)/constraints/$(1)_func.sdc ITREE_VIEWS=$(BUILD)/$(1)/views \
 	    $(PNR_CMD) $(ROOT)/flow/scripts/write_views.tcl > $(BUILD)/$(1)/views/$$$$corner.log || exit 1; \
 	done
@@ -180,7 +199,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call FLOW_RULES,$(level))))
 
 .PHONY: $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) cts-$(level) route-$(level) finish-$(level) \
-                                   ci-checks-$(level) equiv-$(level) views-$(level) report-$(level) report-cts-$(level) def-$(level) picture-$(level) check-$(level) early-$(level))
+                                   ci-checks-$(level) equiv-$(level) views-$(level) report-$(level) report-cts-$(level) report-final-$(level) def-$(level) picture-$(level) check-$(level) early-$(level))
 
 # MODELS AND BENCH
 model:

@@ -515,8 +515,31 @@ data is held stable while its request is synchronized. The handshake data
 paths and the reset inputs are bounded by one ``clk`` period with
 ``set_max_delay``, and the two clocks are otherwise asynchronous.
 
+Clock trees
+~~~~~~~~~~~
+
 Each partition has its own clock tree, and the top's tree feeds the partition
 clock pins and the port registers.
+
+- A partition's tree starts at its ``clk`` pin. The flops, the clock gates and
+  the SRAM clock pins are its sinks, and the branches behind each gate are
+  balanced against the free branches.
+- Skew is bounded at 30 ps. Sign-off lets a port register stand 58.8 ps (5% of
+  the period) from the mean arrival, from which the port budgets count.
+- The tree aims at 70 ps of slew at SS. The revision after the ECO limits
+  transition to 80 ps and may only resize clock buffers, so the tree must meet
+  that limit as built.
+- The top's tree treats each partition's clock pin as a sink with the insertion
+  delay that the partition's timing view gives (about 250 ps in the bank). A
+  partition pin is therefore clocked earlier than the top's flops by that
+  latency, so that the flops on both sides of a partition port see the same
+  clock.
+- A clock gate takes its enable from a register, never from an input pin,
+  because the gate's clock pin sits high in the tree, ahead of the register
+  clock from which the input budget counts.
+- Hold repair keeps 10 ps in hand: 5 ps for the later revision's 10 ps hold
+  uncertainty and 5 ps for the difference between a partition alone and flat
+  timing.
 
 Resets
 ------

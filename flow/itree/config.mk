@@ -54,14 +54,26 @@ export MAX_ROUTING_LAYER     = M7
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ITREE_ROOT)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(ITREE_ROOT)/flow/scripts/top_bands.tcl
 export ITREE_SCAN_CHAINS = clk 10 ring_clk 1
 export PLACE_DENSITY     = 0.55
 export TNS_END_PERCENT   = 100
-# Repair keeps room for the revision after the ECO, with 10 ps of hold uncertainty and 80 ps of
-# transition.
-export HOLD_SLACK_MARGIN = 15
+# Hold repair keeps 10 ps in hand: 5 ps for the revision after the ECO, whose hold uncertainty
+# is 10 ps, and 5 ps for a register inside a partition that reads worse in flat timing than in
+# the partition alone. Slew repair keeps room for that revision's 80 ps limit.
+export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN       = 20
 
 # CLOCK TREE
+# Skew is bounded at 30 ps, half of the 58.8 ps by which a port register may stand from the mean
+# arrival, and the tree aims at 70 ps of slew so that it meets the revision's 80 ps limit as
+# built, since that revision may only resize clock buffers.
+export CTS_ARGS = -max_skew 30 -max_slew 70
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(ITREE_ROOT)/flow/scripts/post_cts.tcl
+
+# ROUTING
+# The route stage drops the earlier stages' margins, so the repair gets its own copies.
+export POST_DETAIL_ROUTE_TCL = $(ITREE_ROOT)/flow/scripts/routed_repair.tcl
+export ITREE_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
+export ITREE_SLEW_MARGIN     = $(SLEW_MARGIN)

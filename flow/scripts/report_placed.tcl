@@ -1,7 +1,6 @@
 # PLACED TIMING REPORT
-# Times a placed database at the slow and fast corners with placement parasitics, and ideal
-# clocks unless the tree is built,
-# and counts cells, thresholds and utilization. Setup slack comes from the slow corner, hold from
+# Times a database at the slow and fast corners with placement parasitics, or with the routed
+# layout's own when a SPEF is given, and ideal clocks unless the tree is built, and counts cells, thresholds and utilization. Setup slack comes from the slow corner, hold from
 # the fast one.
 
 define_corners slow fast
@@ -23,7 +22,12 @@ if {$tree} {
     set_propagated_clock [all_clocks]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(ITREE_SPEF)]} {
+    read_spef -corner slow $::env(ITREE_SPEF)
+    read_spef -corner fast $::env(ITREE_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 set report $::env(ITREE_REPORT)
 close [open $report w]
@@ -71,8 +75,11 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
         continue
     }
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     set cell_area [expr {$cell_area + $area}]
-    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+    if {[$master getType] eq "CORE_WELLTAP"} {
         continue
     }
     incr cells
@@ -84,7 +91,7 @@ set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 
 set out [open $report a]
-puts $out "cells $cells (taps and fill aside), SLVT [format %.1f [expr {100.0 * $slvt / $cells}]]%"
+puts $out "cells $cells (taps and fill aside; taps count in the area), SLVT [format %.1f [expr {100.0 * $slvt / $cells}]]%"
 puts $out "cell area [format %.1f $cell_area] um2, macro area [format %.1f $macro_area] um2, core [format %.1f $core_area] um2"
 puts $out "utilization [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]%"
 close $out
