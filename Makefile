@@ -240,3 +240,4 @@ ci:
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+include $(ROOT)/scripts/checks.mk

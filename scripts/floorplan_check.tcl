@@ -8,6 +8,7 @@ set targets {
         utilization 53.0
         max_layer M6
         supply_layer M6
+        supply_max_layer M6
         chains {clk 2}
         pins {
             south {M3 M5} {fill_data* wb_*}
@@ -18,6 +19,7 @@ set targets {
         utilization 48.0
         max_layer M6
         supply_layer M6
+        supply_max_layer M6
         chains {clk 2}
         pins {
             south {M3 M5} {res_* wake_* buf_free upg_*}
@@ -28,6 +30,7 @@ set targets {
         utilization {}
         max_layer M7
         supply_layer {}
+        supply_max_layer M9
         chains {clk 10 ring_clk 1}
         pins {
             west {M4 M6} {chk_* gnt_*}
@@ -40,6 +43,8 @@ set targets {
 set target [dict get $targets $level]
 set utilization_tolerance 2.0
 set balance 0.10
+set slvt_limit 28.0
+set hold_limit 10.0
 
 set failures 0
 proc check {condition message} {
@@ -62,10 +67,26 @@ foreach line [split [read $config] \n] {
 close $config
 
 # DESIGN
-foreach lef $::env(ITREE_LEFS) {
-    read_lef $lef
+# An input that is missing or cannot be read fails the check with the reason.
+foreach file [list {*}$::env(ITREE_LEFS) $::env(ITREE_DEF)] {
+    if {![file readable $file]} {
+        puts "FAIL missing input $file"
+        incr failures
+    }
 }
-read_def $::env(ITREE_DEF)
+if {!$failures} {
+    foreach lef $::env(ITREE_LEFS) {
+        read_lef $lef
+    }
+    if {[catch {read_def $::env(ITREE_DEF)} message]} {
+        puts "FAIL reading $::env(ITREE_DEF): $message"
+        incr failures
+    }
+}
+if {$failures} {
+    puts "FLOORPLAN CHECK FAIL ($failures)"
+    exit 1
+}
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
@@ -111,6 +132,86 @@ if {[dict get $target supply_layer] ne ""} {
         "supply pins on [dict get $target supply_layer] (found $supply_layers)"
 }
 
+# ROUTED WIRING
+# A via counts at its upper layer, so a via up to the layer above the limit is found like a wire
+# on it. A placed layout has no wiring yet; a layout given as routed must have some.
+set routed [expr {[info exists ::env(ITREE_ROUTED)] && $::env(ITREE_ROUTED)}]
+set wired_nets 0
+set high_nets 0
+set highest 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    incr wired_nets
+    set net_level 0
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+            set layer [[$decoder getTechVia] getTopLayer]
+        } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+            set layer [[$decoder getVia] getTopLayer]
+        } else {
+            set layer [$decoder getLayer]
+        }
+        if {$layer ne "NULL"} {
+            set net_level [expr {max($net_level, [$layer getRoutingLevel])}]
+        }
+    }
+    set highest [expr {max($highest, $net_level)}]
+    if {$net_level > $max_level} {
+        incr high_nets
+        if {$high_nets <= 5} {
+            puts "INFO net [$net getName] is wired on [[[ord::get_db_tech] findRoutingLayer $net_level] getName]"
+        }
+    }
+}
+if {$wired_nets} {
+    set highest_name [[[ord::get_db_tech] findRoutingLayer $highest] getName]
+    check {$high_nets == 0} "signal wiring stops at [dict get $target max_layer] ($wired_nets nets wired up to $highest_name, $high_nets above)"
+} elseif {$routed} {
+    check 0 "routed layout has signal wiring (none found)"
+} else {
+    puts "INFO no signal wiring in the layout, so only the settings and pins give the signal layers"
+}
+
+# Special wiring belongs to the supply nets alone, and stops at the level's highest supply layer.
+set supply_max_level [[[ord::get_db_tech] findLayer [dict get $target supply_max_layer]] getRoutingLevel]
+set special_signal_nets {}
+set supply_wiring_layers {}
+set high_supply_shapes 0
+foreach net [$block getNets] {
+    set supply [expr {[$net getSigType] in {POWER GROUND}}]
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia]} {
+                set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
+                set layer [$via getTopLayer]
+            } else {
+                set layer [$shape getTechLayer]
+            }
+            if {!$supply} {
+                lappend special_signal_nets [$net getName]
+                continue
+            }
+            lappend supply_wiring_layers [$layer getName]
+            if {[$layer getRoutingLevel] > $supply_max_level} {
+                incr high_supply_shapes
+            }
+        }
+    }
+}
+set special_signal_nets [lsort -unique $special_signal_nets]
+check {[llength $special_signal_nets] == 0} \
+    "special wiring on supply nets only ([llength $special_signal_nets] signal nets have some)"
+check {$high_supply_shapes == 0} \
+    "supply wiring stops at [dict get $target supply_max_layer] (layers [lsort -unique $supply_wiring_layers], $high_supply_shapes shapes above)"
+
 # UTILIZATION
 set area 0.0
 foreach inst [$block getInsts] {
@@ -128,6 +229,64 @@ if {[dict get $target utilization] ne ""} {
         "utilization [format %.1f $used]% (target $goal% within $utilization_tolerance points)"
 } else {
     puts "INFO utilization [format %.1f $used]%"
+}
+
+# THRESHOLD VOLTAGES
+# The share counts standard cells. Fill, decap and tap cells are physical only and are left out,
+# and so are the macros.
+set logic_cells {}
+foreach inst $cells {
+    if {[[$inst getMaster] getType] ni {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+        lappend logic_cells $inst
+    }
+}
+set slvt 0
+foreach inst $logic_cells {
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+        incr slvt
+    }
+}
+if {[llength $logic_cells]} {
+    set slvt_share [expr {100.0 * $slvt / [llength $logic_cells]}]
+    check {$slvt_share <= $slvt_limit} \
+        "SLVT share [format %.1f $slvt_share]% of [llength $logic_cells] standard cells (at most $slvt_limit%)"
+} else {
+    check 0 "layout has standard cells (none found)"
+}
+
+# HOLD BUFFERS
+# Hold repair names each buffer that it inserts hold followed by a number. The share is taken of
+# the same standard cells as above. Where the flow's logs are given, the count must match the
+# buffers that repair reported, so that a change of names cannot hide them.
+set logic_area 0.0
+set hold_area 0.0
+set hold_count 0
+foreach inst $logic_cells {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+    set logic_area [expr {$logic_area + $area}]
+    if {[regexp {(^|[./])hold[0-9]+$} [$inst getName]]} {
+        set hold_area [expr {$hold_area + $area}]
+        incr hold_count
+    }
+}
+if {$logic_area > 0} {
+    set hold_share [expr {100.0 * $hold_area / $logic_area}]
+    check {$hold_share <= $hold_limit} \
+        "hold buffers [format %.1f $hold_share]% of cell area ($hold_count buffers, [format %.1f $hold_area] of [format %.1f $logic_area] um2, at most $hold_limit%)"
+}
+if {[info exists ::env(ITREE_REPAIR_LOGS)]} {
+    set reported 0
+    foreach log $::env(ITREE_REPAIR_LOGS) {
+        set channel [open $log]
+        foreach line [split [read $channel] \n] {
+            if {[regexp {Inserted (\d+) hold buffers} $line -> count]} {
+                incr reported $count
+            }
+        }
+        close $channel
+    }
+    check {$hold_count == $reported} "$hold_count hold buffers in the layout, $reported inserted by repair in the logs"
 }
 
 # SRAMS
@@ -255,9 +414,10 @@ foreach {wanted layers patterns} [dict get $target pins] {
 }
 
 # SCAN CHAINS
+# A built tree puts many levels of buffers and gates between a flop and its clock port.
 proc clock_port {inst} {
     set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
             return [$bterm getName]
         }

@@ -8,8 +8,8 @@
 # wire then stays on its data input. The hook runs inside a procedure, so the unit lists are
 # global.
 
-set ::north_units {u_intake u_router u_root u_result u_direct u_regs u_ring}
-set ::south_units {u_fetch u_writeback u_link u_mac_port copy_}
+set ::north_units {u_intake u_router u_root u_result u_direct u_regs u_ring copy_}
+set ::south_units {u_fetch u_writeback u_link u_mac_port}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

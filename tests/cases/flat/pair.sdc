@@ -1,0 +1,5 @@
+create_clock -name clk -period 300 [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 5 [get_clocks clk]
+set_input_delay 50 -clock clk [get_ports in]
+set_output_delay 50 -clock clk [get_ports out]
