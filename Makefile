@@ -134,6 +134,13 @@ $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.def
 	ITREE_LEFS="$(CELL_LEFS) $$(foreach macro,$$($(1)_MACROS),$(PLATFORM_DIR)/lef/$$(macro).lef) $$(addsuffix .lef,$$($(1)_VIEWS))" \
 	$(VIEWER_CMD) $(ROOT)/flow/scripts/picture.tcl
 
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def
+	cd $(ROOT) && ITREE_DEF=$$< ITREE_IMAGE=$$@ ITREE_RESOLUTION=$$(if $$(filter itree,$(1)),0.5,0.15) \
+	ITREE_LEFS="$(CELL_LEFS) $$(foreach macro,$$($(1)_MACROS),$(PLATFORM_DIR)/lef/$$(macro).lef) $$(addsuffix .lef,$$($(1)_VIEWS))" \
+	$(VIEWER_CMD) $(ROOT)/flow/scripts/picture.tcl
+
+picture-final-$(1): $(BUILD)/$(1)/final.png
+
 report-$(1): $(call flow_results,$(1))/3_place.odb
 	cd $(ROOT) && ITREE_ODB=$$< ITREE_SDC=$(ROOT)/constraints/$(1)_func.sdc ITREE_REPORT=$(BUILD)/$(1)/placed_timing.txt \
 	ITREE_SLOW_LIBS="$$(call cell_libs,SS) $$(foreach macro,$$($(1)_MACROS),$(LIB_DIR)/$$(macro).lib) $$(addsuffix _slow.lib,$$($(1)_VIEWS))" \
@@ -199,7 +206,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call FLOW_RULES,$(level))))
 
 .PHONY: $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) cts-$(level) route-$(level) finish-$(level) \
-                                   ci-checks-$(level) equiv-$(level) views-$(level) report-$(level) report-cts-$(level) report-final-$(level) def-$(level) picture-$(level) check-$(level) early-$(level))
+                                   ci-checks-$(level) equiv-$(level) views-$(level) report-$(level) report-cts-$(level) report-final-$(level) def-$(level) picture-$(level) picture-final-$(level) check-$(level) early-$(level))
 
 # MODELS AND BENCH
 model:

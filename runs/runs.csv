@@ -19,3 +19,10 @@ run,id,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 020,sched-leaf-order-48pct,itree_sched,place,-569.8,-241669.5,-17.5,0.0983,,3587.1,27959
 021,top-fourth-netlist,itree,place,-1314.4,-830555.9,1.6,0.0996,,113485.6,75767
 022,top-band-registers,itree,place,-808.1,-107715.9,4.1,0.0994,,111937.3,58053
+024,bank-first-route,itree_bank,final,7.7,0.0,10.6,,0,6397.3,43264
+025,bank-routed-repair,itree_bank,final,16.2,0.0,12.2,,0,6137.5,41094
+026,bank-53pct-routed,itree_bank,final,26.8,0.0,12.1,,0,6029.9,39994
+027,top-band-regions,itree,place,-9508.1,-7929910.1,-5.2,0.0825,,13913.6,119044
+028,top-band-moves,itree,place,-2204.9,-541935.2,2.7,,,9299.1,66745
+029,top-band-replace,itree,place,-670.6,-81971.8,0.5,,,9031.1,63463
+030,top-copies-north,itree,place,-547.3,-104116.1,-1.6,,,8928.8,62598

@@ -2,4 +2,8 @@ foreach lef $::env(ITREE_LEFS) {
     read_lef $lef
 }
 read_def $::env(ITREE_DEF)
-save_image -resolution 0.1 $::env(ITREE_IMAGE)
+set resolution 0.1
+if {[info exists ::env(ITREE_RESOLUTION)]} {
+    set resolution $::env(ITREE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(ITREE_IMAGE)
