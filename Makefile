@@ -12,7 +12,7 @@ export PLATFORM_DIR
 
 LEVELS := itree_bank itree_sched itree
 
-.PHONY: all model bench ci ci-flow clean $(foreach level,$(LEVELS),synth-$(level))
+.PHONY: all model bench ci ci-flow clean signoff $(foreach level,$(LEVELS),signoff-build-$(level) signoff-run-$(level)) $(foreach level,$(LEVELS),synth-$(level))
 all: $(foreach level,$(LEVELS),place-$(level))
 
 # SOURCES
@@ -236,6 +236,7 @@ ci-flow:
 	$(MAKE) ci-checks-itree_bank
 	$(MAKE) equiv-itree_bank
 	$(MAKE) check-itree_bank
+	$(MAKE) checks-selftest-layout checks-selftest-flat
 
 ci:
 	cd $(ROOT) && $(SIGNOFF_EXE) run -j $(THREADS) signoff/itree.toml --only $(CI_SIGNOFF_CHECKS)
@@ -244,6 +245,33 @@ ci:
 	$(MAKE) synth-itree_sched synth-itree
 	cd $(ROOT) && $(SIGNOFF_EXE) run -j $(THREADS) signoff/itree_sched.toml --early $(BUILD)/itree_sched/synth/itree_sched.v
 	cd $(ROOT) && $(SIGNOFF_EXE) run -j $(THREADS) signoff/itree.toml --early $(BUILD)/itree/synth/itree.v
+
+# SIGN-OFF
+# Every level is rebuilt to GDS, partitions first, since the top reads their routed views. Each
+# level then gets a whole run of the sign-off command, whose figures are recorded, and the
+# project's own checks follow. Every step runs even when one before it failed, and the target
+# fails if any did.
+SIGNOFF_RECORD ?= --record
+
+
+define SIGNOFF_RULES
+signoff-build-$(1):
+	$$(MAKE) finish-$(1)
+	$$(MAKE) $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.png
+	$$(if $$(filter-out itree,$(1)),$$(MAKE) views-$(1))
+
+signoff-run-$(1):
+	cd $(ROOT) && $(SIGNOFF_EXE) run -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(1) signoff/$(1).toml
+endef
+$(foreach level,$(LEVELS),$(eval $(call SIGNOFF_RULES,$(level))))
+
+signoff:
+	$(MAKE) clean
+	status=0; \
+	for level in $(LEVELS); do $(MAKE) signoff-build-$$level || status=1; done; \
+	for level in $(LEVELS); do $(MAKE) signoff-run-$$level || status=1; done; \
+	$(MAKE) -k layout-checks sim-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
