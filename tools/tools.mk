@@ -28,4 +28,6 @@ VIEWER_CMD = QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -exit -no_init
 EQUIV_CMD = $(ROOT)/tools/equiv.sh
 
 # SIMULATION
+# SIM_RUN compiles and runs sources (first argument) with a top module (second argument).
 SIM_CMD = $(SIM_EXE) sim
+SIM_RUN = $(SIM_CMD) $(1) --top $(2) --timescale 1ns/1ps
