@@ -44,8 +44,8 @@ itree_BLACKBOXES := itree_bank itree_sched
 itree_VIEWS      := $(foreach level,itree_bank itree_sched,$(BUILD)/$(level)/views/$(level))
 
 # Chain lengths of the hardened partitions, which the top's chains run through.
-chain_length = $(or $(shell sed -n 's/.*chain 0 on clk: \([0-9]*\) flops.*/\1/p' $(BUILD)/$(1)/logs/3_1_place_gp_skip_io.log 2>/dev/null),unknown)
-export ITREE_PARTITION_CHAINS = itree_bank $(call chain_length,itree_bank) itree_sched $(call chain_length,itree_sched)
+chain_length = $(or $(shell sed -n 's/.*chain $(2) on clk: \([0-9]*\) flops.*/\1/p' $(BUILD)/$(1)/logs/3_1_place_gp_skip_io.log 2>/dev/null),unknown)
+export ITREE_PARTITION_CHAINS = $(foreach level,itree_bank itree_sched,$(foreach chain,0 1,$(level):$(chain) $(call chain_length,$(level),$(chain))))
 
 # LIBRARIES
 cell_libs = $(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -222,7 +222,7 @@ bench:
 	cd $(ROOT) && python3 -c "import json; [print(run) for run in json.load(open('design.json'))['bench']['plusargs']]" | \
 	while read -r run; do \
 	    echo "bench run $$run"; \
-	    $(SIM_CMD) $(bench_files) --top itree_tb --timescale 1ns/1ps $$run +period_ns=1.1765 || exit 1; \
+	    $(call SIM_RUN,$(bench_files),itree_tb) $$run +period_ns=1.1765 || exit 1; \
 	done
 
 # CI
@@ -276,3 +276,4 @@ signoff:
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 include $(ROOT)/scripts/checks.mk
+include $(ROOT)/scripts/sim_checks.mk

@@ -87,10 +87,11 @@ proc chain_head {block index partition_chains} {
                 $out connect $out_net
             }
             set master [[$inst getMaster] getName]
-            if {![dict exists $partition_chains $master] || ![string is integer -strict [dict get $partition_chains $master]]} {
-                utl::error FLW 912 "no chain length for partition $master in ITREE_PARTITION_CHAINS"
+            set key "$master:$pin"
+            if {![dict exists $partition_chains $key] || ![string is integer -strict [dict get $partition_chains $key]]} {
+                utl::error FLW 912 "no length for chain $pin of partition $master in ITREE_PARTITION_CHAINS"
             }
-            set length [dict get $partition_chains $master]
+            set length [dict get $partition_chains $key]
             return [list $out_net [lindex [centre $inst] 0] $length]
         }
     }
