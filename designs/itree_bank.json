@@ -64,7 +64,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=walks",
+      "+test=upgrades",
+      "+test=evictions",
+      "+test=races",
+      "+test=errors",
+      "+test=malformed",
+      "+test=backpressure",
+      "+test=resets_alone",
+      "+test=resets_together",
+      "+test=resets_random +verilator+rand+reset+2",
+      "+test=ring_transfer"
     ]
   },
   "spec": "doc/plan.rst",

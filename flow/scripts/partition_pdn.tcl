@@ -17,7 +17,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM GRID
-# SRAM supply pins are M4 bars across the macro, which the M5 straps above reach by vias.
+# SRAM supply pins are M4 bars across the macro. At the core grid's 5.4 um pitch only two or three
+# M5 straps of each net cross a 14.6 um tag SRAM, and its supply dropped 1.2% against the 1%
+# limit, so the straps over the SRAMs are four times as dense.
 set srams {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -28,4 +30,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
 define_pdn_grid -name sram -macro -cells $srams -voltage_domains CORE -halo [list $halo_x $halo_y $halo_x $halo_y]
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
