@@ -346,11 +346,29 @@ allocated when the router issues a new check into it and is freed on the
 check's grant.
 
 Release loop
-  In one cycle a wake or a result is matched against every entry, ready
-  bits are set, the oldest requester is picked by the age matrix and its
-  state is updated. The pick reads the payload, and the replay or walk step
-  goes to the router one cycle later, so independent replays issue back to
-  back.
+  In one cycle a registered wake or result is matched against every entry,
+  ready bits are set and the oldest requester is picked by the age matrix.
+  The loop ends at the pick. Each entry keeps a one-bit record that it was
+  picked, which is applied to its state at the start of the next cycle, so
+  the entry's state is the same as if it were updated in the loop. Which
+  entry was picked is registered, and its leaf, level and action are read
+  out of the entry in the next cycle, away from the loop.
+
+  The pick addresses the payload register file. Its read goes into a pick
+  stage and then into the offer register that drives every ``op_*`` and
+  ``err_*`` port, because the register file's clock-to-output leaves no
+  room for a port path. A replay, walk step, hold clear, error retire or
+  engine op therefore reaches the router two cycles after its pick.
+  Independent ops still issue one per cycle.
+
+Inputs
+  Every input is registered at the pin. ``alloc_entry`` is decoded one-hot
+  after its register, so an allocated entry becomes valid one cycle after
+  the router issues the check, which the free-entry exclusion already
+  covers. ``op_ready`` reaches only the pick stage, the offer register, the
+  register file's read enable and the engine, not the entries. The result's
+  entry is decoded one-hot and the wake shifted to its leaf position at the
+  input register. Clock gates take their enables from registers only.
 
 Rejects
   HELD makes the entry ready at once. MISS starts a walk from the leaf node,
@@ -416,8 +434,9 @@ Upgrade engine
   or its fetch, also when the node has been evicted again since. When the
   engine's own walk step finds the parent missing, the walk subject climbs
   to the parent, which is fetched like any other node, and comes back
-  down. The engine records wakes from entering a step rather than from
-  loading its op, since the op can wait for the router, and keeps its
+  down. The engine starts one cycle after its pick, and upgrade requests
+  are held back for that cycle. It records wakes from entering a step
+  rather than from loading its op, since the op can wait for the router, and keeps its
   node's made-dirty wake from the DIRTY step until the node changes. A miss
   during the climb ends the upgrade before anything is incremented, and the
   owner walks for the missing node first. The engine stays busy until the
@@ -432,8 +451,11 @@ Hold clear window
 
 New-check node filter
   The intake presents the leaf node of the next new check on ``chk_node``.
-  ``chk_block`` is registered and is 1 when that node has an entry that has
-  been rejected, which includes one still counting down to its HCLR. The
+  Each entry registers its compare with ``chk_node`` in two halves, and
+  ``chk_block`` is the reduction of those registers. It is 1 when that node
+  has an entry that has been rejected, which includes one still counting
+  down to its HCLR. It answers the previous cycle's ``chk_node``, as the
+  single register before it did. The
   router keeps the check back meanwhile, so a busy node drains its waiters,
   clears its hold and then serves hits at full rate.
 

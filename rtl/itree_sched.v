@@ -13,7 +13,7 @@ module itree_sched (
     output reg  [4:0]  free_entry,
 
     input  wire [29:0] chk_node,
-    output reg         chk_block,
+    output wire        chk_block,
 
     input  wire        res_valid,
     input  wire [2:0]  res_kind,
@@ -68,7 +68,6 @@ module itree_sched (
     localparam [2:0] KIND_GRANT      = 3'd0;
     localparam [2:0] KIND_REJECT     = 3'd1;
     localparam [2:0] KIND_PROBE_MISS = 3'd3;
-    localparam [2:0] KIND_DONE       = 3'd4;
 
     // reject reasons
     localparam [1:0] REASON_MISS = 2'd0;
@@ -86,184 +85,154 @@ module itree_sched (
     assign scan_out = 2'b00;
 
     // INPUT REGISTERS
-    reg        result_valid;
-    reg [2:0]  result_kind;
-    reg [1:0]  result_reason;
-    reg [2:0]  result_op;
-    reg [29:0] result_node;
-    reg [5:0]  result_tag;
-    reg        result_dirty;
-    reg        result_error;
-    reg [1:0]  result_resv;
+    // Each input reaches its register through at most a small decode. None of them gates a clock,
+    // because a clock gate enabled from a pin fails its check once the clock tree is built.
+    wire res_check;
+    wire res_probe;
+    wire res_entry;
+    wire res_leaf;
 
-    reg        wake_in_valid;
-    reg [1:0]  wake_in_kind;
-    reg [29:0] wake_in_node;
-    reg        buffer_free;
+    assign res_check = (res_op == OP_READ) | (res_op == OP_INC);
+    assign res_probe = (res_op == OP_PROBE);
+    assign res_entry = res_valid & ~res_tag[5] & (res_check | res_probe);
+    assign res_leaf = res_entry & res_check & (res_node[29:27] == 3'd0);
 
-    reg        write_valid;
-    reg [4:0]  write_entry;
-    reg [45:0] write_payload;
-
-    wire       result_clk;
-    wire       wake_clk;
-    wire       write_clk;
+    reg                       engine_result;
+    reg  [PENDING_ENTRIES-1:0] result_entry;    // one-hot entry of an entry's result
+    reg                       result_reject_leaf;
+    reg                       result_retire;
+    reg                       result_check;
+    reg                       result_grant;
+    reg                       result_held;
+    reg                       result_miss;
+    reg                       result_clean;
+    reg                       result_probe_miss;
+    reg  [2:0]                result_kind;
+    reg                       result_increment;
+    reg  [26:0]               result_leaf;
+    reg                       result_dirty;
+    reg                       result_error;
+    reg  [1:0]                result_resv;
 
     always @(posedge clk) begin
         if (rst) begin
-            result_valid <= 1'b0;
-            wake_in_valid <= 1'b0;
-            buffer_free <= 1'b0;
-            write_valid <= 1'b0;
+            engine_result <= 1'b0;
+            result_entry <= {PENDING_ENTRIES{1'b0}};
+            result_reject_leaf <= 1'b0;
+            result_retire <= 1'b0;
         end else begin
-            result_valid <= res_valid;
-            wake_in_valid <= wake_valid;
-            buffer_free <= buf_free;
-            write_valid <= alloc_valid;
+            engine_result <= res_valid & res_tag[5] & (res_probe | (res_op == OP_PINC) | (res_op == OP_DIRTY));
+            for (k = 0; k < PENDING_ENTRIES; k = k + 1) begin
+                result_entry[k] <= res_entry & (res_tag[4:0] == k[4:0]);
+            end
+            result_reject_leaf <= res_leaf & (res_kind == KIND_REJECT);
+            result_retire <= res_leaf & (res_kind == KIND_GRANT);
         end
     end
 
-    itree_clock_gate u_result_gate (
-        .clk       (clk),
-        .enable    (res_valid),
-        .scan_en   (scan_en),
-        .gated_clk (result_clk)
-    );
-
-    always @(posedge result_clk) begin
+    always @(posedge clk) begin
+        result_check <= res_check;
+        result_grant <= (res_kind == KIND_GRANT);
+        result_held <= (res_kind == KIND_REJECT) & (res_reason == REASON_HELD);
+        result_miss <= (res_kind == KIND_REJECT) & (res_reason == REASON_MISS);
+        result_clean <= (res_kind == KIND_REJECT) & res_reason[1];
+        result_probe_miss <= (res_kind == KIND_PROBE_MISS);
         result_kind <= res_kind;
-        result_reason <= res_reason;
-        result_op <= res_op;
-        result_node <= res_node;
-        result_tag <= res_tag[5:0];
+        result_increment <= res_op[0];
+        result_leaf <= res_node[26:0];
         result_dirty <= res_dirty;
         result_error <= res_error;
         result_resv <= res_resv;
     end
 
-    itree_clock_gate u_wake_gate (
-        .clk       (clk),
-        .enable    (wake_valid),
-        .scan_en   (scan_en),
-        .gated_clk (wake_clk)
-    );
+    // The wake is shifted to leaf position at the edge, so that every entry compares its leaf with it
+    // group by group, skipping the slot groups below the wake's level.
+    reg        wake_in_valid;
+    reg [1:0]  wake_in_kind;
+    reg [29:0] wake_in_node;
+    reg [26:0] wake_pattern;
+    reg [6:0]  wake_scope;
+    reg        buffer_free;
+    wire [2:0] wake_level;
 
-    always @(posedge wake_clk) begin
-        wake_in_kind <= wake_kind;
-        wake_in_node <= wake_node;
+    always @(posedge clk) begin
+        if (rst) begin
+            wake_in_valid <= 1'b0;
+            buffer_free <= 1'b0;
+        end else begin
+            wake_in_valid <= wake_valid;
+            buffer_free <= buf_free;
+        end
     end
 
-    itree_clock_gate u_write_gate (
-        .clk       (clk),
-        .enable    (alloc_valid),
-        .scan_en   (scan_en),
-        .gated_clk (write_clk)
-    );
+    always @(posedge clk) begin
+        wake_in_kind <= wake_kind;
+        wake_in_node <= wake_node;
+        wake_pattern <= wake_node[26:0] << (3 * wake_node[29:27]);
+        for (k = 0; k < 7; k = k + 1) begin
+            wake_scope[k] <= (wake_node[29:27] <= k[2:0]);
+        end
+    end
 
-    always @(posedge write_clk) begin
+    assign wake_level = wake_in_node[29:27];
+
+    // The allocation takes effect a cycle after the router's issue, together with the payload write.
+    // The free-entry offer already keeps the entry offered a cycle earlier out, which covers the gap.
+    reg                        write_valid;
+    reg  [4:0]                 write_entry;
+    reg  [45:0]                write_payload;
+    wire [PENDING_ENTRIES-1:0] alloc_select;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            write_valid <= 1'b0;
+        end else begin
+            write_valid <= alloc_valid;
+        end
+    end
+
+    always @(posedge clk) begin
         write_entry <= alloc_entry;
         write_payload <= alloc_payload;
     end
 
-    // WAKE ALIGNMENT
-    // The wake index is shifted to leaf position once, so that every entry compares its leaf under a mask.
-    wire [2:0]  wake_level;
-    reg  [26:0] wake_pattern;
-    reg  [26:0] wake_mask;
+    // The filter's leaf compare is registered in every entry, and its level check here. The level
+    // check's reset also keeps chk_block low in reset, so the compares need none.
+    reg check_here;
 
-    assign wake_level = wake_in_node[29:27];
-
-    always @(*) begin
-        case (wake_level)
-            3'd0: begin
-                wake_pattern = wake_in_node[26:0];
-                wake_mask = {27{1'b1}};
-            end
-            3'd1: begin
-                wake_pattern = {wake_in_node[23:0], 3'd0};
-                wake_mask = {{24{1'b1}}, 3'd0};
-            end
-            3'd2: begin
-                wake_pattern = {wake_in_node[20:0], 6'd0};
-                wake_mask = {{21{1'b1}}, 6'd0};
-            end
-            3'd3: begin
-                wake_pattern = {wake_in_node[17:0], 9'd0};
-                wake_mask = {{18{1'b1}}, 9'd0};
-            end
-            3'd4: begin
-                wake_pattern = {wake_in_node[14:0], 12'd0};
-                wake_mask = {{15{1'b1}}, 12'd0};
-            end
-            3'd5: begin
-                wake_pattern = {wake_in_node[11:0], 15'd0};
-                wake_mask = {{12{1'b1}}, 15'd0};
-            end
-            3'd6: begin
-                wake_pattern = {wake_in_node[8:0], 18'd0};
-                wake_mask = {{9{1'b1}}, 18'd0};
-            end
-            default: begin
-                wake_pattern = {wake_in_node[5:0], 21'd0};
-                wake_mask = {{6{1'b1}}, 21'd0};
-            end
-        endcase
+    always @(posedge clk) begin
+        if (rst) begin
+            check_here <= 1'b0;
+        end else begin
+            check_here <= (chk_node[29:27] == 3'd0);
+        end
     end
-
-    // RESULT DECODE
-    wire result_check;
-    wire result_probe;
-    wire entry_result;
-    wire engine_result;
-    wire result_grant;
-    wire result_reject;
-    wire result_held;
-    wire result_miss;
-    wire result_clean;
-    wire result_probe_miss;
-    wire leaf_result;
-    wire result_reject_leaf;
-    wire result_retire;
-
-    assign result_check = (result_op == OP_READ) | (result_op == OP_INC);
-    assign result_probe = (result_op == OP_PROBE);
-    assign entry_result = result_valid & ~result_tag[5] & (result_check | result_probe);
-    assign engine_result = result_valid & result_tag[5] & (result_probe | (result_op == OP_PINC) | (result_op == OP_DIRTY));
-    assign result_grant = (result_kind == KIND_GRANT);
-    assign result_reject = (result_kind == KIND_REJECT);
-    assign result_held = result_reject & (result_reason == REASON_HELD);
-    assign result_miss = result_reject & (result_reason == REASON_MISS);
-    assign result_clean = result_reject & result_reason[1];
-    assign result_probe_miss = (result_kind == KIND_PROBE_MISS);
-    assign leaf_result = entry_result & result_check & (result_node[29:27] == 3'd0);
-    assign result_reject_leaf = leaf_result & result_reject;
-    assign result_retire = leaf_result & result_grant;
 
     // PENDING TABLE
     wire [PENDING_ENTRIES-1:0]    valid;
     wire [PENDING_ENTRIES-1:0]    flagged;
     wire [PENDING_ENTRIES-1:0]    request;
-    wire [3*PENDING_ENTRIES-1:0]  request_kind;
-    wire [3*PENDING_ENTRIES-1:0]  request_level;
+    wire [PENDING_ENTRIES-1:0]    ready;
+    wire [2*PENDING_ENTRIES-1:0]  action;
+    wire [3*PENDING_ENTRIES-1:0]  level;
     wire [27*PENDING_ENTRIES-1:0] leaf;
     wire [PENDING_ENTRIES-1:0]    increment;
     wire [PENDING_ENTRIES-1:0]    waiting;
     wire [PENDING_ENTRIES-1:0]    clearing;
     wire [PENDING_ENTRIES-1:0]    match;
-    wire [PENDING_ENTRIES-1:0]    block;
+    wire [2*PENDING_ENTRIES-1:0]  block;
+    wire [PENDING_ENTRIES-1:0]    blocked;
     wire [PENDING_ENTRIES-1:0]    grant;
     wire [PENDING_ENTRIES-1:0]    related;
     wire [PENDING_ENTRIES-1:0]    behind;
 
-    wire [PENDING_ENTRIES-1:0]    alloc_select;
-    wire [PENDING_ENTRIES-1:0]    result_select;
     wire [PENDING_ENTRIES-1:0]    result_retire_select;
-    wire [PENDING_ENTRIES-1:0]    offer_select;
     wire [PENDING_ENTRIES-1:0]    retire_select;
     wire [PENDING_ENTRIES-1:0]    retire_entry_select;
     wire [PENDING_ENTRIES-1:0]    owner_select;
 
     wire        engine_idle;
+    wire        engine_ready;
     wire        engine_busy;
     wire        engine_request;
     wire [2:0]  engine_code;
@@ -279,7 +248,7 @@ module itree_sched (
     wire        owner_error;
     wire [2:0]  owner_level;
 
-    wire        pick_enable;
+    wire        pick_went_next;
     wire        taken;
     wire        taken_leave;
     wire        taken_error;
@@ -289,45 +258,41 @@ module itree_sched (
     wire        retire_go;
     wire [26:0] compare_leaf;
     reg         hold_tick;
+    reg         pick_went;
 
     reg         retire_valid;
     reg  [4:0]  retire_entry;
     reg  [26:0] retire_leaf;
 
+    reg         stage_valid;
     reg         offer_op;
     reg         offer_error;
-    reg  [2:0]  offer_code;
-    reg         offer_replay;
+    reg         error_out;
     reg  [29:0] offer_subject;
-    reg         offer_parent;
-    reg         offer_walk;
-    reg         offer_minus;
-    reg         offer_upgrade;
     reg  [4:0]  offer_entry;
-    reg         offer_leaves;
+    reg  [PENDING_ENTRIES-1:0] offer_leave;     // one-hot entry of a hold clear on offer
 
     generate
         for (e = 0; e < PENDING_ENTRIES; e = e + 1) begin : table_entry
-            assign alloc_select[e] = alloc_valid & (alloc_entry == e);
-            assign result_select[e] = (result_tag[4:0] == e);
-            assign offer_select[e] = (offer_entry == e);
             assign owner_select[e] = (engine_owner == e);
             assign retire_entry_select[e] = (retire_entry == e);
+            assign alloc_select[e] = write_valid & (write_entry == e);
+            assign blocked[e] = &block[2*e+1:2*e];
 
             itree_sched_entry u_entry (
                 .clk                   (clk),
                 .rst                   (rst),
                 .scan_en               (scan_en),
                 .alloc                 (alloc_select[e]),
-                .alloc_leaf            (alloc_payload[29:3]),
-                .alloc_increment       (alloc_payload[44]),
+                .alloc_leaf            (write_payload[29:3]),
+                .alloc_increment       (write_payload[44]),
                 .wake_valid            (wake_in_valid),
                 .wake_kind             (wake_in_kind),
                 .wake_level            (wake_level),
                 .wake_pattern          (wake_pattern),
-                .wake_mask             (wake_mask),
+                .wake_scope            (wake_scope),
                 .buffer_free           (buffer_free),
-                .result_here           (entry_result & result_select[e]),
+                .result_here           (result_entry[e]),
                 .result_check          (result_check),
                 .result_grant          (result_grant),
                 .result_held           (result_held),
@@ -343,24 +308,26 @@ module itree_sched (
                 .retire_alone          (retire_alone),
                 .check_leaf            (chk_node[26:0]),
                 .tick                  (hold_tick),
-                .engine_idle           (engine_idle),
+                .engine_idle           (engine_ready),
                 .engine_walk           (owner_walk & owner_select[e]),
                 .engine_error          (owner_error & owner_select[e]),
                 .engine_level          (owner_level),
-                .picked                (pick_enable & grant[e]),
-                .taken                 (taken_leave & offer_select[e]),
+                .granted               (grant[e]),
+                .pick_went             (pick_went),
+                .taken                 (taken_leave & offer_leave[e]),
                 .behind                (behind[e]),
                 .valid                 (valid[e]),
                 .flagged               (flagged[e]),
                 .request               (request[e]),
-                .request_kind          (request_kind[3*e+2:3*e]),
-                .request_level         (request_level[3*e+2:3*e]),
+                .ready                 (ready[e]),
+                .action                (action[2*e+1:2*e]),
+                .level                 (level[3*e+2:3*e]),
                 .leaf                  (leaf[27*e+26:27*e]),
                 .increment             (increment[e]),
                 .waiting               (waiting[e]),
                 .clearing              (clearing[e]),
                 .match                 (match[e]),
-                .block                 (block[e])
+                .block                 (block[2*e+1:2*e])
             );
         end
     endgenerate
@@ -371,10 +338,8 @@ module itree_sched (
     // is an INC. Every entry older than the rejected one was allocated before its result, so the
     // record is complete whenever the entry next replays.
     wire [PENDING_ENTRIES-1:0] reject_select;
-    wire                       result_increment;
 
-    assign reject_select = result_select & {PENDING_ENTRIES{result_reject_leaf}};
-    assign result_increment = result_op[0];
+    assign reject_select = result_entry & {PENDING_ENTRIES{result_reject_leaf}};
     assign related = match & (increment | {PENDING_ENTRIES{result_increment}});
 
     // AGE ORDER
@@ -395,27 +360,30 @@ module itree_sched (
     // A flagged entry that retires while no other live entry shares its leaf keeps its slot for the hold
     // clear. One leaf compare serves both a check result and an error retire. The result has it when it
     // needs it, and an error retire waits in its register for a cycle in which the compare is free.
-    assign taken = op_ready & (offer_op | err_valid);
-    assign taken_leave = taken & offer_leaves & ~offer_error;
+    assign taken = op_ready & (offer_op | error_out);
+    assign taken_leave = op_ready & offer_op;
     assign taken_error = taken & offer_error;
-    assign result_retire_select = result_select & {PENDING_ENTRIES{result_retire}};
-    assign result_retire_flagged = result_retire & |(flagged & result_select);
+    assign result_retire_select = result_entry & {PENDING_ENTRIES{result_retire}};
+    assign result_retire_flagged = result_retire & |(flagged & result_entry);
     assign retire_go = retire_valid & ~result_reject_leaf & ~result_retire_flagged;
     assign retire_select = retire_entry_select & {PENDING_ENTRIES{retire_go}};
-    assign compare_leaf = retire_go ? retire_leaf : result_node[26:0];
+    assign compare_leaf = retire_go ? retire_leaf : result_leaf;
     assign result_alone = ~|(match & ~clearing & ~result_retire_select);
     assign retire_alone = ~|(match & ~clearing & ~retire_select & ~result_retire_select);
+
+    wire retire_valid_next;
+
+    assign retire_valid_next = taken_error | (retire_valid & ~retire_go);
 
     always @(posedge clk) begin
         if (rst) begin
             retire_valid <= 1'b0;
-        end else if (taken_error) begin
-            retire_valid <= 1'b1;
-        end else if (retire_go) begin
-            retire_valid <= 1'b0;
+        end else begin
+            retire_valid <= retire_valid_next;
         end
     end
 
+    // The retire record is written from the offer that the router takes.
     always @(posedge clk) begin
         if (taken_error) begin
             retire_entry <= offer_entry;
@@ -433,184 +401,250 @@ module itree_sched (
     end
 
     // PICK
-    reg  [2:0]  pick_kind;
-    reg  [2:0]  pick_level;
-    reg  [26:0] pick_leaf;
-    reg         pick_increment;
+    // The loop ends at the grant. Which entry was picked is registered, and its fields are read out of
+    // the entry in the next cycle, where they stay until the op leaves the pick stage.
     reg  [4:0]  pick_entry;
-    wire        pick_any;
-    wire        pick_upgrade;
-    wire        pick_op;
+    wire        pick_ready;
+    wire        pick_lift;
+    wire        pick_enable;
+    wire        pick_fire;
     wire        engine_load;
     wire        offer_free;
     wire        offer_load;
+    wire        stage_live;
 
     always @(*) begin
-        pick_kind = 3'd0;
-        pick_level = 3'd0;
-        pick_leaf = 27'd0;
-        pick_increment = 1'b0;
         pick_entry = 5'd0;
         for (k = 0; k < PENDING_ENTRIES; k = k + 1) begin
-            pick_kind = pick_kind | (request_kind[3*k+:3] & {3{grant[k]}});
-            pick_level = pick_level | (request_level[3*k+:3] & {3{grant[k]}});
-            pick_leaf = pick_leaf | (leaf[27*k+:27] & {27{grant[k]}});
-            pick_increment = pick_increment | (increment[k] & grant[k]);
             pick_entry = pick_entry | (k[4:0] & {5{grant[k]}});
         end
     end
 
+    // The pick stage takes a new op when it is empty or hands its op on to the offer in this cycle.
     assign offer_free = ~(offer_op | offer_error) | taken;
-    assign engine_load = offer_free & engine_request;
-    assign pick_enable = offer_free & ~engine_request;
-    assign pick_any = |request;
-    assign pick_upgrade = pick_enable & pick_any & pick_kind[2];
-    assign pick_op = pick_enable & pick_any & ~pick_kind[2];
-    assign offer_load = engine_load | pick_op;
+    assign pick_enable = ~stage_live | offer_free;
+    assign offer_load = stage_live & offer_free;
+    assign engine_load = pick_enable & engine_request;
+    assign pick_fire = pick_enable & ~engine_request;
+    assign pick_ready = |(grant & ready);
+    assign pick_lift = |(grant & ~ready);
+    assign pick_went_next = pick_fire;
 
-    // Only a walk step names a node above the leaf.
-    wire [2:0]  subject_level;
-    reg  [26:0] subject_index;
+    // PICK STAGE
+    reg                        stage_engine;
+    reg  [PENDING_ENTRIES-1:0] stage_grant;
+    reg  [29:0]                stage_subject;     // the engine's
+    reg  [4:0]                 stage_owner;
+    reg  [2:0]                 stage_code;
+    reg                        stage_parent;
+    reg                        stage_walk;
+    reg                        stage_minus;
+    reg                        start_pending;
 
-    assign subject_level = (pick_kind == DO_WALK) ? pick_level : 3'd0;
+    always @(posedge clk) begin
+        if (rst) begin
+            stage_valid <= 1'b0;
+            start_pending <= 1'b0;
+            pick_went <= 1'b0;
+        end else begin
+            if (pick_enable) begin
+                stage_valid <= engine_request | pick_ready;
+            end
+            start_pending <= pick_fire & pick_lift;
+            pick_went <= pick_went_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (pick_enable) begin
+            stage_engine <= engine_request;
+            stage_grant <= grant;
+            stage_subject <= engine_subject;
+            stage_owner <= engine_owner;
+            stage_code <= engine_code;
+            stage_parent <= engine_parent;
+            stage_walk <= engine_walk;
+            stage_minus <= engine_walk & engine_minus;
+        end
+    end
+
+    reg  [1:0]  stage_action;
+    reg  [2:0]  stage_level;
+    reg  [26:0] stage_leaf;
+    reg         stage_increment;
+    reg  [4:0]  stage_pick;
 
     always @(*) begin
-        case (subject_level)
-            3'd0: subject_index = pick_leaf;
-            3'd1: subject_index = {3'd0, pick_leaf[26:3]};
-            3'd2: subject_index = {6'd0, pick_leaf[26:6]};
-            3'd3: subject_index = {9'd0, pick_leaf[26:9]};
-            3'd4: subject_index = {12'd0, pick_leaf[26:12]};
-            3'd5: subject_index = {15'd0, pick_leaf[26:15]};
-            3'd6: subject_index = {18'd0, pick_leaf[26:18]};
-            default: subject_index = {21'd0, pick_leaf[26:21]};
+        stage_action = 2'd0;
+        stage_level = 3'd0;
+        stage_leaf = 27'd0;
+        stage_increment = 1'b0;
+        stage_pick = 5'd0;
+        for (k = 0; k < PENDING_ENTRIES; k = k + 1) begin
+            stage_action = stage_action | (action[2*k+:2] & {2{stage_grant[k]}});
+            stage_level = stage_level | (level[3*k+:3] & {3{stage_grant[k]}});
+            stage_leaf = stage_leaf | (leaf[27*k+:27] & {27{stage_grant[k]}});
+            stage_increment = stage_increment | (increment[k] & stage_grant[k]);
+            stage_pick = stage_pick | (k[4:0] & {5{stage_grant[k]}});
+        end
+    end
+
+    // A hold clear cancelled in the cycle of its pick has left the table, and its op is dropped here.
+    assign stage_live = stage_valid & (stage_engine | |(stage_grant & valid));
+
+    // Only a walk step names a node above the leaf.
+    wire        stage_walk_step;
+    wire        stage_replay;
+    wire        stage_error;
+    wire [2:0]  stage_shift;
+    wire [26:0] stage_index;
+    wire [2:0]  subject_level;
+    reg  [26:0] subject_index;
+    wire [29:0] subject;
+    wire        subject_parent;
+    wire [29:0] parent_node;
+
+    assign stage_walk_step = ~stage_engine & (stage_action == DO_WALK[1:0]);
+    assign stage_replay = ~stage_engine & (stage_action == DO_REPLAY[1:0]);
+    assign stage_error = ~stage_engine & (stage_action == DO_ERROR[1:0]);
+    assign stage_index = stage_engine ? stage_subject[26:0] : stage_leaf;
+    assign stage_shift = stage_walk_step ? stage_level : 3'd0;
+    assign subject_level = stage_engine ? stage_subject[29:27] : stage_shift;
+
+    always @(*) begin
+        case (stage_shift)
+            3'd0: subject_index = stage_index[26:0];
+            3'd1: subject_index = {3'd0, stage_index[26:3]};
+            3'd2: subject_index = {6'd0, stage_index[26:6]};
+            3'd3: subject_index = {9'd0, stage_index[26:9]};
+            3'd4: subject_index = {12'd0, stage_index[26:12]};
+            3'd5: subject_index = {15'd0, stage_index[26:15]};
+            3'd6: subject_index = {18'd0, stage_index[26:18]};
+            default: subject_index = {21'd0, stage_index[26:21]};
         endcase
     end
+
+    // The root counters are addressed as level 7 with index bit 26 set, which no tree node uses.
+    assign subject = {subject_level, subject_index};
+    assign subject_parent = stage_engine ? stage_parent : stage_walk_step;
+    assign parent_node = (subject_level == 3'd7) ? {3'd7, 1'b1, 20'd0, subject_index[5:0]} : {subject_level + 3'd1, 3'd0, subject_index[26:3]};
 
     reg [2:0] entry_code;
 
     always @(*) begin
-        case (pick_kind)
-            DO_REPLAY: entry_code = {2'b00, pick_increment};
-            DO_WALK: entry_code = OP_PROBE;
-            DO_HCLR: entry_code = OP_HCLR;
+        case (stage_action)
+            DO_REPLAY[1:0]: entry_code = {2'b00, stage_increment};
+            DO_WALK[1:0]: entry_code = OP_PROBE;
+            DO_HCLR[1:0]: entry_code = OP_HCLR;
             default: entry_code = OP_NOP;
         endcase
     end
 
-    // OFFER REGISTER
-    wire offer_clk;
-
-    always @(posedge clk) begin
-        if (rst) begin
-            offer_op <= 1'b0;
-            offer_error <= 1'b0;
-        end else if (engine_load) begin
-            offer_op <= 1'b1;
-            offer_error <= 1'b0;
-        end else if (pick_op) begin
-            offer_op <= (pick_kind != DO_ERROR);
-            offer_error <= (pick_kind == DO_ERROR);
-        end else if (taken) begin
-            offer_op <= 1'b0;
-            offer_error <= 1'b0;
-        end
-    end
-
-    // The control fields are reset too, so that no op port is unknown after reset.
-    itree_clock_gate u_offer_gate (
-        .clk       (clk),
-        .enable    (offer_load | rst),
-        .scan_en   (scan_en),
-        .gated_clk (offer_clk)
-    );
-
-    always @(posedge offer_clk) begin
-        if (rst) begin
-            offer_code <= OP_NOP;
-            offer_replay <= 1'b0;
-            offer_parent <= 1'b0;
-            offer_walk <= 1'b0;
-            offer_minus <= 1'b0;
-            offer_upgrade <= 1'b0;
-            offer_leaves <= 1'b0;
-        end else if (engine_request) begin
-            offer_code <= engine_code;
-            offer_replay <= 1'b0;
-            offer_subject <= engine_subject;
-            offer_parent <= engine_parent;
-            offer_walk <= engine_walk;
-            offer_minus <= engine_walk & engine_minus;
-            offer_upgrade <= 1'b1;
-            offer_entry <= engine_owner;
-            offer_leaves <= 1'b0;
-        end else begin
-            offer_code <= entry_code;
-            offer_replay <= (pick_kind == DO_REPLAY);
-            offer_subject <= {subject_level, subject_index};
-            offer_parent <= (pick_kind == DO_WALK);
-            offer_walk <= (pick_kind == DO_WALK);
-            offer_minus <= 1'b0;
-            offer_upgrade <= 1'b0;
-            offer_entry <= pick_entry;
-            offer_leaves <= (pick_kind == DO_ERROR) | (pick_kind == DO_HCLR);
-        end
-    end
-
     // PAYLOAD
+    // The payload is read while the op waits in the pick stage, and the read data is held there
+    // until the offer takes it, since no read is made in between.
     wire [45:0] payload;
 
     itree_rf_32x46 u_payload (
         .clk           (clk),
-        .read_enable   (offer_load),
-        .read_address  (engine_load ? engine_owner : pick_entry),
+        .read_enable   (pick_enable),
+        .read_address  (engine_request ? engine_owner : pick_entry),
         .read_data     (payload),
         .write_enable  (write_valid),
         .write_address (write_entry),
         .write_data    (write_payload)
     );
 
-    // OP PORT
-    // The root counters are addressed as level 7 with index bit 26 set, which no tree node uses.
-    wire [2:0]  offer_level;
-    wire [29:0] offer_parent_node;
+    // OFFER
+    // Every op port is driven by a register of the offer.
+    reg         offer_replay;
+    reg  [2:0]  offer_code;
+    reg  [29:0] offer_node;
+    reg  [2:0]  offer_slot;
+    reg         offer_walk;
+    reg         offer_minus;
+    reg         offer_upgrade;
+    reg  [45:0] offer_payload;
+    wire        offer_error_next;
 
-    assign offer_level = offer_subject[29:27];
-    assign offer_parent_node = (offer_level == 3'd7) ? {3'd7, 1'b1, 20'd0, offer_subject[5:0]} : {offer_level + 3'd1, 3'd0, offer_subject[26:3]};
+    assign offer_error_next = offer_load ? stage_error : (offer_error & ~taken);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            offer_op <= 1'b0;
+            offer_error <= 1'b0;
+            error_out <= 1'b0;
+        end else begin
+            if (offer_load) begin
+                offer_op <= ~stage_error;
+            end else if (taken) begin
+                offer_op <= 1'b0;
+            end
+            offer_error <= offer_error_next;
+            error_out <= offer_error_next & ~retire_valid_next;
+        end
+    end
+
+    // The control fields are reset too, so that no op port is unknown after reset.
+    always @(posedge clk) begin
+        if (rst) begin
+            offer_code <= OP_NOP;
+            offer_replay <= 1'b0;
+            offer_walk <= 1'b0;
+            offer_minus <= 1'b0;
+            offer_upgrade <= 1'b0;
+        end else if (offer_load) begin
+            offer_code <= stage_engine ? stage_code : entry_code;
+            offer_replay <= stage_replay;
+            offer_walk <= stage_engine ? stage_walk : stage_walk_step;
+            offer_minus <= stage_engine & stage_minus;
+            offer_upgrade <= stage_engine;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (offer_load) begin
+            offer_subject <= subject;
+            offer_node <= subject_parent ? parent_node : subject;
+            offer_slot <= stage_replay ? payload[2:0] : subject[2:0];
+            offer_entry <= stage_engine ? stage_owner : stage_pick;
+            offer_leave <= (~stage_engine & (stage_action == DO_HCLR[1:0])) ? stage_grant : {PENDING_ENTRIES{1'b0}};
+            offer_payload <= payload;
+        end
+    end
 
     assign op_valid = offer_op;
-    assign err_valid = offer_error & ~retire_valid;
+    assign err_valid = error_out;
     assign op_code = offer_code;
     assign op_replay = offer_replay;
-    assign op_node = offer_parent ? offer_parent_node : offer_subject;
-    assign op_slot = offer_replay ? payload[2:0] : offer_subject[2:0];
-    assign op_tag = {payload[43:30], offer_upgrade, offer_entry};
+    assign op_node = offer_node;
+    assign op_slot = offer_slot;
+    assign op_tag = {offer_payload[43:30], offer_upgrade, offer_entry};
     assign op_value = engine_counter;
     assign op_walk = offer_walk;
     assign op_walk_node = offer_subject;
     assign op_fetch_minus = offer_minus;
-    assign op_payload = payload;
-    assign err_id = payload[43:30];
+    assign op_payload = offer_payload;
+    assign err_id = offer_payload[43:30];
 
     // UPGRADE ENGINE
+    // The engine starts a cycle after its pick, from the pick stage, and no entry asks for it meanwhile.
     wire owner_waiting;
-    wire counter_capture;
 
     assign owner_waiting = |(waiting & owner_select);
-    assign counter_capture = res_valid & res_tag[5] & (res_op == OP_PINC) & (res_kind == KIND_DONE);
+    assign engine_ready = engine_idle & ~start_pending;
 
     itree_sched_upgrade u_upgrade (
         .clk             (clk),
         .rst             (rst),
         .scan_en         (scan_en),
-        .start           (pick_upgrade),
-        .start_leaf      (pick_leaf),
-        .start_entry     (pick_entry),
+        .start           (start_pending),
+        .start_leaf      (stage_leaf),
+        .start_entry     (stage_pick),
         .load            (engine_load),
         .result          (engine_result),
         .result_kind     (result_kind),
         .result_resv     (result_resv),
-        .counter_capture (counter_capture),
         .result_counter  (res_counter),
         .result_dirty    (result_dirty),
         .result_error    (result_error),
@@ -679,12 +713,8 @@ module itree_sched (
     end
 
     // NEW-CHECK FILTER
-    always @(posedge clk) begin
-        if (rst) begin
-            chk_block <= 1'b0;
-        end else begin
-            chk_block <= (chk_node[29:27] == 3'd0) & |block;
-        end
-    end
+    // Each entry registers its compare with chk_node in two parts, and only the reduction follows
+    // the registers.
+    assign chk_block = check_here & |blocked;
 
 endmodule

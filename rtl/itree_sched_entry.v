@@ -12,7 +12,7 @@ module itree_sched_entry (
     input  wire [1:0]  wake_kind,
     input  wire [2:0]  wake_level,
     input  wire [26:0] wake_pattern,
-    input  wire [26:0] wake_mask,
+    input  wire [6:0]  wake_scope,   // slot groups of the leaf that the wake names
     input  wire        buffer_free,
 
     input  wire        result_here,
@@ -38,21 +38,23 @@ module itree_sched_entry (
     input  wire        engine_error,
     input  wire [2:0]  engine_level,
 
-    input  wire        picked,
+    input  wire        granted,
+    input  wire        pick_went,
     input  wire        taken,
     input  wire        behind,
 
     output reg         valid,
     output reg         flagged,
     output wire        request,
-    output wire [2:0]  request_kind,
-    output wire [2:0]  request_level,
+    output wire        ready,        // the request is a replay or an op, not the upgrade engine
+    output reg  [1:0]  action,
+    output reg  [2:0]  level,        // walk level, and the hold-clear countdown while clearing
     output reg  [26:0] leaf,
     output reg         increment,
     output wire        waiting,
     output wire        clearing,
     output wire        match,
-    output wire        block
+    output reg  [1:0]  block         // the filter's compare in two parts
 );
 
     // entry states
@@ -80,9 +82,7 @@ module itree_sched_entry (
     localparam [1:0] WAKE_ERROR    = 2'd3;
 
     reg  [1:0] state;
-    reg  [1:0] action;
     reg  [1:0] wait_kind;
-    reg  [2:0] level;        // walk level, and the hold-clear countdown while clearing
     reg        direct;       // replay on the next fill instead of descending
     reg        replayed;     // the check in flight is a replay
 
@@ -100,19 +100,46 @@ module itree_sched_entry (
     reg  [1:0] next_wait;
     reg  [2:0] next_level;
     reg        next_direct;
-    reg        leave;
-    reg        enter_clear;
+    reg        retiring;
+    reg        retire_by_result;
+    reg        quit;
+
+    // LAST PICK
+    // The pick of the previous cycle is applied here rather than at its own edge, so that the
+    // router's ready reaches one register instead of every entry.
+    reg  issue_pending;
+    reg  lift_pending;
+    wire issued;
+    wire lifted;
+
+    wire [1:0] state_now;
+    wire       replayed_now;
+    wire [1:0] wait_now;
+
+    assign issued = issue_pending & pick_went;
+    assign lifted = lift_pending & pick_went;
+    assign state_now = issued ? FLIGHT : state;
+    assign replayed_now = issued ? (action == REPLAY) : replayed;
+    assign wait_now = lifted ? ON_DIRTY : wait_kind;
 
     // NODE MATCH
-    wire wake_ancestor;
-    wire wake_here;
-    wire wake_parent;
-    wire wake_present;
-    wire wake_dirty;
-    wire wake_released;
-    wire wake_error;
+    wire [8:0] group_equal;
+    wire       wake_ancestor;
+    wire       wake_here;
+    wire       wake_parent;
+    wire       wake_present;
+    wire       wake_dirty;
+    wire       wake_released;
+    wire       wake_error;
 
-    assign wake_ancestor = wake_valid & ~|((leaf ^ wake_pattern) & wake_mask);
+    genvar g;
+    generate
+        for (g = 0; g < 9; g = g + 1) begin : slot_group
+            assign group_equal[g] = (leaf[3*g+2:3*g] == wake_pattern[3*g+2:3*g]);
+        end
+    endgenerate
+
+    assign wake_ancestor = wake_valid & (&(group_equal | {2'b00, ~wake_scope}));
     assign wake_here = wake_ancestor & (level == wake_level);
     assign wake_parent = wake_ancestor & (level + 3'd1 == wake_level) & ((wake_kind == WAKE_FILL) | (wake_kind == WAKE_DIRTY));
     assign wake_present = wake_here & ((wake_kind == WAKE_FILL) | (wake_kind == WAKE_DIRTY));
@@ -121,7 +148,6 @@ module itree_sched_entry (
     assign wake_error = wake_here & (wake_kind == WAKE_ERROR);
 
     assign match = valid & (leaf == compare_leaf);
-    assign block = valid & flagged & (leaf == check_leaf);
 
     // WAKES SINCE ISSUE
     wire now_present;
@@ -131,17 +157,17 @@ module itree_sched_entry (
     wire now_error;
     wire now_buffer;
 
-    assign now_present = seen_present | wake_present;
-    assign now_parent = seen_parent | wake_parent;
-    assign now_dirty = seen_dirty | wake_dirty;
-    assign now_released = seen_released | wake_released;
-    assign now_error = seen_error | wake_error;
-    assign now_buffer = seen_buffer | buffer_free;
+    assign now_present = (seen_present & ~issued) | wake_present;
+    assign now_parent = (seen_parent & ~issued) | wake_parent;
+    assign now_dirty = (seen_dirty & ~issued) | wake_dirty;
+    assign now_released = (seen_released & ~issued) | wake_released;
+    assign now_error = (seen_error & ~issued) | wake_error;
+    assign now_buffer = (seen_buffer & ~issued) | buffer_free;
 
     // A reject for the node means a newer waiter exists, and it takes over the hold clear.
     wire cancel;
 
-    assign cancel = result_reject_leaf & match & (action == HCLR) & (state != FLIGHT);
+    assign cancel = result_reject_leaf & match & (action == HCLR) & (state_now != FLIGHT);
 
     // DESCEND
     wire       descend_replay;
@@ -153,25 +179,22 @@ module itree_sched_entry (
     assign descend_level = descend_replay ? 3'd0 : level - 3'd1;
 
     // EVENTS
+    // Retirement and the cancel decide only whether the entry leaves, so neither reaches the request.
     always @(*) begin
-        next_state = state;
+        next_state = state_now;
         next_action = action;
-        next_wait = wait_kind;
+        next_wait = wait_now;
         next_level = level;
         next_direct = direct;
-        leave = 1'b0;
-        enter_clear = 1'b0;
-        case (state)
+        retiring = 1'b0;
+        retire_by_result = 1'b0;
+        quit = 1'b0;
+        case (state_now)
             FLIGHT: begin
                 if (result_here && result_check && action == REPLAY) begin
                     if (result_grant) begin
-                        if (flagged && result_alone) begin
-                            next_state = CLEAR;
-                            next_action = HCLR;
-                            enter_clear = 1'b1;
-                        end else begin
-                            leave = 1'b1;
-                        end
+                        retiring = 1'b1;
+                        retire_by_result = 1'b1;
                     end else if (result_held) begin
                         next_state = READY;
                     end else if (result_miss) begin
@@ -183,7 +206,7 @@ module itree_sched_entry (
                         end
                     end else if (result_clean) begin
                         // A first issue replays once so that its replay, not a younger check, sets the upgrade wait.
-                        if (now_dirty || !replayed) begin
+                        if (now_dirty || !replayed_now) begin
                             next_state = READY;
                         end else begin
                             next_state = WAIT;
@@ -220,28 +243,22 @@ module itree_sched_entry (
                         next_wait = ON_BUFFER;
                     end
                 end else if (retire_here) begin
-                    if (flagged && retire_alone) begin
-                        next_state = CLEAR;
-                        next_action = HCLR;
-                        enter_clear = 1'b1;
-                    end else begin
-                        leave = 1'b1;
-                    end
+                    retiring = 1'b1;
                 end else if (taken) begin
-                    leave = 1'b1;
+                    quit = 1'b1;
                 end
             end
             WAIT: begin
                 if (wake_error) begin
                     next_state = READY;
                     next_action = ERROR;
-                end else if (wait_kind == ON_FILL || wait_kind == ON_BUFFER) begin
+                end else if (wait_now == ON_FILL || wait_now == ON_BUFFER) begin
                     if (wake_present) begin
                         next_state = READY;
                         next_action = descend_action;
                         next_level = descend_level;
                         next_direct = 1'b0;
-                    end else if (wake_released || (wait_kind == ON_BUFFER && buffer_free)) begin
+                    end else if (wake_released || (wait_now == ON_BUFFER && buffer_free)) begin
                         next_state = READY;
                         next_action = WALK;
                     end
@@ -259,9 +276,7 @@ module itree_sched_entry (
                 end
             end
             READY: begin
-                if (cancel) begin
-                    leave = 1'b1;
-                end else if (action == WALK && wake_error) begin
+                if (action == WALK && wake_error) begin
                     next_action = ERROR;
                 end else if (action == WALK && wake_present) begin
                     next_action = descend_action;
@@ -269,10 +284,8 @@ module itree_sched_entry (
                     next_direct = 1'b0;
                 end
             end
-            CLEAR: begin
-                if (cancel) begin
-                    leave = 1'b1;
-                end else if (level == 3'd0) begin
+            default: begin
+                if (level == 3'd0) begin
                     next_state = READY;
                 end else begin
                     next_level = level - {2'd0, tick};
@@ -280,6 +293,16 @@ module itree_sched_entry (
             end
         endcase
     end
+
+    // RETIREMENT
+    // A flagged entry that retires alone keeps its slot and counts down to its hold clear.
+    wire alone;
+    wire enter_clear;
+    wire leave;
+
+    assign alone = retire_by_result ? result_alone : retire_alone;
+    assign enter_clear = retiring & flagged & alone;
+    assign leave = (retiring & ~(flagged & alone)) | quit | cancel;
 
     // LEAF ORDER
     // A replay waits while an older entry of its leaf that it must follow is pending, because that
@@ -291,7 +314,7 @@ module itree_sched_entry (
     reg  rejected;
     wire order_wait;
 
-    assign reject_here = result_here & result_check & ~result_grant & (state == FLIGHT) & (action == REPLAY);
+    assign reject_here = result_here & result_check & ~result_grant & (state_now == FLIGHT) & (action == REPLAY);
     assign order_wait = behind_late | rejected | reject_here;
 
     always @(posedge clk) begin
@@ -305,25 +328,19 @@ module itree_sched_entry (
     end
 
     // PICK REQUEST
-    // Retirement never makes a request, so only the cancel is taken out here. This keeps op_ready and the
-    // retire compares off the pick path.
-    wire upgrade_request;
-    wire ready_request;
+    // A cancelled hold clear may still be picked, and the pick is then dropped.
+    wire go_ready;
+    wire go_upgrade;
 
-    assign upgrade_request = (next_state == WAIT) & (next_wait == ON_UPGRADE) & engine_idle;
-    assign ready_request = (next_state == READY) & ~(order_wait & (next_action == REPLAY));
-    assign request = valid & ~cancel & (ready_request | upgrade_request);
-    assign request_kind = (next_state == WAIT) ? 3'd4 : {1'b0, next_action};
-    assign request_level = next_level;
+    assign go_ready = (next_state == READY);
+    assign go_upgrade = (next_state == WAIT) & (next_wait == ON_UPGRADE);
+    assign request = valid & ((go_ready & ~(order_wait & (next_action == REPLAY))) | (go_upgrade & engine_idle));
+    assign ready = go_ready;
 
-    assign waiting = valid & (state == WAIT);
+    assign waiting = valid & (state_now == WAIT);
     assign clearing = (action == HCLR);
 
     // STATE
-    wire issue;
-
-    assign issue = picked & (next_state == READY);
-
     always @(posedge clk) begin
         if (rst) begin
             valid <= 1'b0;
@@ -335,11 +352,21 @@ module itree_sched_entry (
             if (leave) begin
                 valid <= 1'b0;
             end
-            if (issue) begin
-                state <= FLIGHT;
+            if (enter_clear) begin
+                state <= CLEAR;
             end else begin
                 state <= next_state;
             end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst || alloc) begin
+            issue_pending <= 1'b0;
+            lift_pending <= 1'b0;
+        end else begin
+            issue_pending <= granted & go_ready & ~cancel;
+            lift_pending <= granted & ~go_ready;
         end
     end
 
@@ -351,16 +378,15 @@ module itree_sched_entry (
             replayed <= 1'b0;
             flagged <= 1'b0;
         end else begin
-            action <= next_action;
             if (enter_clear) begin
+                action <= HCLR;
                 level <= 3'd7;
             end else begin
+                action <= next_action;
                 level <= next_level;
             end
             direct <= next_direct;
-            if (issue) begin
-                replayed <= (next_action == REPLAY);
-            end
+            replayed <= replayed_now;
             if (reject_here) begin
                 flagged <= 1'b1;
             end
@@ -368,16 +394,12 @@ module itree_sched_entry (
     end
 
     always @(posedge clk) begin
-        if (picked && !issue) begin
-            wait_kind <= ON_DIRTY;
-        end else begin
-            wait_kind <= next_wait;
-        end
+        wait_kind <= next_wait;
     end
 
     // Wakes are recorded from the pick on, so the record spans the whole issue-to-result time of the op.
     always @(posedge clk) begin
-        if (alloc || issue) begin
+        if (alloc) begin
             seen_present <= 1'b0;
             seen_parent <= 1'b0;
             seen_dirty <= 1'b0;
@@ -392,6 +414,12 @@ module itree_sched_entry (
             seen_error <= now_error;
             seen_buffer <= now_buffer;
         end
+    end
+
+    // NEW-CHECK FILTER
+    always @(posedge clk) begin
+        block[0] <= valid & flagged & (leaf[8:0] == check_leaf[8:0]);
+        block[1] <= (leaf[26:9] == check_leaf[26:9]);
     end
 
     // LEAF

@@ -12,7 +12,6 @@ module itree_sched_upgrade (
     input  wire        result,
     input  wire [2:0]  result_kind,
     input  wire [1:0]  result_resv,
-    input  wire        counter_capture,
     input  wire [55:0] result_counter,
     input  wire        result_dirty,
     input  wire        result_error,
@@ -24,7 +23,7 @@ module itree_sched_upgrade (
     input  wire        owner_waiting,
 
     output wire        idle,
-    output wire        busy,
+    output reg         busy,
     output wire        request,
     output reg  [2:0]  request_code,
     output wire        request_parent,
@@ -92,10 +91,8 @@ module itree_sched_upgrade (
     reg         renew;        // so does the made-dirty wake of the node
 
     wire        start_clk;
-    wire        counter_clk;
 
-    assign idle = (state == IDLE);
-    assign busy = ~idle;
+    assign idle = ~busy;
     // A fetch step that has already seen its subject filled leaves without loading its walk step.
     assign request = (state == CLIMB) | (state == PINC) | (state == DIRTY) |
                      ((state == FETCH) & ~seen_present & ~seen_dirty & ~seen_error);
@@ -375,18 +372,21 @@ module itree_sched_upgrade (
         endcase
     end
 
-    assign owner_walk = stop_walk & owner_valid & owner_waiting;
-    assign owner_error = stop_error & owner_valid & owner_waiting;
+    // The owner acts on these only while it waits, so they need not ask whether it does.
+    assign owner_walk = stop_walk & owner_valid;
+    assign owner_error = stop_error & owner_valid;
     assign owner_level = level + 3'd1;
 
     // STATE
     always @(posedge clk) begin
         if (rst) begin
             state <= IDLE;
+            busy <= 1'b0;
             incremented <= 1'b0;
             owner_valid <= 1'b0;
         end else begin
             state <= next_state;
+            busy <= (next_state != IDLE);
             incremented <= next_incremented;
             owner_valid <= (start & idle) | (owner_valid & owner_waiting);
         end
@@ -441,19 +441,17 @@ module itree_sched_upgrade (
     end
 
     // The counter is loaded straight from the result pins, a cycle before the PINC result is acted on.
+    // It follows the pins while the PINC is outstanding and stops once the PINC's result is registered,
+    // so that no pin reaches its enable. The values taken before it are never used, because the engine
+    // has only its PINC in flight and upg_incremented stays low until the PINC is done.
     wire counter_load;
 
-    assign counter_load = counter_capture & (state == PINC_WAIT);
+    assign counter_load = (state == PINC_WAIT) & ~result;
 
-    itree_clock_gate u_counter_gate (
-        .clk       (clk),
-        .enable    (counter_load),
-        .scan_en   (scan_en),
-        .gated_clk (counter_clk)
-    );
-
-    always @(posedge counter_clk) begin
-        counter <= result_counter;
+    always @(posedge clk) begin
+        if (counter_load) begin
+            counter <= result_counter;
+        end
     end
 
 endmodule
