@@ -7,6 +7,7 @@ module itree_ref;
   logic [47:0] prot_base = 48'd0;
   logic [55:0] counters [logic [29:0]];
   logic [7:0] broken [logic [29:0]];
+  logic [7:0] broken_above [logic [29:0]];    // read only by an upgrade, so only INCs fail
 
   typedef struct {
     logic [1:0]  op;
@@ -49,11 +50,13 @@ module itree_ref;
     return line >= prot_base && difference < 48'h4000_0000;
   endfunction
 
-  function automatic bit path_broken(logic [29:0] offset);
+  function automatic bit path_broken(logic [29:0] offset, logic [1:0] op);
     logic [29:0] node;
     for (int k = 0; k < 8; k++) begin
       node = node_of(offset, k);
       if (broken.exists(node) && broken[node][slot_of(offset, k)])
+        return 1;
+      if (op == OP_INC && broken_above.exists(node) && broken_above[node][slot_of(offset, k)])
         return 1;
     end
     return 0;
@@ -71,6 +74,7 @@ module itree_ref;
   function automatic void reset_tree();
     counters.delete();
     broken.delete();
+    broken_above.delete();
   endfunction
 
   function automatic int dropped();
@@ -82,6 +86,10 @@ module itree_ref;
 
   function automatic void break_node(logic [29:0] node, logic [7:0] slots);
     broken[node] = slots;
+  endfunction
+
+  function automatic void break_above(logic [29:0] node, logic [7:0] slots);
+    broken_above[node] = slots;
   endfunction
 
   function automatic void mend_node(logic [29:0] node);
@@ -102,7 +110,7 @@ module itree_ref;
     entry.counter = 56'd0;
     if (op > OP_INC || !in_range(line, offset)) begin
       entry.status = STATUS_RANGE;
-    end else if (path_broken(offset)) begin
+    end else if (path_broken(offset, op)) begin
       entry.status = STATUS_INTEGRITY;
     end else begin
       value = counter_now(offset);

@@ -157,6 +157,7 @@ module itree_tb;
   int por_low_edges = 0;
   int core_low_edges = 0;
   bit reset_window = 0;              // from a core reset until chk_ready rises
+  bit reset_window_por = 0;          // por_n was asserted in this window
   int reset_window_edges = 0;
   bit ready_deadline_armed = 0;
   longint release_cycle = 0;
@@ -283,8 +284,12 @@ module itree_tb;
 
     first_reset_edge = 0;
     if (!por_n || !rst_n) begin
-      if (!reset_window)
+      if (!reset_window) begin
         first_reset_edge = 1;
+        reset_window_por = 0;
+      end
+      if (!por_n)
+        reset_window_por = 1;
       reset_window = 1;
       release_seen = 0;
     end
@@ -345,6 +350,11 @@ module itree_tb;
       end
 
       if (reset_window && release_seen && chk_ready && por_n && rst_n) begin
+        // After por_n rises, its synchronizer takes two edges and the tag SRAMs and
+        // root counters are then cleared with chk_ready low.
+        if (reset_window_por && cycle - release_cycle < 2 + TAG_CLEAR_CYCLES)
+          bench_error($sformatf("chk_ready rose %0d cycles after por_n, before the %0d-cycle clear could end",
+                                cycle - release_cycle, TAG_CLEAR_CYCLES));
         reset_window = 0;
         ready_deadline_armed = 0;
         ready_rise_cycle = cycle;
@@ -718,6 +728,7 @@ module itree_tb;
   // Nodes of a prepared tree, with the parent counter each was signed with.
   logic [447:0] image_counters [logic [29:0]];
   logic [55:0] image_parent [logic [29:0]];
+  logic [447:0] preset_counters [logic [29:0]];   // leaf counters chosen by the test
 
   function automatic void store_node(logic [29:0] node, int channel, int epoch);
     logic [543:0] message;
@@ -746,7 +757,10 @@ module itree_tb;
       if (int'(leaves[i][26:21]) != root)
         bench_error($sformatf("prepared leaf %h is not under root %0d", leaves[i], root));
       for (int s = 0; s < 8; s++) begin
-        counters[56 * s +: 56] = random_counter(leaf_low, leaf_spread);
+        if (preset_counters.exists(leaves[i]))
+          counters[56 * s +: 56] = preset_counters[leaves[i]][56 * s +: 56];
+        else
+          counters[56 * s +: 56] = random_counter(leaf_low, leaf_spread);
         u_ref.preload(offset_in(leaves[i], s), counters[56 * s +: 56]);
       end
       if (!fresh.exists(leaves[i]))
@@ -812,6 +826,7 @@ module itree_tb;
   function automatic void forget_image();
     image_counters.delete();
     image_parent.delete();
+    preset_counters.delete();
   endfunction
 
   // A counter bit flipped in memory, so the node fails its MAC check.
@@ -914,6 +929,7 @@ module itree_tb;
   localparam int SEGMENT_HOT_HELD = 6;
   localparam int SEGMENT_REPLACEMENT = 8;   // 8 to 11, one for each bank
   localparam int SEGMENT_BANK_DISTINCT = 12;  // 12 to 15, one for each bank
+  localparam int SEGMENT_ONE_SET = 7;
 
   task automatic phase(string text);
     $display("phase cycle %0d: %s", cycle, text);
@@ -961,8 +977,30 @@ module itree_tb;
     end
   endfunction
 
+  // Four leaves of one bank and set whose ancestors all lie elsewhere, under roots 0 to 31.
+  function automatic void one_set_leaves(int bank, output logic [29:0] leaves [$]);
+    logic [7:0] place;
+    logic [26:0] index;
+    bit clash;
+    leaves.delete();
+    place = {6'(random_range(0, 63)), 2'(bank)};
+    while (leaves.size() < 4) begin
+      index = {1'b0, 18'(random_range(0, (1 << 18) - 1)), place};
+      clash = 0;
+      for (int level = 1; level < 8; level++)
+        if (node_place(node_of({index, 3'd0}, level)) == place)
+          clash = 1;
+      foreach (leaves[j])
+        if (leaves[j][26:0] == index)
+          clash = 1;
+      if (!clash)
+        leaves.push_back(leaf_node(index));
+    end
+  endfunction
+
   // WORKLOAD
   task automatic test_workload();
+    logic [29:0] set_leaves [$];
     logic [26:0] first;
     logic [26:0] hot;
     int bank;
@@ -1034,6 +1072,26 @@ module itree_tb;
     bench_note($sformatf("distinct-node INCs in bank %0d: rate %0.4f", bank, rate));
     if (rate < 0.5)
       bench_error($sformatf("INCs to distinct nodes of one bank run at %0.4f, below one per two cycles", rate));
+
+    // Four dirty leaves that fill the ways of one set, no ancestor of theirs in that set.
+    phase("INCs that each touch another line of one set");
+    one_set_leaves(bank, set_leaves);
+    foreach (set_leaves[j])
+      send(OP_INC, offset_in(set_leaves[j], 0));
+    wait_idle(200);
+    for (int round = 0; round < 4; round++)
+      for (int s = 0; s < 8; s++)
+        foreach (set_leaves[j])
+          send(OP_INC, offset_in(set_leaves[j], s), SEGMENT_ONE_SET);
+    wait_idle(200);
+    rate = segment_rate(SEGMENT_ONE_SET, 8, count, worst);
+    $display("FIGURE one_set_inc_rate %0.3f", rate);
+    bench_note($sformatf("INCs over the four ways of one set in bank %0d: %0d grants at %0.4f, worst latency %0d",
+                         bank, count, rate, worst));
+    if (count != 120)
+      bench_error($sformatf("%0d of 120 INCs over the ways of one set were measured", count));
+    if (rate < 0.5)
+      bench_note("INCs over the ways of one set run below one grant per two cycles");
 
     // A hot counter that starts with a miss: once its waiters drain, hits run at full rate.
     phase("A hot counter that starts with a miss");
@@ -1332,6 +1390,31 @@ module itree_tb;
     end
   endtask
 
+  // A node that shares its bank and set with no other node on these paths is
+  // never evicted by them. Once fetched it is not read again, however often its
+  // leaves are evicted and fetched again.
+  function automatic void check_no_reads(logic [29:0] leaves [$], int earlier [logic [47:0]]);
+    int crowd [logic [7:0]];
+    bit path [logic [29:0]];
+    logic [47:0] address;
+    int reads;
+    foreach (leaves[i])
+      for (int level = 0; level < 8; level++)
+        path[node_of(offset_in(leaves[i], 0), level)] = 1;
+    foreach (path[node])
+      crowd[node_place(node)] = (crowd.exists(node_place(node)) ? crowd[node_place(node)] : 0) + 1;
+    foreach (path[node]) begin
+      if (crowd[node_place(node)] != 1)
+        continue;
+      address = node_address(tree_base, node);
+      reads = (u_memory.read_count.exists(address) ? u_memory.read_count[address] : 0) -
+              (earlier.exists(address) ? earlier[address] : 0);
+      if (reads != 0)
+        bench_error($sformatf("node %h (level %0d), alone in its set and present, was read %0d more times", node,
+                              node_level(node), reads));
+    end
+  endfunction
+
   task automatic test_evictions();
     logic [29:0] crowd [$];
     logic [29:0] leaves [$];
@@ -1340,6 +1423,7 @@ module itree_tb;
     int root;
     longint writes_before;
     longint reads_before;
+    int counts [logic [47:0]];
     start_up();
     root = fresh_root();
 
@@ -1394,13 +1478,18 @@ module itree_tb;
     prepare_tree(root, leaves, 56'd1, 56'd1 << 48);
     reads_before = u_memory.reads_total;
     gap_percent = 0;
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 4; round++) begin
+      // Reads are counted over the READ rounds after the upgrades, in which
+      // no walk races an upgrade of its path.
+      if (round == 2)
+        counts = u_memory.read_count;
       foreach (leaves[i])
         send(round == 1 ? OP_INC : OP_READ, offset_in(leaves[i], random_range(0, 7)));
       wait_idle();
     end
     if (u_memory.reads_total == reads_before)
       bench_error("prepared leaves came in without link reads");
+    check_no_reads(leaves, counts);
 
     phase("Mixed traffic over few sets");
     gap_percent = 20;
@@ -1453,6 +1542,75 @@ module itree_tb;
     end
   endtask
 
+  // INCs that each open a queue entry, between READs of other present lines of
+  // the same bank. The READs keep the check SRAM busy, so the entries drain late
+  // and the write queue fills. Two INCs of every counter show a lost increment.
+  // A queue credit returned twice earlier in the run shows here as an overflow.
+  task automatic queue_pressure();
+    logic [29:0] writers [$];
+    logic [29:0] readers [$];
+    logic [20:0] group;
+    for (int bank = 0; bank < 4; bank++) begin
+      // Sixteen leaves of one level-2 node, each in its own set of the bank,
+      // so that the upgrades of the writers share most of their path.
+      writers.delete();
+      readers.delete();
+      group = {1'b0, 20'(random_range(0, (1 << 20) - 1))};
+      for (int j = 0; j < 8; j++) begin
+        writers.push_back(leaf_node({group, 3'(j), 1'b0, 2'(bank)}));
+        readers.push_back(leaf_node({group, 3'(j), 1'b1, 2'(bank)}));
+      end
+      foreach (writers[j]) begin
+        send(OP_INC, offset_in(writers[j], 7));
+        send(OP_READ, offset_in(readers[j], 7));
+      end
+      wait_idle(100);
+
+      // Three INCs hold queue entries while a fourth line is incremented twice.
+      // The spacing of its two INCs sweeps seven cycles for each count of READs
+      // between them, so that the second INC meets the line's entry at each
+      // point of its drain.
+      gap_percent = 0;
+      for (int trial = 0; trial < 28; trial++) begin
+        for (int j = 1; j < 4; j++)
+          send(OP_INC, offset_in(writers[j], 0));
+        send(OP_INC, offset_in(writers[0], 7));
+        repeat (trial % 4)
+          send(OP_READ, offset_in(readers[random_range(0, 7)], random_range(1, 6)));
+        wait_cycles(trial % 4 + 6 + trial / 4);
+        send(OP_INC, offset_in(writers[0], 7));
+        wait_idle(8);
+      end
+
+      // Full queue
+      for (int round = 0; round < 4; round++)
+        foreach (writers[j]) begin
+          send(OP_INC, offset_in(writers[j], round % 2));
+          send(OP_READ, offset_in(readers[random_range(0, 7)], random_range(0, 7)));
+          send(OP_READ, offset_in(readers[random_range(0, 7)], random_range(0, 7)));
+        end
+      foreach (writers[j])
+        for (int s = 0; s < 2; s++)
+          send(OP_READ, offset_in(writers[j], s));
+      wait_idle();
+    end
+  endtask
+
+  // An INC and a READ of one line on each of many absent leaves, more than the
+  // pending table holds, so that the pairs spread over every entry.
+  task automatic table_pairs(int count);
+    logic [29:0] leaf;
+    int slot;
+    gap_percent = 0;
+    for (int i = 0; i < count; i++) begin
+      leaf = leaf_node(random_leaf());
+      slot = random_range(0, 7);
+      send(OP_INC, offset_in(leaf, slot));
+      send(OP_READ, offset_in(leaf, slot));
+    end
+    wait_idle();
+  endtask
+
   // RACES
   task automatic test_races();
     logic [26:0] warm;
@@ -1485,6 +1643,12 @@ module itree_tb;
 
     phase("Same-set mixes and distinct-node INCs in every bank");
     bank_streams();
+
+    phase("Write-queue pressure from READs between INCs in every bank");
+    queue_pressure();
+
+    phase("An INC and a READ of one line on each of more absent leaves than the pending table holds");
+    table_pairs(20);
 
     phase("Checks of one absent line parked together and released by one fill");
     for (int pattern = 0; pattern < 10; pattern++) begin
@@ -1545,35 +1709,50 @@ module itree_tb;
 
   // One leaf per bank is armed and filled in each round, each bank with its
   // own word, so an arming that leaks into another bank shows as well.
-  task automatic inject_every_bank(int root, int rounds, int doubles);
+  // Single errors go into every word of every bank twice, the second time in a
+  // leaf whose counters are the complements of the first one's, so that every
+  // counter bit of each word is stored both as 0 and as 1 under an injection.
+  task automatic inject_every_bank(int root, int singles, int doubles);
     logic [29:0] targets [$];
     logic [26:0] index;
     logic [29:0] leaf;
+    logic [447:0] counters;
+    int rounds;
     int word;
     bit double_error;
+    rounds = 2 * singles + doubles;
     for (int i = 0; i < 4 * rounds; i++) begin
       index = {root[5:0], 19'(random_range(0, (1 << 19) - 1)), 2'(i % 4)};
       targets.push_back(leaf_node(index));
+      if (i < 4 * singles) begin
+        for (int s = 0; s < 8; s++)
+          counters[56 * s +: 56] = random_counter(56'd1, 56'd1 << 55);
+        preset_counters[targets[i]] = counters;
+      end else if (i < 8 * singles) begin
+        for (int s = 0; s < 8; s++)
+          counters[56 * s +: 56] = ~preset_counters[targets[i - 4 * singles]][56 * s +: 56];
+        preset_counters[targets[i]] = counters;
+      end
     end
     prepare_tree(root, targets, 56'd1, 56'd1 << 55);
     for (int round = 0; round < rounds; round++) begin
-      double_error = round >= rounds - doubles;
+      double_error = round >= 2 * singles;
       for (int bank = 0; bank < 4; bank++)
         send(OP_READ, offset_in(leaf_node(targets[4 * round + bank][26:0] ^ 27'd1), 0));
       wait_idle(40);
       for (int bank = 0; bank < 4; bank++) begin
-        word = (round + 3 * bank) % 8;
+        word = (round % singles + 3 * bank) % 8;
         u_ring.write_register(REG_ECC_INJECT, {25'd0, double_error, word[2:0], bank[1:0], 1'b1});
         if (double_error)
           u_ref.break_node(targets[4 * round + bank], 8'd1 << word);
       end
       u_ring.confirm_writes();
       for (int bank = 0; bank < 4; bank++)
-        send(OP_READ, offset_in(targets[4 * round + bank], (round + 3 * bank) % 8));
+        send(OP_READ, offset_in(targets[4 * round + bank], (round % singles + 3 * bank) % 8));
       wait_idle();
       for (int bank = 0; bank < 4; bank++) begin
         leaf = targets[4 * round + bank];
-        word = (round + 3 * bank) % 8;
+        word = (round % singles + 3 * bank) % 8;
         for (int slot = 0; slot < 8; slot++)
           send(OP_READ, offset_in(leaf, slot));
         // A dirty line with a bad word would be written back poisoned, so
@@ -1665,12 +1844,34 @@ module itree_tb;
       wait_idle();
     end
 
+    // A clean cached leaf whose parent comes back with a double error in the
+    // leaf's word. READs need no parent, but an INC's upgrade probes that word.
+    phase("An upgrade that finds an uncorrectable parent word");
+    do begin
+      index = random_leaf(root);
+      leaf = leaf_node(index);
+      parent = parent_of(leaf);
+      word = int'(index[2:0]);
+    end while (node_place(parent) == node_place(leaf) || word[1:0] == parent[1:0]);
+    send(OP_READ, offset_in(leaf, 0));
+    wait_idle(40);
+    evict(parent, root, 12);
+    prewarm_above(parent);
+    inject_ecc(int'(parent[1:0]), word, 1);
+    send(OP_READ, offset_in(leaf_node(index ^ 27'd1), 2));
+    wait_idle(40);
+    u_ref.break_above(parent, 8'd1 << word);
+    send(OP_INC, offset_in(leaf, 1));
+    send(OP_INC, offset_in(leaf, 1));
+    send(OP_INC, offset_in(leaf, 6));
+    wait_idle();
+
     phase("Walk storms under a node that fails its check");
     walk_storm(fresh_root(), 1);
     walk_storm(fresh_root(), 1);
 
     phase("ECC injection in every bank and word");
-    inject_every_bank(fresh_root(), 10, 2);
+    inject_every_bank(fresh_root(), 8, 2);
 
     // ECC injection on a leaf that then goes dirty: written back poisoned and logged.
     phase("ECC injection on a leaf that then goes dirty");
@@ -1688,6 +1889,9 @@ module itree_tb;
     send(OP_INC, offset_in(leaf, slot));
     wait_idle();
     send(OP_INC, offset_in(leaf, slot));
+    send(OP_INC, offset_in(leaf, word));
+    send(OP_READ, offset_in(leaf, word));
+    send(OP_READ, offset_in(leaf, slot));
     wait_idle(60);
     expect_poison[leaf] = 1;
     evict(leaf, root, 12);

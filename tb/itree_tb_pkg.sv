@@ -28,6 +28,7 @@ package itree_tb_pkg;
   localparam int CORE_RESET_MIN_CYCLES = 1030;
   localparam int RING_RESET_MIN_CYCLES = 4;
   localparam int READY_AFTER_RESET_CYCLES = 80;
+  localparam int TAG_CLEAR_CYCLES = 64;
 
   // PARTNER BOUNDS
   localparam int LINK_ANSWER_CYCLES = 1024;
