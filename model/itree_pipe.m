@@ -77,6 +77,7 @@ type
     saturate: boolean;
     rejected: 0..2;      -- cycles left in which a replay waits after a reject
     behind: boolean;     -- the leaf order, a cycle late
+    fresh: 0..2;         -- cycles left before an allocation shows to the retire check
   end;
 
   QueueEntry: record
@@ -112,6 +113,9 @@ var
   -- scheduler
   pend: array[Entry] of Pending;
   offer: record valid: boolean; engine: boolean; entry: Entry; end;
+  stage: record valid: boolean; engine: boolean; entry: Entry; end;
+  engStart: boolean;   -- the engine starts a cycle after its pick
+  engStartOwner: Entry;
   wakes: array[Later] of WakeSlot;   -- wakes of N on their way to the scheduler
 
   -- fetch unit and upgrade engine
@@ -187,7 +191,7 @@ end;
 -- a flagged entry that retires alone keeps its slot for the hold clear
 procedure Retire(e: Entry);
 begin
-  if pend[e].flagged & !(exists f: Entry do f != e & Valid(f) & pend[f].action != UNHOLD endexists) then
+  if pend[e].flagged & !(exists f: Entry do f != e & Valid(f) & pend[f].fresh = 0 & pend[f].action != UNHOLD endexists) then
     pend[e].st := CLEARING;
     pend[e].action := UNHOLD;
     undefine pend[e].wait;
@@ -583,7 +587,7 @@ function Requests(e: Entry): boolean;
 begin
   return (pend[e].st = READY &
           !(LEAF_ORDER & pend[e].action = REPLAY & (pend[e].behind | pend[e].rejected > 0))) |
-    (pend[e].st = WAIT & pend[e].wait = ON_UPGRADE & eng = IDLE);
+    (pend[e].st = WAIT & pend[e].wait = ON_UPGRADE & eng = IDLE & !engStart);
 end;
 
 function Oldest(e: Entry): boolean;
@@ -735,6 +739,7 @@ ruleset arrive: 0..4; link: boolean; foreign: boolean; step: 0..2 do
       pend[e].saturate := false;
       pend[e].rejected := 0;
       pend[e].behind := false;
+      pend[e].fresh := 2;
       if intake.op = C_INC then
         if ghost[intake.line] = MAXC then
           pend[e].saturate := true;
@@ -780,33 +785,44 @@ ruleset arrive: 0..4; link: boolean; foreign: boolean; step: 0..2 do
     engDirtyQ := dirtyNow;
 
     -- release loop: the engine's request goes first, else the oldest requesting entry is picked
+    if engStart then
+      eng := HOLD;
+      engOwner := engStartOwner;
+      engOwned := true;
+      Forget(engSeen);
+      engStart := false;
+      undefine engStartOwner;
+    endif;
+    if !offer.valid & stage.valid then
+      offer := stage;
+      undefine stage;
+      stage.valid := false;
+    endif;
     engReq := eng = DIRTYREQ | eng = FETCHREQ;
-    if !offer.valid & engReq then
-      offer.valid := true;
-      offer.engine := true;
+    if !stage.valid & engReq then
+      stage.valid := true;
+      stage.engine := true;
       if eng = DIRTYREQ then
         eng := DIRTYWAIT;
       else
         eng := FETCHWAIT;
       endif;
-    elsif !offer.valid then
+    elsif !stage.valid then
       picked := false;
       for f: Entry do
         if !picked & Requests(f) & Oldest(f) then
           picked := true;
           if pend[f].st = WAIT then
-            eng := HOLD;
-            engOwner := f;
-            engOwned := true;
-            Forget(engSeen);
+            engStart := true;
+            engStartOwner := f;
             pend[f].wait := ON_DIRTY;
           else
             pend[f].st := FLIGHT;
             pend[f].replayed := pend[f].action = REPLAY;
             Forget(pend[f].seen);
-            offer.valid := true;
-            offer.engine := false;
-            offer.entry := f;
+            stage.valid := true;
+            stage.engine := false;
+            stage.entry := f;
           endif;
         endif;
       endfor;
@@ -823,6 +839,9 @@ ruleset arrive: 0..4; link: boolean; foreign: boolean; step: 0..2 do
     -- the leaf order as the entries see it in the next cycle
     for f: Entry do
       if Valid(f) then
+        if pend[f].fresh > 0 then
+          pend[f].fresh := pend[f].fresh - 1;
+        endif;
         if pend[f].rejected > 0 then
           pend[f].rejected := pend[f].rejected - 1;
         endif;
@@ -874,6 +893,9 @@ begin
   endfor;
   undefine offer;
   offer.valid := false;
+  undefine stage;
+  stage.valid := false;
+  engStart := false;
   for i: Later do
     wakes[i].fill := false;
     wakes[i].dirty := false;
@@ -916,7 +938,7 @@ invariant "a fill waiter has a fetch to wait for"
 
 invariant "an upgrade waiter has an upgrade to wait for"
   forall e: Entry do
-    pend[e].st = WAIT & pend[e].wait = ON_DIRTY -> eng != IDLE & engOwner = e & engOwned
+    pend[e].st = WAIT & pend[e].wait = ON_DIRTY -> (eng != IDLE & engOwner = e & engOwned) | (engStart & engStartOwner = e)
   endforall;
 
 liveness "every check can still retire"
