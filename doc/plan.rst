@@ -167,7 +167,10 @@ Fetch unit
   address, sends the link read with the buffer as tag, frames the verify,
   compares the MAC and issues the FILL. The FILL request, its dirty choice and
   its 512-bit data are registered here and held until the router's answer
-  arrives, and the data register drives the banks' ``fill_data`` pins. The
+  arrives, and the data register drives the banks' ``fill_data`` pins. It
+  loads two edges after the request through a registered one-hot select,
+  which is when the router's transport register loads at the earliest, so a
+  bank samples the same data in the same cycle as before. The
   copy at the router and the answer's way back cost one cycle before the issue
   and two after it. A read waits while a write-back buffer holds an unsent
   write of the same node.
@@ -199,8 +202,10 @@ Write-back unit
 
 MAC framing
   One frame at a time, header then three beats, shared by the fetch and
-  write-back units, which take turns when both have a frame. The header
-  carries ``ring_node_id`` as the channel.
+  write-back units, which take turns when both have a frame. Each unit
+  decides its own frame start from a registered copy of the port's free
+  state and hands over its whole message with its own buffer tag, and the
+  port cuts the beats. The header carries ``ring_node_id`` as the channel.
 
 Link credits
   A request credit counter (4 bits) and a response-credit return queue. Both
@@ -247,7 +252,9 @@ upgrade-wait flag (one each per line) are flops.
 
 A request presented at the bank's pins is in the result register four edges
 after its B0 register loads. The bank takes one request per cycle and has no
-back-pressure.
+back-pressure. Every result field is zero while ``rsp_valid`` is low, so the
+top merges the results of the four banks and the root unit by OR, with no
+valid gating on the long wires from the bank edges to the grant register.
 
 Write queue and bypass
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -584,8 +591,10 @@ registers and holds writes from local copies one edge later, which keeps the
 wide reset nets off the write decode. The partition reset is registered three
 times on its way (twice in the top, once at the partition input), and each
 partition has its own second register. The rest of the top's logic resets from
-two registered copies of the sequencer's reset, one for the north band and one
-for the south band, so it is cleared one edge after the port registers.
+a registered copy of the sequencer's reset for the north band, and each unit
+of the south band registers the block reset itself, so that no reset register
+fans out across the die. Every unit is cleared one edge after the port
+registers.
 
 ``por_n`` clears everything in the core domain at once, including the
 records of outstanding link and MAC tags, the MAC frame state and both

@@ -59,7 +59,6 @@ module itree (
     wire       por;
     wire       block_rst;
     wire       north_rst;
-    wire       south_rst;
     wire       port_por;
     wire       port_quiesce;
     wire [3:0] bank_rst;
@@ -83,7 +82,6 @@ module itree (
         .por           (por),
         .block_rst     (block_rst),
         .north_rst     (north_rst),
-        .south_rst     (south_rst),
         .port_por      (port_por),
         .port_quiesce  (port_quiesce),
         .bank_rst      (bank_rst),
@@ -715,7 +713,11 @@ module itree (
     // RESULT COPIES FOR THE FETCH UNIT
     // Each bank's result is registered in the channel at its north edge, and the root
     // unit's next to it, before the fetch unit uses them. The grant path does not wait for
-    // these copies, and the router delays the walk outcome by the same cycle.
+    // these copies, and the router delays the walk outcome by the same cycle. A copy is
+    // cleared when its source has no result, so the copies merge by OR alone on their
+    // way south.
+    wire [4:0] copy_load = {5{!north_rst}} & {root_rsp_valid, bank_rsp_valid};
+
     reg  [4:0]   copy_valid;
     reg  [14:0]  copy_kind;
     reg  [14:0]  copy_op;
@@ -723,27 +725,30 @@ module itree (
     reg  [279:0] copy_counter;
     reg  [3:0]   copy_error;
 
-    always @(posedge clk) begin
-        if (north_rst)
-            copy_valid <= 5'd0;
-        else
-            copy_valid <= {root_rsp_valid, bank_rsp_valid};
-    end
+    wire [14:0]  source_kind    = {root_rsp_kind, bank_rsp_kind};
+    wire [14:0]  source_op      = {root_rsp_op, bank_rsp_op};
+    wire [9:0]   source_buffer  = {root_rsp_tag[1:0], bank_rsp_tag[61:60], bank_rsp_tag[41:40], bank_rsp_tag[21:20], bank_rsp_tag[1:0]};
+    wire [279:0] source_counter = {root_rsp_counter, bank_rsp_counter};
+
+    integer copy;
 
     always @(posedge clk) begin
-        copy_kind    <= {root_rsp_kind, bank_rsp_kind};
-        copy_op      <= {root_rsp_op, bank_rsp_op};
-        copy_buffer  <= {root_rsp_tag[1:0], bank_rsp_tag[61:60], bank_rsp_tag[41:40], bank_rsp_tag[21:20], bank_rsp_tag[1:0]};
-        copy_counter <= {root_rsp_counter, bank_rsp_counter};
-        copy_error   <= bank_rsp_error;
+        copy_valid <= copy_load;
+        copy_error <= copy_load[3:0] & bank_rsp_error;
+        for (copy = 0; copy < 5; copy = copy + 1) begin
+            copy_kind[3*copy +: 3]      <= {3{copy_load[copy]}} & source_kind[3*copy +: 3];
+            copy_op[3*copy +: 3]        <= {3{copy_load[copy]}} & source_op[3*copy +: 3];
+            copy_buffer[2*copy +: 2]    <= {2{copy_load[copy]}} & source_buffer[2*copy +: 2];
+            copy_counter[56*copy +: 56] <= {56{copy_load[copy]}} & source_counter[56*copy +: 56];
+        end
     end
+
+    integer source;
 
     reg [2:0]  late_kind;
     reg [2:0]  late_op;
     reg [1:0]  late_buffer;
     reg [55:0] late_counter;
-
-    integer source;
 
     always @(*) begin
         late_kind    = 3'd0;
@@ -751,15 +756,15 @@ module itree (
         late_buffer  = 2'd0;
         late_counter = 56'd0;
         for (source = 0; source < 5; source = source + 1) begin
-            late_kind    = late_kind    | ({3{copy_valid[source]}}  & copy_kind[3*source +: 3]);
-            late_op      = late_op      | ({3{copy_valid[source]}}  & copy_op[3*source +: 3]);
-            late_buffer  = late_buffer  | ({2{copy_valid[source]}}  & copy_buffer[2*source +: 2]);
-            late_counter = late_counter | ({56{copy_valid[source]}} & copy_counter[56*source +: 56]);
+            late_kind    = late_kind    | copy_kind[3*source +: 3];
+            late_op      = late_op      | copy_op[3*source +: 3];
+            late_buffer  = late_buffer  | copy_buffer[2*source +: 2];
+            late_counter = late_counter | copy_counter[56*source +: 56];
         end
     end
 
     wire late_valid     = |copy_valid;
-    wire late_error     = |(copy_valid[3:0] & copy_error);
+    wire late_error     = |copy_error;
     wire late_probe     = late_valid & fetch_step;
     wire late_fill_done = late_valid & (late_op == OP_FILL);
 
@@ -775,23 +780,24 @@ module itree (
     wire [1:0]   response_tag;
     wire [3:0]   buffer_release;
 
+    wire         mac_free;
     wire         verify_valid;
     wire [1:0]   verify_tag;
-    wire         verify_start;
+    wire [447:0] verify_counters;
+    wire [55:0]  verify_parent;
+    wire [29:0]  verify_node;
     wire         sign_valid;
     wire         sign_tag;
-    wire         sign_start;
-    wire [255:0] verify_beat;
-    wire [255:0] sign_beat;
-    wire [2:0]   frame_tag;
-    wire [1:0]   frame_beat;
+    wire [447:0] sign_counters;
+    wire [55:0]  sign_parent;
+    wire [29:0]  sign_node;
     wire         answer_valid;
     wire [2:0]   answer_tag;
     wire [63:0]  answer_mac;
 
     itree_fetch u_fetch (
         .clk             (clk),
-        .rst             (south_rst),
+        .block_rst       (block_rst),
         .scan_en         (scan_en),
         .walk_valid      (walk_valid),
         .walk_node       (walk_node),
@@ -839,10 +845,10 @@ module itree (
         .buffer_release  (buffer_release),
         .verify_valid    (verify_valid),
         .verify_tag      (verify_tag),
-        .verify_start    (verify_start),
-        .frame_buffer    (frame_tag[1:0]),
-        .frame_beat      (frame_beat),
-        .verify_beat     (verify_beat),
+        .mac_free        (mac_free),
+        .verify_counters (verify_counters),
+        .verify_parent   (verify_parent),
+        .verify_node     (verify_node),
         .answer_valid    (answer_valid),
         .answer_tag      (answer_tag),
         .answer_mac      (answer_mac)
@@ -856,41 +862,42 @@ module itree (
     wire [511:0] write_data;
 
     itree_writeback u_writeback (
-        .clk          (clk),
-        .rst          (south_rst),
-        .por          (port_por),
-        .scan_en      (scan_en),
-        .wb_return    (wb_return),
-        .fill_done    (late_fill_done),
-        .wb_valid     (wb_valid),
-        .wb_node      (wb_node),
-        .wb_data      (wb_data),
-        .wb_poison    (wb_poison),
-        .held_query   (held_query),
-        .held_match   (held_match),
-        .sign_valid   (sign_valid),
-        .sign_tag     (sign_tag),
-        .sign_start   (sign_start),
-        .frame_buffer (frame_tag[0]),
-        .frame_beat   (frame_beat),
-        .sign_beat    (sign_beat),
-        .answer_valid (answer_valid),
-        .answer_tag   (answer_tag),
-        .answer_mac   (answer_mac),
-        .write_valid  (write_valid),
-        .write_ready  (write_ready),
-        .write_tag    (write_tag),
-        .write_node   (write_node),
-        .write_data   (write_data),
-        .err_valid    (err_valid),
-        .err_node     (err_node)
+        .clk           (clk),
+        .block_rst     (block_rst),
+        .por           (port_por),
+        .scan_en       (scan_en),
+        .wb_return     (wb_return),
+        .fill_done     (late_fill_done),
+        .wb_valid      (wb_valid),
+        .wb_node       (wb_node),
+        .wb_data       (wb_data),
+        .wb_poison     (wb_poison),
+        .held_query    (held_query),
+        .held_match    (held_match),
+        .sign_valid    (sign_valid),
+        .sign_tag      (sign_tag),
+        .verify_valid  (verify_valid),
+        .mac_free      (mac_free),
+        .sign_counters (sign_counters),
+        .sign_parent   (sign_parent),
+        .sign_node     (sign_node),
+        .answer_valid  (answer_valid),
+        .answer_tag    (answer_tag),
+        .answer_mac    (answer_mac),
+        .write_valid   (write_valid),
+        .write_ready   (write_ready),
+        .write_tag     (write_tag),
+        .write_node    (write_node),
+        .write_data    (write_data),
+        .err_valid     (err_valid),
+        .err_node      (err_node)
     );
 
     // LINK AND MAC PORTS
     itree_link u_link (
         .clk            (clk),
         .por            (port_por),
-        .block_rst      (south_rst),
+        .block_rst      (block_rst),
         .quiesce        (port_quiesce),
         .scan_en        (scan_en),
         .tree_base      (tree_base),
@@ -920,32 +927,33 @@ module itree (
     );
 
     itree_mac_port u_mac_port (
-        .clk           (clk),
-        .por           (port_por),
-        .quiesce       (port_quiesce),
-        .scan_en       (scan_en),
-        .channel       (ring_node_id),
-        .verify_valid  (verify_valid),
-        .verify_tag    (verify_tag),
-        .verify_start  (verify_start),
-        .verify_beat   (verify_beat),
-        .sign_valid    (sign_valid),
-        .sign_tag      (sign_tag),
-        .sign_start    (sign_start),
-        .sign_beat     (sign_beat),
-        .frame_tag     (frame_tag),
-        .frame_beat    (frame_beat),
-        .answer_valid  (answer_valid),
-        .answer_tag    (answer_tag),
-        .answer_mac    (answer_mac),
-        .mac_idle      (mac_idle),
-        .mac_req_valid (mac_req_valid),
-        .mac_req_ready (mac_req_ready),
-        .mac_req_data  (mac_req_data),
-        .mac_req_last  (mac_req_last),
-        .mac_rsp_valid (mac_rsp_valid),
-        .mac_rsp_tag   (mac_rsp_tag),
-        .mac_rsp_data  (mac_rsp_data)
+        .clk             (clk),
+        .por             (port_por),
+        .quiesce         (port_quiesce),
+        .scan_en         (scan_en),
+        .channel         (ring_node_id),
+        .mac_free        (mac_free),
+        .verify_valid    (verify_valid),
+        .verify_tag      (verify_tag),
+        .verify_counters (verify_counters),
+        .verify_parent   (verify_parent),
+        .verify_node     (verify_node),
+        .sign_valid      (sign_valid),
+        .sign_tag        (sign_tag),
+        .sign_counters   (sign_counters),
+        .sign_parent     (sign_parent),
+        .sign_node       (sign_node),
+        .answer_valid    (answer_valid),
+        .answer_tag      (answer_tag),
+        .answer_mac      (answer_mac),
+        .mac_idle        (mac_idle),
+        .mac_req_valid   (mac_req_valid),
+        .mac_req_ready   (mac_req_ready),
+        .mac_req_data    (mac_req_data),
+        .mac_req_last    (mac_req_last),
+        .mac_rsp_valid   (mac_rsp_valid),
+        .mac_rsp_tag     (mac_rsp_tag),
+        .mac_rsp_data    (mac_rsp_data)
     );
 
 endmodule

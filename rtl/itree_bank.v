@@ -784,9 +784,11 @@ module itree_bank (
     end
 
     // Result registers
+    // Every result field is zero while rsp_valid is low, so that the top merges the banks'
+    // results with a plain OR. The registers load once more after the last result to clear.
     itree_clock_gate u_result_gate (
         .clk       (clk),
-        .enable    (b3_valid || rst),
+        .enable    (b3_valid || rsp_valid || rst),
         .scan_en   (scan_en),
         .gated_clk (result_clk)
     );
@@ -804,13 +806,16 @@ module itree_bank (
     end
 
     always @(posedge result_clk) begin
-        if (rst) begin
-            rsp_kind <= KIND_GRANT;
-            rsp_reason <= REASON_MISS;
-            rsp_op <= OP_NOP;
+        if (rst || !b3_valid) begin
+            rsp_kind <= 3'd0;
+            rsp_reason <= 2'd0;
+            rsp_op <= 3'd0;
             rsp_dirty <= 1'b0;
             rsp_saturated <= 1'b0;
             rsp_error <= 1'b0;
+            rsp_node <= 30'd0;
+            rsp_tag <= 20'd0;
+            rsp_counter <= 56'd0;
         end else begin
             rsp_kind <= b3_kind;
             rsp_reason <= b3_reason;
@@ -818,13 +823,10 @@ module itree_bank (
             rsp_dirty <= b3_dirty;
             rsp_saturated <= b3_increment && saturated;
             rsp_error <= (b3_use_slot && slot_error) || (b3_use_line && (|b3_error)) || b3_refused;
+            rsp_node <= b3_node;
+            rsp_tag <= b3_tag;
+            rsp_counter <= b3_increment ? new_counter : counter;
         end
-    end
-
-    always @(posedge result_clk) begin
-        rsp_node <= b3_node;
-        rsp_tag <= b3_tag;
-        rsp_counter <= b3_increment ? new_counter : counter;
     end
 
     // Dirty victim write-back

@@ -1,7 +1,7 @@
 // Fetch unit: fill buffers, dedupe, link reads, MAC verify and FILL requests.
 module itree_fetch (
     input  wire         clk,
-    input  wire         rst,               // block_rst
+    input  wire         block_rst,         // registered here as rst
     input  wire         scan_en,
 
     input  wire         walk_valid,        // router issued a walk step
@@ -56,10 +56,10 @@ module itree_fetch (
 
     output wire         verify_valid,      // MAC verify frame
     output wire [1:0]   verify_tag,
-    input  wire         verify_start,
-    input  wire [1:0]   frame_buffer,      // frame_tag[1:0] of the MAC port
-    input  wire [1:0]   frame_beat,
-    output wire [255:0] verify_beat,
+    input  wire         mac_free,          // a frame starts when one is offered
+    output wire [447:0] verify_counters,   // message of the last verify frame's buffer
+    output wire [55:0]  verify_parent,
+    output wire [29:0]  verify_node,
     input  wire         answer_valid,
     input  wire [2:0]   answer_tag,
     input  wire [63:0]  answer_mac
@@ -115,6 +115,15 @@ module itree_fetch (
         end
     endfunction
 
+    // BAND RESET
+    // The unit takes block_rst through a register of its own, which placement keeps in
+    // the south band, so that no reset net of the top crosses the banks within a cycle.
+    reg rst;
+
+    always @(posedge clk) begin
+        rst <= block_rst;
+    end
+
     // INPUT REGISTERS
     // Bank results come from registered copies in the channel and are registered again
     // here, since the copies sit at the banks' north edges, far from the buffers.
@@ -136,6 +145,7 @@ module itree_fetch (
     reg  [55:0] upg_counter_in;
     reg  [55:0] upg_counter_q;
     reg  [55:0] upg_previous_q;   // upg_counter - 1
+    reg         upg_previous_zero;
 
     wire probe_taken = probe_valid & (probe_resv == 2'd0)
                      & ((probe_kind == KIND_PROBE_HIT) | (probe_kind == KIND_PROBE_MISS));
@@ -179,12 +189,14 @@ module itree_fetch (
         upg_counter_in    <= upg_counter;
         upg_counter_q     <= upg_counter_in;
         upg_previous_q    <= upg_counter_in - 56'd1;
+        upg_previous_zero <= (upg_counter_in == 56'd1);
     end
 
     // BUFFER SUMMARY
     wire [15:0]   state_all;
     wire [119:0]  node_all;
     wire [223:0]  verify_parent_all;   // parent counter the node was signed with
+    wire [3:0]    verify_zero;         // that counter is zero
     wire [3:0]    minus_all;
     wire [3:0]    failed_all;
     wire [3:0]    zero_all;
@@ -205,7 +217,6 @@ module itree_fetch (
     wire [3:0] is_result;
     wire [3:0] is_settle;
     wire [3:0] is_linger;
-    wire [3:0] verify_zero;
     wire [3:0] walk_match;
 
     genvar b;
@@ -223,7 +234,6 @@ module itree_fetch (
             assign is_result[b]   = (state_all[4*b+3:4*b] == STATE_RESULT);
             assign is_settle[b]   = (state_all[4*b+3:4*b] == STATE_SETTLE);
             assign is_linger[b]   = (state_all[4*b+3:4*b] == STATE_LINGER);
-            assign verify_zero[b] = (verify_parent_all[56*b+55:56*b] == 56'd0);
             assign walk_match[b]  = (node_all[30*b+29:30*b] == walk_node_q);
         end
     endgenerate
@@ -238,12 +248,26 @@ module itree_fetch (
     reg  [29:0] walk_node_b;
     reg         walk_minus_b;
     reg  [55:0] walk_value_b;
-    reg  [27:0] walk_previous_b;  // low half of walk_value - 1
-    reg         walk_borrow_b;
+    reg  [55:0] walk_lower_b;     // each 14-bit group of walk_value minus one
+    reg  [2:0]  walk_empty_b;     // each lower group of walk_value is zero
+    reg         walk_one_b;       // walk_value is one
     reg  [3:0]  match_b;
     reg         repeat_b;
     reg  [55:0] minus_value;      // new parent counter of the engine's own fetch
     reg  [55:0] minus_previous;   // minus_value - 1
+    reg         minus_previous_zero;
+
+    // The decrement borrows through whole groups, so its carry chain is 14 bits long.
+    wire [3:0]  walk_borrow = {&walk_empty_b[2:0], &walk_empty_b[1:0], walk_empty_b[0], 1'b1};
+    wire [55:0] walk_previous;
+
+    genvar group;
+    generate
+        for (group = 0; group < 4; group = group + 1) begin : g_walk_group
+            assign walk_previous[14*group +: 14] = walk_borrow[group] ? walk_lower_b[14*group +: 14]
+                                                                      : walk_value_b[14*group +: 14];
+        end
+    endgenerate
 
     wire       any_match  = |(match_b & in_use) | repeat_b;
     wire [3:0] wakes_sent = is_settle | is_linger;
@@ -267,10 +291,18 @@ module itree_fetch (
         walk_node_b     <= walk_node_q;
         walk_minus_b    <= walk_minus_q;
         walk_value_b    <= walk_value_q;
-        walk_previous_b <= walk_value_q[27:0] - 28'd1;
-        walk_borrow_b   <= (walk_value_q[27:0] == 28'd0);
+        walk_one_b      <= (walk_value_q == 56'd1);
         match_b         <= walk_match & in_use;
         repeat_b        <= repeat_a;
+    end
+
+    integer part;
+
+    always @(posedge clk) begin
+        for (part = 0; part < 4; part = part + 1)
+            walk_lower_b[14*part +: 14] <= walk_value_q[14*part +: 14] - 14'd1;
+        for (part = 0; part < 3; part = part + 1)
+            walk_empty_b[part] <= (walk_value_q[14*part +: 14] == 14'd0);
     end
 
     always @(posedge clk) begin
@@ -286,8 +318,9 @@ module itree_fetch (
         else
             reserve_outcome <= 2'd2;
         if (reserve_ok & walk_minus_b) begin
-            minus_value    <= walk_value_b;
-            minus_previous <= {walk_value_b[55:28] - {27'd0, walk_borrow_b}, walk_previous_b};
+            minus_value         <= walk_value_b;
+            minus_previous      <= walk_previous;
+            minus_previous_zero <= walk_one_b;
         end
     end
 
@@ -326,7 +359,17 @@ module itree_fetch (
     end
 
     // VERIFY FRAME
-    wire [3:0] verify_mask = is_verify & ~verify_zero;
+    // The buffers offering a frame are registered, each from its own next state
+    // and next zero flag, so the MAC port's start waits for no buffer logic.
+    reg  [3:0] verify_mask;               // is_verify & ~verify_zero
+    wire [3:0] verify_mask_next;
+
+    always @(posedge clk) begin
+        if (rst)
+            verify_mask <= 4'd0;
+        else
+            verify_mask <= verify_mask_next;
+    end
 
     assign verify_valid = |verify_mask;
     assign verify_tag   = pick_from(verify_mask, 2'd0);
@@ -342,14 +385,22 @@ module itree_fetch (
         end
     endgenerate
 
-    wire [447:0] frame_counters  = counters_all[448*frame_buffer +: 448];
-    wire [55:0]  frame_parent    = verify_parent_all[56*frame_buffer +: 56];
-    wire [29:0]  frame_node      = node_all[30*frame_buffer +: 30];
-    wire [63:0]  answer_expected = mac_all[64*answer_tag[1:0] +: 64];
+    // The MAC port starts a frame whenever it is free and a frame is offered, and
+    // verify frames go first, so the start is known here without a trip to the
+    // port. The frame's buffer is kept here, and its message goes out whole.
+    wire      verify_start = verify_valid & mac_free;
+    reg [1:0] frame_buffer;
 
-    assign verify_beat = (frame_beat == 2'd1) ? frame_counters[255:0]
-                       : (frame_beat == 2'd2) ? {8'd0, frame_parent, frame_counters[447:256]}
-                       : {226'd0, frame_node};
+    always @(posedge clk) begin
+        if (verify_start)
+            frame_buffer <= verify_tag;
+    end
+
+    assign verify_counters = counters_all[448*frame_buffer +: 448];
+    assign verify_parent   = verify_parent_all[56*frame_buffer +: 56];
+    assign verify_node     = node_all[30*frame_buffer +: 30];
+
+    wire [63:0] answer_expected = mac_all[64*answer_tag[1:0] +: 64];
 
     wire answer_here  = answer_valid & !answer_tag[2];
     wire answer_equal = (answer_expected == answer_mac);
@@ -412,16 +463,56 @@ module itree_fetch (
 
     // FILL DATA
     // A zero install reads as 0, and a dirty install stores the new parent
-    // counter in the MAC field. The bank takes the data two cycles after the
-    // router's issue, and the next request loads only after the answer.
-    wire [511:0] pick_data   = data_all[512*fill_pick +: 512] & {512{!zero_all[fill_pick]}};
-    wire [63:0]  dirty_field = {8'd0, pick_minus ? minus_value : upg_counter_q};
-    wire [511:0] pick_fill;
+    // counter in the MAC field. The data register loads two edges after the
+    // request, from the buffer that the request names, through a select that
+    // is registered from the request in between. The router's transport
+    // register loads two edges after the request at the earliest, and the bank
+    // samples the data one edge later. The next request loads only after the
+    // answer. The buffer's data and zero flag stay still while it waits in
+    // STATE_FILL, and the dirty value is taken with the request.
+    reg  [55:0] fill_value;
+    reg  [3:0]  data_select;              // request's buffer, none for a zero install
+    reg         data_dirty;               // copy of fill_dirty
+    reg         select_load;
+    reg         data_load;
+    wire        value_clk;
+
+    itree_clock_gate u_value_gate (
+        .clk       (clk),
+        .enable    (request_load & fill_any),
+        .scan_en   (scan_en),
+        .gated_clk (value_clk)
+    );
+
+    always @(posedge value_clk) begin
+        fill_value <= pick_minus ? minus_value : upg_counter_q;
+    end
+
+    always @(posedge clk) begin
+        if (select_load) begin
+            data_select <= (4'd1 << fill_buffer) & ~zero_all;
+            data_dirty  <= fill_dirty;
+        end
+        select_load <= request_load & fill_any;
+        data_load   <= select_load;
+    end
+
+    reg [511:0] request_data;
+    integer     buffer;
+
+    always @(*) begin
+        request_data = 512'd0;
+        for (buffer = 0; buffer < 4; buffer = buffer + 1)
+            request_data = request_data | ({512{data_select[buffer]}} & data_all[512*buffer +: 512]);
+    end
+
+    wire [63:0]  dirty_field = {8'd0, fill_value};
+    wire [511:0] request_fill;
 
     generate
         for (w = 0; w < 8; w = w + 1) begin : g_fill_word
-            assign pick_fill[64*w+55:64*w]    = pick_data[64*w+55:64*w];
-            assign pick_fill[64*w+63:64*w+56] = pick_dirty ? dirty_field[8*w+7:8*w] : pick_data[64*w+63:64*w+56];
+            assign request_fill[64*w+55:64*w]    = request_data[64*w+55:64*w];
+            assign request_fill[64*w+63:64*w+56] = data_dirty ? dirty_field[8*w+7:8*w] : request_data[64*w+63:64*w+56];
         end
     endgenerate
 
@@ -429,13 +520,13 @@ module itree_fetch (
 
     itree_clock_gate u_fill_data_gate (
         .clk       (clk),
-        .enable    (request_load & fill_any),
+        .enable    (data_load),
         .scan_en   (scan_en),
         .gated_clk (fill_data_clk)
     );
 
     always @(posedge fill_data_clk) begin
-        fill_data <= pick_fill;
+        fill_data <= request_fill;
     end
 
     // WAKES
@@ -473,6 +564,7 @@ module itree_fetch (
             reg  [3:0]   state;
             reg  [29:0]  node;
             reg  [55:0]  parent;
+            reg          parent_zero;
             reg          minus;
             reg          zero;
             reg          failed;
@@ -485,6 +577,7 @@ module itree_fetch (
             reg  [3:0]   linger;
             reg  [511:0] data;
             wire         data_clk;
+            wire         parent_clk;
 
             wire reserve  = reserve_ok & (free_pick == b);
             wire probed   = probe_valid_q & (probe_buffer_q == b) & is_reserved[b];
@@ -493,6 +586,17 @@ module itree_fetch (
             wire filled   = fill_taken & fill_select[b];
             wire sent     = wake_sent[b];
             wire started  = verify_start & (verify_tag == b);
+
+            // A buffer is in STATE_VERIFY next when it is loaded from the link now,
+            // or stays there without a start or a zero parent counter. Its parent
+            // and minus flag do not change in STATE_LINK and STATE_VERIFY.
+            wire engine_dirty_next = upg_valid_q & upg_incremented_q & (upg_node_q == node);
+            wire previous_zero_next = minus ? ((reserve_ok & walk_minus_b) ? walk_one_b : minus_previous_zero)
+                                            : (upg_counter_in == 56'd1);
+            wire zero_next   = (minus | engine_dirty_next) ? previous_zero_next : parent_zero;
+            wire verify_next = loaded | (is_verify[b] & !verify_zero[b] & !started);
+
+            assign verify_mask_next[b] = verify_next & !zero_next;
             wire read     = read_taken & (slot_buffer == b);
             wire returned = result_valid_q & (result_buffer_q == b) & issued;
             wire last     = sent & wake_last;
@@ -505,7 +609,12 @@ module itree_fetch (
             wire        minus_now = minus | engine_dirty;
             wire [55:0] previous  = minus ? minus_previous : upg_previous_q;
 
+            // Each source of the parent counter carries its own zero flag, so
+            // the zero test never waits for a 56-bit compare.
+            wire previous_zero = minus ? minus_previous_zero : upg_previous_zero;
+
             assign verify_parent_all[56*b+55:56*b] = minus_now ? previous : parent;
+            assign verify_zero[b]                  = minus_now ? previous_zero : parent_zero;
 
             always @(posedge clk) begin
                 if (rst)
@@ -598,8 +707,6 @@ module itree_fetch (
             always @(posedge clk) begin
                 if (reserve)
                     node <= walk_node_b;
-                if (probed)
-                    parent <= probe_counter_q;
                 if (probed & probe_error_q)
                     kind <= WAKE_ERROR;
                 else if (probed)
@@ -610,8 +717,20 @@ module itree_fetch (
                     kind <= WAKE_ERROR;
                 else if (sent)
                     kind <= WAKE_DIRTY;
-                engine_dirty <= upg_valid_q & upg_incremented_q & (upg_node_q == node);
+                engine_dirty <= engine_dirty_next;
                 engine_hold  <= upg_valid_q & !upg_incremented_q & (upg_node_q == node);
+            end
+
+            itree_clock_gate u_parent_gate (
+                .clk       (clk),
+                .enable    (probed),
+                .scan_en   (scan_en),
+                .gated_clk (parent_clk)
+            );
+
+            always @(posedge parent_clk) begin
+                parent      <= probe_counter_q;
+                parent_zero <= (probe_counter_q == 56'd0);
             end
 
             itree_clock_gate u_data_gate (

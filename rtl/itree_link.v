@@ -2,7 +2,7 @@
 module itree_link (
     input  wire         clk,
     input  wire         por,
-    input  wire         block_rst,         // frees every fill buffer
+    input  wire         block_rst,         // frees every fill buffer, a cycle later
     input  wire         quiesce,
     input  wire         scan_en,
     input  wire [47:0]  tree_base,
@@ -38,6 +38,14 @@ module itree_link (
     // The credits and the tag records are reset by por_n alone, because a
     // core reset drains through them.
 
+    // BAND RESET
+    // block_rst takes a register of its own here, kept in the south band.
+    reg rst;
+
+    always @(posedge clk) begin
+        rst <= block_rst;
+    end
+
     // REQUEST CREDITS
     reg       credit_in;
     reg [3:0] request_credits;
@@ -68,12 +76,16 @@ module itree_link (
 
     // WRITE OFFER
     reg [29:0] offer_node;
+    reg        data_write;                // copy of offer_valid for the data register
 
     always @(posedge clk) begin
-        if (por)
+        if (por) begin
             offer_valid <= 1'b0;
-        else
+            data_write  <= 1'b0;
+        end else begin
             offer_valid <= write_valid & !send_write;
+            data_write  <= write_valid & !send_write;
+        end
     end
 
     always @(posedge clk) begin
@@ -84,6 +96,15 @@ module itree_link (
     // ADDRESS
     // Level k starts at the sum of 2^(27-3j) for j < k. The index of a
     // level-k node is below 2^(27-3k), so offset and index never overlap.
+    // TREE_BASE comes from the register block in the north band and is taken
+    // here a cycle later, which is safe because it only changes while no node
+    // is held.
+    reg [47:0] base;
+
+    always @(posedge clk) begin
+        base <= tree_base;
+    end
+
     wire [29:0] node = offer_valid ? offer_node : read_node;
     wire [2:0]  level = node[29:27];
 
@@ -104,7 +125,7 @@ module itree_link (
     assign level_start[9]     = (level == 3'd7);
     assign level_start[8:0]   = 9'd0;
 
-    wire [47:0] node_address = tree_base + {20'd0, level_start | {1'b0, node[26:0]}};
+    wire [47:0] node_address = base + {20'd0, level_start | {1'b0, node[26:0]}};
 
     // REQUEST REGISTER
     // Address, tag and kind load in every cycle and are only looked at with
@@ -133,7 +154,7 @@ module itree_link (
     );
 
     always @(posedge data_clk) begin
-        md_req_data <= write_data & {512{offer_valid}};
+        md_req_data <= write_data & {512{data_write}};
     end
 
     // RESPONSES
@@ -172,7 +193,7 @@ module itree_link (
     assign response_seen[3] = response_valid & (response_tag == 2'd3);
 
     // A buffer still holding a response at a block reset returns its credit.
-    assign freed = held & (buffer_release | {4{block_rst}});
+    assign freed = held & (buffer_release | {4{rst}});
 
     always @(posedge clk) begin
         if (por) begin

@@ -6,16 +6,17 @@ module itree_mac_port (
     input  wire         scan_en,
     input  wire [3:0]   channel,           // ring_node_id
 
-    input  wire         verify_valid,      // fetch unit
+    output wire         mac_free,          // a frame offered now starts at this edge
+    input  wire         verify_valid,      // fetch unit, which goes first
     input  wire [1:0]   verify_tag,
-    output wire         verify_start,      // frame of verify_tag started
-    input  wire [255:0] verify_beat,       // beat frame_beat of fill buffer frame_tag
+    input  wire [447:0] verify_counters,   // message of the last verify frame's buffer
+    input  wire [55:0]  verify_parent,
+    input  wire [29:0]  verify_node,
     input  wire         sign_valid,        // write-back unit
     input  wire         sign_tag,
-    output wire         sign_start,
-    input  wire [255:0] sign_beat,
-    output reg  [2:0]   frame_tag,
-    output reg  [1:0]   frame_beat,        // data beat loaded next, 1 to 3
+    input  wire [447:0] sign_counters,     // message of the last sign frame's buffer
+    input  wire [55:0]  sign_parent,
+    input  wire [29:0]  sign_node,
 
     output reg          answer_valid,
     output reg  [2:0]   answer_tag,
@@ -37,10 +38,16 @@ module itree_mac_port (
     // finishes an open frame and waits for its answers.
 
     // FRAME CONTROL
-    reg frame_open;
+    reg       frame_open;
+    reg       frame_sign;                  // the open frame is a sign frame
+    reg [1:0] frame_beat;                  // data beat loaded next, 1 to 3, and 0 between frames
+    reg       frame_busy;                  // mac_req_valid | frame_open, for the units
 
     // A header loads only into an empty beat register, so mac_req_ready never
-    // reaches the fill and write-back buffer states through the start pulses.
+    // reaches the fill and write-back buffer states. Those units see the start
+    // from mac_free and their own offers, and keep their own copy of the frame's
+    // buffer. Each sends its whole message, and the beats are cut here, so no
+    // frame state of this port goes out to their registers.
     wire slot_free   = !mac_req_valid | mac_req_ready;
     wire start       = !mac_req_valid & !frame_open & !quiesce & (verify_valid | sign_valid);
     wire start_sign  = !verify_valid;
@@ -48,15 +55,16 @@ module itree_mac_port (
     wire load        = start | load_beat;
     wire final_beat  = (frame_beat == 2'd3);
 
-    assign verify_start = start & !start_sign;
-    assign sign_start   = start & start_sign;
+    // The units are told from a copy of the port's state, which keeps their
+    // start logic apart from the port's own.
+    assign mac_free = !frame_busy & !quiesce;
 
     wire [2:0] start_tag = start_sign ? {2'b10, sign_tag} : {1'b0, verify_tag};
 
     always @(posedge clk) begin
         if (por) begin
             frame_open <= 1'b0;
-            frame_beat <= 2'd1;
+            frame_beat <= 2'd0;
         end else if (start) begin
             frame_open <= 1'b1;
             frame_beat <= 2'd1;
@@ -68,11 +76,23 @@ module itree_mac_port (
 
     always @(posedge clk) begin
         if (start)
-            frame_tag <= start_tag;
+            frame_sign <= start_sign;
     end
 
     // BEAT REGISTER
-    wire [255:0] header = {224'd0, channel, 1'b0, start_sign, start_tag, 7'd0, MESSAGE_BITS};
+    // Between frames frame_beat is 0 and the beat is zero, which is what a
+    // header carries above its low word. Only the low word waits for start, so
+    // the start decision never reaches the wide select.
+    wire [31:0] header = {channel, 1'b0, start_sign, start_tag, 7'd0, MESSAGE_BITS};
+
+    wire [447:0] frame_counters = frame_sign ? sign_counters : verify_counters;
+    wire [55:0]  frame_parent   = frame_sign ? sign_parent : verify_parent;
+    wire [29:0]  frame_node     = frame_sign ? sign_node : verify_node;
+
+    wire [255:0] beat = (frame_beat == 2'd1) ? frame_counters[255:0]
+                      : (frame_beat == 2'd2) ? {8'd0, frame_parent, frame_counters[447:256]}
+                      : (frame_beat == 2'd3) ? {226'd0, frame_node}
+                      : 256'd0;
 
     always @(posedge clk) begin
         if (por) begin
@@ -87,6 +107,13 @@ module itree_mac_port (
         end
     end
 
+    always @(posedge clk) begin
+        if (por)
+            frame_busy <= 1'b0;
+        else
+            frame_busy <= load | (mac_req_valid & !mac_req_ready) | (frame_open & !(load_beat & final_beat));
+    end
+
     wire beat_clk;
 
     itree_clock_gate u_beat_gate (
@@ -97,12 +124,11 @@ module itree_mac_port (
     );
 
     always @(posedge beat_clk) begin
+        mac_req_data[255:32] <= beat[255:32];
         if (start)
-            mac_req_data <= header;
-        else if (frame_tag[2])
-            mac_req_data <= sign_beat;
+            mac_req_data[31:0] <= header;
         else
-            mac_req_data <= verify_beat;
+            mac_req_data[31:0] <= beat[31:0];
     end
 
     // ANSWERS

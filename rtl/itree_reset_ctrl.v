@@ -12,7 +12,6 @@ module itree_reset_ctrl (
     output wire       por,            // power-on reset, active high, from the synchronizer
     output wire       block_rst,      // clear of the top's own logic, from the first edge of a core reset
     output reg        north_rst,      // block_rst a cycle later, for the north band
-    output reg        south_rst,      // block_rst a cycle later, for the south band
     output wire       port_por,       // por_n for the link and MAC ports, from their synchronizer
     output wire       port_quiesce,   // send no new link request or MAC frame
     output reg  [3:0] bank_rst,       // partition resets, two registers after the sequencer
@@ -156,14 +155,14 @@ module itree_reset_ctrl (
     assign block_rst = core_reset | block_hold;
 
     // RESET TREE
-    // One register for each band and partition. The copies of block_rst and
-    // quiesce take over from the synchronizers at the first edge, so the
-    // port resets never drop for a cycle.
+    // One register for the north band and one for each partition. The south
+    // band units register block_rst themselves, each in its own place. The
+    // copies of block_rst and quiesce take over from the synchronizers at the
+    // first edge, so the port resets never drop for a cycle.
     reg running_west;
 
     always @(posedge clk) begin
         north_rst    <= block_rst;
-        south_rst    <= block_rst;
         quiesce_hold <= quiesce;
         running_west <= running;
         bank_rst     <= {4{rst_stage}};

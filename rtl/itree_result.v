@@ -113,16 +113,17 @@ module itree_result (
         error_or     = 1'b0;
         wb_node_or   = 30'd0;
         wb_data_or   = 512'd0;
+        // A bank's result fields are zero while its valid is low.
         for (b = 0; b < 4; b = b + 1) begin
-            kind_or      = kind_or      | ({3{bank_valid[b]}}  & bank_kind[3*b +: 3]);
-            reason_or    = reason_or    | ({2{bank_valid[b]}}  & bank_reason[2*b +: 2]);
-            op_or        = op_or        | ({3{bank_valid[b]}}  & bank_op[3*b +: 3]);
-            node_or      = node_or      | ({30{bank_valid[b]}} & bank_node[30*b +: 30]);
-            tag_or       = tag_or       | ({20{bank_valid[b]}} & bank_tag[20*b +: 20]);
-            counter_or   = counter_or   | ({56{bank_valid[b]}} & bank_counter[56*b +: 56]);
-            dirty_or     = dirty_or     | (bank_valid[b] & bank_dirty[b]);
-            saturated_or = saturated_or | (bank_valid[b] & bank_saturated[b]);
-            error_or     = error_or     | (bank_valid[b] & bank_error[b]);
+            kind_or      = kind_or      | bank_kind[3*b +: 3];
+            reason_or    = reason_or    | bank_reason[2*b +: 2];
+            op_or        = op_or        | bank_op[3*b +: 3];
+            node_or      = node_or      | bank_node[30*b +: 30];
+            tag_or       = tag_or       | bank_tag[20*b +: 20];
+            counter_or   = counter_or   | bank_counter[56*b +: 56];
+            dirty_or     = dirty_or     | bank_dirty[b];
+            saturated_or = saturated_or | bank_saturated[b];
+            error_or     = error_or     | bank_error[b];
             wb_node_or   = wb_node_or   | ({30{bank_wb_valid[b]}}  & bank_wb_node[30*b +: 30]);
             wb_data_or   = wb_data_or   | ({512{bank_wb_valid[b]}} & bank_wb_data[512*b +: 512]);
         end

@@ -176,26 +176,20 @@ module itree_router (
     // A fill of the engine's node must not install clean once the engine can
     // have incremented the parent, because the engine's DIRTY would then miss
     // it. While the engine holds the node, or has incremented its parent and
-    // the request is clean, the request goes back to be formed again.
-    reg        engine_valid;
-    reg [29:0] engine_node;
-    reg        engine_incremented;
+    // the request is clean, the request goes back to be formed again. The
+    // engine's state is compared with the request on its way here, so that the
+    // compare sits in the crossing cycle and the issue decision starts at a
+    // register.
+    reg copy_wrong;
 
     always @(posedge clk) begin
         if (rst)
-            engine_valid <= 1'b0;
+            copy_wrong <= 1'b0;
         else
-            engine_valid <= upg_valid;
+            copy_wrong <= upg_valid & (upg_node == fill_node) & (!upg_incremented | !fill_dirty);
     end
 
-    always @(posedge clk) begin
-        engine_node        <= upg_node;
-        engine_incremented <= upg_incremented;
-    end
-
-    wire copy_engine = engine_valid & (engine_node == copy_node);
-    wire copy_wrong  = copy_engine & (!engine_incremented | !copy_dirty);
-    wire copy_open   = copy_valid & (copy_stale == 3'd0);
+    wire copy_open = copy_valid & (copy_stale == 3'd0);
 
     // WRITE-BACK BUFFERS
     // A FILL reserves a write-back buffer for its victim. The write-back unit

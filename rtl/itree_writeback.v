@@ -1,7 +1,7 @@
 // Write-back unit: victim buffers, MAC signing, link writes and ERR_NODE.
 module itree_writeback (
     input  wire         clk,
-    input  wire         rst,               // block_rst
+    input  wire         block_rst,         // registered here as rst
     input  wire         por,               // clears ERR_NODE
     input  wire         scan_en,
 
@@ -17,10 +17,11 @@ module itree_writeback (
 
     output wire         sign_valid,        // MAC sign frame
     output wire         sign_tag,
-    input  wire         sign_start,
-    input  wire         frame_buffer,      // frame_tag[0] of the MAC port
-    input  wire [1:0]   frame_beat,
-    output wire [255:0] sign_beat,
+    input  wire         verify_valid,      // the fetch unit's frame goes first
+    input  wire         mac_free,
+    output wire [447:0] sign_counters,     // message of the last sign frame's buffer
+    output wire [55:0]  sign_parent,
+    output wire [29:0]  sign_node,
     input  wire         answer_valid,
     input  wire [2:0]   answer_tag,
     input  wire [63:0]  answer_mac,
@@ -39,6 +40,14 @@ module itree_writeback (
     localparam [1:0] STATE_SIGN   = 2'd1;
     localparam [1:0] STATE_ANSWER = 2'd2;
     localparam [1:0] STATE_WRITE  = 2'd3;
+
+    // BAND RESET
+    // A register of its own, kept in the south band, takes block_rst for the unit.
+    reg rst;
+
+    always @(posedge clk) begin
+        rst <= block_rst;
+    end
 
     // VICTIM SPLIT
     // Counters are kept packed as in the MAC message, and the MAC field
@@ -73,9 +82,10 @@ module itree_writeback (
     wire written0   = write_ready & !write_pick;
     wire written1   = write_ready & write_pick;
 
-    wire sign_pick = (state0 != STATE_SIGN);
-    wire signed0   = sign_start & !sign_pick;
-    wire signed1   = sign_start & sign_pick;
+    wire sign_pick  = (state0 != STATE_SIGN);
+    wire sign_start = sign_valid & !verify_valid & mac_free;
+    wire signed0    = sign_start & !sign_pick;
+    wire signed1    = sign_start & sign_pick;
 
     always @(posedge clk) begin
         if (rst)
@@ -138,17 +148,6 @@ module itree_writeback (
     wire         mac0_clk;
     wire         mac1_clk;
 
-    always @(posedge clk) begin
-        if (capture0) begin
-            node0   <= wb_node;
-            poison0 <= wb_poison;
-        end
-        if (capture1) begin
-            node1   <= wb_node;
-            poison1 <= wb_poison;
-        end
-    end
-
     itree_clock_gate u_counters0_gate (
         .clk       (clk),
         .enable    (capture0),
@@ -179,10 +178,14 @@ module itree_writeback (
 
     always @(posedge counters0_clk) begin
         counters0 <= victim_counters;
+        node0     <= wb_node;
+        poison0   <= wb_poison;
     end
 
     always @(posedge counters1_clk) begin
         counters1 <= victim_counters;
+        node1     <= wb_node;
+        poison1   <= wb_poison;
     end
 
     // A poisoned victim is written with its MAC inverted, so its next fetch fails.
@@ -204,24 +207,36 @@ module itree_writeback (
     assign held_match = (!free0 & (node0 == held_query)) | (!free1 & (node1 == held_query));
 
     // SIGN FRAME
+    reg frame_buffer;                      // buffer of the last sign frame
+
     assign sign_valid = (state0 == STATE_SIGN) | (state1 == STATE_SIGN);
     assign sign_tag   = sign_pick;
 
-    wire [447:0] frame_counters = frame_buffer ? counters1 : counters0;
-    wire [55:0]  frame_parent   = frame_buffer ? mac1[55:0] : mac0[55:0];
-    wire [29:0]  frame_node     = frame_buffer ? node1 : node0;
+    always @(posedge clk) begin
+        if (sign_start)
+            frame_buffer <= sign_tag;
+    end
 
-    assign sign_beat = (frame_beat == 2'd1) ? frame_counters[255:0]
-                     : (frame_beat == 2'd2) ? {8'd0, frame_parent, frame_counters[447:256]}
-                     : {226'd0, frame_node};
+    assign sign_counters = frame_buffer ? counters1 : counters0;
+    assign sign_parent   = frame_buffer ? mac1[55:0] : mac0[55:0];
+    assign sign_node     = frame_buffer ? node1 : node0;
 
     // LINK WRITE
+    // The link sends a write only while the offer that it registered a cycle
+    // earlier still stands, so the data is picked by last cycle's choice, which
+    // is a register here.
+    reg data_pick;
+
+    always @(posedge clk) begin
+        data_pick <= write_pick;
+    end
+
     assign write_valid = (state0 == STATE_WRITE) | (state1 == STATE_WRITE);
     assign write_tag   = write_pick;
     assign write_node  = write_pick ? node1 : node0;
 
-    wire [447:0] write_counters = write_pick ? counters1 : counters0;
-    wire [63:0]  write_mac      = write_pick ? mac1 : mac0;
+    wire [447:0] write_counters = data_pick ? counters1 : counters0;
+    wire [63:0]  write_mac      = data_pick ? mac1 : mac0;
 
     generate
         for (w = 0; w < 8; w = w + 1) begin : g_write_word

@@ -1,96 +1,363 @@
 # BAND REGISTERS
 # Every signal between the north and south bands is registered at both ends, so that a whole
-# cycle covers the trip past the banks. Wire length alone does not tell the placer which end of
-# that trip a receiving register belongs to, and it can leave one in the bank row's channels,
-# where its fanout then crosses the die inside a combinational path. After global placement such
-# a register goes back into its unit's band, under the middle of its loads, and is held there
-# while placement runs again from the present places, so that its logic follows it. The long
-# wire then stays on its data input. The hook runs inside a procedure, so the unit lists are
-# global.
+# cycle covers the trip past the banks. Wire length alone does not tell the placer which band a
+# register and its logic belong to. It has left crossing registers in the bank row's channels and
+# pulled whole slices of the south band's buses up the side channels, and a register moved back
+# alone leaves its logic behind. After global placement each unit's registers, and the logic whose
+# registers and pins all lie on one side, are therefore fenced into their band, and placement runs
+# again from the present places. Logic between the bands goes with the side that it drives, or
+# else with the side that drives it. The fences are removed afterwards, so that repair and
+# legalization can use the bank row. The MAC port's registers and the logic between them and the
+# MAC pins stand at the east end of the south band, since mac_req_ready must reach them within
+# the port budget. The reset synchronizers of the link and MAC ports stand in the middle of the
+# south band, between the link and the MAC port, which both take their outputs within a cycle.
+# The hook runs inside a procedure, so names used by the procedures are global.
 
-set ::north_units {u_intake u_router u_root u_result u_direct u_regs u_ring copy_}
+set ::north_units {u_intake u_router u_root u_result u_direct u_regs u_ring u_reset_ctrl copy_}
 set ::south_units {u_fetch u_writeback u_link u_mac_port}
+set ::port_resets {u_reset_ctrl.u_por_port_sync* u_reset_ctrl.u_rst_port_sync* u_reset_ctrl.quiesce_hold*}
+set ::static_ports {clk ring_clk por_n rst_n ring_rst_n ring_node_id* scan_*}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set bank [$block findInst u_bank0]
+set bank [[$block findInst u_bank0] getBBox]
 set halo [expr {round(2.16 * $dbu)}]
-set north_bottom [expr {[[$bank getBBox] yMax] + $halo}]
-set south_top [expr {[[$bank getBBox] yMin] - $halo}]
+set north_bottom [expr {[$bank yMax] + $halo}]
+set south_top [expr {[$bank yMin] - $halo}]
+set ::middle_y [expr {([$bank yMin] + [$bank yMax]) / 2}]
+set ::east_edge [$core xMax]
+set mac_width [expr {round(30.0 * $dbu)}]
+set mac_west [expr {[$core xMax] - $mac_width}]
+set mac_step [expr {round(2.7 * $dbu)}]
 
-proc unit_band {name} {
+# Side bits: 1 north band, 2 south band, 4 MAC port at the east end of the south band
+proc unit_side {name} {
+    if {[string match "u_mac_port*" $name]} {
+        return 4
+    }
+    foreach pattern $::port_resets {
+        if {[string match $pattern $name]} {
+            return 2
+        }
+    }
     foreach unit $::north_units {
         if {[string match "${unit}*" $name]} {
-            return north
+            return 1
         }
     }
     foreach unit $::south_units {
         if {[string match "${unit}*" $name]} {
-            return south
+            return 2
         }
     }
-    return {}
+    return 0
+}
+
+proc point_side {x y} {
+    if {$x >= $::east_edge} {
+        return 4
+    }
+    expr {$y > $::middle_y ? 1 : 2}
+}
+
+proc port_side {bterm} {
+    foreach pattern $::static_ports {
+        if {[string match $pattern [$bterm getName]]} {
+            return 0
+        }
+    }
+    set box [$bterm getBBox]
+    point_side [$box xMax] [$box yMin]
+}
+
+proc is_register {inst} {
+    set master [$inst getMaster]
+    expr {[$master isSequential] || [string match ICG* [$master getName]]}
 }
 
 proc clamp {value low high} {
     expr {min(max($value, $low), $high)}
 }
 
-set moved {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isSequential]} {
-        continue
+# Sides of the registers, pins and partition pins that drive a net, through logic
+array set ::drivers {}
+proc driver_sides {net} {
+    set id [$net getId]
+    if {[info exists ::drivers($id)]} {
+        return $::drivers($id)
     }
-    set band [unit_band [$inst getName]]
-    if {$band eq {}} {
-        continue
+    set ::drivers($id) 0
+    set sides 0
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set sides [expr {$sides | [port_side $bterm]}]
+        }
     }
-    lassign [$inst getOrigin] x y
-    if {($band eq "north" && $y >= $north_bottom) || ($band eq "south" && $y + [$master getHeight] <= $south_top)} {
-        continue
-    }
-
-    # Middle of the loads of every output
-    set sum_x 0
-    set sum_y 0
-    set loads 0
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
             continue
         }
-        foreach load [[$iterm getNet] getITerms] {
-            if {$load eq $iterm || ![$load isInputSignal]} {
-                continue
-            }
-            lassign [$load getAvgXY] found load_x load_y
-            if {$found} {
-                set sum_x [expr {$sum_x + $load_x}]
-                set sum_y [expr {$sum_y + $load_y}]
-                incr loads
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            lassign [$iterm getAvgXY] found x y
+            set sides [expr {$sides | [point_side 0 $y]}]
+        } elseif {[is_register $inst]} {
+            set sides [expr {$sides | [unit_side [$inst getName]]}]
+        } else {
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    set sides [expr {$sides | [driver_sides [$input getNet]]}]
+                }
             }
         }
     }
-    if {$loads == 0} {
+    set ::drivers($id) $sides
+    return $sides
+}
+
+# Sides of the registers, pins and partition pins that a net reaches, through logic
+array set ::loads {}
+proc load_sides {net} {
+    set id [$net getId]
+    if {[info exists ::loads($id)]} {
+        return $::loads($id)
+    }
+    set ::loads($id) 0
+    set sides 0
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            set sides [expr {$sides | [port_side $bterm]}]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            lassign [$iterm getAvgXY] found x y
+            set sides [expr {$sides | [point_side 0 $y]}]
+        } elseif {[is_register $inst]} {
+            if {[[$iterm getMTerm] getName] in {D ENA}} {
+                set sides [expr {$sides | [unit_side [$inst getName]]}]
+            }
+        } else {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set sides [expr {$sides | [load_sides [$output getNet]]}]
+                }
+            }
+        }
+    }
+    set ::loads($id) $sides
+    return $sides
+}
+
+# A register whose data comes straight from a pin, or whose output goes straight to one, is left
+# where placement put it beside that pin.
+proc at_port {inst} {
+    foreach pin {D QN Q} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach net [concat [list [$iterm getNet]] [port_buffer_nets [$iterm getNet]]] {
+            if {[llength [$net getBTerms]] > 0} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Nets on the far side of the one-input cells on a net, such as the buffers at the ports
+proc port_buffer_nets {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {[$cell isFixed] || [[$cell getMaster] isBlock] || [is_register $cell]} {
+            continue
+        }
+        set inputs 0
+        set outputs {}
+        foreach other [$cell getITerms] {
+            if {[$other getNet] eq "NULL" || [[$other getNet] getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {[$other isInputSignal]} {
+                incr inputs
+            } elseif {[$other isOutputSignal]} {
+                lappend outputs [$other getNet]
+            }
+        }
+        if {$inputs == 1} {
+            foreach other [$cell getITerms] {
+                if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL" && [$other getNet] ne $net} {
+                    lappend found [$other getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Band of a side mask, 0 when it spans both bands
+proc band_of {sides} {
+    if {$sides & 1} {
+        return [expr {($sides & 6) ? 0 : 1}]
+    }
+    expr {($sides & 6) ? 2 : 0}
+}
+
+# FENCES
+set north_region [odb::dbRegion_create $block north_band]
+odb::dbBox_create $north_region [$core xMin] $north_bottom [$core xMax] [$core yMax]
+set north_group [odb::dbGroup_create $north_region north_cells]
+set south_region [odb::dbRegion_create $block south_band]
+odb::dbBox_create $south_region [$core xMin] [$core yMin] [$core xMax] $south_top
+set south_group [odb::dbGroup_create $south_region south_cells]
+
+set members {0 0 1 0 2 0}
+set mac_cells 0
+set held {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isFixed]} {
         continue
     }
-    set target_x [clamp [expr {$sum_x / $loads}] [$core xMin] [expr {[$core xMax] - [$master getWidth]}]]
-    if {$band eq "north"} {
-        set target_y [clamp [expr {$sum_y / $loads}] $north_bottom [expr {[$core yMax] - [$master getHeight]}]]
+    set name [$inst getName]
+    if {[is_register $inst]} {
+        set sides [unit_side $name]
+        set band [band_of $sides]
+        set up 0
+        set down $sides
     } else {
-        set target_y [clamp [expr {$sum_y / $loads}] [$core yMin] [expr {$south_top - [$master getHeight]}]]
+        set up 0
+        set down 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {[$iterm isInputSignal]} {
+                set up [expr {$up | [driver_sides $net]}]
+            } elseif {[$iterm isOutputSignal]} {
+                set down [expr {$down | [load_sides $net]}]
+            }
+        }
+        set sides [expr {$up | $down}]
+        set band [band_of $sides]
+        if {$band == 0} {
+            set band [band_of $down]
+        }
+        if {$band == 0} {
+            set band [band_of $up]
+        }
     }
-    $inst setLocation [expr {round($target_x)}] [expr {round($target_y)}]
-    lappend moved $inst
-}
-utl::info FLW 913 "moved [llength $moved] band registers out of the bank row"
+    dict incr members $band
+    if {$band == 1} {
+        $north_group addInst $inst
+    } elseif {$band == 2} {
+        $south_group addInst $inst
+    }
 
-# PLACEMENT AROUND THE MOVED REGISTERS
-foreach inst $moved {
-    $inst setPlacementStatus FIRM
+    # Reset synchronizers of the link and MAC ports in the middle of the south band
+    foreach pattern $::port_resets {
+        if {[string match $pattern $name]} {
+            $inst setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + $south_top) / 2}]
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+
+    # MAC port at the east end, with the logic that loads only its registers and is
+    # steered by them. Cells that come from further west are spread over the east end
+    # rather than piled at its edge, and all are held there.
+    set register [is_register $inst]
+    if {($sides == 4 && $register && ![at_port $inst]) || ($down == 4 && ($up & 4) && !$register)} {
+        lassign [$inst getOrigin] x y
+        if {$x < $mac_west} {
+            set x [expr {$mac_west + ($mac_cells * $mac_step) % ($mac_width - [$master getWidth])}]
+        }
+        set top [expr {$south_top - [$master getHeight]}]
+        $inst setLocation [expr {min($x, [$core xMax] - [$master getWidth])}] [clamp $y [$core yMin] $top]
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        incr mac_cells
+    }
+
 }
+utl::info FLW 913 "fenced [dict get $members 1] cells north and [dict get $members 2] south,\
+    [dict get $members 0] between; $mac_cells MAC port cells at the east end, [llength $held] cells held"
+
+# LOGIC THAT FEEDS ONLY HELD REGISTERS
+# Such logic starts under the middle of its loads, pass by pass back from the registers, so
+# that a short chain of gates follows them.
+set following {}
+foreach inst $held {
+    dict set following $inst 1
+}
+for {set pass 0} {$pass < 6} {incr pass} {
+    set moves {}
+    foreach inst [dict keys $following] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+        foreach net $nets {
+            foreach driver [$net getITerms] {
+                set cell [$driver getInst]
+                if {![$driver isOutputSignal] || [dict exists $following $cell] || [is_register $cell]
+                        || [[$cell getMaster] isBlock] || [$cell isFixed]} {
+                    continue
+                }
+                set sum_x 0
+                set sum_y 0
+                set count 0
+                set only 1
+                foreach output [$cell getITerms] {
+                    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                        continue
+                    }
+                    foreach load [[$output getNet] getITerms] {
+                        if {$load eq $output || ![$load isInputSignal]} {
+                            continue
+                        }
+                        if {![dict exists $following [$load getInst]]} {
+                            set only 0
+                        }
+                        lassign [[$load getInst] getOrigin] load_x load_y
+                        set sum_x [expr {$sum_x + $load_x}]
+                        set sum_y [expr {$sum_y + $load_y}]
+                        incr count
+                    }
+                    if {[llength [[$output getNet] getBTerms]] > 0} {
+                        set only 0
+                    }
+                }
+                if {$only && $count > 0} {
+                    dict set moves $cell [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+                }
+            }
+        }
+    }
+    dict for {cell place} $moves {
+        lassign $place x y
+        $cell setLocation [expr {round($x)}] [expr {round($y)}]
+        dict set following $cell 1
+    }
+}
+utl::info FLW 914 "[expr {[dict size $following] - [llength $held]}] cells follow the held registers"
+
+# PLACEMENT IN THE BANDS
 global_placement -incremental -density [place_density_with_lb_addon]
-foreach inst $moved {
+foreach inst $held {
     $inst setPlacementStatus PLACED
 }
+odb::dbGroup_destroy $north_group
+odb::dbGroup_destroy $south_group
+odb::dbRegion_destroy $north_region
+odb::dbRegion_destroy $south_region
