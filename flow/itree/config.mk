@@ -77,3 +77,6 @@ export POST_CTS_TCL           = $(ITREE_ROOT)/flow/scripts/post_cts.tcl
 export POST_DETAIL_ROUTE_TCL = $(ITREE_ROOT)/flow/scripts/routed_repair.tcl
 export ITREE_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
 export ITREE_SLEW_MARGIN     = $(SLEW_MARGIN)
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(ITREE_ROOT)/flow/scripts/top_final_report.tcl
