@@ -26,3 +26,5 @@ run,id,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 028,top-band-moves,itree,place,-2204.9,-541935.2,2.7,,,9299.1,66745
 029,top-band-replace,itree,place,-670.6,-81971.8,0.5,,,9031.1,63463
 030,top-copies-north,itree,place,-547.3,-104116.1,-1.6,,,8928.8,62598
+032,sched-restructured,itree_sched,place,19.4,0.0,-17.7,,,,24774
+033,sched-routed,itree_sched,final,14.1,0.0,9.0,,0,3367.0,25761

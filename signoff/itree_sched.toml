@@ -51,3 +51,9 @@ output_ns = [0.0, 5.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["res_saturated", "res_tag[6]", "res_tag[7]", "res_tag[8]", "res_tag[9]", "res_tag[10]", "res_tag[11]", "res_tag[12]", "res_tag[13]", "res_tag[14]", "res_tag[15]", "res_tag[16]", "res_tag[17]", "res_tag[18]", "res_tag[19]"]
+reason = "the scheduler takes the banks' whole result bus; it needs only the tag's entry and engine bits (5:0), and the saturation flag goes to the grant alone"
