@@ -24,9 +24,10 @@ export GDS_ALLOW_EMPTY  = fakeram.*
 # FLOORPLAN
 # The core is on the row and site grid, 1.08 um inside the die, and sized for 53% utilization
 # in the routed layout, clock tree and hold buffers included (55.7% in a core 5% smaller). The
-# width is a multiple of 0.432 um, so that the top can place the bank on its pin grid.
-export DIE_AREA  = 0 0 134.784 185.49
-export CORE_AREA = 1.08 1.08 133.704 184.41
+# width keeps 16 um between the bank row and the top's core edges, which the top's logic between
+# its bands needs, so the core grew in height.
+export DIE_AREA  = 0 0 128.52 194.94
+export CORE_AREA = 1.08 1.08 127.44 193.86
 
 export POST_FLOORPLAN_TCL  = $(ITREE_ROOT)/flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ITREE_ROOT)/flow/scripts/bank_macros.tcl
