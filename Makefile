@@ -117,7 +117,7 @@ $(call flow_results,$(1))/1_2_yosys.v: $(BUILD)/$(1)/synth/$(1).v $(ROOT)/flow/$
 	cp $$< $$@
 	echo "source $(ROOT)/constraints/$(1)_flow.sdc" > $(call flow_results,$(1))/1_2_yosys.sdc
 
-floorplan-$(1) place-$(1) cts-$(1) route-$(1) finish-$(1): $(call flow_results,$(1))/1_2_yosys.v
+floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) finish-$(1): $(call flow_results,$(1))/1_2_yosys.v
 	cd $(ROOT) && $$(call FLOW,$(1)) $$(firstword $$(subst -, ,$$@))
 
 $(call flow_results,$(1))/3_place.odb:
@@ -205,7 +205,7 @@ early-$(1): $(BUILD)/$(1)/placed.def
 endef
 $(foreach level,$(LEVELS),$(eval $(call FLOW_RULES,$(level))))
 
-.PHONY: $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) cts-$(level) route-$(level) finish-$(level) \
+.PHONY: $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) cts-$(level) grt-$(level) route-$(level) finish-$(level) \
                                    ci-checks-$(level) equiv-$(level) views-$(level) report-$(level) report-cts-$(level) report-final-$(level) def-$(level) picture-$(level) picture-final-$(level) check-$(level) early-$(level))
 
 # MODELS AND BENCH

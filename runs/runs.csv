@@ -28,3 +28,7 @@ run,id,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 030,top-copies-north,itree,place,-547.3,-104116.1,-1.6,,,8928.8,62598
 032,sched-restructured,itree_sched,place,19.4,0.0,-17.7,,,,24774
 033,sched-routed,itree_sched,final,14.1,0.0,9.0,,0,3367.0,25761
+034,top-band-fences,itree,place,-397.8,-47127.4,-0.9,,,9580.7,71293
+035,top-first-grt,itree,grt,,,,1089508,,,
+036,top-south-band-80um,itree,place,-437.3,-3385.9,4.8,,,10460.6,78289
+037,top-south-band-80um-grt,itree,grt,,,,488861,,,

@@ -29,12 +29,16 @@ export GDS_ALLOW_EMPTY  = fakeregfile.*
 # FLOORPLAN
 # A 2:1 outline with the long edge south. The core is on the row and site grid, 1.08 um inside
 # the die.
-export DIE_AREA  = 0 0 585.36 292.68
-export CORE_AREA = 1.08 1.08 584.28 291.6
+export DIE_AREA  = 0 0 673.92 336.96
+export CORE_AREA = 1.08 1.08 672.84 335.88
 
-# The south band under the banks holds the link, buffers and MAC framing. The channel between
+# The south band under the banks holds the link, buffers and MAC framing, and every wide bus runs
+# along it: the fill data to the four banks, their four write-back buses, the link and the MAC
+# data. The top may route only on M7 over the partitions, so all of these share the band's
+# horizontal tracks. At 38 um the band overflowed global routing, mostly along x below the banks
+# and where the buses rise into the banks' south pins, so it is 80 um high. The channel between
 # banks keeps the bank pitch on the 0.432 um grid of the partitions' pins.
-export ITREE_SOUTH_BAND = 38.34
+export ITREE_SOUTH_BAND = 80.0
 export ITREE_CHANNEL    = 11.88
 
 export POST_FLOORPLAN_TCL  = $(ITREE_ROOT)/flow/scripts/scan_swap.tcl
