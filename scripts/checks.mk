@@ -140,6 +140,9 @@ checks-selftest-routed:
 	mkdir -p $(CHECKS_SELFTEST)
 	$(call layout_base,itree_bank,$(itree_bank_FINAL_DEF),1)
 	$(call layout_case,routed_wire_on_m8,itree_bank,$(itree_bank_FINAL_DEF),1,wire-on-layer --layer M8,^FAIL signal wiring stops at M6 .* 1 above)
+	echo "[INFO RSZ-0032] Inserted 60000 hold buffers." > $(CHECKS_SELFTEST)/hold_renamed.log
+	$(EXPECT_FAIL) hold_renamed '^FAIL hold buffers at most' $(CHECKS_SELFTEST)/itree_bank_1_base.log $(CHECKS_SELFTEST)/hold_renamed_check.log \
+	    'ITREE_REPAIR_LOGS=$(CHECKS_SELFTEST)/hold_renamed.log $(call layout_check,itree_bank,$(itree_bank_FINAL_DEF),1)'
 	$(call clock_slew,slow,$(ROOT)/constraints/itree_bank_func.sdc,$(itree_bank_FINAL_SPEF),$(CHECKS_SELFTEST)/slew_base.txt) \
 	    > $(CHECKS_SELFTEST)/slew_base.log 2>&1 || true
 	grep -E "^CLOCK SLEW CHECK" $(CHECKS_SELFTEST)/slew_base.log

@@ -256,17 +256,21 @@ if {[llength $logic_cells]} {
 
 # HOLD BUFFERS
 # Hold repair names each buffer that it inserts hold followed by a number. The share is taken of
-# the same standard cells as above. Where the flow's logs are given, the count must match the
-# buffers that repair reported, so that a change of names cannot hide them.
+# the same standard cells as above. Where the flow's logs are given, the layout may hold no more
+# of them than repair reported. Later repair can remove or resize a few, and a renamed one cannot
+# be told from a removed one, so each buffer that the layout lacks is counted again at the
+# largest hold-buffer area.
 set logic_area 0.0
 set hold_area 0.0
 set hold_count 0
+set hold_largest 0.0
 foreach inst $logic_cells {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
     set logic_area [expr {$logic_area + $area}]
     if {[regexp {(^|[./])hold[0-9]+$} [$inst getName]]} {
         set hold_area [expr {$hold_area + $area}]
+        set hold_largest [expr {max($hold_largest, $area)}]
         incr hold_count
     }
 }
@@ -286,7 +290,13 @@ if {[info exists ::env(ITREE_REPAIR_LOGS)]} {
         }
         close $channel
     }
-    check {$hold_count == $reported} "$hold_count hold buffers in the layout, $reported inserted by repair in the logs"
+    check {$hold_count <= $reported} "$hold_count hold buffers in the layout, $reported inserted by repair in the logs"
+    if {$logic_area > 0 && $hold_count < $reported} {
+        set missing_area [expr {($reported - $hold_count) * $hold_largest}]
+        set bound [expr {100.0 * ($hold_area + $missing_area) / $logic_area}]
+        check {$bound <= $hold_limit} \
+            "hold buffers at most [format %.1f $bound]% of cell area with the [expr {$reported - $hold_count}] that the layout lacks (at most $hold_limit%)"
+    }
 }
 
 # SRAMS
@@ -437,7 +447,8 @@ proc clock_port {inst} {
     return ""
 }
 
-# The loads that a net reaches through buffers and inverters, which repair may put into a chain.
+# The loads that a net reaches through buffers, delay cells and inverters (clock inverters among
+# them), which repair may put into a chain.
 proc reached {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -447,7 +458,7 @@ proc reached {net} {
         set inst [$iterm getInst]
         set output [$inst findITerm Y]
         if {[[$iterm getMTerm] getName] eq "A" && $output ne "NULL" && [llength [$inst getITerms]] <= 4
-                && [$output getNet] ne "NULL" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                && [$output getNet] ne "NULL" && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
             lappend found {*}[reached [$output getNet]]
         } else {
             lappend found [list pin $iterm]
