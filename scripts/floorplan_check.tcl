@@ -506,8 +506,9 @@ foreach {clock count} [dict get $target chains] {
                 }
             }
             if {$next eq "" && [info exists partition]} {
-                set master [[$partition getMaster] getName]
-                incr length [expr {[dict exists $partition_chains $master] ? [dict get $partition_chains $master] : 0}]
+                set key "[[$partition getMaster] getName]:$pin"
+                check {[dict exists $partition_chains $key]} "chain length of partition chain $key is known"
+                incr length [expr {[dict exists $partition_chains $key] ? [dict get $partition_chains $key] : 0}]
                 set net [[$partition findITerm "scan_out\[$pin\]"] getNet]
                 unset partition
                 set ok [expr {$net ne "NULL"}]

@@ -11,73 +11,73 @@ hardened bank partitions (`itree_bank`) and a scheduler partition
 
 ![Placed top](doc/images/itree_placed.png)
 
-The picture is the placed top of run 022: the four banks in a row, the
-scheduler in the north band, the top's own logic in the north and south
-bands.
-
-## Targets and results
-
-Bench and model figures are from commit 80588cc; layout figures are from the
-runs named in the last column (records and the commit of each in `runs/`).
-No level has been routed yet, so nothing is signed off.
-
-| target | specification | measured | where | status |
-|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 850 MHz (1176.5 ps), WNS at placement no worse than -59 ps | bank +10.4 ps; scheduler -100.4 ps before leaf ordering and -569.8 ps with an earlier form of it (the committed form is not placed yet); top -808.1 ps | runs 018, 016, 020, 022 | bank met; scheduler and top open |
-| Setup / hold uncertainty | 35 / 5 ps | in every SDC | `constraints/` | set |
-| OCV derate | 5%, 10% on typical-only SRAM views | in every SDC | `constraints/` | set |
-| Hit grant rate | at least 1.0 per cycle | 1.000 | bench `+test=workload` | met |
-| Hit latency | at most 10 cycles | 8 | bench `+test=workload` | met |
-| Increments to distinct lines of one bank | one grant per two cycles | 0.502 (lines in distinct sets); 0.474 when four lines share a set | bench `+test=workload`, a probe of the bench | open for same-set lines |
-| Pending-table entries | 24 to 48 (24 to 32 for one payload SRAM) | 32 | `rtl/itree_sched.v` | chosen |
-| Utilization | banks 53%, scheduler 48% | 53.0%, 48.1% | runs 018, 020 | met at placement |
-| Channels between partitions | at most 12 um | 11.88 um between banks, 8.37 um above the bank row | run 022, floorplan check | met |
-| Top outline | 2:1, long edge south | 585.36 x 292.68 um | run 022 | met |
-| SLVT share | at most 28% of cells | bank 10.8%, scheduler 17.0%, top 6.9% | runs 018, 020, 022 | met at placement |
-| Routing layers | partitions to M6, top to M7, M8 and M9 power | set in the flow; not routed yet | `flow/*/config.mk` | open |
-| Maximum transition | 100 ps (80 ps after the ECO) | not measured after routing | | open |
-| Static IR drop | 2% top, 1% per partition | not run | | open |
-| Hold buffers | at most 10% of cell area | 4.7% in the bank after its clock tree (run 008, older RTL) | run 008 | open at the other levels |
-| Sign-off | SIGNOFF PASS at every level | lock, design and bench pass; mutants 25/30 and 13/20 against 26 and 14 | `make ci` | open |
-
+The picture is the placed top of run 036 (673.92 x 336.96 um): the four banks
+in a row, the scheduler in the north band, the top's own logic in the north
+band and in the 80 um south band. The routed partitions are in
+`doc/images/itree_bank_routed.png` and `doc/images/itree_sched_routed.png`.
 
 ## Status
 
-Closed at this commit:
+Nothing is signed off. Both partitions are routed to GDS and have had whole
+runs of the sign-off command; the top is placed but does not route yet.
 
-- The specification, the interface, the review table and the integration
-  notes (`doc/`).
-- Full-size RTL of every level: 54 SRAMs, 32 pending entries, scan ports and
-  clock gates.
-- The testbench: all twelve runs pass on the RTL, and the workload run
-  gives the throughput and latency figures above.
-- The protocol models: `make model` passes all five configurations of the
-  message and pipeline models on the protocol as built, and each of the
-  eight findings they made shows again with its fix turned off.
-- Constraints of every level and mode, and placement of every level with
-  scan flops and clock gates. The bank meets its clock at placement, and its
-  placed netlist is proved equal to the RTL.
+| level | layout | sign-off command | open |
+|---|---|---|---|
+| `itree_bank` | routed, GDS (run 026 outline 128.52 x 194.94 um, commit 160e24e) | whole run on 160e24e: every layout, timing, LVS, DRC, power and IR check passes; see `signoff/pending` for the rest | mutants |
+| `itree_sched` | routed, GDS (commit 64afa3b) | whole run on 64afa3b: 24 checks pass | coverage 88.4% of lines, mutants; the unread result-bus inputs are now listed |
+| `itree` | placed, -437.3 ps (run 036) | early checks only | global routing overflows in the south band (run 037); no GDS |
 
-Open (each with its figure in `signoff/pending`):
+RTL freeze is not declared: the top's floorplan still has to change its
+fetch and write-back units (see run 034), and the die outline with it.
 
-- Placed timing of the scheduler and the top. The scheduler's one-cycle
-  release loop and its unregistered inputs miss by 100 ps, and an earlier
-  form of the leaf-ordering rule that the protocol models asked for placed at
-  -570 ps. The committed form has not been placed; synthesis estimates it
-  63 ps short before placement.
-  The top misses by 808 ps, mostly from the router's copy of the fill
-  request, which placement leaves halfway across the die.
-- Mutants: the full run on commit 25cc065 caught 25 of 30 (bar 26) and 13
-  of 20 in control logic (bar 14).
-- Increments to four distinct lines of one set in one bank run at 0.474
-  grants per cycle, under the stated bound of one per two cycles.
-- No level has been through the clock tree (the bank once, on older RTL),
-  routing, extraction, DRC, LVS, IR drop or the full sign-off run.
+## Targets and results
+
+Layout figures name their run (records in `runs/`, table in `runs/runs.csv`,
+sign-off figures in `runs/signoff.csv`). Bench figures are from commit
+87cd430.
+
+| target | specification | measured | where | status |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 850 MHz (1176.5 ps) | bank +27.6 ps setup, +10.0 ps hold (sign-off, run 026's layout); scheduler +16.4 ps setup, +10.9 ps hold (sign-off); top -437.3 ps at placement | runs 026, 033, 036 | partitions met; top open |
+| Placed timing within 5% of the period | WNS no worse than -59 ps | bank +10.4 ps, scheduler +19.4 ps, top -437.3 ps | runs 018, 032, 036 | top open |
+| Setup / hold uncertainty | 35 / 5 ps | in every SDC | `constraints/` | set |
+| Hit grant rate | 1.0 per cycle | 1.000 | bench `+test=workload` | met |
+| Hit latency | at most 10 cycles | 8 | bench `+test=workload` | met |
+| Increments to distinct lines of one bank | one grant per two cycles | 0.502 for lines in distinct sets; 0.401 for four lines of one set | bench `FIGURE one_set_inc_rate` | open for one set |
+| Pending-table entries | 24 to 48 | 32 | `rtl/itree_sched.v` | chosen |
+| Utilization | banks 53%, scheduler 48% | 52.5%, 46.9% in the routed layouts (the check allows 2 points) | `make layout-check-LEVEL` | met |
+| Channels between partitions | at most 12 um | 11.88 um between banks, 9.18 um above the bank row | run 036 | met at placement |
+| Top outline | 2:1, long edge south | 673.92 x 336.96 um | run 036 | met |
+| Routing layers | partitions to M6, top to M7 | partitions: every signal net at or below M6 | layout check | met in the partitions |
+| Maximum transition | 100 ps | bank and scheduler pass the sign-off slew check; clock pins at most 84.5 ps (bank) and 66.2 ps (scheduler) at SS | sign-off, `make clock-slew-LEVEL` | met in the partitions |
+| Static IR drop | 1% per partition, 2% top | bank 0.60% / 0.77% (VDD / VSS, run with the dense SRAM straps), scheduler 0.66% | sign-off `ir` | met in the partitions |
+| SLVT share | at most 28% of cells | bank 13.0%, scheduler 17.3%, top 6.5% (placed, run 037) | layout check | met |
+| Hold buffers | at most 10% of cell area | bank 6.3%, scheduler 1.6% | layout check | met |
+| Coverage | 90% of lines and branches | top's modules 95.7% / 97.1%; scheduler's modules 88.4% / 93.1% | sign-off `coverage` | open for the scheduler |
+| Mutants | 26 of 30 and 14 of 20 | top 27/30 and 13/20 (older scheduler RTL) | sign-off `mutants` | open |
+| Scan | ten `clk` chains and one `ring_clk` chain within 10% | bank 2 x 3,981 flops, shift simulation passes; top 11 chains pass at placement | `make scan-LEVEL` | met where run |
+| Reset state | no unknown control output after reset | passes on the RTL and on the synthesized netlists | `make reset-x reset-x-netlist` | met |
+
+## Open items
+
+Each open item stands in `signoff/pending` with its figure.
+
+- The top does not route. Every wide bus of the top (fill data, four
+  write-back buses, link and MAC data) runs along the south band, because
+  only M7 is free over the partitions. With an 80 um band global routing
+  still overflowed 488,861 tracks, in the band's east half (run 037). The
+  next floorplan gives each bank its own slice of the fill and write-back
+  buffers under its south edge.
+- Placed timing of the top misses by 437.3 ps at a scan output whose last
+  flop moved from its pin, and by up to 227 ps at the scheduler's wake inputs
+  and the router's fill check (run 036).
+- Increments to four lines of one set in one bank run at 0.401 grants per
+  cycle, under the stated bound.
+- Mutants and the scheduler's line coverage are under their bars.
 - The planned sizes in the limits files (`cells`: 44,000 per bank, 38,000
   for the scheduler, 24,000 for the top) are twice the plan's estimates
   (22,000, 19,000 and 12,000). Only the size check reads them, as an upper
   bound, so nothing fails on them, but they do not state the plan.
-
 
 ## Building and testing
 
@@ -85,17 +85,23 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's `lock`, `design` and `bench` checks on the
-top, the bank partition's flow through placement with its floorplan and
-placed-design checks and an equivalence proof of that netlist against the
-RTL, and the early constraint checks of every level.
+It runs the sign-off command's `lock`, `design`, `bench` and `mutants`
+checks on the top, the bank partition's flow through placement with its
+floorplan and placed-design checks, an equivalence proof of that netlist
+against the RTL, the self-tests of the project's own layout and flat-timing
+checks, and the early constraint checks of every level.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth-LEVEL place-LEVEL` | synthesis and placement of `itree_bank`, `itree_sched` or `itree` (partitions first) |
-| `make report-LEVEL check-LEVEL early-LEVEL` | placed timing, floorplan check, early sign-off |
+| `make synth-LEVEL place-LEVEL grt-LEVEL finish-LEVEL` | synthesis, placement, global route, and the flow to GDS of `itree_bank`, `itree_sched` or `itree` (partitions first) |
+| `make views-LEVEL` | a partition's LEF and timing views from its routed layout, one corner per session |
+| `make report-LEVEL report-final-LEVEL` | placed and routed timing |
+| `make layout-check-LEVEL clock-slew-LEVEL flat-timing` | the project's own layout, clock-slew and flat-timing checks |
+| `make scan-LEVEL reset-x reset-x-netlist` | the scan shift simulation and the four-state reset simulation |
+| `make checks-selftest sim-checks-selftest` | each own check run on bad inputs, which it must fail |
+| `make signoff` | every level from a clean build to GDS, the sign-off command on each, and the own checks |
 | `make bench` | every testbench run in the simulator |
 | `make model` | the Murphi models of the protocol (outside CI) |
 
