@@ -32,3 +32,6 @@ run,id,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 035,top-first-grt,itree,grt,,,,1089508,,,
 036,top-south-band-80um,itree,place,-437.3,-3385.9,4.8,,,10460.6,78289
 037,top-south-band-80um-grt,itree,grt,,,,488861,,,
+038,top-south-band-120um-grt,itree,grt,,,,386135,,,
+039,bank-signoff,itree_bank,signoff,26.9,0.0,11.7,,0,6007.2,
+040,sched-signoff,itree_sched,signoff,16.4,0.0,10.9,,0,3367.0,25761
