@@ -23,8 +23,8 @@ runs of the sign-off command; the top is placed but does not route yet.
 
 | level | layout | sign-off command | open |
 |---|---|---|---|
-| `itree_bank` | routed, GDS (run 026 outline 128.52 x 194.94 um, commit 160e24e) | whole run on 160e24e: every layout, timing, LVS, DRC, power and IR check passes; see `signoff/pending` for the rest | mutants |
-| `itree_sched` | routed, GDS (commit 64afa3b) | whole run on 64afa3b: 24 checks pass | coverage 88.4% of lines, mutants; the unread result-bus inputs are now listed |
+| `itree_bank` | routed, GDS (128.52 x 194.94 um, commit 160e24e) | whole run on 160e24e: 26 checks pass, among them slack, electrical, LVS, DRC, IR, coverage and gatesim (run 039) | mutants 21 of 30 |
+| `itree_sched` | routed, GDS (162.702 x 48.6 um, commit 64afa3b) | whole run on 64afa3b: 24 checks pass (run 040) | coverage 88.4% of lines, mutants; the unread result-bus inputs are now listed |
 | `itree` | placed, -437.3 ps (run 036) | early checks only | global routing overflows in the south band (run 037); no GDS |
 
 RTL freeze is not declared: the top's floorplan still has to change its
@@ -38,7 +38,7 @@ sign-off figures in `runs/signoff.csv`). Bench figures are from commit
 
 | target | specification | measured | where | status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 850 MHz (1176.5 ps) | bank +27.6 ps setup, +10.0 ps hold (sign-off, run 026's layout); scheduler +16.4 ps setup, +10.9 ps hold (sign-off); top -437.3 ps at placement | runs 026, 033, 036 | partitions met; top open |
+| Core clock at SS, 0.63 V, 100 C | 850 MHz (1176.5 ps) | bank +26.9 ps setup, +11.7 ps hold; scheduler +16.4 ps setup, +10.9 ps hold (both from sign-off); top -437.3 ps at placement | runs 039, 040, 036 | partitions met; top open |
 | Placed timing within 5% of the period | WNS no worse than -59 ps | bank +10.4 ps, scheduler +19.4 ps, top -437.3 ps | runs 018, 032, 036 | top open |
 | Setup / hold uncertainty | 35 / 5 ps | in every SDC | `constraints/` | set |
 | Hit grant rate | 1.0 per cycle | 1.000 | bench `+test=workload` | met |
@@ -50,11 +50,11 @@ sign-off figures in `runs/signoff.csv`). Bench figures are from commit
 | Top outline | 2:1, long edge south | 673.92 x 336.96 um | run 036 | met |
 | Routing layers | partitions to M6, top to M7 | partitions: every signal net at or below M6 | layout check | met in the partitions |
 | Maximum transition | 100 ps | bank and scheduler pass the sign-off slew check; clock pins at most 84.5 ps (bank) and 66.2 ps (scheduler) at SS | sign-off, `make clock-slew-LEVEL` | met in the partitions |
-| Static IR drop | 1% per partition, 2% top | bank 0.60% / 0.77% (VDD / VSS, run with the dense SRAM straps), scheduler 0.66% | sign-off `ir` | met in the partitions |
+| Static IR drop | 1% per partition, 2% top | bank 0.77%, scheduler 0.66% (worst rail) | sign-off `ir`, runs 039, 040 | met in the partitions |
 | SLVT share | at most 28% of cells | bank 13.0%, scheduler 17.3%, top 6.5% (placed, run 037) | layout check | met |
 | Hold buffers | at most 10% of cell area | bank 6.3%, scheduler 1.6% | layout check | met |
-| Coverage | 90% of lines and branches | top's modules 95.7% / 97.1%; scheduler's modules 88.4% / 93.1% | sign-off `coverage` | open for the scheduler |
-| Mutants | 26 of 30 and 14 of 20 | top 27/30 and 13/20 (older scheduler RTL) | sign-off `mutants` | open |
+| Coverage | 90% of lines and branches | top's modules 95.7% / 97.1%; bank 99.6% / 99.2%; scheduler 88.4% / 93.1% | sign-off `coverage` | open for the scheduler |
+| Mutants | 26 of 30 and 14 of 20 | top 27/30 and 13/20 (older scheduler RTL); bank 21/30 and 18/20; scheduler 20/30 and 11/20 | sign-off `mutants` | open |
 | Scan | ten `clk` chains and one `ring_clk` chain within 10% | bank 2 x 3,981 flops, shift simulation passes; top 11 chains pass at placement | `make scan-LEVEL` | met where run |
 | Reset state | no unknown control output after reset | passes on the RTL and on the synthesized netlists | `make reset-x reset-x-netlist` | met |
 
