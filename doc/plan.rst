@@ -672,12 +672,14 @@ loaded every cycle, and its gating starts at B1. A gate enabled from the
 request pins misses its check, because the gate's clock pin sits ahead of the
 register clock from which the input budget counts.
 
-Floorplan (est.)
-----------------
+Floorplan
+---------
 
-The die is about 512 x 256 um, a 2:1 rectangle with the long edge south. The
+The die is 673.92 x 336.96 um, a 2:1 rectangle with the long edge south. The
 four banks stand in a row, with the top's own logic in a band along the
-north edge and another along the south edge.
+north edge and another along the south edge. These are the sizes of the
+latest layouts. The top does not route yet in this floorplan (see Open
+floorplan question below), so the outline is not frozen.
 
 .. list-table::
    :header-rows: 1
@@ -687,21 +689,21 @@ north edge and another along the south edge.
      - Size and place
      - Contents
    * - South band
-     - 512 x 36 um, y 0 to 36
+     - 672 x 80 um, y 1 to 81
      - Link registers, fill and write-back buffers, MAC framing. Link pins
        along the south edge, MAC pins on the east edge of this band.
    * - Bank row
-     - 160 um high, y 36 to 196
-     - ``u_bank0`` to ``u_bank3`` from west to east, 119 um wide, at x 0,
-       131, 262 and 393, with 12 um channels between.
+     - 194.94 um high, y 81 to 276
+     - ``u_bank0`` to ``u_bank3`` from west to east, 128.52 um wide, with
+       11.88 um channels between.
    * - Channel
-     - 12 um, y 196 to 208
+     - 9.18 um, y 276 to 285
      - Control buses to the bank north edges, and the registered copies of
        the bank results for the fetch unit.
    * - North band
-     - 512 x 48 um, y 208 to 256
+     - 672 x 60 um, y 276 to 336
      - Intake, router, grant register and root unit at the west end under
-       the ``chk_*`` and ``gnt_*`` pins. ``u_sched`` (about 120 x 48 um) in
+       the ``chk_*`` and ``gnt_*`` pins. ``u_sched`` (162.702 x 48.6 um) in
        the middle. The ring node beside it under the ring pins.
 
 Each bank has its control pins on its north edge and its 1,024 data pins
@@ -712,11 +714,22 @@ two-track pitch. The 327 MAC pins fit on M4 and M6 in the band's 36 um of
 east edge (about 375 and 280 slots). SRAMs keep R0 or MY, since their pins
 are on the left edge in M4, and face the logic that uses them.
 
-A bank's macros take 6,670 um^2 (nine 16.72 x 42 um, four 14.63 x 6 um) of
-19,040 um^2. The rest holds 22,000 cells at 53% if the average cell is no
-larger than 0.30 um^2. ``u_sched`` holds 19,000 cells at 48% in 5,760 um^2
-only if the average cell is no larger than 0.146 um^2, which makes it the
-outline that the first synthesis must confirm.
+A bank's macros take 6,671 um^2 (nine 16.72 x 42 um, four 14.63 x 6 um). Its
+core of 24,360 um^2 holds them and 6,007 um^2 of cells at 52.5% in the routed
+layout, clock tree and hold buffers included. The scheduler's core of
+7,456 um^2 holds 3,367 um^2 of cells and its register file at 46.9%.
+
+Open floorplan question
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Over the partitions the top may route only on M7, which runs north-south, so
+every wide bus of the top runs east-west inside the south band: the fill
+data to four banks, the four write-back buses, the link data and the MAC
+messages. Global routing overflowed 1.09 million tracks with a 38 um band,
+489,000 with 80 um and 386,000 with 120 um. The next floorplan gives each
+bank its own slice of the fill and write-back buffers under its south edge,
+so that the 512-bit buses rise straight into the banks and only the link and
+MAC data run along the band.
 
 Power is an M8 and M9 mesh at the top, fed at 50 um bump points, and the
 partitions take it on M6. The base revision's slew and hold repair keeps
