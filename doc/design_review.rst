@@ -276,3 +276,24 @@ the Murphi models are ``itree_msg`` (messages, with the configurations
        node is present, and only a refusal of an absent node wakes the
        waiters with INTEGRITY.
      - ``+test=errors``, ``+test=upgrades``
+   * - A1
+     - The scheduler's ops now leave two cycles after their pick. An entry
+       picked for a replay can meet a wake or a reject of its leaf in those
+       cycles, and a newly allocated entry is not yet visible to the retire
+       check that decides whether a flagged entry retires alone.
+     - serious
+     - Each entry applies its pick in the cycle after it, so its wait state
+       and wake record see what arrives meanwhile. A new entry counts for the
+       retire check only once it is visible, and the engine's start holds
+       back upgrade requests for one cycle.
+     - ``itree_pipe`` with the pick stage, later allocation and later engine
+       start (all configurations), ``+test=races``
+   * - A2
+     - A bank's result fields held their last value while ``rsp_valid`` was
+       low. The top's OR merge of the five result sources would then mix a
+       stale bank result into another source's grant.
+     - serious
+     - Every result field is cleared in the cycle after the last result, and
+       the bank's RTL check proves the netlist against that RTL.
+     - every bench run (grant values), sign-off ``rtl`` and ``equiv`` of the
+       bank
