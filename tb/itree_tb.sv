@@ -930,6 +930,7 @@ module itree_tb;
   localparam int SEGMENT_REPLACEMENT = 8;   // 8 to 11, one for each bank
   localparam int SEGMENT_BANK_DISTINCT = 12;  // 12 to 15, one for each bank
   localparam int SEGMENT_ONE_SET = 7;
+  localparam int SEGMENT_AFTER_MISS = 16;
 
   task automatic phase(string text);
     $display("phase cycle %0d: %s", cycle, text);
@@ -1104,6 +1105,28 @@ module itree_tb;
     if (rate < 1.0 || worst > 10)
       bench_error($sformatf("hot counter after a miss runs at %0.4f with latency up to %0d", rate, worst));
 
+    // Forty leaves of five level-1 nodes, each in its own bank and set, so
+    // that none evicts another. Their ancestors are filled first. Once every
+    // miss has drained, each node's hold has cleared and a READ is a hit.
+    phase("Hits on leaves whose misses have drained, over every pending entry");
+    hot = random_leaf() & ~27'h3F;
+    for (int k = 0; k < 5; k++)
+      send(OP_READ, offset_in(leaf_node(hot + 27'(8 * k)), 0));
+    wait_idle(100);
+    for (int k = 0; k < 5; k++)
+      for (int j = 1; j < 8; j++)
+        send(j % 2 == 0 ? OP_INC : OP_READ, offset_in(leaf_node(hot + 27'(8 * k + j)), j));
+    wait_idle(100);
+    for (int k = 0; k < 5; k++)
+      for (int j = 0; j < 8; j++)
+        send(OP_READ, offset_in(leaf_node(hot + 27'(8 * k + j)), 7 - j), SEGMENT_AFTER_MISS);
+    wait_idle(100);
+    void'(segment_rate(SEGMENT_AFTER_MISS, 0, count, worst));
+    bench_note($sformatf("READs of leaves after their misses drained: %0d grants, worst latency %0d", count, worst));
+    if (count != 40 || worst > 10)
+      bench_error($sformatf("READs of leaves after their misses drained: %0d of 40 granted, latency up to %0d",
+                            count, worst));
+
     check_credits_idle("workload");
   endtask
 
@@ -1253,6 +1276,92 @@ module itree_tb;
     check_credits_idle("walks");
   endtask
 
+  // UPGRADES UNDER EVICTION
+  // Leaves that share one bank and set with the given node, under roots with
+  // a zero counter and off the node's path.
+  function automatic void set_neighbours(logic [29:0] node, int count, output logic [29:0] neighbours [$]);
+    logic [26:0] index;
+    neighbours.delete();
+    for (int i = 0; i < count; i++) begin
+      do
+        index = {1'b0, 18'(random_range(0, (1 << 18) - 1)), node_place(node)};
+      while (index >> 3 == node[26:0] || index == node[26:0] || index >> 6 == node[26:0] >> 3);
+      neighbours.push_back(leaf_node(index));
+    end
+  endfunction
+
+  // READs of the given leaves, then of leaves that share the bank and set of
+  // the node, so that it is the oldest line of its set and is evicted.
+  task automatic push_out(logic [29:0] node, logic [29:0] first [$]);
+    logic [29:0] crowd [$];
+    foreach (first[i])
+      send(OP_READ, offset_in(first[i], 0));
+    wait_idle(4);
+    set_neighbours(node, 6, crowd);
+    foreach (crowd[i])
+      send(OP_READ, offset_in(crowd[i], 1));
+    wait_idle(4);
+  endtask
+
+  // An INC of a clean leaf L whose parent P has just been evicted, with a
+  // READ of a sibling of L that walks through P at a later offset each trial,
+  // so that P is fetched again by the sibling or by the INC's own walk around
+  // the time the upgrade probes it.
+  task automatic upgrade_meets_parent_fill(int trials);
+    logic [23:0] parent;
+    logic [29:0] leaf;
+    logic [29:0] sibling;
+    logic [29:0] first [$];
+    int offset;
+    for (int trial = 0; trial < trials; trial++) begin
+      parent = 24'(random_range(0, (1 << 23) - 1));
+      leaf = leaf_node({parent, 3'(random_range(0, 7))});
+      sibling = leaf_node({parent, leaf[2:0] ^ 3'(random_range(1, 7))});
+      first = '{leaf};
+      push_out(parent_of(leaf), first);
+      offset = 20 + 2 * trial;
+      send(OP_INC, offset_in(leaf, 3));
+      wait_cycles(offset);
+      send(OP_READ, offset_in(sibling, 2));
+      wait_idle(4);
+      send(OP_READ, offset_in(leaf, 3));
+      send(OP_INC, offset_in(sibling, 2));
+      wait_idle(4);
+    end
+  endtask
+
+  // An INC of a clean leaf L whose parent P is dirty, with eight fills in the
+  // set of P from an offset that sweeps the upgrade's probe and PINC of P, so
+  // that P is evicted before, during or after the upgrade.
+  task automatic upgrade_loses_parent(int trials);
+    logic [23:0] parent;
+    logic [29:0] leaf;
+    logic [29:0] crowd [$];
+    logic [29:0] first [$];
+    int offset;
+    for (int trial = 0; trial < trials; trial++) begin
+      parent = 24'(random_range(0, (1 << 23) - 1));
+      leaf = leaf_node({parent, 3'(random_range(0, 7))});
+      send(OP_INC, offset_in(leaf_node({parent, leaf[2:0] ^ 3'd1}), 0));
+      wait_idle(4);
+      set_neighbours(parent_of(leaf), 11, crowd);
+      send(OP_READ, offset_in(leaf, 0));
+      for (int i = 0; i < 3; i++)
+        send(OP_READ, offset_in(crowd[i], 1));
+      for (int i = 3; i < 11; i++)
+        send(OP_READ, offset_in(leaf_node(crowd[i][26:0] ^ 27'd1), 1));
+      wait_idle(4);
+      offset = trial;
+      send(OP_INC, offset_in(leaf, 4));
+      wait_cycles(offset);
+      for (int i = 3; i < 11; i++)
+        send(OP_READ, offset_in(crowd[i], 2));
+      wait_idle(4);
+      send(OP_READ, offset_in(leaf, 4));
+      wait_idle(4);
+    end
+  endtask
+
   // UPGRADES
   task automatic test_upgrades();
     logic [29:0] saturating [$];
@@ -1322,6 +1431,11 @@ module itree_tb;
       send(OP_INC, offset_in(leaf, 1));
       wait_idle();
     end
+
+    phase("Upgrades of leaves whose parent was evicted, with a sibling's walk refilling it");
+    upgrade_meets_parent_fill(12);
+    phase("Upgrades of leaves whose dirty parent is evicted around the upgrade");
+    upgrade_loses_parent(12);
 
     phase("Saturation on the prepared tree");
     foreach (saturating[i])
