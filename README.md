@@ -54,7 +54,7 @@ sign-off figures in `runs/signoff.csv`). Bench figures are from commit
 | SLVT share | at most 28% of cells | bank 13.0%, scheduler 17.3%, top 6.5% (placed, run 037) | layout check | met |
 | Hold buffers | at most 10% of cell area | bank 6.3%, scheduler 1.6% | layout check | met |
 | Coverage | 90% of lines and branches | top's modules 95.7% / 97.1%; bank 99.6% / 99.2%; scheduler 88.4% / 93.1% | sign-off `coverage` | open for the scheduler |
-| Mutants | 26 of 30 and 14 of 20 | top 27/30 and 13/20 (older scheduler RTL); bank 21/30 and 18/20; scheduler 20/30 and 11/20 | sign-off `mutants` | open |
+| Mutants | 26 of 30 and 14 of 20 | top 26/30 and 11/20 (restructured scheduler); bank 21/30 and 18/20; scheduler 20/30 and 11/20 | sign-off `mutants` | open |
 | Scan | ten `clk` chains and one `ring_clk` chain within 10% | shift simulation passes on the routed bank (2 x 3,981 flops) and scheduler (2 x 1,660); the placed top's 11 chains are 4,349 to 4,351 and 345 flops | `make scan-LEVEL`, layout check | met where run |
 | Reset state | no unknown control output after reset | passes on the RTL and on the synthesized netlists | `make reset-x reset-x-netlist` | met |
 
