@@ -56,6 +56,7 @@ sign-off figures in `runs/signoff.csv`). Bench figures are from commit
 | Coverage | 90% of lines and branches | top's modules 95.7% / 97.1%; bank 99.6% / 99.2%; scheduler 88.4% / 93.1% | sign-off `coverage` | open for the scheduler |
 | Mutants | 26 of 30 and 14 of 20 | top 26/30 and 11/20 (restructured scheduler); bank 21/30 and 18/20; scheduler 20/30 and 11/20 | sign-off `mutants` | open |
 | Scan | ten `clk` chains and one `ring_clk` chain within 10% | shift simulation passes on the routed bank (2 x 3,981 flops) and scheduler (2 x 1,660); the placed top's 11 chains are 4,349 to 4,351 and 345 flops | `make scan-LEVEL`, layout check | met where run |
+| Flat timing across the hierarchy | setup at SS and hold at FF in both modes | func -431.6 / +5.2 ps, shift +183.6 / +5.2 ps, with the placed top (run 037) and the routed partitions | `make flat-timing` | open with the top |
 | Reset state | no unknown control output after reset | passes on the RTL and on the synthesized netlists | `make reset-x reset-x-netlist` | met |
 
 ## Open items
