@@ -27,9 +27,9 @@ itree_bank_MACROS  := fakeram_256x64 fakeram7_64x28
 itree_sched_MACROS := fakeregfile_32x46
 itree_MACROS       := fakeregfile_64x64
 
-itree_bank_HOOKS  := scan_swap bank_macros partition_pdn bank_pins scan_stitch post_cts routed_repair
-itree_sched_HOOKS := scan_swap sched_macros partition_pdn sched_pins scan_stitch post_cts routed_repair
-itree_HOOKS       := scan_swap top_macros top_bands top_pdn top_pins scan_stitch post_cts routed_repair top_final_report
+itree_bank_HOOKS  := scan_swap bank_macros partition_pdn bank_pins scan_stitch post_cts
+itree_sched_HOOKS := scan_swap sched_macros partition_pdn sched_pins scan_stitch post_cts
+itree_HOOKS       := scan_swap top_macros top_bands top_pdn top_pins scan_stitch post_cts top_final_report
 
 itree_bank_CLOCKS  := clk
 itree_sched_CLOCKS := clk
@@ -111,6 +111,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.m
 define FLOW_RULES
 $(call flow_results,$(1))/1_2_yosys.v: $(BUILD)/$(1)/synth/$(1).v $(ROOT)/flow/$(1)/config.mk \
                                       $$(foreach hook,$$($(1)_HOOKS),$(ROOT)/flow/scripts/$$(hook).tcl) \
+                                      $(wildcard $(ROOT)/tools/hooks/*.tcl) \
                                       $(wildcard $(ROOT)/constraints/*.sdc)
 	mkdir -p $(call flow_results,$(1))
 	rm -f $(call flow_results,$(1))/1_synth.* $(call flow_results,$(1))/[2-6]_*

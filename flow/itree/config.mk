@@ -78,7 +78,7 @@ export POST_CTS_TCL           = $(ITREE_ROOT)/flow/scripts/post_cts.tcl
 
 # ROUTING
 # The route stage drops the earlier stages' margins, so the repair gets its own copies.
-export POST_DETAIL_ROUTE_TCL = $(ITREE_ROOT)/flow/scripts/routed_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(ITREE_ROOT)/tools/hooks/routed_repair.tcl
 export ITREE_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
 export ITREE_SLEW_MARGIN     = $(SLEW_MARGIN)
 
