@@ -75,6 +75,10 @@ Each open item stands in `signoff/pending` with its figure.
 - Increments to four lines of one set in one bank run at 0.401 grants per
   cycle, under the stated bound.
 - Mutants and the scheduler's line coverage are under their bars.
+- The bank's clock tree reaches 84.5 ps of slew at SS at a leaf buffer's
+  input (`make clock-slew-itree_bank`), within today's 100 ps but over the
+  80 ps of the revision after the ECO, which may only resize clock buffers.
+  The tree's 70 ps aim holds at the register pins only.
 - The planned sizes in the limits files (`cells`: 44,000 per bank, 38,000
   for the scheduler, 24,000 for the top) are twice the plan's estimates
   (22,000, 19,000 and 12,000). Only the size check reads them, as an upper
