@@ -61,7 +61,7 @@ sign-off figures in `runs/signoff.csv`). Bench figures are from commit
 
 ## Open items
 
-Each open item stands in `signoff/pending` with its figure.
+The first four items stand in `signoff/pending` with their figures.
 
 - The top does not route. Every wide bus of the top (fill data, four
   write-back buses, link and MAC data) runs along the south band, because
