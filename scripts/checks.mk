@@ -123,7 +123,7 @@ checks-selftest-layout:
 	$(call layout_case,wire_on_m8,itree_bank,$(BUILD)/itree_bank/placed.def,0,wire-on-layer --layer M8,^FAIL signal wiring stops at M6 .* 1 above)
 	$(call layout_case,slvt_swap,itree_bank,$(BUILD)/itree_bank/placed.def,0,slvt --share 0.40,^FAIL SLVT share 40.0%)
 	$(call layout_case,hold_padded,itree_bank,$(BUILD)/itree_bank/placed.def,0,pad-hold --count 9000,^FAIL hold buffers [0-9.]+% of cell area)
-	$(call layout_case,core_shrunk,itree_bank,$(BUILD)/itree_bank/placed.def,0,shrink-core --fraction 0.2,^FAIL utilization)
+	$(call layout_case,core_shrunk,itree_bank,$(BUILD)/itree_bank/placed.def,0,shrink-core --fraction 0.2,^FAIL (placed )?utilization)
 	head -c 2000000 $(BUILD)/itree_bank/placed.def > $(CHECKS_SELFTEST)/truncated.def
 	$(EXPECT_FAIL) truncated '^FAIL reading' $(CHECKS_SELFTEST)/itree_bank_0_base.log $(CHECKS_SELFTEST)/truncated.log \
 	    '$(call layout_check,itree_bank,$(CHECKS_SELFTEST)/truncated.def,0)'

@@ -223,10 +223,19 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[$core dx] * [$core dy] / ($dbu * $dbu)}]
 set used [expr {100.0 * $area / $core_area}]
+# The targets hold for the routed layout. The clock tree and hold repair added 2.0 points to the
+# bank and 1.3 to the scheduler after placement (runs 033 and 039), so a placed layout may lie up to
+# 3 points lower.
+set tree_growth 3.0
 if {[dict get $target utilization] ne ""} {
     set goal [dict get $target utilization]
-    check {abs($used - $goal) <= $utilization_tolerance} \
-        "utilization [format %.1f $used]% (target $goal% within $utilization_tolerance points)"
+    if {$routed} {
+        check {abs($used - $goal) <= $utilization_tolerance} \
+            "utilization [format %.1f $used]% (target $goal% within $utilization_tolerance points)"
+    } else {
+        check {$used >= $goal - $utilization_tolerance - $tree_growth && $used <= $goal + $utilization_tolerance} \
+            "placed utilization [format %.1f $used]% (target $goal% in the routed layout, which adds up to $tree_growth points)"
+    }
 } else {
     puts "INFO utilization [format %.1f $used]%"
 }
