@@ -64,6 +64,14 @@ flag, which the scheduler does not need. They are now listed with that reason, a
 check passes alone (``--only structure``). The uncovered lines are in the upgrade engine's climb
 and in the entries' walk error paths.
 
+A second whole run on commit 547be87, with the unread inputs listed and the bench settled, gave
+25 passing checks, the same slacks and the same coverage and mutant figures::
+
+    PASS  structure    7 of 7 items passed
+    OPEN  coverage     (lines 88.36 %, in signoff/pending)
+    OPEN  mutants      0 of 2 items passed, 1630 s
+    SIGNOFF OPEN itree_sched (not signed off): 25 passed; open: coverage, mutants
+
 Top (038)
 ---------
 

@@ -24,7 +24,7 @@ itree_sched,excepted_endpoints,0
 itree_sched,exceptions,2
 itree_sched,hold_slack_ns,0.010892
 itree_sched,period_ns,1.1765
-itree_sched,power_mw,9.91126
+itree_sched,power_mw,9.91156
 itree_sched,setup_slack_ns,0.016397
 itree_sched,synth_cells,20259
 itree_sched,timed_endpoints,14070

@@ -24,7 +24,7 @@ runs of the sign-off command; the top is placed but does not route yet.
 | level | layout | sign-off command | open |
 |---|---|---|---|
 | `itree_bank` | routed, GDS (128.52 x 194.94 um, commit 160e24e) | whole run on 160e24e: 26 checks pass, among them slack, electrical, LVS, DRC, IR, coverage and gatesim (run 039) | mutants 21 of 30 |
-| `itree_sched` | routed, GDS (162.702 x 48.6 um, commit 64afa3b) | whole run on 64afa3b: 24 checks pass (run 040) | coverage 88.4% of lines, mutants; the unread result-bus inputs are now listed |
+| `itree_sched` | routed, GDS (162.702 x 48.6 um, layout of commit 64afa3b) | whole run on 547be87: 25 checks pass, among them slack, electrical, LVS, DRC, IR, structure and gatesim (run 040) | coverage 88.4% of lines, mutants 20 of 30 |
 | `itree` | placed, -437.3 ps (run 036) | early checks only | global routing overflows in the south band (run 037); no GDS |
 
 RTL freeze is not declared: the top's floorplan still has to change its
