@@ -43,3 +43,6 @@ its own slice of the fill and write-back buffers under its south edge, so that t
 rise straight into the banks and only the link and MAC data run along the band, or merge the
 write-back buses bank by bank along the band. Both change the fetch and write-back units.
 Detailed routing, GDS and sign-off of the top were not run.
+
+In ``runs.csv`` the overflow of a global-route row (035, 037, 038) counts the tracks that the
+router still lacked, while that of a placement row is the placer's density overflow.
