@@ -33,8 +33,8 @@ fetch and write-back units (see run 034), and the die outline with it.
 ## Targets and results
 
 Layout figures name their run (records in `runs/`, table in `runs/runs.csv`,
-sign-off figures in `runs/signoff.csv`). Bench figures are from commit
-87cd430.
+sign-off figures in `runs/signoff.csv`). Bench figures are from the CI run
+of commit f1fd6ff on a clean clone, which passed in 21.5 minutes.
 
 | target | specification | measured | where | status |
 |---|---|---|---|---|
