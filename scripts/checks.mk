@@ -83,7 +83,10 @@ layout-checks: $(foreach level,$(LEVELS),layout-check-$(level) clock-slew-$(leve
 CHECKS_SELFTEST := $(CHECKS)/selftest
 BAD_LAYOUT       = python3 $(ROOT)/tests/cases/bad_layout.py
 EXPECT_FAIL      = sh $(ROOT)/scripts/expect_fail.sh
-PAIR            := $(ROOT)/tests/cases/flat
+# The flat-timing cases run on a two-stage design whose netlists and parasitics are written at test
+# time; its constraints are committed.
+PAIR            := $(CHECKS_SELFTEST)/pair
+PAIR_SDC        := $(ROOT)/tests/cases/flat
 PAIR_LIBS        = $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_$(1)_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib
 
 # $(1) level, $(2) DEF, $(3) 1 for a routed layout
@@ -154,19 +157,20 @@ checks-selftest-routed:
 
 checks-selftest-flat:
 	mkdir -p $(CHECKS_SELFTEST)
-	$(call flat_pair,$(CHECKS_SELFTEST)/flat_base.txt,$(PAIR)/pair.sdc,u_first $(PAIR)/stage.spef u_second $(PAIR)/stage.spef,$(PAIR)/pair.v $(PAIR)/stage.v) \
+	python3 $(ROOT)/tests/cases/flat/make_pair.py $(PAIR)
+	$(call flat_pair,$(CHECKS_SELFTEST)/flat_base.txt,$(PAIR_SDC)/pair.sdc,u_first $(PAIR)/stage.spef u_second $(PAIR)/stage.spef,$(PAIR)/pair.v $(PAIR)/stage.v) \
 	    > $(CHECKS_SELFTEST)/flat_base.log 2>&1 || { cat $(CHECKS_SELFTEST)/flat_base.log; exit 1; }
 	grep -E "^FLAT TIMING PASS" $(CHECKS_SELFTEST)/flat_base.log
 	$(EXPECT_FAIL) flat_setup '^FAIL setup func at slow' $(CHECKS_SELFTEST)/flat_base.log $(CHECKS_SELFTEST)/flat_setup.log \
-	    '$(call flat_pair,$(CHECKS_SELFTEST)/flat_setup.txt,$(PAIR)/tight.sdc,u_first $(PAIR)/stage.spef u_second $(PAIR)/stage.spef,$(PAIR)/pair.v $(PAIR)/stage.v)'
+	    '$(call flat_pair,$(CHECKS_SELFTEST)/flat_setup.txt,$(PAIR_SDC)/tight.sdc,u_first $(PAIR)/stage.spef u_second $(PAIR)/stage.spef,$(PAIR)/pair.v $(PAIR)/stage.v)'
 	$(EXPECT_FAIL) flat_hold '^FAIL hold func at fast' $(CHECKS_SELFTEST)/flat_base.log $(CHECKS_SELFTEST)/flat_hold.log \
-	    '$(call flat_pair,$(CHECKS_SELFTEST)/flat_hold.txt,$(PAIR)/tight.sdc,u_first $(PAIR)/stage.spef u_second $(PAIR)/stage.spef,$(PAIR)/pair.v $(PAIR)/stage.v)'
+	    '$(call flat_pair,$(CHECKS_SELFTEST)/flat_hold.txt,$(PAIR_SDC)/tight.sdc,u_first $(PAIR)/stage.spef u_second $(PAIR)/stage.spef,$(PAIR)/pair.v $(PAIR)/stage.v)'
 	$(EXPECT_FAIL) flat_copy_without_spef '^FAIL every partition copy has a SPEF' $(CHECKS_SELFTEST)/flat_base.log $(CHECKS_SELFTEST)/flat_copy.log \
-	    '$(call flat_pair,$(CHECKS_SELFTEST)/flat_copy.txt,$(PAIR)/pair.sdc,u_first $(PAIR)/stage.spef,$(PAIR)/pair.v $(PAIR)/stage.v)'
+	    '$(call flat_pair,$(CHECKS_SELFTEST)/flat_copy.txt,$(PAIR_SDC)/pair.sdc,u_first $(PAIR)/stage.spef,$(PAIR)/pair.v $(PAIR)/stage.v)'
 	$(EXPECT_FAIL) flat_foreign_spef '^FAIL reading .*pair.spef for u_second' $(CHECKS_SELFTEST)/flat_base.log $(CHECKS_SELFTEST)/flat_foreign.log \
-	    '$(call flat_pair,$(CHECKS_SELFTEST)/flat_foreign.txt,$(PAIR)/pair.sdc,u_first $(PAIR)/stage.spef u_second $(PAIR)/pair.spef,$(PAIR)/pair.v $(PAIR)/stage.v)'
+	    '$(call flat_pair,$(CHECKS_SELFTEST)/flat_foreign.txt,$(PAIR_SDC)/pair.sdc,u_first $(PAIR)/stage.spef u_second $(PAIR)/pair.spef,$(PAIR)/pair.v $(PAIR)/stage.v)'
 	$(EXPECT_FAIL) flat_missing_netlist '^FAIL missing input' $(CHECKS_SELFTEST)/flat_base.log $(CHECKS_SELFTEST)/flat_netlist.log \
-	    '$(call flat_pair,$(CHECKS_SELFTEST)/flat_netlist.txt,$(PAIR)/pair.sdc,u_first $(PAIR)/stage.spef u_second $(PAIR)/stage.spef,$(PAIR)/pair.v $(CHECKS_SELFTEST)/none.v)'
+	    '$(call flat_pair,$(CHECKS_SELFTEST)/flat_netlist.txt,$(PAIR_SDC)/pair.sdc,u_first $(PAIR)/stage.spef u_second $(PAIR)/stage.spef,$(PAIR)/pair.v $(CHECKS_SELFTEST)/none.v)'
 
 checks-selftest: checks-selftest-layout checks-selftest-top checks-selftest-routed checks-selftest-flat
 
