@@ -51,12 +51,12 @@ of commit f1fd6ff on a clean clone, which passed in 21.5 minutes.
 | Routing layers | partitions to M6, top to M7 | partitions: every signal net at or below M6 | layout check | met in the partitions |
 | Maximum transition | 100 ps | bank and scheduler pass the sign-off slew check; clock pins at most 84.5 ps (bank) and 66.2 ps (scheduler) at SS | sign-off, `make clock-slew-LEVEL` | met in the partitions |
 | Static IR drop | 1% per partition, 2% top | bank 0.77%, scheduler 0.66% (worst rail) | sign-off `ir`, runs 039, 040 | met in the partitions |
-| SLVT share | at most 28% of cells | bank 13.0%, scheduler 17.3%, top 6.5% (placed, run 037) | layout check | met |
+| SLVT share | at most 28% of cells | bank 13.0%, scheduler 17.3%, top 5.8% (placed, run 036) | layout check | met |
 | Hold buffers | at most 10% of cell area | bank 6.3%, scheduler 1.6% | layout check | met |
 | Coverage | 90% of lines and branches | top's modules 95.7% / 97.1%; bank 99.6% / 99.2%; scheduler 88.4% / 93.1% | sign-off `coverage` | open for the scheduler |
 | Mutants | 26 of 30 and 14 of 20 | top 26/30 and 11/20 (restructured scheduler); bank 21/30 and 18/20; scheduler 20/30 and 11/20 | sign-off `mutants` | open |
 | Scan | ten `clk` chains and one `ring_clk` chain within 10% | shift simulation passes on the routed bank (2 x 3,981 flops) and scheduler (2 x 1,660); the placed top's 11 chains are 4,349 to 4,351 and 345 flops | `make scan-LEVEL`, layout check | met where run |
-| Flat timing across the hierarchy | setup at SS and hold at FF in both modes | func -431.6 / +5.2 ps, shift +183.6 / +5.2 ps, with the placed top (run 037) and the routed partitions | `make flat-timing` | open with the top |
+| Flat timing across the hierarchy | setup at SS and hold at FF in both modes | func -437.3 / +4.8 ps, shift +174.0 / +4.8 ps, with the placed top (run 036, estimated wires, ideal clocks) and the routed partitions | `make flat-timing` | open with the top |
 | Reset state | no unknown control output after reset | passes on the RTL and on the synthesized netlists | `make reset-x reset-x-netlist` | met |
 
 ## Open items
