@@ -34,7 +34,8 @@ fetch and write-back units (see run 034), and the die outline with it.
 
 Layout figures name their run (records in `runs/`, table in `runs/runs.csv`,
 sign-off figures in `runs/signoff.csv`). Bench figures are from the CI run
-of commit f1fd6ff on a clean clone, which passed in 21.5 minutes.
+of commit 496e5f6 on a clean clone with an empty HOME, which passed in 22
+minutes (mutants open, as listed).
 
 | target | specification | measured | where | status |
 |---|---|---|---|---|
