@@ -29,7 +29,7 @@ itree_MACROS       := fakeregfile_64x64
 
 itree_bank_HOOKS  := scan_swap bank_macros partition_pdn bank_pins scan_stitch post_cts
 itree_sched_HOOKS := scan_swap sched_macros partition_pdn sched_pins scan_stitch post_cts
-itree_HOOKS       := scan_swap top_macros top_bands top_pdn top_pins scan_stitch post_cts top_final_report
+itree_HOOKS       := scan_swap top_macros top_bands top_pdn top_pdn_vias top_pins scan_stitch post_cts top_final_report
 
 itree_bank_CLOCKS  := clk
 itree_sched_CLOCKS := clk

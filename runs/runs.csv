@@ -53,3 +53,6 @@ run,id,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 056,top-m9-on-bumps,itree,final,9.4,0.0,11.9,0,0,10176.6,75875
 057,sched-signoff-bench,itree_sched,signoff,16.4,0.0,10.9,,0,3367.0,25761
 058,top-signoff,itree,signoff,17.5,0.0,11.7,,,10176.6,75875
+059,top-mesh-6.25um,itree,final,10.3,0.0,13.0,0,128,,
+060,top-m8-north-clear,itree,final,-1.1,-1.1,12.6,0,384,,
+061,top-redundant-vias,itree,final,-1.1,-1.1,12.6,0,0,10190.9,73009

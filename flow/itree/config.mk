@@ -47,6 +47,7 @@ export MACRO_PLACEMENT_TCL = $(ITREE_ROOT)/flow/scripts/top_macros.tcl
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 0.54
 export PDN_TCL             = $(ITREE_ROOT)/flow/scripts/top_pdn.tcl
+export POST_PDN_TCL        = $(ITREE_ROOT)/flow/scripts/top_pdn_vias.tcl
 export IO_CONSTRAINTS      = $(ITREE_ROOT)/flow/scripts/top_pins.tcl
 export IO_PLACER_H         = M4 M6
 export IO_PLACER_V         = M5 M7

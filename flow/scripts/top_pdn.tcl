@@ -8,20 +8,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 follow the rows. M5 and M6 straps feed the cells of the bands and channels, M7
 # straps reach down to the partitions' M6 supply pins, and the M8 and M9 mesh carries the supply
 # from the bumps. Vias between M6 and M7 and between M8 and M9 are spread to the kit's cut spacing.
-# Each bank draws 74 mW through its M6 pins, about 3 W/mm2 under it. With the mesh at a 25 um pitch
-# and the M7 straps over the partitions at 10.8 um, the drop at the banks read 5.0% (VDD) and 5.3%
-# (VSS) against the 2% of this level, so the mesh is at 12.5 um and those M7 straps at 5.4 um.
-# The M9 straps are set against the bump grid (each rail's bumps 50 um apart, staggered by 25 um)
-# so that every 16 um bump pad covers two straps of its rail, 5 and 7.5 um from its centre. With
-# one VSS strap under each VSS pad, VSS dropped 3.4% and VDD 2.4%.
+# Each bank draws 74 mW through its M6 pins, about 3 W/mm2 under it, from one bump of each rail
+# every 50 um. The drop at the banks follows the mesh's sheet resistance (M8 and M9 have 0.4 ohm a
+# square): 5.0% with the mesh at 25 um, 2.4% at 12.5 um with straps 1.6 um wide, so the mesh is at
+# 6.25 um with straps 1.8 um wide, just under the width at which the kit asks for two cuts. The
+# M7 straps over the partitions are at 5.4 um, and every 16 um bump pad covers two or three M9
+# straps of its rail. The M8 straps keep 1 um clear of the core's north edge.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 12.5 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 12.5 -offset 3.88
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.0 -pitch 6.25 -offset 3.9
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 6.25 -offset 3.88
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
