@@ -128,6 +128,12 @@ $(call flow_results,$(1))/3_place.odb:
 $(call flow_results,$(1))/6_final.odb:
 	$(MAKE) finish-$(1)
 
+# The routed database's last misses are mended by a stage of its own, which writes the fill
+# stage's database again, from which the final stage and the GDS follow.
+eco-$(1): $(call flow_results,$(1))/6_final.odb
+	cd $(ROOT) && $$(call FLOW,$(1)) run RUN_SCRIPT=$(ROOT)/flow/scripts/routed_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cd $(ROOT) && $$(call FLOW,$(1)) do-6_report do-gds
+
 $(BUILD)/$(1)/placed.def: $(call flow_results,$(1))/3_place.odb
 	cd $(ROOT) && ITREE_ODB=$$< ITREE_DEF=$$@ $(PNR_CMD) $(ROOT)/flow/scripts/write_def.tcl
 
@@ -263,11 +269,13 @@ ci:
 # project's own checks follow. Every step runs even when one before it failed, and the target
 # fails if any did.
 SIGNOFF_RECORD ?= --record
+ECO_LEVELS     := itree
 
 
 define SIGNOFF_RULES
 signoff-build-$(1):
 	$$(MAKE) finish-$(1)
+	$$(if $$(filter $(1),$(ECO_LEVELS)),$$(MAKE) eco-$(1))
 	$$(MAKE) $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.png
 	$$(if $$(filter-out itree,$(1)),$$(MAKE) views-$(1))
 

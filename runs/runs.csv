@@ -56,3 +56,6 @@ run,id,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 059,top-mesh-6.25um,itree,final,10.3,0.0,13.0,0,128,,
 060,top-m8-north-clear,itree,final,-1.1,-1.1,12.6,0,384,,
 061,top-redundant-vias,itree,final,-1.1,-1.1,12.6,0,0,10190.9,73009
+062,top-port-buffer,itree,final,-6.3,-88.0,12.9,0,0,10134.9,74833
+063,top-port-buffer-trim,itree,final,-6.5,-89.2,12.9,0,0,10134.1,74824
+064,top-routed-eco,itree,final,6.6,0.0,12.6,0,0,10190.3,73002

@@ -85,5 +85,11 @@ export POST_DETAIL_ROUTE_TCL = $(ITREE_ROOT)/tools/hooks/routed_repair.tcl
 export ITREE_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
 export ITREE_SLEW_MARGIN     = $(SLEW_MARGIN)
 
+# ROUTED ECO
+# Hold buffers leave a path that keeps less than 30 ps of setup slack while its hold slack stays
+# above 20 ps, which covers the flat timing's spread against the top alone.
+export ITREE_TRIM_SETUP_GOAL = 30
+export ITREE_TRIM_HOLD_KEEP  = 20
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(ITREE_ROOT)/flow/scripts/top_final_report.tcl
