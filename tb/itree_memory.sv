@@ -22,6 +22,7 @@ module itree_memory (
   int answer_delay_min = 4;
   int answer_delay_max = 12;
   bit in_order = 0;
+  longint slow_delay [logic [47:0]];  // answer delay of chosen addresses
   bit judging = 0;                   // set once por_n has acted
   bit scrambling = 0;
   bit tree_base_known = 0;
@@ -150,7 +151,10 @@ module itree_memory (
           entry.data = peek(md_req_addr);
           entry.issued = cycle;
           entry.reported = 0;
-          entry.due = cycle + longint'(random_range(answer_delay_min, answer_delay_max));
+          if (slow_delay.exists(md_req_addr))
+            entry.due = cycle + slow_delay[md_req_addr];
+          else
+            entry.due = cycle + longint'(random_range(answer_delay_min, answer_delay_max));
           pending_reads.push_back(entry);
           tag_busy[md_req_tag[1:0]] = 1;
           read_count[md_req_addr] = (read_count.exists(md_req_addr) ? read_count[md_req_addr] : 0) + 1;

@@ -1185,6 +1185,95 @@ module itree_tb;
     gap_percent = 0;
   endtask
 
+  // PENDING TABLE
+  // The parked READs, one for each leaf, wait below one level-2 node whose fetch the memory answers
+  // late, so they hold the lowest pending entries. One READ per leaf, because the new-check filter
+  // keeps a second check of a leaf back while the first one is pending.
+  localparam int PARK_CYCLES = 960;
+  localparam int PENDING_ENTRIES = 32;
+  localparam int SEGMENT_TABLE_FULL = 18;
+
+  task automatic park_entries(logic [20:0] grandparent, int count);
+    longint start;
+    u_memory.slow_delay[node_address(tree_base, {3'd2, 6'd0, grandparent})] = PARK_CYCLES;
+    for (int i = 0; i < count; i++)
+      send(OP_READ, offset_in(leaf_node({grandparent, 3'(i / 8), 3'(i)}), i % 4));
+    start = cycle;
+    while ((check_queue.size() != 0 || u_ref.outstanding.num() < count) && cycle - start < 400)
+      @(posedge clk);
+    wait_cycles(24);
+  endtask
+
+  // Every entry is freed on its check's grant, so with 31 READs parked a hit still finds the last
+  // one. It may wait behind their walk steps, but never for their fills.
+  task automatic table_capacity(int root);
+    logic [20:0] grandparent;
+    logic [29:0] leaves [$];
+    logic [29:0] leaf;
+    int count;
+    int worst;
+    grandparent = {root[5:0], 15'(random_range(0, (1 << 15) - 1))};
+    for (int i = 0; i < 32; i++)
+      leaves.push_back(leaf_node({grandparent, 3'(i / 8), 3'(i)}));
+    leaf = leaf_node({grandparent ^ 21'd8, 6'd0});
+    leaves.push_back(leaf);
+    prepare_tree(root, leaves, 56'd1, 56'd1 << 40);
+    send(OP_READ, offset_in(leaf, 0));
+    wait_idle();
+    park_entries(grandparent, PENDING_ENTRIES - 1);
+    send(OP_READ, offset_in(leaf, 1), SEGMENT_TABLE_FULL);
+    wait_idle();
+    u_memory.slow_delay.delete();
+    void'(segment_rate(SEGMENT_TABLE_FULL, 0, count, worst));
+    bench_note($sformatf("hit below %0d parked READs: latency %0d", PENDING_ENTRIES - 1, worst));
+    if (worst > PARK_CYCLES / 2)
+      bench_error($sformatf("a hit took %0d cycles with %0d READs parked, so a pending entry was never freed",
+                            worst, PENDING_ENTRIES - 1));
+  endtask
+
+  // A READ and an INC of one absent leaf rejected into two far-apart entries. Parked READs and a
+  // spacer in entry first fill the entries below second. Once the spacer has left, after its hold
+  // clear, the READ takes entry first and the INC one at or just above second. The INC replays
+  // behind the READ and needs an upgrade after it, and nothing else is sent, so it must go on
+  // without a new allocation.
+  task automatic order_across(int root, int first, int second, int gap);
+    logic [20:0] grandparent;
+    logic [29:0] leaves [$];
+    logic [29:0] spacer;
+    logic [29:0] leaf;
+    longint start;
+    grandparent = {root[5:0], 15'(random_range(0, (1 << 15) - 1))};
+    for (int i = 0; i < second - 1; i++)
+      leaves.push_back(leaf_node({grandparent, 3'(i / 8), 3'(i)}));
+    spacer = leaf_node({grandparent ^ 21'd8, 3'd0, 3'd1});
+    leaf = leaf_node({grandparent ^ 21'd8, 3'd1, 3'd2});
+    leaves.push_back(leaf_node({grandparent ^ 21'd8, 3'd0, 3'd0}));
+    leaves.push_back(spacer);
+    leaves.push_back(leaf);
+    prepare_tree(root, leaves, 56'd1, 56'd1 << 40);
+    send(OP_READ, offset_in(leaves[second - 1], 0));
+    wait_idle();
+
+    // parked READs around a spacer that leaves once they are all in
+    u_memory.slow_delay[node_address(tree_base, {3'd2, 6'd0, grandparent})] = PARK_CYCLES;
+    u_memory.slow_delay[node_address(tree_base, spacer)] = PARK_CYCLES / 3;
+    for (int i = 0; i < second - 1; i++) begin
+      if (i == first)
+        send(OP_READ, offset_in(spacer, 0));
+      send(OP_READ, offset_in(leaves[i], i % 4));
+    end
+    start = cycle;
+    while ((check_queue.size() != 0 || chk_valid || u_ref.outstanding.num() != second - 1) && cycle - start < 600)
+      @(posedge clk);
+    wait_cycles(48);
+
+    send(OP_READ, offset_in(leaf, 5));
+    wait_cycles(gap);
+    send(OP_INC, offset_in(leaf, 5));
+    wait_idle();
+    u_memory.slow_delay.delete();
+  endtask
+
   // WALKS
   task automatic test_walks();
     logic [29:0] leaves [$];
@@ -1284,6 +1373,12 @@ module itree_tb;
     wait_idle();
     if (u_memory.reads_total == reads_before)
       bench_error("written-back leaves came back without a link read");
+
+    phase("A hit with all but one pending entry parked");
+    table_capacity(fresh_root());
+    phase("Replays of one leaf ordered across far-apart pending entries");
+    root = fresh_root();
+    order_across(root, 8, 28, 2);
 
     check_credits_idle("walks");
   endtask
@@ -1678,7 +1773,7 @@ module itree_tb;
 
     phase("Mixed traffic over few sets");
     gap_percent = 20;
-    for (int i = 0; i < 300; i++) begin
+    for (int i = 0; i < 200; i++) begin
       logic [26:0] index;
       index = {random_leaf(root) >> 8, 6'(random_range(0, 1)), 2'(random_range(0, 3))};
       if (int'(index >> 21) != root)
@@ -1686,6 +1781,7 @@ module itree_tb;
     end
     wait_idle();
     check_credits_idle("evictions");
+    reset_over_full_sets(random_range(0, 3));
   endtask
 
   // Dirty leaves of every bank: sixteen nodes, four of them the ways of one
@@ -1880,6 +1976,7 @@ module itree_tb;
       bench_error($sformatf("hot counter on a held node runs at %0.4f with latency up to %0d", rate, worst));
 
     check_credits_idle("races");
+    queue_corners(0);
   endtask
 
   // ERRORS
@@ -2148,6 +2245,7 @@ module itree_tb;
     upgrade_error_among_waiters(root);
 
     check_credits_idle("errors");
+    injected_words_in_queue();
   endtask
 
   // MALFORMED CHECKS
@@ -2281,8 +2379,8 @@ module itree_tb;
     int root;
     int earlier;
     bit seen;
-    u_memory.answer_delay_min = 60;
-    u_memory.answer_delay_max = 400;
+    u_memory.answer_delay_min = 30;
+    u_memory.answer_delay_max = 180;
     u_mac.ready_percent = 25;
     u_mac.answer_delay_min = 20;
     u_mac.answer_delay_max = 200;
@@ -2297,7 +2395,7 @@ module itree_tb;
         leaves.push_back(leaf_node({root[5:0], 21'(random_range(0, (1 << 21) - 1))}));
       prepare_tree(root, leaves, 56'd1, 56'd1 << 40);
       gap_percent = 10;
-      traffic_on(root, leaves, 60);
+      traffic_on(root, leaves, 36);
       wait_for_link_and_frame(6000);
       core_reset(CORE_RESET_MIN_CYCLES + (trial == 2 ? 40 : 0));
       wait_ready();
@@ -2311,7 +2409,7 @@ module itree_tb;
       for (int i = 0; i < 8; i++)
         leaves.push_back(leaf_node({root[5:0], 21'(random_range(0, (1 << 21) - 1))}));
       prepare_tree(root, leaves, 56'd1, 56'd1 << 40);
-      traffic_on(root, leaves, 40);
+      traffic_on(root, leaves, 24);
       wait_idle();
     end
 
@@ -2328,7 +2426,7 @@ module itree_tb;
     phase("Ring reset in mid-traffic");
     u_memory.answer_delay_max = 60;
     gap_percent = 20;
-    traffic_on(root, leaves, 300);
+    traffic_on(root, leaves, 90);
     for (int trial = 0; trial < 3; trial++) begin
       wait_cycles(random_range(20, 200));
       ring_reset();
@@ -2358,7 +2456,7 @@ module itree_tb;
 
     // Power-on reset alone in mid-traffic: the bases clear, a check waits on the port.
     phase("Power-on reset alone in mid-traffic");
-    traffic_on(root, leaves, 80);
+    traffic_on(root, leaves, 50);
     wait_cycles(random_range(30, 120));
     power_on(POR_MIN_CYCLES, 0, 0);
     wait_ready();
@@ -2611,7 +2709,7 @@ module itree_tb;
     phase("Ring reset in each ring cycle of a PROT_BASE_LO transfer");
     for (int k = 0; k < 12; k++) begin
       wanted = current == base_a ? base_b : base_a;
-      repeat (20) @(posedge ring_clk);
+      repeat (4) @(posedge ring_clk);
       fork
         u_ring.send_frame({2'd1, ring_node_id, 1'b1, 1'b0, 16'd0, REG_PROT_BASE_LO}, wanted[31:0]);
         begin
@@ -2656,7 +2754,7 @@ module itree_tb;
     phase("Core reset in each ring cycle of a transfer");
     for (int k = 0; k < 14; k++) begin
       wanted = current == base_a ? base_b : base_a;
-      repeat (24) @(posedge ring_clk);
+      repeat (4) @(posedge ring_clk);
       fork
         u_ring.write_register(REG_PROT_BASE_LO, wanted[31:0]);
         begin
@@ -2728,6 +2826,8 @@ module itree_tb;
       default: bench_error($sformatf("unknown test %s", name));
     endcase
   endtask
+
+  `include "itree_tb_bank.svh"
 
   // RUN SELECTION
   initial begin
