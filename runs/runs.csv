@@ -59,3 +59,4 @@ run,id,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 062,top-port-buffer,itree,final,-6.3,-88.0,12.9,0,0,10134.9,74833
 063,top-port-buffer-trim,itree,final,-6.5,-89.2,12.9,0,0,10134.1,74824
 064,top-routed-eco,itree,final,6.6,0.0,12.6,0,0,10190.3,73002
+065,top-chain-tails,itree,final,9.4,0.0,11.8,0,0,11824.5,71714

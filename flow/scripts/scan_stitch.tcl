@@ -210,6 +210,26 @@ foreach {clock count} $::env(ITREE_SCAN_CHAINS) {
             }
         }
 
+        # A chain ends near the north edge, where the scan pins are, but registers that are later
+        # fenced into the south band would take the last flop 300 um away from its pin. The last
+        # flop of the order that stays is moved to the end.
+        if {[info exists ::env(ITREE_SCAN_TAIL_AVOID)]} {
+            for {set position [expr {[llength $order] - 1}]} {$position >= 0} {incr position -1} {
+                set inst [lindex $order $position]
+                set name [$inst getName]
+                set avoid [expr {[dict exists $follower $inst] || $inst in $followed}]
+                foreach pattern $::env(ITREE_SCAN_TAIL_AVOID) {
+                    if {[string match $pattern $name]} {
+                        set avoid 1
+                    }
+                }
+                if {!$avoid} {
+                    set order [concat [lreplace $order $position $position] [list $inst]]
+                    break
+                }
+            }
+        }
+
         # WIRING
         foreach inst $order {
             set scan_input [$inst findITerm SI]
