@@ -1381,6 +1381,10 @@ module itree_tb;
     order_across(root, 8, 28, 2);
 
     check_credits_idle("walks");
+    late_walks(fresh_root(), 7, 0, 3, 50, 2, 1);
+    late_walks(fresh_root(), 6, 7, 3, 42, 2, 0);
+    release_over_bad_parent(fresh_root(), 28, 9);
+    hold_beside_error_retires(fresh_root(), 12, 46);
   endtask
 
   // UPGRADES UNDER EVICTION
@@ -2828,6 +2832,7 @@ module itree_tb;
   endtask
 
   `include "itree_tb_bank.svh"
+  `include "itree_tb_sched.svh"
 
   // RUN SELECTION
   initial begin
