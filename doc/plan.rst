@@ -763,13 +763,13 @@ north band, and three choices decide whether it fits (runs 037 to 047):
 The ten-round global-route probe fell from 47,337 tracks short to 3,981, and
 the flow routed with no violation.
 
-Power is an M8 and M9 mesh at the top, 1.6 um straps at a 12.5 um pitch,
+Power is an M8 and M9 mesh at the top, 1.8 um straps at a 6.25 um pitch,
 fed at 50 um bump points, and the partitions take it on M6 through M7 straps
-at 5.4 um. Each bank draws about 74 mW, some 3 W/mm^2 under it, and with the
-mesh at 25 um and those straps at 10.8 um the drop at the banks read 5.0% and
-5.3% against the top's 2% (run 052's layout). The M9 straps sit so that
-every bump pad covers two straps of its rail. The top still drops 2.38% on
-VDD and 2.47% on VSS (run 058), over its share. The base revision's slew and hold repair keeps
+at 5.4 um. Each bank draws about 74 mW, some 3 W/mm^2 under it. The drop at
+the banks follows the mesh's sheet resistance: 5.0% and 5.3% with the mesh at
+25 um (run 052's layout), 2.38% and 2.47% at 12.5 um with 1.6 um straps (run
+058), and 1.68% on each rail at 6.25 um (run 061), within the top's 2%. Every
+bump pad covers two or three M9 straps of its rail. The base revision's slew and hold repair keeps
 margin for the late change (80 ps, 10 ps), and placement leaves room for
 hold buffers.
 

@@ -60,3 +60,7 @@ run,id,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 063,top-port-buffer-trim,itree,final,-6.5,-89.2,12.9,0,0,10134.1,74824
 064,top-routed-eco,itree,final,6.6,0.0,12.6,0,0,10190.3,73002
 065,top-chain-tails,itree,final,9.4,0.0,11.8,0,0,11824.5,71714
+066,bank-signoff-pass,itree_bank,signoff,10.3,0.0,11.7,,0,6132.9,41103
+067,top-signoff-065,itree,signoff,23.3,0.0,11.6,,0,11402.8,71714
+068,sched-signoff-tests,itree_sched,signoff,16.4,0.0,10.9,,0,3367.0,25761
+069,top-power-ir-levels,itree,signoff,,,,,,,

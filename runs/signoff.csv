@@ -2,19 +2,19 @@ name,figure,value
 itree,bench_hit_grant_rate,1
 itree,bench_hit_latency_cycles,8
 itree,bench_one_set_inc_rate,0.502
-itree,cell_area_um2,9754.92
+itree,cell_area_um2,11402.8
 itree,core_area_um2,224905
 itree,die_area_um2,227084
 itree,excepted_endpoints,892
 itree,exceptions,18
-itree,hold_slack_ns,0.011695
+itree,hold_slack_ns,0.011594
 itree,max_delays_ns,1.1765
 itree,period_ns,1.1765
-itree,power_mw,317.37
-itree,setup_slack_ns,0.017494
+itree,power_mw,21.1551
+itree,setup_slack_ns,0.023336
 itree,synth_cells,23647
 itree,timed_endpoints,42372
-itree,wire_length_um,1.72644e+06
+itree,wire_length_um,1.69798e+06
 itree_bank,bench_hit_grant_rate,1
 itree_bank,bench_hit_latency_cycles,8
 itree_bank,bench_one_set_inc_rate,0.502
