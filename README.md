@@ -41,8 +41,9 @@ change after it (commit b8890bb) answers a sign-off report. The outline is
 
 Layout figures name their run (records in `runs/`, table in `runs/runs.csv`,
 sign-off figures in `runs/signoff.csv`). The clean-clone CI run of commit
-0b93022 (`.ci/run`, empty HOME) passed in 25 minutes with mutants open; its
-twelve bench runs took 35.2 s.
+c082d23 (`.ci/run`, empty HOME) passed in 26 minutes with the top's control
+mutants open (12 of 20); its twelve bench runs took 48 s there, sharing the
+machine with the coverage check of the same run.
 
 | target | specification | measured | where | status |
 |---|---|---|---|---|
@@ -65,7 +66,7 @@ twelve bench runs took 35.2 s.
 | Mutants | 26 of 30 and 14 of 20 | top 26/30 and 12/20; bank 27/30 and 18/20; scheduler 24/30 and 13/20 | sign-off `mutants`, runs 067, 066, 068 | open at the top and the scheduler |
 | Scan | ten `clk` chains and one `ring_clk` chain within 10% | the routed top's 11 chains (4,348 to 4,351 flops through the partitions, and 345) shift through in simulation | `make scan-itree` and layout check on run 065 | met |
 | Flat timing across the hierarchy | setup at SS and hold at FF in both modes | func +21.6 / +11.8 ps, shift +467.3 / +11.8 ps on the routed top of run 065 with the routed partitions | `make flat-timing` | met |
-| Bench run time | twelve runs within 40 s | 38.4 s on 748bdba with a sign-off run sharing the machine | sign-off `bench` | met |
+| Bench run time | twelve runs within 40 s | 38.4 s on 748bdba with a sign-off run sharing the machine; 48 s in the CI run of c082d23 beside the coverage check | sign-off `bench` | open in CI |
 | Reset state | no unknown control output after reset | passes on the RTL and on the synthesized netlists | `make reset-x reset-x-netlist` | met |
 
 ## Open items
@@ -90,7 +91,8 @@ The rows of `signoff/pending` give each miss with its figure.
 - The scheduler's line coverage (90.3%) rests on timing windows that the
   bench reaches three to six times; a change of bench or RTL can drop it.
 - The twelve bench runs take 38.4 s with a sign-off run sharing the machine,
-  close to the 40 s they may take.
+  close to the 40 s they may take, and 48 s in the CI run of c082d23, where
+  the coverage check ran beside them.
 - The planned sizes in the limits files (`cells`: 44,000 per bank, 38,000
   for the scheduler, 24,000 for the top) are twice the plan's estimates
   (22,000, 19,000 and 12,000). The locked files stay unchanged and the item
