@@ -93,6 +93,18 @@ The rows of `signoff/pending` give each miss with its figure.
 - The twelve bench runs take 38.4 s with a sign-off run sharing the machine,
   close to the 40 s they may take, and 48 s in the CI run of c082d23, where
   the coverage check ran beside them.
+- What the sign-off figures rest on: the DRC deck ran on a sample of each
+  die's 10 um windows (463 of 2,312 at the top in run 067, 52 of 260 in the
+  bank in run 066, 36 of 85 in the scheduler in run 068); timing through the
+  SRAMs uses their typical-only views and is an estimate; the SRAMs' power,
+  and so each level's power and IR drop, is an estimate from Liberty and the
+  assumed macro power; and the bank's RTL-to-netlist comparison rests on
+  20,000 random cycles for 919 of its 25,373 compare points, which the proof
+  left open.
+- The top's figures in `runs/signoff.csv` come from run 067, whose power
+  (21.2 mW) left out the banks' own power because the bank's run had not
+  finished; run 069 gives 317.6 mW. The next whole run of the top records
+  them again.
 - The planned sizes in the limits files (`cells`: 44,000 per bank, 38,000
   for the scheduler, 24,000 for the top) are twice the plan's estimates
   (22,000, 19,000 and 12,000). The locked files stay unchanged and the item
