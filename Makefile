@@ -296,3 +296,4 @@ clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 include $(ROOT)/scripts/checks.mk
 include $(ROOT)/scripts/sim_checks.mk
+include $(ROOT)/scripts/eco.mk

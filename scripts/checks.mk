@@ -3,7 +3,8 @@
 # level's routed layout, or its placed one with CHECK_STAGE=placed (per level: LEVEL_CHECK_STAGE).
 # Clock slew is measured on routed layouts alone.
 CHECK_STAGE ?= final
-CHECKS      := $(BUILD)/checks
+CHECKS      ?= $(BUILD)/checks
+CHECK_SDC_DIR ?= $(ROOT)/constraints
 CHECK_MODES := func shift
 
 check_stage = $(or $($(1)_CHECK_STAGE),$(CHECK_STAGE))
@@ -45,7 +46,7 @@ clock-slew-$(1):
 	    case $$$$corner in slow) libs="$(call check_libs,$(1),SS,slow)";; fast) libs="$(call check_libs,$(1),FF,fast)";; esac; \
 	    name=$(CHECKS)/$(1)/clock_slew_$$$${corner}_$$$$mode; \
 	    ITREE_CORNER=$$$$corner ITREE_MODE=$$$$mode ITREE_LIBS="$$$$libs" ITREE_LEFS="$(call check_lefs,$(1))" \
-	    ITREE_DEF=$($(1)_FINAL_DEF) ITREE_SPEF=$($(1)_FINAL_SPEF) ITREE_SDC=$(ROOT)/constraints/$(1)_$$$$mode.sdc \
+	    ITREE_DEF=$($(1)_FINAL_DEF) ITREE_SPEF=$($(1)_FINAL_SPEF) ITREE_SDC=$(CHECK_SDC_DIR)/$(1)_$$$$mode.sdc \
 	    ITREE_REPORT=$$$$name.txt $(PNR_CMD) $(ROOT)/scripts/clock_slew.tcl > $$$$name.log 2>&1 || status=1; \
 	    $(call check_show,$$$$name.log); \
 	done; done; exit $$$$status
@@ -68,7 +69,7 @@ flat-timing: $(foreach level,$(LEVELS),$(if $(filter placed,$(call check_stage,$
 	cd $(ROOT) && status=0; for mode in $(CHECK_MODES); do for judge in setup:slow hold:fast; do \
 	    kind=$${judge%%:*}; corner=$${judge##*:}; \
 	    name=$(CHECKS)/itree/flat_timing_$${mode}_$$kind; \
-	    sdc=$(if $(filter final,$(call check_stage,itree)),$(CHECKS)/itree/constraints_$${corner}_$${mode}.sdc,$(ROOT)/constraints/itree_$${mode}.sdc); \
+	    sdc=$(if $(filter final,$(call check_stage,itree)),$(CHECKS)/itree/constraints_$${corner}_$${mode}.sdc,$(CHECK_SDC_DIR)/itree_$${mode}.sdc); \
 	    test -f $$sdc || { echo "FAIL flat timing $$mode $$kind: no constraints $$sdc (run clock-slew-itree first)"; status=1; continue; }; \
 	    ITREE_MODE=$$mode ITREE_JUDGE=$$kind ITREE_TOP=itree ITREE_SDC=$$sdc \
 	    ITREE_NETLISTS="$(foreach level,$(LEVELS),$(call stage_netlist,$(level)))" \

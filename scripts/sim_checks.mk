@@ -1,5 +1,5 @@
 # SIMULATION CHECKS
-SIM_CHECKS        := $(BUILD)/simchecks
+SIM_CHECKS        ?= $(BUILD)/simchecks
 SIM_CHECK_TIMEOUT ?= 3600
 
 CELL_MODELS := $(SIM_CHECKS)/cells/asap7_cells.v
@@ -29,8 +29,10 @@ endef
 
 # SCAN SHIFT
 # The netlist comes from the final database where there is one, else from the placed one.
-layout_database = $(firstword $(wildcard $(BUILD)/$(1)/results/6_final.odb $(BUILD)/$(1)/results/3_place.odb))
-stitch_log = $(BUILD)/$(1)/logs/3_1_place_gp_skip_io.log
+# A level's layout folder may be set apart (LEVEL_LAYOUT_DIR), as for a revision.
+layout_dir = $(or $($(1)_LAYOUT_DIR),$(BUILD)/$(1))
+layout_database = $(firstword $(wildcard $(call layout_dir,$(1))/results/6_final.odb $(call layout_dir,$(1))/results/3_place.odb))
+stitch_log = $(call layout_dir,$(1))/logs/3_1_place_gp_skip_io.log
 scan_models = $(sort $(ROOT)/tb/models/ICGx1_ASAP7_75t_L.v \
                      $(foreach macro,$($(1)_MACROS) $(foreach part,$($(1)_BLACKBOXES),$($(part)_MACROS)),$(ROOT)/tb/models/$(macro).v))
 scan_sources = $(CELL_MODELS) $(call scan_models,$(1)) $(foreach part,$($(1)_BLACKBOXES),$(SIM_CHECKS)/$(part)/netlist.v) \
@@ -38,7 +40,7 @@ scan_sources = $(CELL_MODELS) $(call scan_models,$(1)) $(foreach part,$($(1)_BLA
 
 define SCAN_RULES
 $(SIM_CHECKS)/$(1)/netlist.v: $(call layout_database,$(1)) $(ROOT)/tests/scan/write_netlist.tcl
-	@test -n "$(call layout_database,$(1))" || { echo "FAIL scan $(1): no final or placed database in $(BUILD)/$(1)/results"; exit 1; }
+	@test -n "$(call layout_database,$(1))" || { echo "FAIL scan $(1): no final or placed database in $(call layout_dir,$(1))/results"; exit 1; }
 	mkdir -p $(SIM_CHECKS)/$(1)
 	cd $(ROOT) && ITREE_ODB=$(call layout_database,$(1)) ITREE_NETLIST=$$@.tmp \
 	    $(PNR_CMD) $(ROOT)/tests/scan/write_netlist.tcl > $(SIM_CHECKS)/$(1)/netlist.log 2>&1 || \
@@ -52,7 +54,7 @@ $(SIM_CHECKS)/$(1)/scan_dut.sv: $(SIM_CHECKS)/$(1)/netlist.v $(ROOT)/tests/scan/
 	    --clocks $($(1)_CLOCKS) --resets $($(1)_RESETS) --output $$@
 
 scan-$(1): $(SIM_CHECKS)/$(1)/scan_dut.sv $(CELL_MODELS) $(foreach part,$($(1)_BLACKBOXES),$(SIM_CHECKS)/$(part)/netlist.v)
-	@test -n "$(call layout_database,$(1))" || { echo "FAIL scan $(1): no final or placed database in $(BUILD)/$(1)/results"; exit 1; }
+	@test -n "$(call layout_database,$(1))" || { echo "FAIL scan $(1): no final or placed database in $(call layout_dir,$(1))/results"; exit 1; }
 	@$$(call sim_check,scan $(1),PASS $(1): ,$(SIM_CHECKS)/$(1)/scan.log,scan_tb,$(call scan_sources,$(1),$(SIM_CHECKS)/$(1)/netlist.v))
 endef
 $(foreach level,$(LEVELS),$(eval $(call SCAN_RULES,$(level))))
