@@ -266,7 +266,8 @@ ci:
 # SIGN-OFF
 # Every level is rebuilt to GDS, partitions first, since the top reads their routed views. Each
 # level then gets a whole run of the sign-off command, whose figures are recorded, and the
-# project's own checks follow. Every step runs even when one before it failed, and the target
+# project's own checks follow. The ECO revision then follows in the same order from the base
+# revision's routed databases. Every step runs even when one before it failed, and the target
 # fails if any did.
 SIGNOFF_RECORD ?= --record
 ECO_LEVELS     := itree
@@ -290,10 +291,13 @@ signoff:
 	for level in $(LEVELS); do $(MAKE) signoff-build-$$level || status=1; done; \
 	for level in $(LEVELS); do $(MAKE) signoff-run-$$level || status=1; done; \
 	$(MAKE) -k layout-checks sim-checks || status=1; \
+	for level in $(LEVELS); do $(MAKE) eco-build-$$level || status=1; done; \
+	for level in $(LEVELS); do $(MAKE) eco-signoff-run-$$level || status=1; done; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) $(addsuffix _eco,$(LEVELS)))
 include $(ROOT)/scripts/checks.mk
 include $(ROOT)/scripts/sim_checks.mk
 include $(ROOT)/scripts/eco.mk

@@ -73,10 +73,10 @@ extract
 report_state "before"
 
 # CLOCK NETS OVER THE LIMIT
-# A clock net whose sinks see more than the limit less a 2 ps margin gets its wires routed again
-# on the upper layers, whose resistance per micron on M6 and M7 is 40% under M4 and M5's. A
+# A clock net whose sinks see more than the repair's slew target gets its wires routed again on
+# the upper layers, whose resistance per micron on M6 and M7 is 40% under M4 and M5's. A
 # partition routes no higher than M6 and has no such layers to spare.
-set clock_target [expr {$limit_ps - 2.0}]
+set clock_target [expr {$limit_ps * (1.0 - $::env(ITREE_ECO_SLEW_MARGIN) / 100.0)}]
 set slow_nets {}
 foreach net $clock_nets {
     set worst 0.0
