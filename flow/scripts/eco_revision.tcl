@@ -92,13 +92,16 @@ foreach net $clock_nets {
 set clock_layers $::env(ITREE_ECO_CLOCK_LAYERS)
 set rerouted {}
 if {[llength $slow_nets] && $clock_layers ne ""} {
-    global_route -start_incremental
+    # The layer range must be set before the incremental router reads the design, and each net's
+    # old guides are cleared with its wires, or the router keeps the net where it was.
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $clock_layers
+    global_route -start_incremental
     foreach name $slow_nets {
         set net [$block findNet $name]
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
+        $net clearGuides
         lappend rerouted $name
     }
     global_route -end_incremental
