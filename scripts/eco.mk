@@ -86,7 +86,7 @@ $(foreach level,$(LEVELS),$(eval $(call ECO_RULES,$(level))))
 # OWN CHECKS OF THE REVISION
 # The base revision's layout, timing, scan and reset checks run again on the revised layouts,
 # with the revision's constraints, and the touched instances of each level are counted against
-# the base revision's DEF.
+# the base revision's DEF, after the count has been seen to fail on two bad inputs.
 ECO_CHECK_VARS = CHECKS=$(BUILD)/checks_eco SIM_CHECKS=$(BUILD)/simchecks_eco CHECK_SDC_DIR=$(ROOT)/constraints/eco \
                  itree_VIEWS="$(ECO_PARTITION_VIEWS)" \
                  $(foreach level,$(LEVELS),$(level)_LAYOUT_DIR=$(call eco_dir,$(level)) \
@@ -103,6 +103,7 @@ eco-touched:
 
 eco-checks:
 	status=0; \
+	$(MAKE) eco-touched-selftest || status=1; \
 	$(MAKE) eco-touched || status=1; \
 	$(MAKE) -k layout-checks sim-checks $(ECO_CHECK_VARS) || status=1; \
 	exit $$status
