@@ -10,7 +10,6 @@ ECO_TOUCHED_PERCENT  := 5
 ECO_SETUP_MARGIN     := 5
 ECO_HOLD_MARGIN      := 5
 ECO_SLEW_MARGIN      := 5
-itree_ECO_CLOCK_LAYERS := M6-M7
 
 # Sign-off's extraction lumps long wires into few segments, and on the base top it read up to 11%
 # more slew than the flow's on data nets and 32% more on one clock net, so the top's repair keeps
@@ -43,8 +42,7 @@ eco-revision-$(1):
 	cd $(ROOT) && $$(call ECO_FLOW,$(1)) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_revision.tcl RUN_LOG_NAME_STEM=6_0_eco_revision \
 	    ITREE_FLOW_SDC=$(ROOT)/constraints/eco/$(1)_flow.sdc ITREE_ECO_REPAIR=$(ROOT)/tools/hooks/eco_repair.tcl \
 	    ITREE_ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ITREE_ECO_TOUCHED_PERCENT=$(ECO_TOUCHED_PERCENT) \
-	    ITREE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ITREE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ITREE_ECO_SLEW_MARGIN=$(or $($(1)_ECO_SLEW_MARGIN),$(ECO_SLEW_MARGIN)) \
-	    ITREE_ECO_CLOCK_LAYERS="$($(1)_ECO_CLOCK_LAYERS)"
+	    ITREE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ITREE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ITREE_ECO_SLEW_MARGIN=$(or $($(1)_ECO_SLEW_MARGIN),$(ECO_SLEW_MARGIN))
 	grep -q "FLW-0944" $(call eco_dir,$(1))/logs/6_0_eco_revision.log
 	! grep -q "ERROR" $(call eco_dir,$(1))/logs/6_0_eco_revision.log
 	cd $(ROOT) && $$(call ECO_FLOW,$(1)) do-6_report do-gds

@@ -72,45 +72,23 @@ remove_fillers
 extract
 report_state "before"
 
-# CLOCK NETS OVER THE LIMIT
-# A clock net whose sinks see more than the repair's slew target gets its wires routed again on
-# the upper layers, whose resistance per micron on M6 and M7 is 40% under M4 and M5's. A
-# partition routes no higher than M6 and has no such layers to spare.
+# CLOCK NETS OVER THE TARGET
+# The tree's buffers stay where they are, so a clock net whose sinks see more than the repair's
+# slew target is only reported. On the top's longest one (158 um of M6 between two buffers) a
+# new route on M6 and M7, wider spacing and a wider wire all left sign-off's slew over the limit.
 set clock_target [expr {$limit_ps * (1.0 - $::env(ITREE_ECO_SLEW_MARGIN) / 100.0)}]
-set slow_nets {}
+set slow_nets 0
 foreach net $clock_nets {
     set worst 0.0
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
         set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
     if {$worst > $clock_target} {
-        lappend slow_nets [get_full_name $net]
-        utl::info FLW 942 "clock net [get_full_name $net] reaches [format %.1f $worst] ps at its sinks"
+        incr slow_nets
+        utl::warn FLW 942 "clock net [get_full_name $net] reaches [format %.1f $worst] ps at its sinks, over the target of [format %.1f $clock_target] ps"
     }
 }
-
-set clock_layers $::env(ITREE_ECO_CLOCK_LAYERS)
-set rerouted {}
-if {[llength $slow_nets] && $clock_layers ne ""} {
-    # The layer range must be set before the incremental router reads the design, and each net's
-    # old guides are cleared with its wires, or the router keeps the net where it was.
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $clock_layers
-    global_route -start_incremental
-    foreach name $slow_nets {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        $net clearGuides
-        lappend rerouted $name
-    }
-    global_route -end_incremental
-    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-    extract
-} elseif {[llength $slow_nets]} {
-    utl::warn FLW 947 "[llength $slow_nets] clock nets over [format %.1f $clock_target] ps stay as routed, with no upper layers to move them to"
-}
-utl::info FLW 943 "[llength $rerouted] clock nets routed again on $clock_layers: $rerouted"
+utl::info FLW 943 "$slow_nets clock nets over the slew target stay as routed"
 
 # REPAIR
 source $::env(ITREE_ECO_REPAIR)
