@@ -69,6 +69,13 @@ $(call eco_dir,$(1))/final.png: $(call eco_dir,$(1))/final.def
 
 eco-picture-$(1): $(call eco_dir,$(1))/final.png
 
+# Where the revision touched the level, drawn from the two DEFs and converted by ImageMagick.
+eco-map-$(1):
+	python3 $(ROOT)/scripts/eco_map.py --base $(BUILD)/$(1)/final.def --revised $(call eco_dir,$(1))/final.def \
+	    --lef $$(foreach macro,$$($(1)_MACROS),$(PLATFORM_DIR)/lef/$$(macro).lef) $$(if $$(filter itree,$(1)),$$(addsuffix .lef,$(ECO_PARTITION_VIEWS))) \
+	    --width $$(if $$(filter itree,$(1)),1200,600) --output $(call eco_dir,$(1))/touched.svg
+	magick $(call eco_dir,$(1))/touched.svg $(call eco_dir,$(1))/touched.png
+
 eco-build-$(1):
 	$$(MAKE) eco-revision-$(1)
 	$$(MAKE) eco-picture-$(1)
@@ -79,7 +86,7 @@ eco-signoff-run-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call ECO_RULES,$(level))))
 
-.PHONY: $(foreach level,$(LEVELS),eco-revision-$(level) eco-views-$(level) eco-picture-$(level) eco-build-$(level) eco-signoff-run-$(level))
+.PHONY: $(foreach level,$(LEVELS),eco-revision-$(level) eco-views-$(level) eco-picture-$(level) eco-map-$(level) eco-build-$(level) eco-signoff-run-$(level))
 
 # OWN CHECKS OF THE REVISION
 # The base revision's layout, timing, scan and reset checks run again on the revised layouts,
