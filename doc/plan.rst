@@ -788,6 +788,44 @@ commit b8890bb takes the MAC header's channel number straight from
 ``ring_node_id`` again, because the register for it left three pins without a
 port buffer in the sign-off of run 054.
 
+ECO revision
+------------
+
+The next stepping raises the hold uncertainty from 5 to 10 ps and lowers the
+transition limit from 100 to 80 ps. Both revisions ship. The revision is an
+ECO on each level's routed base database, with the RTL, the bench and the
+base revision's scripts unchanged, so that make still rebuilds the base.
+
+- The constraints of the revision (``constraints/eco/``) read the base
+  revision's and then set the new hold uncertainty and transition limit.
+- The clock tree, macros, outlines and pins stay frozen, and clock buffers may
+  only be resized. Standard cells may be resized, added or moved, up to 5% of
+  a level's instances, and setup must still meet at zero slack.
+- The stage (``flow/scripts/eco_revision.tcl``, ``make eco-build-LEVEL``)
+  keeps the clock tree's buffers and nets out of the repair. Slew, capacitance
+  and setup are repaired on the extracted wires, and hold only where it misses
+  its 5 ps margin, because the repair otherwise pads every narrow endpoint
+  (1,324 buffers on a bank whose hold already met the margin). Only the
+  changed nets are routed again, and the stage stops if it touched more than
+  5% of the instances.
+- The extraction gives the vias the platform's resistance per cut (17.2 ohm
+  for V1 to V3, 11.8 for V4 and V5, 8.2 for V6 and V7, 6.3 above), which the
+  technology LEF lacks.
+- Sign-off's extraction can keep a long straight wire as one resistor, with
+  its coupling capacitance at the far end. On the base top it read up to 11%
+  more slew than the flow on data nets, so the top's repair aims at 72 ps (10%
+  in hand) and the partitions' at 76 ps (5%).
+- A clock net over that target is reported and left as routed, since its
+  buffers may not move. The top has one that sign-off reads over the limit,
+  ``clknet_6_3_0_clk``: 158 um of M6 between two buffers of the tree, which
+  sign-off reads at 95.9 ps and the flow at 72.4 ps. A new route on M6 and
+  M7, wider spacing and a 0.16 um wide rule did not bring it under 80 ps
+  (runs 072 to 075), and it is listed as pending.
+- The partitions are revised first, and the top reads their revised views and
+  GDS. Each level has its own sign-off configuration (``signoff/LEVEL_eco.toml``)
+  with the same limits, the revision's constraints, a ``[frozen]`` table
+  against the base revision's DEF and the touched share as a goal.
+
 Budgets
 -------
 

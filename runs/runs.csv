@@ -64,3 +64,10 @@ run,id,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 067,top-signoff-065,itree,signoff,23.3,0.0,11.6,,0,11402.8,71714
 068,sched-signoff-tests,itree_sched,signoff,16.4,0.0,10.9,,0,3367.0,25761
 069,top-power-ir-levels,itree,signoff,,,,,,,
+070,bank-eco,itree_bank,eco,8.9,0.0,7.2,,0,6134.3,41138
+071,sched-eco,itree_sched,eco,14.3,0.0,4.0,,0,3373.3,25869
+072,top-eco-clock-m6-m7,itree,eco,9.9,0.0,6.8,,0,,
+073,top-eco-clock-spacing-0.16,itree,eco,-5.2,,6.7,,0,,
+074,top-eco-clock-spacing-0.096,itree,eco,9.0,0.0,6.8,,0,,
+075,top-eco-clock-wide-0.16,itree,eco,-17.2,,6.7,,0,,
+076,top-eco,itree,eco,9.7,0.0,6.8,,0,11434.0,73089

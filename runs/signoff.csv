@@ -30,6 +30,22 @@ itree_bank,setup_slack_ns,0.010257
 itree_bank,synth_cells,25889
 itree_bank,timed_endpoints,35022
 itree_bank,wire_length_um,305058
+itree_bank_eco,bench_hit_grant_rate,1
+itree_bank_eco,bench_hit_latency_cycles,8
+itree_bank_eco,bench_one_set_inc_rate,0.502
+itree_bank_eco,cell_area_um2,6134.33
+itree_bank_eco,core_area_um2,24359.7
+itree_bank_eco,die_area_um2,25053.7
+itree_bank_eco,excepted_endpoints,0
+itree_bank_eco,exceptions,2
+itree_bank_eco,hold_slack_ns,0.006695
+itree_bank_eco,period_ns,1.1765
+itree_bank_eco,power_mw,74.114
+itree_bank_eco,setup_slack_ns,0.010272
+itree_bank_eco,synth_cells,25889
+itree_bank_eco,timed_endpoints,35022
+itree_bank_eco,touched_cells_pct,0.175021
+itree_bank_eco,wire_length_um,305226
 itree_sched,bench_hit_grant_rate,1
 itree_sched,bench_hit_latency_cycles,8
 itree_sched,bench_one_set_inc_rate,0.502
@@ -45,3 +61,19 @@ itree_sched,setup_slack_ns,0.016397
 itree_sched,synth_cells,20259
 itree_sched,timed_endpoints,14070
 itree_sched,wire_length_um,149055
+itree_sched_eco,bench_hit_grant_rate,1
+itree_sched_eco,bench_hit_latency_cycles,8
+itree_sched_eco,bench_one_set_inc_rate,0.502
+itree_sched_eco,cell_area_um2,3373.33
+itree_sched_eco,core_area_um2,7455.57
+itree_sched_eco,die_area_um2,7907.32
+itree_sched_eco,excepted_endpoints,0
+itree_sched_eco,exceptions,2
+itree_sched_eco,hold_slack_ns,0.006968
+itree_sched_eco,period_ns,1.1765
+itree_sched_eco,power_mw,9.9153
+itree_sched_eco,setup_slack_ns,0.014169
+itree_sched_eco,synth_cells,20259
+itree_sched_eco,timed_endpoints,14070
+itree_sched_eco,touched_cells_pct,0.417488
+itree_sched_eco,wire_length_um,149134
