@@ -818,9 +818,11 @@ base revision's scripts unchanged, so that make still rebuilds the base.
 - A clock net over that target is reported and left as routed, since its
   buffers may not move. The top has one that sign-off reads over the limit,
   ``clknet_6_3_0_clk``: 158 um of M6 between two buffers of the tree, which
-  sign-off reads at 95.9 ps and the flow at 72.4 ps. A new route on M6 and
-  M7, wider spacing and a 0.16 um wide rule did not bring it under 80 ps
-  (runs 072 to 075), and it is listed as pending.
+  sign-off reads at 95.9 ps and the flow at 72.4 ps. Sign-off's extraction
+  puts all of that run's coupling capacitance on its far node; spread along
+  the wire, the same totals read 74.7 ps. A new route on M6 and M7, wider
+  spacing and a 0.16 um wide rule did not change sign-off's figure (runs 072
+  to 075), and it is listed as pending against the sign-off command.
 - The partitions are revised first, and the top reads their revised views and
   GDS. Each level has its own sign-off configuration (``signoff/LEVEL_eco.toml``)
   with the same limits, the revision's constraints, a ``[frozen]`` table

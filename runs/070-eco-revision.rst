@@ -76,7 +76,20 @@ most of it goes to the M5 and M7 wires that cross the net. M6 allows only 0.032 
 0.16 um widths, and at 0.16 um (or 0.16 um spacing) the router found no clear M6 track and broke
 the net into M4 and M5 pieces, whose later clock arrival cost setup that the repair could not win
 back. Runs 073 and 075 were not taken to sign-off. The stage now reports such nets and leaves
-them as routed (commit 251adbe), and the pin is listed as pending.
+them as routed (commit 251adbe).
+
+Sign-off's parasitics of run 076 hold the cause. The 150 um segment is one 1,852 ohm resistor;
+its ground capacitance (12.5 fF in all) is split between its two nodes, but all 11.1 fF of its
+coupling capacitance sits on the far node::
+
+    6 *27518:29 *27518:31 1851.63
+
+Read by the same static timing with the same libraries and constraints, and the same totals of
+resistance and capacitance, the slew at ``clkbuf_7_3_0_clk/A`` is 95.9 ps as extracted, 73.5 ps
+with the coupling split between both nodes like the ground capacitance, and 74.7 ps with the
+segment spread over 20 pieces. The pin is therefore listed as pending with a reason that starts
+with ``tool:``, and the project's clock-slew check, which reads the flow's extraction of the same
+wires (at most 74.2 ps over every clock pin at SS), stands in for it.
 
 Top (076)
 ---------
@@ -91,9 +104,22 @@ Commit bb16d1d, the top of run 076 with the revised partitions, at eight cores::
 Own checks
 ----------
 
-``make eco-checks`` on the revised layouts (commit 41fd331): the touched count passes at every
+``make eco-checks`` on the revised layouts (commit bb16d1d) passed: the touched count passes at every
 level and fails on a moved and on a truncated DEF; clock slew at SS reads 77.9 ps (bank), 66.2 ps
 (scheduler) and 74.2 ps (top, at ``channel_clkbuf51664/A``; 64.6 ps at FF on
 ``clkbuf_7_3_0_clk/A``) on the flow's extraction, so this check passes where sign-off does not.
 Hold buffers are 7.8% (bank), 1.8% (scheduler) and 6.3% (top) of the cell area, SLVT cells 11.4%,
-17.2% and 10.3%, and the scan chains shift through.
+17.2% and 10.3%, and the scan chains shift through. Flat timing across the revised top and
+partitions gives +21.5 ps setup at SS and +6.8 ps hold at FF in ``func``, and +467.6 / +6.8 ps in
+``shift``, with the 10 ps hold uncertainty.
+
+Mutants
+-------
+
+The revision keeps the RTL and bench, so the scheduler's mutant rows stand. A probe added the
+existing capacity test (a hit under 31 parked READs) to the end of five runs, to catch an entry
+that is never freed. ``signoff run --only mutants`` on the scheduler still caught 24 of 30 and 13
+of 20: survivors 99 and 109 change only the next action or the hold-clear choice of an entry that
+is leaving. The probe was not kept, since it added about 2,600 cycles to each run of a bench that
+is already at its time limit.
+
