@@ -79,8 +79,8 @@ back. Runs 073 and 075 were not taken to sign-off. The stage now reports such ne
 them as routed (commit 251adbe).
 
 Sign-off's parasitics of run 076 hold the cause. The 150 um segment is one 1,852 ohm resistor;
-its ground capacitance (12.5 fF in all) is split between its two nodes, but all 11.1 fF of its
-coupling capacitance sits on the far node::
+its ground capacitance is split between its two nodes (5.6 fF each), but 11.0 fF of the net's
+11.1 fF of coupling capacitance sits on the far node alone::
 
     6 *27518:29 *27518:31 1851.63
 
