@@ -94,12 +94,27 @@ wires (at most 74.2 ps over every clock pin at SS), stands in for it.
 Top (076)
 ---------
 
-Commit bb16d1d, the top of run 076 with the revised partitions, at eight cores::
+Commit bb16d1d, the top of run 076 with the revised partitions, at eight cores, in 1 h 45 min,
+after both partitions' runs had finished::
 
     PASS  frozen       6 of 6 items passed, 447 s
     OPEN  electrical   7 of 13 items passed, 483 s
             fail slew/func/SS: 1 pins over; worst clkbuf_7_3_0_clk/A 0.0959 ns (at most 0.08)
     PASS  slack        42 of 42 items passed, 488 s
+    PASS  ir           2 of 2 items passed, 1722 s
+    OPEN  mutants      1 of 2 items passed, 1818 s
+            fail control: 60 % (at least 70), 12 of 20 caught (0 others proved equivalent)
+    PASS  drc          3 of 3 items passed, 6264 s
+    OPEN  levels       1 of 2 items passed, 0 s
+            fail itree_sched: build/signoff/itree_sched_eco/report.json says OPEN
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF OPEN itree_eco (not signed off): 27 passed; open: mutants, electrical, levels
+
+Setup +22.1 ps and hold +6.6 ps with the 10 ps hold uncertainty, 317.6 mW with the partitions'
+own power, and 4.39% touched by sign-off's own count (4.41% by ``make eco-touched``). The DRC
+deck ran on 463 of
+the die's 2,312 windows. The mutants and the level check stand as in the base revision, and the
+electrical row is the clock pin above.
 
 Own checks
 ----------

@@ -19,7 +19,8 @@ band and in the 80 um south band. The routed partitions are in
 `doc/images/itree_sched_routed.png` (run 033). Sign-off excerpts are in the
 run records: `runs/048-bank-line-release.rst`, `runs/057-sched-signoff-bench.rst`,
 `runs/049-top-signoff-fixes.rst`, `runs/059-top-mesh-and-eco.rst` and
-`runs/066-signoff-runs.rst` (runs 066 to 069).
+`runs/066-signoff-runs.rst` (runs 066 to 069), and for the ECO revision
+`runs/070-eco-revision.rst` (runs 070 to 076).
 
 ## Status
 
@@ -32,6 +33,21 @@ not signed off.
 | `itree_bank` | routed, GDS (128.52 x 194.94 um, run 048) | whole run on a3f3e46 (run 066): SIGNOFF PASS, 27 checks | none |
 | `itree_sched` | routed, GDS (162.702 x 48.6 um, layout of commit 64afa3b) | whole run on 748bdba (run 068): 26 checks pass, mutants open | mutants 24 of 30 (bar 26), control 13 of 20 (bar 14) |
 | `itree` | routed, GDS (673.92 x 336.96 um, run 065 with its routed ECO) | whole run on c846d68 (run 067): 27 checks pass, among them slack, electrical, LVS, DRC, IR, routing, coverage and gatesim; power, IR and levels again once the partitions' runs had finished (run 069) | mutants 12 of 20 in control logic (bar 14); levels, since the scheduler's run is open |
+
+The ECO revision for the next stepping (hold uncertainty 10 ps, transition
+limit 80 ps) is built from each level's routed base database by a scripted
+stage (`make eco-build-LEVEL`, runs 070 to 076). The revised bank is signed
+off; the revised scheduler and top are not.
+
+| level | touched instances | sign-off command | open |
+|---|---|---|---|
+| `itree_bank_eco` | 72 of 41,116 (0.18%): 35 added, 19 resized, 18 moved | whole run on a760200 (run 070): SIGNOFF PASS, 29 checks | none |
+| `itree_sched_eco` | 108 of 25,762 (0.42%): 108 hold buffers | whole run on a760200 (run 071): 28 checks pass, mutants open | mutants, as in the base revision |
+| `itree_eco` | 3,161 of 71,720 (4.41%): 1,375 added, 1,328 resized, 458 moved | whole run on bb16d1d (run 076): 27 checks pass, among them frozen, slack, LVS, DRC, IR and goals; SIGNOFF OPEN | slew at one clock pin in sign-off (95.9 ps at SS, a `tool:` row); mutants and levels, as in the base revision |
+
+Where the revision touched each level is drawn in
+`doc/images/itree_eco_touched.png`, `doc/images/itree_bank_eco_touched.png`
+and `doc/images/itree_sched_eco_touched.png` (`make eco-map-LEVEL`).
 
 RTL freeze is declared: the RTL is frozen as of commit df99bc9, and one
 change after it (commit b8890bb) answers a sign-off report. The outline is
@@ -50,6 +66,12 @@ machine with the coverage check of the same run.
 | Core clock at SS, 0.63 V, 100 C | 850 MHz (1176.5 ps) | bank +10.3 / +11.7 ps, scheduler +16.4 / +10.9 ps, top +23.3 / +11.6 ps (setup / hold at sign-off) | runs 066, 068, 067 | met |
 | Placed timing within 5% of the period | WNS no worse than -59 ps | bank +24.0 ps, scheduler +19.4 ps, top -140.4 ps (closed by the clock tree's repair) | runs 048, 032, 065 | top open |
 | Setup / hold uncertainty | 35 / 5 ps | in every SDC | `constraints/` | set |
+| ECO revision: hold uncertainty | 10 ps | in every SDC of the revision; sign-off hold +6.7 ps (bank), +7.0 ps (scheduler), +6.6 ps (top) | `constraints/eco/`, runs 070, 071, 076 | met |
+| ECO revision: setup | at least 0 ps | +10.3 ps (bank), +14.2 ps (scheduler), +22.1 ps (top) at sign-off | runs 070, 071, 076 | met |
+| ECO revision: maximum transition | 80 ps | passes sign-off at the bank and scheduler; at the top one clock pin reads 95.9 ps at SS (`clkbuf_7_3_0_clk/A`) in sign-off and every other pin passes; the own clock-slew check, which stands in there, reads at most 74.2 ps | sign-off `electrical`, `make eco-checks`, runs 070, 071, 076 | open at the top (tool) |
+| ECO revision: touched instances | at most 5% of a level's | bank 0.18%, scheduler 0.42%, top 4.41% (`make eco-touched`); 0.18%, 0.42% and 4.39% by sign-off's own count | `make eco-touched`, sign-off `goals`, runs 070, 071, 076 | met |
+| ECO revision: frozen tree, macros, outline, pins | unchanged from the base | sign-off `frozen` passes at every level | runs 070, 071, 076 | met |
+| ECO revision: hold buffers | at most 10% of cell area | bank 7.8% (477.7 um2), scheduler 1.8% (61.8 um2), top 6.3% (717.1 um2) | `make eco-checks` on runs 070, 071, 076 | met |
 | Hit grant rate | 1.0 per cycle | 1.000 | bench `+test=workload` | met |
 | Hit latency | at most 10 cycles | 8 | bench `+test=workload` | met |
 | Increments to distinct lines of one bank | one grant per two cycles | 0.502 for lines in distinct sets and for the four lines of one set | bench `FIGURE one_set_inc_rate` | met |
@@ -67,11 +89,26 @@ machine with the coverage check of the same run.
 | Scan | ten `clk` chains and one `ring_clk` chain within 10% | the routed top's 11 chains (4,348 to 4,351 flops through the partitions, and 345) shift through in simulation | `make scan-itree` and layout check on run 065 | met |
 | Flat timing across the hierarchy | setup at SS and hold at FF in both modes | func +21.6 / +11.8 ps, shift +467.3 / +11.8 ps on the routed top of run 065 with the routed partitions | `make flat-timing` | met |
 | Bench run time | twelve runs within 40 s | 38.4 s on 748bdba with a sign-off run sharing the machine; 48 s in the CI run of c082d23 beside the coverage check | sign-off `bench` | open in CI |
+| ECO revision: flat timing | setup at SS and hold at FF in both modes | func +21.5 / +6.8 ps, shift +467.6 / +6.8 ps on the revised top of run 076 with the revised partitions | `make eco-checks` | met |
 | Reset state | no unknown control output after reset | passes on the RTL and on the synthesized netlists | `make reset-x reset-x-netlist` | met |
 
 ## Open items
 
 The rows of `signoff/pending` give each miss with its figure.
+
+- ECO revision, slew at the top (a `tool:` row): `clkbuf_7_3_0_clk/A` reads
+  95.9 ps at SS against 80 ps in sign-off. It ends `clknet_6_3_0_clk`, 158 um
+  of M6 between two buffers of the frozen tree. Sign-off's extraction keeps
+  the 150 um run as one resistor and puts all its coupling capacitance on the
+  far node, though it splits the ground capacitance between both ends; with
+  the same totals split or spread along the wire the same timing reads 73.5
+  to 74.7 ps (run 076). The project's clock-slew check, on the flow's
+  extraction, stands in and passes at 74.2 ps. A new route on M6 and M7,
+  wider spacing and a wide-wire rule did not change sign-off's figure (runs
+  072 to 075), and the tree's buffers may only be resized.
+- The ECO revision keeps the RTL and the bench, so the scheduler's and the
+  top's mutant rows, and the top's level check, stand there as in the base
+  revision.
 
 - Mutants at the scheduler: the bench catches 24 of 30 (bar 26) and 13 of
   20 in control logic (bar 14). Of the survivors two change no port that
@@ -136,11 +173,13 @@ Other targets:
 | `make views-LEVEL` | a partition's LEF and timing views from its routed layout, one corner per session |
 | `make report-LEVEL report-final-LEVEL` | placed and routed timing |
 | `make eco-itree` | the routed ECO stage of the top: port buffers and the trim of surplus hold buffers, then the final report and GDS |
+| `make eco-build-LEVEL eco-signoff-run-LEVEL` | the ECO revision of a level from its routed base database (partitions first), with its picture and views, and its sign-off run |
+| `make eco-checks eco-map-LEVEL` | the own checks on the revised layouts with the touched-instance count, and a map of the touched instances |
 | `make congestion-LEVEL` | a global route of the database after the clock tree, with the router's shortfall summed over the die |
 | `make layout-check-LEVEL clock-slew-LEVEL flat-timing` | the project's own layout, clock-slew and flat-timing checks |
 | `make scan-LEVEL reset-x reset-x-netlist` | the scan shift simulation and the four-state reset simulation |
 | `make checks-selftest sim-checks-selftest` | each own check run on bad inputs, which it must fail |
-| `make signoff` | every level from a clean build to GDS, the sign-off command on each, and the own checks |
+| `make signoff` | every level from a clean build to GDS, the sign-off command on each, and the own checks, then the same for the ECO revision |
 | `make bench` | every testbench run in the simulator |
 | `make model` | the Murphi models of the protocol (outside CI) |
 
@@ -153,7 +192,8 @@ result rebuilds from the committed files.
   signed off; every miss stands in `signoff/pending` with its figure.
 - OpenROAD-flow-scripts with its `asap7` platform, OpenROAD, Yosys, Verilator
   and KLayout.
-- `rumur` (Debian package) for `make model`.
+- `rumur` (Debian package) for `make model`, and ImageMagick (`magick`) for
+  the ECO maps of `make eco-map-LEVEL`.
 - Synthesis, place-and-route, simulation and equivalence programs: versions
   and the step each one runs are in [tools/README.rst](tools/README.rst).
 
