@@ -2,9 +2,10 @@ ECO revision for 10 ps of hold uncertainty and an 80 ps transition limit
 ========================================================================
 
 The revision starts from each level's routed base database, rebuilt from the committed base flow
-(41,116, 25,762 and 71,720 placed instances without fill and taps). The stage (``make eco-build-LEVEL``) keeps the clock tree out of the repair, repairs
-slew, capacitance and setup on the extracted wires, pads hold only where it misses its 5 ps
-margin, and routes the changed nets again. Each level's figures before and after, as the stage
+(41,116, 25,762 and 71,720 placed instances without fill and taps). The stage
+(``make eco-build-LEVEL``) keeps the clock tree out of the repair, repairs slew, capacitance and
+setup on the extracted wires, pads hold only where it misses its 5 ps margin, and routes the
+changed nets again. Each level's figures before and after, as the stage
 reports them at SS (setup) and FF (hold) with the revision's constraints:
 
 ===== ============= ====================== ===================== ================= ==============
@@ -16,8 +17,8 @@ Run   level         before: setup / hold   pins over 80 ps       after          
 ===== ============= ====================== ===================== ================= ==============
 
 The bank's 72 are 35 added, 19 resized and 18 moved. The scheduler met the new limit as it
-stood, and its 108 are hold buffers; its worst hold endpoint, the payload SRAM's read enable, stays
-at +3.9 ps because the repair could not reach it (``RSZ-0064``). At the top the repair found 1,484
+stood, and its 108 are hold buffers; its worst hold endpoint, the payload SRAM's read enable, ends
+at +4.0 ps because the repair could not mend it (``RSZ-0064``). At the top the repair found 1,484
 slew misses against its 72 ps target and added 1,375 buffers, resized 1,328 cells and moved 458.
 Where they are is drawn in ``doc/images/*_eco_touched.png`` (``make eco-map-LEVEL``): the top's lie
 in the south band, on the long nets from the banks' south pins to the link port, and in the
@@ -49,17 +50,17 @@ partitions rebuilt from commit 251adbe to byte-identical DEFs.
 The top's clock net (072 to 075)
 --------------------------------
 
-Sign-off's slack check passed on every revised top, and its slew check failed at one pin, at
-every corner (here on run 076)::
+Sign-off's slack check passed on every revised top that it read (072, 074 and 076), and its slew
+check failed at one pin, at every corner (here on run 076)::
 
     fail slew/func/SS: 1 pins over; worst clkbuf_7_3_0_clk/A 0.0959 ns (at most 0.08)
 
 The pin ends ``clknet_6_3_0_clk``, which runs 158 um from a BUFx12f at (500.6, 42.1) to the delay
 cell of the next tree level at (658.0, 32.7), on M6 with the tree's double-spacing rule. The flow's
 extraction reads 72.4 ps there, and sign-off's reads the same total (2.15 kohm, 23.6 fF) but keeps
-the 150 um run as one 1.79 kohm resistor with its 11 fF of coupling at the far end. On sign-off's
-own parasitics, half the coupling would give 71.4 ps and a halved resistance 69.8 ps, and a
-BUFx24 at the driver 93.2 ps. Since the tree's buffers may only be resized, three routes of the
+the 150 um run as one resistor of about 1.8 kohm with its 11 fF of coupling at the far end. On
+sign-off's parasitics of run 072, half the coupling would give 71.4 ps and a halved resistance
+69.8 ps, and a BUFx24 at the driver 93.2 ps. Since the tree's buffers may only be resized, three routes of the
 net were tried:
 
 ===== ====================================== ============== =========== =====================
@@ -112,15 +113,14 @@ after both partitions' runs had finished::
 
 Setup +22.1 ps and hold +6.6 ps with the 10 ps hold uncertainty, 317.6 mW with the partitions'
 own power, and 4.39% touched by sign-off's own count (4.41% by ``make eco-touched``). The DRC
-deck ran on 463 of
-the die's 2,312 windows. The mutants and the level check stand as in the base revision, and the
+deck ran on 463 of the die's 2,312 windows. The mutants and the level check stand as in the base revision, and the
 electrical row is the clock pin above.
 
 Own checks
 ----------
 
-``make eco-checks`` on the revised layouts (commit bb16d1d) passed: the touched count passes at every
-level and fails on a moved and on a truncated DEF; clock slew at SS reads 77.9 ps (bank), 66.2 ps
+``make eco-checks`` on the revised layouts (commit bb16d1d) passed. The touched count passes at
+every level and fails on a moved and on a truncated DEF; clock slew at SS reads 77.9 ps (bank), 66.2 ps
 (scheduler) and 74.2 ps (top, at ``channel_clkbuf51664/A``; 64.6 ps at FF on
 ``clkbuf_7_3_0_clk/A``) on the flow's extraction, so this check passes where sign-off does not.
 Hold buffers are 7.8% (bank), 1.8% (scheduler) and 6.3% (top) of the cell area, SLVT cells 11.4%,
