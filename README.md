@@ -57,9 +57,9 @@ change after it (commit b8890bb) answers a sign-off report. The outline is
 
 Layout figures name their run (records in `runs/`, table in `runs/runs.csv`,
 sign-off figures in `runs/signoff.csv`). The clean-clone CI run of commit
-c082d23 (`.ci/run`, empty HOME) passed in 26 minutes with the top's control
-mutants open (12 of 20); its twelve bench runs took 48 s there, sharing the
-machine with the coverage check of the same run.
+0d98acb (`.ci/run`, empty HOME) passed in 23 minutes with the top's control
+mutants open (12 of 20). The twelve bench runs took 48 s in the CI run of
+c082d23, where the coverage check ran beside them.
 
 | target | specification | measured | where | status |
 |---|---|---|---|---|
