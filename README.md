@@ -45,7 +45,8 @@ off; the revised scheduler and top are not.
 | `itree_sched_eco` | 108 of 25,762 (0.42%): 108 hold buffers | whole run on a760200 (run 071): 28 checks pass, mutants open | mutants, as in the base revision |
 | `itree_eco` | 3,161 of 71,720 (4.41%): 1,375 added, 1,328 resized, 458 moved | whole run on bb16d1d (run 076): 27 checks pass, among them frozen, slack, LVS, DRC, IR and goals; SIGNOFF OPEN | slew at one clock pin in sign-off (95.9 ps at SS, a `tool:` row); mutants and levels, as in the base revision |
 
-Where the revision touched each level is drawn in
+The routed revised top of run 076 is in `doc/images/itree_eco_routed.png`
+(`make eco-picture-itree`). Where the revision touched each level is drawn in
 `doc/images/itree_eco_touched.png`, `doc/images/itree_bank_eco_touched.png`
 and `doc/images/itree_sched_eco_touched.png` (`make eco-map-LEVEL`).
 
