@@ -58,7 +58,7 @@ change after it (commit b8890bb) answers a sign-off report. The outline is
 
 Layout figures name their run (records in `runs/`, table in `runs/runs.csv`,
 sign-off figures in `runs/signoff.csv`). The clean-clone CI run of commit
-0d98acb (`.ci/run`, empty HOME) passed in 23 minutes with the top's control
+93d98a9 (`.ci/run`, empty HOME) passed in 24 minutes with the top's control
 mutants open (12 of 20). The twelve bench runs took 48 s in the CI run of
 c082d23, where the coverage check ran beside them.
 
