@@ -7,7 +7,7 @@ module itree_ref;
   logic [47:0] prot_base = 48'd0;
   logic [55:0] counters [logic [29:0]];
   logic [7:0] broken [logic [29:0]];
-  logic [7:0] broken_above [logic [29:0]];    // read only by an upgrade, so only INCs fail
+  logic [7:0] broken_above [logic [29:0]];    // read only by an upgrade while the leaf is cached, so only INCs fail
   bit stale_copy [logic [29:0]];              // leaf nodes whose memory copy is bad while cached
 
   typedef struct {

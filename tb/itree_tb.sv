@@ -2087,6 +2087,17 @@ module itree_tb;
     u_ref.break_above(parent, 8'd1 << word);
   endtask
 
+  // True when no node on the path of the leaf index lies in either place.
+  function automatic bit path_avoids(logic [26:0] index, logic [7:0] first_place, logic [7:0] second_place);
+    logic [7:0] place;
+    for (int level = 0; level < 8; level++) begin
+      place = node_place(node_of({index, 3'd0}, level));
+      if (place == first_place || place == second_place)
+        return 0;
+    end
+    return 1;
+  endfunction
+
   // An upgrade that fails on a bad parent word while INCs of other clean
   // leaves wait for the engine. A first upgrade climbs a whole empty path,
   // and the failing INC and then eighteen others park behind it, so
@@ -2096,12 +2107,29 @@ module itree_tb;
     logic [29:0] leaf;
     logic [29:0] first;
     logic [29:0] others [$];
+    logic [26:0] index;
+    logic [7:0] leaf_place;
+    logic [7:0] parent_place;
     int empty_root;
     bad_parent_word(root, leaf);
-    empty_root = fresh_root();
-    first = leaf_node({empty_root[5:0], 21'(random_range(0, (1 << 21) - 1))});
-    for (int i = 0; i < 18; i++)
-      others.push_back(leaf_node({empty_root[5:0], 21'(random_range(0, (1 << 21) - 1))}));
+    leaf_place = node_place(leaf);
+    parent_place = node_place(parent_of(leaf));
+
+    // The other paths stay out of the sets of the bad leaf and its parent.
+    // A fill there can evict the leaf, whose next fetch then fails on the bad
+    // parent word, or the parent, whose good copy is fetched again.
+    do begin
+      empty_root = fresh_root();
+      index = {empty_root[5:0], 21'(random_range(0, (1 << 21) - 1))};
+    end while (!path_avoids(index, leaf_place, parent_place));
+    first = leaf_node(index);
+    for (int i = 0; i < 18; i++) begin
+      do
+        index = {empty_root[5:0], 21'(random_range(0, (1 << 21) - 1))};
+      while (!path_avoids(index, leaf_place, parent_place));
+      others.push_back(leaf_node(index));
+    end
+
     send(OP_READ, offset_in(first, 0));
     foreach (others[i])
       send(OP_READ, offset_in(others[i], 0));
