@@ -593,6 +593,8 @@ module itree_tb;
 
   // RESETS
   // Resets are asserted and released between clock edges, as the ports are asynchronous.
+  // Call power_on and core_reset at a clk edge. From a ring_clk edge the delay below can
+  // land on a clk edge, where the monitor sees the reset before chk_ready has fallen.
   task automatic power_on(int core_cycles = POR_MIN_CYCLES, bit with_ring = 1, bit with_core = 1);
     #(period_ns * (0.1 + 0.8 * real'(random_range(0, 99)) / 100.0));
     por_n = 1'b0;
@@ -1275,8 +1277,35 @@ module itree_tb;
   endtask
 
   // WALKS
+  // A leaf is drawn again when its path would put a fifth node into one set,
+  // because an eviction there makes a later walk fetch the node a second time.
+  function automatic bit path_fits(logic [29:0] leaves [$], logic [29:0] leaf);
+    bit seen [logic [29:0]];
+    int used [logic [7:0]];
+    logic [29:0] node;
+    foreach (leaves[i])
+      for (int level = 0; level < 8; level++) begin
+        node = node_of({leaves[i][26:0], 3'd0}, level);
+        if (!seen.exists(node)) begin
+          seen[node] = 1;
+          used[node_place(node)] = used.exists(node_place(node)) ? used[node_place(node)] + 1 : 1;
+        end
+      end
+    for (int level = 0; level < 8; level++) begin
+      node = node_of({leaf[26:0], 3'd0}, level);
+      if (!seen.exists(node)) begin
+        seen[node] = 1;
+        used[node_place(node)] = used.exists(node_place(node)) ? used[node_place(node)] + 1 : 1;
+        if (used[node_place(node)] > 4)
+          return 0;
+      end
+    end
+    return 1;
+  endfunction
+
   task automatic test_walks();
     logic [29:0] leaves [$];
+    logic [29:0] leaf;
     logic [29:0] written [$];
     int root;
     longint reads_before;
@@ -1286,8 +1315,11 @@ module itree_tb;
     start_up();
     root = fresh_root();
     disjoint_leaves(root, 8, leaves);
-    for (int i = 0; i < 16; i++)
-      leaves.push_back(leaf_node({root[5:0], 21'(random_range(0, (1 << 21) - 1))}));
+    while (leaves.size() < 24) begin
+      leaf = leaf_node({root[5:0], 21'(random_range(0, (1 << 21) - 1))});
+      if (path_fits(leaves, leaf))
+        leaves.push_back(leaf);
+    end
     prepare_tree(root, leaves, 56'd1000, 56'd1 << 40);
 
     // Every node of these walks is fetched once, on a cache with room to spare.
@@ -2791,6 +2823,7 @@ module itree_tb;
         u_ring.write_register(REG_PROT_BASE_LO, wanted[31:0]);
         begin
           repeat (k) @(posedge ring_clk);
+          @(posedge clk);
           core_reset();
         end
       join
@@ -2812,11 +2845,13 @@ module itree_tb;
     u_ring.write_register(REG_ROOT_VALUE_LO, 32'd1);
     u_ring.write_register(REG_ROOT_VALUE_HI, 32'd0);
     repeat (30) @(posedge ring_clk);
+    @(posedge clk);
     core_reset();
     wait_ready();
     send_line(OP_READ, current + (48'(PROBE_ROOT) << 24));
     wait_idle();
     repeat (30) @(posedge ring_clk);
+    @(posedge clk);
     power_on(POR_MIN_CYCLES, 0, 0);
     wait_ready();
     send_line(OP_READ, 48'(PROBE_ROOT) << 24);
