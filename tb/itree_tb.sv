@@ -1020,6 +1020,9 @@ module itree_tb;
     int count;
     int worst;
     int latency_worst;
+    int pick;
+    int busy_until [4];
+    logic [1:0] op;
     real rate;
     start_up();
 
@@ -1048,8 +1051,19 @@ module itree_tb;
     phase("Sustained hits");
     bank = random_range(0, 3);
     hot = first + 27'(random_range(0, 63));
-    for (int i = 0; i < 512; i++)
-      send(random_op(), offset_in(leaf_node(first + 27'(random_range(0, 63))), random_range(0, 7)), SEGMENT_STREAM);
+    // An INC of the mixed part is drawn again while its bank's check SRAM is
+    // still busy, counting two cycles for an INC and one for a READ. A random
+    // run of INCs to other lines of one bank would otherwise wait for
+    // write-queue credits.
+    busy_until = '{default: 0};
+    for (int i = 0; i < 512; i++) begin
+      do begin
+        op = random_op();
+        pick = random_range(0, 63);
+      end while (op == OP_INC && busy_until[pick % 4] > i);
+      busy_until[pick % 4] = (busy_until[pick % 4] > i ? busy_until[pick % 4] : i) + (op == OP_INC ? 2 : 1);
+      send(op, offset_in(leaf_node(first + 27'(pick)), random_range(0, 7)), SEGMENT_STREAM);
+    end
     for (int j = 0; j < 16; j++)
       for (int s = 0; s < 8; s++)
         send(OP_INC, offset_in(leaf_node(first + 27'(4 * j + bank)), s), SEGMENT_STREAM + 1);
@@ -1831,6 +1845,8 @@ module itree_tb;
     logic [5:0] set;
     int count;
     int worst;
+    longint reads_before;
+    longint writes_before;
     real rate;
     for (int bank = 0; bank < 4; bank++) begin
       set = 6'(random_range(0, 63));
@@ -1849,10 +1865,31 @@ module itree_tb;
       end
       wait_idle();
       gap_percent = 0;
+
+      // Measured leaves present and dirty
+      // Path nodes of the other leaves can share a set with a measured leaf
+      // and evict it. The INCs are repeated until a round passes without a
+      // link read or write.
+      for (int round = 0; round < 8; round++) begin
+        reads_before = u_memory.reads_total;
+        writes_before = u_memory.writes_total;
+        for (int j = 4; j < 16; j++)
+          send(OP_INC, offset_in(leaves[bank][j], random_range(0, 7)));
+        wait_idle();
+        if (u_memory.reads_total == reads_before && u_memory.writes_total == writes_before)
+          break;
+        if (round == 7)
+          bench_error($sformatf("leaves of bank %0d still miss after eight rounds of INCs", bank));
+      end
+
+      reads_before = u_memory.reads_total;
+      writes_before = u_memory.writes_total;
       for (int slot = 0; slot < 8; slot++)
         for (int j = 4; j < 16; j++)
           send(OP_INC, offset_in(leaves[bank][j], slot), SEGMENT_BANK_DISTINCT + bank);
       wait_idle(100);
+      if (u_memory.reads_total != reads_before || u_memory.writes_total != writes_before)
+        bench_error($sformatf("INCs to distinct dirty nodes of bank %0d used the link", bank));
       rate = segment_rate(SEGMENT_BANK_DISTINCT + bank, 8, count, worst);
       if (rate < 0.5)
         bench_error($sformatf("INCs to distinct nodes of bank %0d run at %0.4f, below one per two cycles", bank, rate));
