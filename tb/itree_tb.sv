@@ -863,9 +863,11 @@ module itree_tb;
 
   // READs of leaves that share the bank and set of the node but sit on other
   // paths, under roots with a zero counter, so the node is evicted.
-  task automatic evict(logic [29:0] node, int avoid_root, int count = 12);
+  // With keep set, no node on an evicting path lies in that bank and set.
+  task automatic evict(logic [29:0] node, int avoid_root, int count = 12, int keep = -1);
     logic [26:0] index;
     int level;
+    bit crosses;
     level = node_level(node);
     for (int i = 0; i < count; i++) begin
       forever begin
@@ -873,6 +875,13 @@ module itree_tb;
         if (int'(index >> 21) == avoid_root)
           continue;
         if (level == 0 ? index == node[26:0] : (index >> (3 * level)) == node[26:0])
+          continue;
+        crosses = 0;
+        if (keep >= 0)
+          for (int up = 0; up < 8; up++)
+            if (int'(node_place(node_of({index, 3'd0}, up))) == keep)
+              crosses = 1;
+        if (crosses)
           continue;
         break;
       end
@@ -2055,10 +2064,17 @@ module itree_tb;
   // ERRORS
   // Installs the ancestors above a level-1 node through its cousin, so that
   // the node's own fill is the next one in its bank.
-  task automatic prewarm_above(logic [29:0] node);
+  // With keep set, the cousin and its leaf stay out of that bank and set.
+  task automatic prewarm_above(logic [29:0] node, int keep = -1);
     logic [26:0] cousin;
-    cousin = node[26:0] ^ 27'd1;
-    send(OP_READ, offset_in(leaf_node({cousin[23:0], 3'd0}), 0));
+    logic [29:0] below;
+    for (int k = 1; k < 8; k++) begin
+      cousin = node[26:0] ^ 27'(k);
+      below = leaf_node({cousin[23:0], 3'd0});
+      if (keep < 0 || (int'(node_place({node[29:27], cousin})) != keep && int'(node_place(below)) != keep))
+        break;
+    end
+    send(OP_READ, offset_in(below, 0));
     wait_idle(40);
   endtask
 
@@ -2148,8 +2164,9 @@ module itree_tb;
     end while (node_place(parent) == node_place(leaf) || word[1:0] == parent[1:0]);
     send(OP_READ, offset_in(leaf, 0));
     wait_idle(40);
-    evict(parent, root, 12);
-    prewarm_above(parent);
+    // The leaf must stay cached, so that only an upgrade reads the bad word.
+    evict(parent, root, 12, int'(node_place(leaf)));
+    prewarm_above(parent, int'(node_place(leaf)));
     inject_ecc(int'(parent[1:0]), word, 1);
     send(OP_READ, offset_in(leaf_node(index ^ 27'd1), 2));
     wait_idle(40);
