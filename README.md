@@ -19,19 +19,21 @@ band and in the 80 um south band. The routed partitions are in
 `doc/images/itree_sched_routed.png` (run 033). Sign-off excerpts are in the
 run records: `runs/048-bank-line-release.rst`, `runs/057-sched-signoff-bench.rst`,
 `runs/049-top-signoff-fixes.rst`, `runs/059-top-mesh-and-eco.rst` and
-`runs/066-signoff-runs.rst` (runs 066 to 069), and for the ECO revision
-`runs/070-eco-revision.rst` (runs 070 to 076).
+`runs/066-signoff-runs.rst` (runs 066 to 069), for the ECO revision
+`runs/070-eco-revision.rst` (runs 070 to 076), and for both revisions on the
+bench of commit 50ba812 `runs/078-signoff-seed-bench.rst` (runs 078 to 083).
+The bench's runs over other seeds are in `runs/077-bench-seeds.rst`.
 
 ## Status
 
 The bank partition is signed off: its whole run of the sign-off command on
-commit a3f3e46 (run 066) gives SIGNOFF PASS. The scheduler and the top are
-not signed off.
+commit ac49c0d (run 078) gives SIGNOFF PASS, as run 066 on a3f3e46 did. The
+scheduler and the top are not signed off.
 
 | level | layout | sign-off command | open |
 |---|---|---|---|
-| `itree_bank` | routed, GDS (128.52 x 194.94 um, run 048) | whole run on a3f3e46 (run 066): SIGNOFF PASS, 27 checks | none |
-| `itree_sched` | routed, GDS (162.702 x 48.6 um, layout of commit 64afa3b) | whole run on 748bdba (run 068): 26 checks pass, mutants open | mutants 24 of 30 (bar 26), control 13 of 20 (bar 14) |
+| `itree_bank` | routed, GDS (128.52 x 194.94 um, run 048) | whole run on ac49c0d (run 078): SIGNOFF PASS, 27 checks | none |
+| `itree_sched` | routed, GDS (162.702 x 48.6 um, layout of commit 64afa3b) | whole run on ac49c0d (run 079): 26 checks pass, mutants open | mutants 23 of 30 (bar 26), control 13 of 20 (bar 14) |
 | `itree` | routed, GDS (673.92 x 336.96 um, run 065 with its routed ECO) | whole run on c846d68 (run 067): 27 checks pass, among them slack, electrical, LVS, DRC, IR, routing, coverage and gatesim; power, IR and levels again once the partitions' runs had finished (run 069) | mutants 12 of 20 in control logic (bar 14); levels, since the scheduler's run is open |
 
 The ECO revision for the next stepping (hold uncertainty 10 ps, transition
@@ -41,8 +43,8 @@ off; the revised scheduler and top are not.
 
 | level | touched instances | sign-off command | open |
 |---|---|---|---|
-| `itree_bank_eco` | 72 of 41,116 (0.18%): 35 added, 19 resized, 18 moved | whole run on a760200 (run 070): SIGNOFF PASS, 29 checks | none |
-| `itree_sched_eco` | 108 of 25,762 (0.42%): 108 hold buffers | whole run on a760200 (run 071): 28 checks pass, mutants open | mutants, as in the base revision |
+| `itree_bank_eco` | 72 of 41,116 (0.18%): 35 added, 19 resized, 18 moved | whole run on ac49c0d (run 080): SIGNOFF PASS, 29 checks | none |
+| `itree_sched_eco` | 108 of 25,762 (0.42%): 108 hold buffers | whole run on ac49c0d (run 081): 28 checks pass, mutants open | mutants, as in the base revision |
 | `itree_eco` | 3,161 of 71,720 (4.41%): 1,375 added, 1,328 resized, 458 moved | whole run on bb16d1d (run 076): 27 checks pass, among them frozen, slack, LVS, DRC, IR and goals; SIGNOFF OPEN | slew at one clock pin in sign-off (95.9 ps at SS, a `tool:` row); mutants and levels, as in the base revision |
 
 The routed revised top of run 076 is in `doc/images/itree_eco_routed.png`
@@ -58,9 +60,10 @@ change after it (commit b8890bb) answers a sign-off report. The outline is
 
 Layout figures name their run (records in `runs/`, table in `runs/runs.csv`,
 sign-off figures in `runs/signoff.csv`). The clean-clone CI run of commit
-93d98a9 (`.ci/run`, empty HOME) passed in 24 minutes with the top's control
-mutants open (12 of 20). The twelve bench runs took 48 s in the CI run of
-c082d23, where the coverage check ran beside them.
+f8abb30 (`.ci/run`, empty HOME, six threads beside two sign-off runs) passed
+in 26 minutes with the top's control mutants open (12 of 20); the twelve
+bench runs took 41 s there. Every bench run passes at seeds 1 to 200 as well
+as at its own seed (run 077).
 
 | target | specification | measured | where | status |
 |---|---|---|---|---|
@@ -89,7 +92,7 @@ c082d23, where the coverage check ran beside them.
 | Mutants | 26 of 30 and 14 of 20 | top 26/30 and 12/20; bank 27/30 and 18/20; scheduler 24/30 and 13/20 | sign-off `mutants`, runs 067, 066, 068 | open at the top and the scheduler |
 | Scan | ten `clk` chains and one `ring_clk` chain within 10% | the routed top's 11 chains (4,348 to 4,351 flops through the partitions, and 345) shift through in simulation | `make scan-itree` and layout check on run 065 | met |
 | Flat timing across the hierarchy | setup at SS and hold at FF in both modes | func +21.6 / +11.8 ps, shift +467.3 / +11.8 ps on the routed top of run 065 with the routed partitions | `make flat-timing` | met |
-| Bench run time | twelve runs within 40 s | 38.4 s on 748bdba with a sign-off run sharing the machine; 48 s in the CI run of c082d23 beside the coverage check | sign-off `bench` | open in CI |
+| Bench run time | twelve runs within 40 s | 35.2 s alone (run 077); 36.9 to 40.7 s in sign-off runs 078 to 081, four sharing the machine; 41 s in the CI run of f8abb30 | sign-off `bench` | open in CI |
 | ECO revision: flat timing | setup at SS and hold at FF in both modes | func +21.5 / +6.8 ps, shift +467.6 / +6.8 ps on the revised top of run 076 with the revised partitions | `make eco-checks` | met |
 | Reset state | no unknown control output after reset | passes on the RTL and on the synthesized netlists | `make reset-x reset-x-netlist` | met |
 
@@ -111,10 +114,13 @@ The rows of `signoff/pending` give each miss with its figure.
   top's mutant rows, and the top's level check, stand there as in the base
   revision.
 
-- Mutants at the scheduler: the bench catches 24 of 30 (bar 26) and 13 of
-  20 in control logic (bar 14). Of the survivors two change no port that
-  the bench found, two only add latency, for which the specification gives
-  no bound, and two need an eviction between two back-to-back replays. The
+- Mutants at the scheduler: the bench catches 23 of 30 (bar 26) and 13 of
+  20 in control logic (bar 14) in run 079. Run 068 caught 24; the bench's
+  seed fixes (run 077) changed the races run's stimulus, and mutant 3, an
+  age bit that deadlocks entries 0 and 28 when they share a leaf, is no
+  longer caught. Of the other survivors two change no port that the bench
+  found, two only add latency, for which the specification gives no bound,
+  and two need an eviction between two back-to-back replays. The
   top catches 26 of its 30 but 12 of 20 in control logic; its control
   survivors sit in the same pending-table entry logic, and one in the bank's
   upgrade-wait flag.
@@ -128,9 +134,13 @@ The rows of `signoff/pending` give each miss with its figure.
   without a port buffer after repair, and was taken out again.
 - The scheduler's line coverage (90.3%) rests on timing windows that the
   bench reaches three to six times; a change of bench or RTL can drop it.
-- The twelve bench runs take 38.4 s with a sign-off run sharing the machine,
-  close to the 40 s they may take, and 48 s in the CI run of c082d23, where
-  the coverage check ran beside them.
+- The twelve bench runs take 35.2 s alone and 41 s in the CI run of
+  f8abb30, where sign-off runs shared the machine, against the 40 s they may
+  take.
+- In the scan of run 077, some write-queue credit stalls of the mixed hit
+  stream came with one or two idle cycles of the bank's check SRAM. Whether
+  a bank drains a burst of increments as fast as a one-port bank can was not
+  traced.
 - What the sign-off figures rest on: the DRC deck ran on a sample of each
   die's 10 um windows (463 of 2,312 at the top in run 067, 52 of 260 in the
   bank in run 066, 36 of 85 in the scheduler in run 068); timing through the
