@@ -294,6 +294,16 @@ distinct nodes of one bank). Returned every other cycle, they keep the reads
 apart, each drain falls between two reads and the stream runs at one grant
 per two cycles.
 
+A credit comes back to the router nine cycles after its INC issued at the
+earliest: the check SRAM is read in B1 three cycles after issue, the new word
+can drain three cycles later, the entry retires in the next cycle, and
+``wq_credit`` and the router's count take two more. Four credits and the spare
+therefore carry about five INCs to new lines of one bank in any ten cycles,
+just over one grant per two cycles. A denser burst waits at the router for a
+credit while the check SRAM may be idle, because the words in flight are not
+yet written. In a random mix of hits over all banks with half of them INCs,
+such bursts cost 3.3 grant cycles per 1,000 checks (run 077).
+
 SEC-DED uses eight check bits per 64-bit word. A single-bit error is
 corrected on read, and the corrected word is stored by the next write of the
 line. A double error sets ``rsp_error`` and the operation writes nothing.

@@ -57,8 +57,15 @@ take 35.2 s one after another on an idle machine in the same two-state build.
 What this leaves open:
 
 - In 38 of the 79 stall episodes of the ``workload`` scan, the stalled bank's check SRAM had one
-  or two idle cycles while queue entries were held. Whether the bank drains a burst as fast as a
-  one-port bank can was not traced.
+  or two idle cycles while queue entries were held. A trace of the same scan on the bench of
+  commit 1f58e2b, with the old mixed stream restored in a scratch copy (169 stall cycles in 81
+  episodes, 3.30 per 1,000 mixed checks), found no idle cycle with a word that could drain: 36
+  of the 47 idle cycles held entries whose INC was still in B2 or B3, 7 held entries already
+  retiring, 3 both and 1 a covered entry. The stalls come from the credit loop, in which a
+  credit returns nine cycles after its INC at the earliest, so four credits and the spare carry
+  just over one INC per two cycles. ``doc/plan.rst`` now states the loop. A cycle model of the
+  queue, not the RTL, put the loss at 1.95 per 1,000 with a return path one cycle shorter and
+  0.80 with a sixth entry; neither was tried in RTL.
 - The changed ``races`` stimulus no longer catches the scheduler's mutant 3 (an age bit of
   entries 0 and 28 stuck, which deadlocks the two when they share a leaf). The old run caught it
   by chance in the table-pairs phase. A directed test that parks the table around a spacer and

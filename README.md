@@ -137,10 +137,12 @@ The rows of `signoff/pending` give each miss with its figure.
 - The twelve bench runs take 35.2 s alone and 41 s in the CI run of
   f8abb30, where sign-off runs shared the machine, against the 40 s they may
   take.
-- In the scan of run 077, some write-queue credit stalls of the mixed hit
-  stream came with one or two idle cycles of the bank's check SRAM. Whether
-  a bank drains a burst of increments as fast as a one-port bank can was not
-  traced.
+- A burst of more than about five INCs to new lines of one bank in ten
+  cycles waits at the router for write-queue credits, since a credit comes
+  back nine cycles after its INC at the earliest (`doc/plan.rst`, bank
+  pipeline). In a random mix of hits over all banks with half of them INCs
+  this cost 3.3 grant cycles per 1,000 checks (run 077); the workload's
+  mixed stream now keeps each bank within the stated bound.
 - What the sign-off figures rest on: the DRC deck ran on a sample of each
   die's 10 um windows (463 of 2,312 at the top in run 067, 52 of 260 in the
   bank in run 066, 36 of 85 in the scheduler in run 068); timing through the
