@@ -71,3 +71,11 @@ run,id,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 074,top-eco-clock-spacing-0.096,itree,eco,9.0,0.0,6.8,,0,,
 075,top-eco-clock-wide-0.16,itree,eco,-17.2,,6.7,,0,,
 076,top-eco,itree,eco,9.7,0.0,6.8,,0,11434.0,73089
+077,bench-seeds,itree,bench,,,,,,,
+078,bank-signoff-seed-bench,itree_bank,signoff,10.3,0.0,11.7,,0,6132.9,41103
+079,sched-signoff-seed-bench,itree_sched,signoff,16.4,0.0,10.9,,0,3367.0,25761
+080,bank-eco-signoff-seed-bench,itree_bank,signoff,10.3,0.0,6.7,,0,6134.3,41138
+081,sched-eco-signoff-seed-bench,itree_sched,signoff,14.2,0.0,7.0,,0,3373.3,25869
+082,top-signoff-out-of-memory,itree,signoff,,,,,,,
+083,top-eco-signoff-seed-bench,itree,signoff,22.1,0.0,6.6,,0,11434.0,73089
+084,top-bench-checks,itree,signoff,,,,,,,

@@ -15,23 +15,6 @@ itree,setup_slack_ns,0.023336
 itree,synth_cells,23647
 itree,timed_endpoints,42372
 itree,wire_length_um,1.69798e+06
-itree_eco,bench_hit_grant_rate,1
-itree_eco,bench_hit_latency_cycles,8
-itree_eco,bench_one_set_inc_rate,0.502
-itree_eco,cell_area_um2,11434
-itree_eco,core_area_um2,224905
-itree_eco,die_area_um2,227084
-itree_eco,excepted_endpoints,892
-itree_eco,exceptions,18
-itree_eco,hold_slack_ns,0.006594
-itree_eco,max_delays_ns,1.1765
-itree_eco,period_ns,1.1765
-itree_eco,power_mw,317.621
-itree_eco,setup_slack_ns,0.022082
-itree_eco,synth_cells,23647
-itree_eco,timed_endpoints,42372
-itree_eco,touched_cells_pct,4.39327
-itree_eco,wire_length_um,1.69926e+06
 itree_bank,bench_hit_grant_rate,1
 itree_bank,bench_hit_latency_cycles,8
 itree_bank,bench_one_set_inc_rate,0.502
@@ -42,7 +25,7 @@ itree_bank,excepted_endpoints,0
 itree_bank,exceptions,2
 itree_bank,hold_slack_ns,0.011695
 itree_bank,period_ns,1.1765
-itree_bank,power_mw,74.1138
+itree_bank,power_mw,74.1007
 itree_bank,setup_slack_ns,0.010257
 itree_bank,synth_cells,25889
 itree_bank,timed_endpoints,35022
@@ -57,12 +40,29 @@ itree_bank_eco,excepted_endpoints,0
 itree_bank_eco,exceptions,2
 itree_bank_eco,hold_slack_ns,0.006695
 itree_bank_eco,period_ns,1.1765
-itree_bank_eco,power_mw,74.114
+itree_bank_eco,power_mw,74.1009
 itree_bank_eco,setup_slack_ns,0.010272
 itree_bank_eco,synth_cells,25889
 itree_bank_eco,timed_endpoints,35022
 itree_bank_eco,touched_cells_pct,0.175021
 itree_bank_eco,wire_length_um,305226
+itree_eco,bench_hit_grant_rate,1
+itree_eco,bench_hit_latency_cycles,8
+itree_eco,bench_one_set_inc_rate,0.502
+itree_eco,cell_area_um2,11434
+itree_eco,core_area_um2,224905
+itree_eco,die_area_um2,227084
+itree_eco,excepted_endpoints,892
+itree_eco,exceptions,18
+itree_eco,hold_slack_ns,0.006594
+itree_eco,max_delays_ns,1.1765
+itree_eco,period_ns,1.1765
+itree_eco,power_mw,317.612
+itree_eco,setup_slack_ns,0.022082
+itree_eco,synth_cells,23647
+itree_eco,timed_endpoints,42372
+itree_eco,touched_cells_pct,4.39327
+itree_eco,wire_length_um,1.69926e+06
 itree_sched,bench_hit_grant_rate,1
 itree_sched,bench_hit_latency_cycles,8
 itree_sched,bench_one_set_inc_rate,0.502
@@ -73,7 +73,7 @@ itree_sched,excepted_endpoints,0
 itree_sched,exceptions,2
 itree_sched,hold_slack_ns,0.010892
 itree_sched,period_ns,1.1765
-itree_sched,power_mw,9.91412
+itree_sched,power_mw,9.93039
 itree_sched,setup_slack_ns,0.016397
 itree_sched,synth_cells,20259
 itree_sched,timed_endpoints,14070
@@ -88,7 +88,7 @@ itree_sched_eco,excepted_endpoints,0
 itree_sched_eco,exceptions,2
 itree_sched_eco,hold_slack_ns,0.006968
 itree_sched_eco,period_ns,1.1765
-itree_sched_eco,power_mw,9.9153
+itree_sched_eco,power_mw,9.93163
 itree_sched_eco,setup_slack_ns,0.014169
 itree_sched_eco,synth_cells,20259
 itree_sched_eco,timed_endpoints,14070

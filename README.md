@@ -34,7 +34,7 @@ scheduler and the top are not signed off.
 |---|---|---|---|
 | `itree_bank` | routed, GDS (128.52 x 194.94 um, run 048) | whole run on ac49c0d (run 078): SIGNOFF PASS, 27 checks | none |
 | `itree_sched` | routed, GDS (162.702 x 48.6 um, layout of commit 64afa3b) | whole run on ac49c0d (run 079): 26 checks pass, mutants open | mutants 23 of 30 (bar 26), control 13 of 20 (bar 14) |
-| `itree` | routed, GDS (673.92 x 336.96 um, run 065 with its routed ECO) | whole run on c846d68 (run 067): 27 checks pass, among them slack, electrical, LVS, DRC, IR, routing, coverage and gatesim; power, IR and levels again once the partitions' runs had finished (run 069) | mutants 12 of 20 in control logic (bar 14); levels, since the scheduler's run is open |
+| `itree` | routed, GDS (673.92 x 336.96 um, run 065 with its routed ECO) | whole run on c846d68 (run 067): 27 checks pass, among them slack, electrical, LVS, DRC, IR, routing, coverage and gatesim; power, IR and levels again once the partitions' runs had finished (run 069); the checks that the bench drives again on ac49c0d (run 084: bench, gatesim, coverage, power and IR pass) | mutants 12 of 20 in control logic (bar 14); levels, since the scheduler's run is open |
 
 The ECO revision for the next stepping (hold uncertainty 10 ps, transition
 limit 80 ps) is built from each level's routed base database by a scripted
@@ -45,7 +45,7 @@ off; the revised scheduler and top are not.
 |---|---|---|---|
 | `itree_bank_eco` | 72 of 41,116 (0.18%): 35 added, 19 resized, 18 moved | whole run on ac49c0d (run 080): SIGNOFF PASS, 29 checks | none |
 | `itree_sched_eco` | 108 of 25,762 (0.42%): 108 hold buffers | whole run on ac49c0d (run 081): 28 checks pass, mutants open | mutants, as in the base revision |
-| `itree_eco` | 3,161 of 71,720 (4.41%): 1,375 added, 1,328 resized, 458 moved | whole run on bb16d1d (run 076): 27 checks pass, among them frozen, slack, LVS, DRC, IR and goals; SIGNOFF OPEN | slew at one clock pin in sign-off (95.9 ps at SS, a `tool:` row); mutants and levels, as in the base revision |
+| `itree_eco` | 3,161 of 71,720 (4.41%): 1,375 added, 1,328 resized, 458 moved | whole run on ac49c0d (run 083): 27 checks pass, among them frozen, slack, LVS, DRC, IR and goals; SIGNOFF OPEN | slew at one clock pin in sign-off (95.9 ps at SS, a `tool:` row); mutants and levels, as in the base revision |
 
 The routed revised top of run 076 is in `doc/images/itree_eco_routed.png`
 (`make eco-picture-itree`). Where the revision touched each level is drawn in
@@ -67,11 +67,11 @@ as at its own seed (run 077).
 
 | target | specification | measured | where | status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 850 MHz (1176.5 ps) | bank +10.3 / +11.7 ps, scheduler +16.4 / +10.9 ps, top +23.3 / +11.6 ps (setup / hold at sign-off) | runs 066, 068, 067 | met |
+| Core clock at SS, 0.63 V, 100 C | 850 MHz (1176.5 ps) | bank +10.3 / +11.7 ps, scheduler +16.4 / +10.9 ps, top +23.3 / +11.6 ps (setup / hold at sign-off) | runs 078, 079, 067 | met |
 | Placed timing within 5% of the period | WNS no worse than -59 ps | bank +24.0 ps, scheduler +19.4 ps, top -140.4 ps (closed by the clock tree's repair) | runs 048, 032, 065 | top open |
 | Setup / hold uncertainty | 35 / 5 ps | in every SDC | `constraints/` | set |
 | ECO revision: hold uncertainty | 10 ps | in every SDC of the revision; sign-off hold +6.7 ps (bank), +7.0 ps (scheduler), +6.6 ps (top) | `constraints/eco/`, runs 070, 071, 076 | met |
-| ECO revision: setup | at least 0 ps | +10.3 ps (bank), +14.2 ps (scheduler), +22.1 ps (top) at sign-off | runs 070, 071, 076 | met |
+| ECO revision: setup | at least 0 ps | +10.3 ps (bank), +14.2 ps (scheduler), +22.1 ps (top) at sign-off | runs 080, 081, 083 | met |
 | ECO revision: maximum transition | 80 ps | passes sign-off at the bank and scheduler; at the top one clock pin reads 95.9 ps at SS (`clkbuf_7_3_0_clk/A`) in sign-off and every other pin passes; the own clock-slew check, which stands in there, reads at most 74.2 ps | sign-off `electrical`, `make eco-checks`, runs 070, 071, 076 | open at the top (tool) |
 | ECO revision: touched instances | at most 5% of a level's | bank 0.18%, scheduler 0.42%, top 4.41% (`make eco-touched`); 0.18%, 0.42% and 4.39% by sign-off's own count | `make eco-touched`, sign-off `goals`, runs 070, 071, 076 | met |
 | ECO revision: frozen tree, macros, outline, pins | unchanged from the base | sign-off `frozen` passes at every level | runs 070, 071, 076 | met |
@@ -85,11 +85,11 @@ as at its own seed (run 077).
 | Top outline | 2:1, long edge south | 673.92 x 336.96 um | run 065 | met |
 | Routing layers | partitions to M6, top to M7 | every signal net at or below M6 in the partitions and M7 at the top; M8 and M9 carry only supply | layout check | met |
 | Maximum transition | 100 ps | passes sign-off's slew check at every level; clock pins at most 77.9 ps (bank), 66.2 ps (scheduler) and 74.2 ps (top) at SS | sign-off, `make clock-slew-LEVEL` on runs 048, 033, 065 | met |
-| Static IR drop | 1% per partition, 2% top | bank 0.77%, scheduler 0.66%, top 1.68% (VDD and VSS, 317.6 mW with the partitions' own power) | sign-off `ir`, runs 066, 068, 069 | met |
+| Static IR drop | 1% per partition, 2% top | bank 0.77%, scheduler 0.66%, top 1.68% (VDD and VSS, 317.6 mW with the partitions' own power) | sign-off `ir`, runs 078, 079, 084 | met |
 | SLVT share | at most 28% of cells | bank 11.4%, scheduler 17.3%, top 9.6% | layout check on runs 048, 033, 065 | met |
 | Hold buffers | at most 10% of cell area | bank 7.8%, scheduler 1.6%, top 6.3% | layout check on runs 048, 033, 065 | met |
-| Coverage | 90% of lines and branches | top's modules 96.5% / 97.5%; bank 99.6% / 99.2%; scheduler 90.3% / 94.3% | sign-off `coverage`, runs 066, 068, 067 | met |
-| Mutants | 26 of 30 and 14 of 20 | top 26/30 and 12/20; bank 27/30 and 18/20; scheduler 24/30 and 13/20 | sign-off `mutants`, runs 067, 066, 068 | open at the top and the scheduler |
+| Coverage | 90% of lines and branches | top's modules 96.5% / 97.5%; bank 99.6% / 99.2%; scheduler 90.3% / 94.3% | sign-off `coverage`, runs 084, 078, 079 | met |
+| Mutants | 26 of 30 and 14 of 20 | top 26/30 and 12/20; bank 27/30 and 18/20; scheduler 23/30 and 13/20 | sign-off `mutants`, runs 084, 078, 079 | open at the top and the scheduler |
 | Scan | ten `clk` chains and one `ring_clk` chain within 10% | the routed top's 11 chains (4,348 to 4,351 flops through the partitions, and 345) shift through in simulation | `make scan-itree` and layout check on run 065 | met |
 | Flat timing across the hierarchy | setup at SS and hold at FF in both modes | func +21.6 / +11.8 ps, shift +467.3 / +11.8 ps on the routed top of run 065 with the routed partitions | `make flat-timing` | met |
 | Bench run time | twelve runs within 40 s | 35.2 s alone (run 077); 36.9 to 40.7 s in sign-off runs 078 to 081, four sharing the machine; 41 s in the CI run of f8abb30 | sign-off `bench` | open in CI |
