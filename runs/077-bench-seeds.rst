@@ -38,7 +38,7 @@ Each failure was traced to the bench, and none to the RTL.
   ``chk_ready``. Those resets now start from the next ``clk`` edge.
 
 =============== ============================== ===============================
-run             failing seeds of 1 to 100,      failing seeds of 1 to 200,
+run             failing seeds of 1 to 100,      failing seeds of 1 to 300,
                 commit 7cf81a5                  commit 50ba812
 =============== ============================== ===============================
 workload        50                              0
@@ -48,6 +48,8 @@ errors          2 (and seed 167 of 101 to 200)  0
 ring_transfer   1                               0
 the other seven 0                               0
 =============== ============================== ===============================
+
+Seeds 201 to 300 were run later on the same bench, so the right-hand column covers 3,600 runs.
 
 The two throughput checks were seen to fail on a bad input: with the router's write-queue
 credits cut from four to two in a scratch copy of the RTL, ``races`` read 0.2750 in every bank

@@ -62,7 +62,7 @@ Layout figures name their run (records in `runs/`, table in `runs/runs.csv`,
 sign-off figures in `runs/signoff.csv`). The clean-clone CI run of commit
 f8abb30 (`.ci/run`, empty HOME, six threads beside two sign-off runs) passed
 in 26 minutes with the top's control mutants open (12 of 20); the twelve
-bench runs took 41 s there. Every bench run passes at seeds 1 to 200 as well
+bench runs took 41 s there. Every bench run passes at seeds 1 to 300 as well
 as at its own seed (run 077).
 
 | target | specification | measured | where | status |
