@@ -44,7 +44,7 @@ run             failing seeds of 1 to 100,      failing seeds of 1 to 300,
 workload        50                              0
 walks           1                               0
 races           62                              0
-errors          2 (and seed 167 of 101 to 200)  0
+errors          2 (167 on 5e40e90)              0
 ring_transfer   1                               0
 the other seven 0                               0
 =============== ============================== ===============================
