@@ -38,7 +38,7 @@ same, and so does the coverage. The bench's run time is the sign-off command's o
 four runs shared the machine. The scheduler loses mutant 3, which run 068 caught in the races
 run's table-pairs phase (a watchdog hang); run 077 gives the cause.
 
-Tops (082 to 084)
+Tops (082 to 085)
 -----------------
 
 The top's whole run (082) and the revised top's (083) started side by side. Thirteen minutes in,
@@ -75,3 +75,20 @@ The base top's checks that the bench drives then ran on the same commit in a run
 Coverage (96.5% and 97.5%) equals run 067's, and power (317.6 mW with the partitions' own runs)
 and drop (1.68%) equal run 069's. Run 084 leaves out the layout, timing and deck checks, whose inputs have not
 changed since run 067.
+
+Once run 083 had finished, the base top's whole run went again (085, ten cores, about 1 h
+35 min)::
+
+    PASS  electrical   13 of 13 items passed, 561 s
+    PASS  slack        42 of 42 items passed, 564 s
+    OPEN  mutants      1 of 2 items passed, 1540 s
+            fail control: 60 % (at least 70), 12 of 20 caught (0 others proved equivalent)
+    PASS  lvs          7 of 7 items passed, 2149 s
+    PASS  ir           2 of 2 items passed, 2175 s
+    PASS  drc          3 of 3 items passed, 5498 s
+    OPEN  levels       1 of 2 items passed, 0 s
+            fail itree_sched: build/signoff/itree_sched/report.json says OPEN
+    SIGNOFF OPEN itree (not signed off): 27 passed; open: mutants, levels
+
+Setup +23.3 ps and hold +11.6 ps, as in run 067, with 317.6 mW and a drop of 1.68%, now
+recorded in ``runs/signoff.csv`` in place of run 067's figures.

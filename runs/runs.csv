@@ -79,3 +79,4 @@ run,id,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 082,top-signoff-out-of-memory,itree,signoff,,,,,,,
 083,top-eco-signoff-seed-bench,itree,signoff,22.1,0.0,6.6,,0,11434.0,73089
 084,top-bench-checks,itree,signoff,,,,,,,
+085,top-signoff-seed-bench,itree,signoff,23.3,0.0,11.6,,0,11402.8,71714

@@ -10,7 +10,7 @@ itree,exceptions,18
 itree,hold_slack_ns,0.011594
 itree,max_delays_ns,1.1765
 itree,period_ns,1.1765
-itree,power_mw,21.1551
+itree,power_mw,317.601
 itree,setup_slack_ns,0.023336
 itree,synth_cells,23647
 itree,timed_endpoints,42372

@@ -21,7 +21,7 @@ run records: `runs/048-bank-line-release.rst`, `runs/057-sched-signoff-bench.rst
 `runs/049-top-signoff-fixes.rst`, `runs/059-top-mesh-and-eco.rst` and
 `runs/066-signoff-runs.rst` (runs 066 to 069), for the ECO revision
 `runs/070-eco-revision.rst` (runs 070 to 076), and for both revisions on the
-bench of commit 50ba812 `runs/078-signoff-seed-bench.rst` (runs 078 to 083).
+bench of commit 50ba812 `runs/078-signoff-seed-bench.rst` (runs 078 to 085).
 The bench's runs over other seeds are in `runs/077-bench-seeds.rst`.
 
 ## Status
@@ -34,7 +34,7 @@ scheduler and the top are not signed off.
 |---|---|---|---|
 | `itree_bank` | routed, GDS (128.52 x 194.94 um, run 048) | whole run on ac49c0d (run 078): SIGNOFF PASS, 27 checks | none |
 | `itree_sched` | routed, GDS (162.702 x 48.6 um, layout of commit 64afa3b) | whole run on ac49c0d (run 079): 26 checks pass, mutants open | mutants 23 of 30 (bar 26), control 13 of 20 (bar 14) |
-| `itree` | routed, GDS (673.92 x 336.96 um, run 065 with its routed ECO) | whole run on c846d68 (run 067): 27 checks pass, among them slack, electrical, LVS, DRC, IR, routing, coverage and gatesim; power, IR and levels again once the partitions' runs had finished (run 069); the checks that the bench drives again on ac49c0d (run 084: bench, gatesim, coverage, power and IR pass) | mutants 12 of 20 in control logic (bar 14); levels, since the scheduler's run is open |
+| `itree` | routed, GDS (673.92 x 336.96 um, run 065 with its routed ECO) | whole run on ac49c0d (run 085): 27 checks pass, among them slack, electrical, LVS, DRC, IR, power, routing, coverage and gatesim | mutants 12 of 20 in control logic (bar 14); levels, since the scheduler's run is open |
 
 The ECO revision for the next stepping (hold uncertainty 10 ps, transition
 limit 80 ps) is built from each level's routed base database by a scripted
@@ -67,7 +67,7 @@ as at its own seed (run 077).
 
 | target | specification | measured | where | status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 850 MHz (1176.5 ps) | bank +10.3 / +11.7 ps, scheduler +16.4 / +10.9 ps, top +23.3 / +11.6 ps (setup / hold at sign-off) | runs 078, 079, 067 | met |
+| Core clock at SS, 0.63 V, 100 C | 850 MHz (1176.5 ps) | bank +10.3 / +11.7 ps, scheduler +16.4 / +10.9 ps, top +23.3 / +11.6 ps (setup / hold at sign-off) | runs 078, 079, 085 | met |
 | Placed timing within 5% of the period | WNS no worse than -59 ps | bank +24.0 ps, scheduler +19.4 ps, top -140.4 ps (closed by the clock tree's repair) | runs 048, 032, 065 | top open |
 | Setup / hold uncertainty | 35 / 5 ps | in every SDC | `constraints/` | set |
 | ECO revision: hold uncertainty | 10 ps | in every SDC of the revision; sign-off hold +6.7 ps (bank), +7.0 ps (scheduler), +6.6 ps (top) | `constraints/eco/`, runs 070, 071, 076 | met |
@@ -85,11 +85,11 @@ as at its own seed (run 077).
 | Top outline | 2:1, long edge south | 673.92 x 336.96 um | run 065 | met |
 | Routing layers | partitions to M6, top to M7 | every signal net at or below M6 in the partitions and M7 at the top; M8 and M9 carry only supply | layout check | met |
 | Maximum transition | 100 ps | passes sign-off's slew check at every level; clock pins at most 77.9 ps (bank), 66.2 ps (scheduler) and 74.2 ps (top) at SS | sign-off, `make clock-slew-LEVEL` on runs 048, 033, 065 | met |
-| Static IR drop | 1% per partition, 2% top | bank 0.77%, scheduler 0.66%, top 1.68% (VDD and VSS, 317.6 mW with the partitions' own power) | sign-off `ir`, runs 078, 079, 084 | met |
+| Static IR drop | 1% per partition, 2% top | bank 0.77%, scheduler 0.66%, top 1.68% (VDD and VSS, 317.6 mW with the partitions' own power) | sign-off `ir`, runs 078, 079, 085 | met |
 | SLVT share | at most 28% of cells | bank 11.4%, scheduler 17.3%, top 9.6% | layout check on runs 048, 033, 065 | met |
 | Hold buffers | at most 10% of cell area | bank 7.8%, scheduler 1.6%, top 6.3% | layout check on runs 048, 033, 065 | met |
-| Coverage | 90% of lines and branches | top's modules 96.5% / 97.5%; bank 99.6% / 99.2%; scheduler 90.3% / 94.3% | sign-off `coverage`, runs 084, 078, 079 | met |
-| Mutants | 26 of 30 and 14 of 20 | top 26/30 and 12/20; bank 27/30 and 18/20; scheduler 23/30 and 13/20 | sign-off `mutants`, runs 084, 078, 079 | open at the top and the scheduler |
+| Coverage | 90% of lines and branches | top's modules 96.5% / 97.5%; bank 99.6% / 99.2%; scheduler 90.3% / 94.3% | sign-off `coverage`, runs 085, 078, 079 | met |
+| Mutants | 26 of 30 and 14 of 20 | top 26/30 and 12/20; bank 27/30 and 18/20; scheduler 23/30 and 13/20 | sign-off `mutants`, runs 085, 078, 079 | open at the top and the scheduler |
 | Scan | ten `clk` chains and one `ring_clk` chain within 10% | the routed top's 11 chains (4,348 to 4,351 flops through the partitions, and 345) shift through in simulation | `make scan-itree` and layout check on run 065 | met |
 | Flat timing across the hierarchy | setup at SS and hold at FF in both modes | func +21.6 / +11.8 ps, shift +467.3 / +11.8 ps on the routed top of run 065 with the routed partitions | `make flat-timing` | met |
 | Bench run time | twelve runs within 40 s | 35.2 s alone (run 077); 36.9 to 40.7 s in sign-off runs 078 to 081, four sharing the machine; 41 s in the CI run of f8abb30 | sign-off `bench` | open in CI |
@@ -151,10 +151,6 @@ The rows of `signoff/pending` give each miss with its figure.
   assumed macro power; and the bank's RTL-to-netlist comparison rests on
   20,000 random cycles for 919 of its 25,373 compare points, which the proof
   left open.
-- The top's figures in `runs/signoff.csv` come from run 067, whose power
-  (21.2 mW) left out the banks' own power because the bank's run had not
-  finished; run 069 gives 317.6 mW. The next whole run of the top records
-  them again.
 - The planned sizes in the limits files (`cells`: 44,000 per bank, 38,000
   for the scheduler, 24,000 for the top) are twice the plan's estimates
   (22,000, 19,000 and 12,000). The locked files stay unchanged and the item
