@@ -144,13 +144,17 @@ The rows of `signoff/pending` give each miss with its figure.
   this cost 3.3 grant cycles per 1,000 checks (run 077); the workload's
   mixed stream now keeps each bank within the stated bound.
 - What the sign-off figures rest on: the DRC deck ran on a sample of each
-  die's 10 um windows (463 of 2,312 at the top in run 067, 52 of 260 in the
-  bank in run 066, 36 of 85 in the scheduler in run 068); timing through the
+  die's 10 um windows (463 of 2,312 at the top, 52 of 260 in the bank and
+  36 of 85 in the scheduler, in runs 085, 078 and 079); timing through the
   SRAMs uses their typical-only views and is an estimate; the SRAMs' power,
   and so each level's power and IR drop, is an estimate from Liberty and the
   assumed macro power; and the bank's RTL-to-netlist comparison rests on
   20,000 random cycles for 919 of its 25,373 compare points, which the proof
-  left open.
+  left open (run 078).
+- The bench's seed fixes draw leaves again when their paths would crowd a
+  set, but the eight disjoint leaves of the walks run and the leaves of the
+  other runs are not checked that way. Every run passes at seeds 1 to 300,
+  so other seeds may still find such a case.
 - The planned sizes in the limits files (`cells`: 44,000 per bank, 38,000
   for the scheduler, 24,000 for the top) are twice the plan's estimates
   (22,000, 19,000 and 12,000). The locked files stay unchanged and the item
