@@ -60,9 +60,9 @@ change after it (commit b8890bb) answers a sign-off report. The outline is
 
 Layout figures name their run (records in `runs/`, table in `runs/runs.csv`,
 sign-off figures in `runs/signoff.csv`). The clean-clone CI run of commit
-f8abb30 (`.ci/run`, empty HOME, six threads beside two sign-off runs) passed
-in 26 minutes with the top's control mutants open (12 of 20); the twelve
-bench runs took 41 s there. Every bench run passes at seeds 1 to 300 as well
+3a1c9aa (`.ci/run`, empty HOME, alone on the machine) passed in 22 minutes
+with the top's control mutants open (12 of 20); the twelve bench runs took
+38.9 s there, and 41 s in the CI run of f8abb30 beside two sign-off runs. Every bench run passes at seeds 1 to 300 as well
 as at its own seed (run 077).
 
 | target | specification | measured | where | status |
@@ -92,7 +92,7 @@ as at its own seed (run 077).
 | Mutants | 26 of 30 and 14 of 20 | top 26/30 and 12/20; bank 27/30 and 18/20; scheduler 23/30 and 13/20 | sign-off `mutants`, runs 085, 078, 079 | open at the top and the scheduler |
 | Scan | ten `clk` chains and one `ring_clk` chain within 10% | the routed top's 11 chains (4,348 to 4,351 flops through the partitions, and 345) shift through in simulation | `make scan-itree` and layout check on run 065 | met |
 | Flat timing across the hierarchy | setup at SS and hold at FF in both modes | func +21.6 / +11.8 ps, shift +467.3 / +11.8 ps on the routed top of run 065 with the routed partitions | `make flat-timing` | met |
-| Bench run time | twelve runs within 40 s | 35.2 s alone (run 077); 36.9 to 40.7 s in sign-off runs 078 to 081, four sharing the machine; 41 s in the CI run of f8abb30 | sign-off `bench` | open in CI |
+| Bench run time | twelve runs within 40 s | 35.2 s alone (run 077); 38.9 s in the CI run of 3a1c9aa; 36.9 to 42.4 s in sign-off runs 078 to 085 and 41 s in the CI run of f8abb30, with other runs sharing the machine | sign-off `bench` | open under load |
 | ECO revision: flat timing | setup at SS and hold at FF in both modes | func +21.5 / +6.8 ps, shift +467.6 / +6.8 ps on the revised top of run 076 with the revised partitions | `make eco-checks` | met |
 | Reset state | no unknown control output after reset | passes on the RTL and on the synthesized netlists | `make reset-x reset-x-netlist` | met |
 
@@ -134,8 +134,9 @@ The rows of `signoff/pending` give each miss with its figure.
   without a port buffer after repair, and was taken out again.
 - The scheduler's line coverage (90.3%) rests on timing windows that the
   bench reaches three to six times; a change of bench or RTL can drop it.
-- The twelve bench runs take 35.2 s alone and 41 s in the CI run of
-  f8abb30, where sign-off runs shared the machine, against the 40 s they may
+- The twelve bench runs take 35.2 s alone and 38.9 s in the CI run of
+  3a1c9aa, but 41 s in the CI run of f8abb30 and up to 42.4 s in sign-off
+  run 085, where other runs shared the machine, against the 40 s they may
   take.
 - A burst of more than about five INCs to new lines of one bank in ten
   cycles waits at the router for write-queue credits, since a credit comes
