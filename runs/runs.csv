@@ -80,3 +80,5 @@ run,id,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 083,top-eco-signoff-seed-bench,itree,signoff,22.1,0.0,6.6,,0,11434.0,73089
 084,top-bench-checks,itree,signoff,,,,,,,
 085,top-signoff-seed-bench,itree,signoff,23.3,0.0,11.6,,0,11402.8,71714
+086,top-strap-east,itree,place,-51.2,-450.0,4.1,,,9162.2,62844
+086,top-strap-east,itree,final,-58.3,-4218.5,10.1,,0,10265.1,73483
