@@ -18,10 +18,12 @@ scheduler (``flow/scripts/top_pins.tcl``, ``ITREE_STRAP_SPAN``), with the synthe
 of run 065 and every other setting unchanged. The strap's paths then keep -12.5 ps at placement,
 and the worst placed path is the ``prot_base`` compare into the scheduler's ``chk_node`` pins.
 
-The routed layout is worse. The clock tree built on the new placement puts the mean register
-arrival at 778.4 ps against 635.5 ps in run 065, and the intake's ``head_data`` registers at the
-west end of the north band 156.8 ps ahead of it (101.2 ps in run 065). The 60 worst endpoints
-are all ``chk_valid`` into ``u_intake.head_data``, whose budget counts from the mean arrival::
+The routed layout is worse. The clock tree built on the new placement spreads the clock
+arrival at the top's own registers (ring node aside) over 689 to 836 ps, mean 763.6 ps, against
+578 to 638 ps, mean 622.7 ps, in run 065 (arrivals at SS with the routed parasitics). The
+intake's ``head_data`` registers at the west end of the north band arrive early in that spread,
+and the 60 worst endpoints are all ``chk_valid`` into them, whose budget counts from the mean
+arrival. In the report below the capture clock carries the early derate as well::
 
     Startpoint: chk_valid (input port clocked by clk)
     Endpoint: u_intake.head_data[52]$_DFFE_PP_
@@ -29,21 +31,18 @@ are all ``chk_valid`` into ``u_intake.head_data``, whose budget counts from the 
                           621.6 1798.1   clock network delay (propagated)
                                   -58.3   slack (VIOLATED)
 
-===== ============================== ============== ============ =========== =======
-Run   layout                         placed WNS/TNS routed setup routed hold cells
-===== ============================== ============== ============ =========== =======
-065   strap pins placed freely       -140.4 / -798.6 +9.4 / 0.0  +11.8       71,714
-086   strap pins at the east end     -51.2 / -450.0 -58.3 / -4218.5 +10.1    73,483
-===== ============================== ============== ============ =========== =======
+=== ========================== ================ ================== =========== ======
+Run layout                     placed WNS / TNS routed setup / TNS routed hold cells
+=== ========================== ================ ================== =========== ======
+065 strap pins placed freely   -140.4 / -798.6  +9.4 / 0.0         +11.8       71,714
+086 strap pins at the east end -51.2 / -450.0   -58.3 / -4218.5    +10.1       73,483
+=== ========================== ================ ================== =========== ======
 
 Setup and hold are the flow's own reports at SS and FF (``make report-itree``,
 ``make report-final-itree``), run 086 after the routed ECO stage. The route had no DRC errors.
 
-Run 086 meets the placement target, but the routed result is decided by how far the tree puts
-the port registers from the mean arrival. The plan lets a port register stand 58.8 ps from it
-(the tree's 30 ps skew bound in ``flow/itree/config.mk``), and both trees put the intake well
-beyond that, by an amount that moved by 56 ps with this change of placement. We keep run 065's
-layout, which is signed off, and the pin change is not kept in the flow, so the placement item
-stays pending. Closing it needs a tree that holds the port registers near the mean arrival, so
-that a change of pin placement no longer moves their budget. The sign-off command was not run
-on run 086.
+Run 086 meets the placement target, but its clock tree is far worse than run 065's, with the
+same settings, and that decides the routed result. We keep run 065's layout, which is signed
+off, and the pin change is not kept in the flow, so the placement item stays pending. Closing
+it with this pin placement needs a tree that keeps the top's registers as close together as
+run 065's does. The sign-off command was not run on run 086.

@@ -134,13 +134,8 @@ The rows of `signoff/pending` give each miss with its figure.
   without a port buffer after repair, and was taken out again. With the
   strap's pins at the east end of the north edge (run 086) placement keeps
   -51.2 ps, within the target, but the clock tree built on that placement
-  puts the intake registers 156.8 ps ahead of the mean arrival, and the
-  routed layout misses by 58.3 ps, so that change is not kept.
-- The top's clock tree holds its port registers less tightly than the plan
-  assumes: in the signed-off layout of run 065 the intake registers stand
-  101.2 ps ahead of the mean arrival, against the 58.8 ps that the plan
-  allows a port register. Timing passes there (sign-off setup +23.3 ps), but
-  the port budgets move with the tree (run 086).
+  spreads the top's registers over 147 ps instead of 60 ps, and the routed
+  layout misses by 58.3 ps, so that change is not kept.
 - The scheduler's line coverage (90.3%) rests on timing windows that the
   bench reaches three to six times; a change of bench or RTL can drop it.
 - The twelve bench runs take 35.2 s alone and 38.9 s in the CI run of
