@@ -1,5 +1,5 @@
-Ring node strap at the east end
-===============================
+Ring node strap and clock pin placement
+=======================================
 
 Placement of the top with ideal clocks misses the 59 ps allowed by 140.4 ps (run 065). The three
 worst paths run from ``ring_node_id``, whose pins the pin placer had put near the middle of the
@@ -31,18 +31,29 @@ arrival. In the report below the capture clock carries the early derate as well:
                           621.6 1798.1   clock network delay (propagated)
                                   -58.3   slack (VIOLATED)
 
-=== ========================== ================ ================== =========== ======
-Run layout                     placed WNS / TNS routed setup / TNS routed hold cells
-=== ========================== ================ ================== =========== ======
-065 strap pins placed freely   -140.4 / -798.6  +9.4 / 0.0         +11.8       71,714
-086 strap pins at the east end -51.2 / -450.0   -58.3 / -4218.5    +10.1       73,483
-=== ========================== ================ ================== =========== ======
+=== ================================== ================ ================== =========== ======
+Run layout                             placed WNS / TNS routed setup / TNS routed hold cells
+=== ================================== ================ ================== =========== ======
+065 strap and clock pins placed freely -140.4 / -798.6  +9.4 / 0.0         +11.8       71,714
+086 strap pins at the east end         -51.2 / -450.0   -58.3 / -4218.5    +10.1       73,483
+087 086, clock pin at the middle       -108.2 / -528.0  -25.5 / -1137.0    +12.2       71,950
+=== ================================== ================ ================== =========== ======
 
 Setup and hold are the flow's own reports at SS and FF (``make report-itree``,
-``make report-final-itree``), run 086 after the routed ECO stage. The route had no DRC errors.
+``make report-final-itree``), runs 086 and 087 after the routed ECO stage. The route had no DRC errors.
 
-Run 086 meets the placement target, but its clock tree is far worse than run 065's, with the
-same settings, and that decides the routed result. We keep run 065's layout, which is signed
-off, and the pin change is not kept in the flow, so the placement item stays pending. Closing
-it with this pin placement needs a tree that keeps the top's registers as close together as
-run 065's does. The sign-off command was not run on run 086.
+The pin placer had also moved the ``clk`` pin from x = 332.9 um in run 065 to x = 12.2 um, the
+west end of the north edge, so the tree grew from a corner. Run 087 holds ``clk`` to the middle
+10 um of the north edge as well. Its tree is shorter (mean 506.3 ps at the top's registers), but
+the intake (455 to 470 ps) still arrives about 50 ps before the south band's fetch unit (508 to
+533 ps), and the same intake paths miss by 25.5 ps after routing. In its placement the path from
+``prot_base`` into the scheduler's ``chk_node`` pins, -28.8 ps in run 065, misses by 108.2 ps,
+and the strap's paths by 68.4 ps.
+
+Across these runs the worst paths of the top moved by 70 to 130 ps with the pin changes alone, on the strap
+into the MAC header, on ``prot_base`` into the scheduler's ``chk_node`` pins (the intake at the
+west end, the scheduler at the east end of the north band) and, after the tree, on ``chk_valid``
+into the intake. Together with the strap register of run 054, this is the third layout change
+that has not met the placement target while keeping the routed timing. We keep run 065's
+layout, which is signed off, and the pin changes are not kept in the flow, so the placement item
+stays pending. The sign-off command was not run on runs 086 and 087.

@@ -82,3 +82,5 @@ run,id,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 085,top-signoff-seed-bench,itree,signoff,23.3,0.0,11.6,,0,11402.8,71714
 086,top-strap-east,itree,place,-51.2,-450.0,4.1,,,9162.2,62844
 086,top-strap-east,itree,final,-58.3,-4218.5,10.1,,0,10265.1,73483
+087,top-clock-pin-middle,itree,place,-108.2,-528.0,4.2,,,9138.9,62717
+087,top-clock-pin-middle,itree,final,-25.5,-1137.0,12.2,,0,10088.3,71950

@@ -135,7 +135,12 @@ The rows of `signoff/pending` give each miss with its figure.
   strap's pins at the east end of the north edge (run 086) placement keeps
   -51.2 ps, within the target, but the clock tree built on that placement
   spreads the top's registers over 147 ps instead of 60 ps, and the routed
-  layout misses by 58.3 ps, so that change is not kept.
+  layout misses by 58.3 ps. With the clock pin also held to the middle of
+  the north edge (run 087) routing misses by 25.5 ps on the intake, and
+  placement by 108.2 ps on `prot_base` into the scheduler's `chk_node`
+  pins. These worst paths moved by 70 to 130 ps with the pin changes alone,
+  so neither change is kept, and closing placement needs a change to the
+  floorplan or the RTL of those paths, not to the pins.
 - The scheduler's line coverage (90.3%) rests on timing windows that the
   bench reaches three to six times; a change of bench or RTL can drop it.
 - The twelve bench runs take 35.2 s alone and 38.9 s in the CI run of
