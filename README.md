@@ -68,7 +68,7 @@ as at its own seed (run 077).
 | target | specification | measured | where | status |
 |---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 850 MHz (1176.5 ps) | bank +10.3 / +11.7 ps, scheduler +16.4 / +10.9 ps, top +23.3 / +11.6 ps (setup / hold at sign-off) | runs 078, 079, 085 | met |
-| Placed timing within 5% of the period | WNS no worse than -59 ps | bank +24.0 ps, scheduler +19.4 ps, top -140.4 ps (closed by the clock tree's repair) | runs 048, 032, 065 | top open |
+| Placed timing within 5% of the period | WNS no worse than -59 ps | bank +24.0 ps, scheduler +19.4 ps, top -140.4 ps (closed by the clock tree's repair); pin changes gave -51.2 and -108.2 ps but worse routed timing, and were not kept | runs 048, 032, 065; 086, 087 | top open |
 | Setup / hold uncertainty | 35 / 5 ps | in every SDC | `constraints/` | set |
 | ECO revision: hold uncertainty | 10 ps | in every SDC of the revision; sign-off hold +6.7 ps (bank), +7.0 ps (scheduler), +6.6 ps (top) | `constraints/eco/`, runs 070, 071, 076 | met |
 | ECO revision: setup | at least 0 ps | +10.3 ps (bank), +14.2 ps (scheduler), +22.1 ps (top) at sign-off | runs 080, 081, 083 | met |
