@@ -1557,8 +1557,12 @@ module itree_tb;
     logic [29:0] sibling;
     logic [29:0] crowd [$];
     int slot;
-    for (int trial = 0; trial < trials; trial++)
-      leaves.push_back(leaf_node(shared_set_leaf(root)));
+    // Every leaf is drawn once, because a second tamper of its memory copy would mend it.
+    while (leaves.size() < trials) begin
+      leaf = leaf_node(shared_set_leaf(root));
+      if (!(leaf inside {leaves}))
+        leaves.push_back(leaf);
+    end
     prepare_tree(root, leaves, 56'd1, 56'd1 << 40);
     for (int trial = 0; trial < trials; trial++) begin
       leaf = leaves[trial];
