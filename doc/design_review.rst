@@ -265,7 +265,7 @@ the Murphi models are ``itree_msg`` (messages, with the configurations
      - serious
      - The engine's fetch climbs through a walk subject, fetches the missing
        ancestor and comes back down.
-     - ``itree_msg`` (liveness)
+     - ``itree_msg`` (liveness), ``+test=upgrades``
    * - M2
      - A walker fetches a node that another walk has already filled and the
        upgrade engine has made dirty. Memory still holds the old copy, so

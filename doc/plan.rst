@@ -969,6 +969,20 @@ including sequential INCs in one bank and a hot counter after a miss, and
 prints ``FIGURE hit_grant_rate`` and ``FIGURE hit_latency_cycles``. It also
 checks the distinct-line bound and gives the activity for power.
 
+The pending table's logic is per entry, and new checks normally take the
+lowest free entries, so some phases steer checks into chosen entries. The
+offer of a free entry skips the two entries offered before it and so
+rotates over three entries while the lower ones are busy. These phases park
+READs under a held-back fetch to fill the table, hold single entries with
+spacers, and send their checks at swept offsets or in bursts into an idle
+router. They cover the leaf order from high entries down to entry 0 and at
+the end of an upgrade, the hold clear when a waiter is left, a parent fill
+that overtakes a walk step behind older walkers (the node must be read
+once), and the upgrade engine's own fetch that climbs from level 5 to
+level 6 and back. They pass on any entry placement, but they reach their
+entries and races only through the RTL's present timing, so a timing change
+in the scheduler can make them miss without failing.
+
 Our own scripts cover scan shift through every chain, a four-state check
 that no control output is unknown after reset, flat timing across the
 levels, and the floorplan check (utilization, channel widths, outline, pin

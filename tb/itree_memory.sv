@@ -88,6 +88,15 @@ module itree_memory (
     return count;
   endfunction
 
+  // A held-back read of this address is answered at the next chance, and
+  // later reads of it take the usual time.
+  function automatic void hurry(logic [47:0] address);
+    slow_delay.delete(address);
+    foreach (pending_reads[i])
+      if (pending_reads[i].address == address)
+        pending_reads[i].due = cycle;
+  endfunction
+
   function automatic void check_address(logic [47:0] address, string what);
     logic [29:0] node;
     if (!tree_base_known)

@@ -1434,10 +1434,15 @@ module itree_tb;
     phase("Replays of one leaf ordered across far-apart pending entries");
     root = fresh_root();
     order_across(root, 8, 28, 2);
+    phase("Replays of one leaf ordered from the top pending entries down to the lowest");
+    order_down_table(fresh_root());
+    phase("A READ that retires while an INC of its line waits leaves the hold in place");
+    hold_clear_order(fresh_root(), 6);
 
     check_credits_idle("walks");
     late_walks(fresh_root(), 7, 0, 3, 50, 2, 1);
     late_walks(fresh_root(), 6, 7, 3, 42, 2, 0);
+    parent_fill_behind_walkers(fresh_root(), 7, 75);
     release_over_bad_parent(fresh_root(), 28, 9);
     hold_beside_error_retires(fresh_root(), 12, 46);
   endtask
@@ -1534,6 +1539,120 @@ module itree_tb;
       send(OP_READ, offset_in(leaf, 4));
       wait_idle(4);
     end
+  endtask
+
+  // A level-5 node under a fresh root that shares its bank and set with its
+  // parent but not with the level-7 node. It is not in slot 0 of its parent,
+  // so the way back down from the parent must take the leaf's own slot.
+  function automatic logic [29:0] shared_set_pair();
+    logic [29:0] lower;
+    int root;
+    int first;
+    first = random_range(0, 30);
+    for (int i = 0; i < 31; i++) begin
+      root = 32 + (first + i) % 31;
+      if (touched_roots[root] || prepared_roots[root])
+        continue;
+      for (int index = 0; index < 64; index++) begin
+        lower = {3'd5, 15'd0, 6'(root), 6'(index)};
+        if (lower[2:0] != 3'd0 && node_place(lower) == node_place(parent_of(lower)) &&
+            node_place(lower) != node_place(parent_of(parent_of(lower))))
+          return lower;
+      end
+    end
+    bench_error("bench: no fresh root has a level-5 node in the set of its parent");
+    return {3'd5, 27'd0};
+  endfunction
+
+  // INCs of clean leaves below a level-5 node N that shares its bank and set
+  // with its parent M, each under its own level-4 node. Four fills into that
+  // set push N and M out before each trial, so that the READ of the leaf
+  // fetches them again and N is clean. Six more from a swept offset evict N
+  // and, after the upgrade's PINC of M, M as well, so the DIRTY of N misses
+  // and the upgrade's own fetch of N climbs to M and comes back down to N.
+  // The fills are leaves under an empty root whose parents are read first,
+  // so each is one fetch without a link read, and the link and MAC answers
+  // take fixed times, so the sweep keeps its place.
+  task automatic upgrade_fetch_climbs_two(int trials, int first_offset, int step);
+    logic [29:0] lower;
+    logic [29:0] leaves [$];
+    logic [29:0] crowd [$];
+    logic [26:0] index;
+    bit clash;
+    int root;
+    int slot;
+    int memory_low;
+    int memory_high;
+    int mac_low;
+    int mac_high;
+    lower = shared_set_pair();
+    for (int child = 0; child < 8 && leaves.size() < trials; child++) begin
+      if (node_place({3'd4, 12'd0, lower[11:0], 3'(child)}) == node_place(lower))
+        continue;
+      do begin
+        index = {lower[11:0], 3'(child), 12'(random_range(0, 4095))};
+        clash = 0;
+        for (int level = 0; level < 4; level++)
+          if (node_place(node_of({index, 3'd0}, level)) == node_place(lower))
+            clash = 1;
+      end while (clash);
+      leaves.push_back(leaf_node(index));
+    end
+    prepare_tree(int'(lower[11:6]), leaves, 56'd1, 56'd1 << 40);
+
+    // The level-7 node of the fills stays out of the set as well.
+    root = fresh_root();
+    for (int tries = 0; tries < 100; tries++)
+      if (node_place({3'd7, 21'd0, 6'(root)}) == node_place(lower))
+        root = fresh_root();
+    while (crowd.size() < 10) begin
+      index = {root[5:0], 13'(random_range(0, (1 << 13) - 1)), node_place(lower)};
+      clash = 0;
+      for (int level = 1; level < 7; level++)
+        if (node_place(node_of({index, 3'd0}, level)) == node_place(lower))
+          clash = 1;
+      foreach (crowd[i])
+        if (crowd[i][26:0] == index)
+          clash = 1;
+      if (!clash)
+        crowd.push_back(leaf_node(index));
+    end
+
+    memory_low = u_memory.answer_delay_min;
+    memory_high = u_memory.answer_delay_max;
+    mac_low = u_mac.answer_delay_min;
+    mac_high = u_mac.answer_delay_max;
+    u_memory.answer_delay_min = 4;
+    u_memory.answer_delay_max = 4;
+    u_mac.answer_delay_min = 2;
+    u_mac.answer_delay_max = 2;
+    foreach (crowd[i])
+      send(OP_READ, offset_in(leaf_node(crowd[i][26:0] ^ 27'd1), 0));
+    wait_idle(4);
+
+    for (int trial = 0; trial < trials; trial++) begin
+      for (int i = 0; i < 4; i++)
+        send(OP_READ, offset_in(crowd[i], trial % 8));
+      wait_idle(4);
+      slot = random_range(0, 7);
+      send(OP_READ, offset_in(leaves[trial], slot));
+      // Past the hold clear of the READ, so that the INC issues at once.
+      wait_idle(24);
+
+      // The first upgrade under the root also increments the root counter
+      // and makes the level-7 node dirty, two steps that take 20 cycles.
+      send(OP_INC, offset_in(leaves[trial], slot));
+      wait_cycles(first_offset + step * trial + (trial == 0 ? 20 : 0));
+      for (int i = 4; i < 10; i++)
+        send(OP_READ, offset_in(crowd[i], trial % 8));
+      wait_idle(4);
+      send(OP_READ, offset_in(leaves[trial], slot));
+      wait_idle(4);
+    end
+    u_memory.answer_delay_min = memory_low;
+    u_memory.answer_delay_max = memory_high;
+    u_mac.answer_delay_min = mac_low;
+    u_mac.answer_delay_max = mac_high;
   endtask
 
   // A leaf whose parent lies in the same bank and set, under the given root.
@@ -1665,6 +1784,8 @@ module itree_tb;
     upgrade_meets_parent_fill(12);
     phase("Upgrades of leaves whose dirty parent is evicted around the upgrade");
     upgrade_loses_parent(12);
+    phase("Upgrades whose own fetch of a level-5 node finds its parent evicted too");
+    upgrade_fetch_climbs_two(5, 73, 1);
 
     phase("Saturation on the prepared tree");
     foreach (saturating[i])
@@ -2063,6 +2184,11 @@ module itree_tb;
 
     check_credits_idle("races");
     queue_corners(0);
+
+    phase("A READ that reaches its line just as the upgrade for an older INC ends");
+    order_at_upgrade_end(fresh_root(), 14, 29);
+    order_at_upgrade_end(fresh_root(), 14, 23);
+    order_at_upgrade_end(fresh_root(), 8, 12);
   endtask
 
   // ERRORS

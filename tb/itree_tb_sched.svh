@@ -112,6 +112,59 @@
     u_memory.slow_delay.delete();
   endtask
 
+  // PARENT FILL BEHIND THE WALKERS IT WAKES
+  // Fourteen READs below a level-2 node N wait for its slow fetch. Three READs below other
+  // children of N follow at a time swept over the trials, so that the walk step of one of them
+  // probes N just before the FILL of N and the fill wake reaches its entry before the PROBE_MISS.
+  // That walker must walk through N again and not climb to N. The fourteen woken walkers are
+  // older and are picked first, so a climbing step would reach the fetch unit after the buffer
+  // of N is freed and fetch N a second time. N must be read once. The fourteen leave two entries
+  // below entry 16 free, and the three late READs take these and entry 16. Each trial waits for
+  // the hold clears of the one before, so that its READs find the table empty. The link read of
+  // N and the MAC answers take fixed times, and the late READs are timed from that read. Only one
+  // leaf below each N is in memory, so the other nodes below N are installed as zeros.
+  task automatic parent_fill_behind_walkers(int root, int trials, int first_delay);
+    logic [20:0] base;
+    logic [20:0] grandparent;
+    logic [29:0] leaves [$];
+    logic [47:0] address;
+    longint start;
+    int mac_low;
+    int mac_high;
+    phase("A parent fill overtaking a walk step, behind the walkers it wakes");
+    base = {root[5:0], 15'(random_range(0, (1 << 15) - 1))};
+    for (int g = 0; g < 8; g++)
+      leaves.push_back(leaf_node({base[20:3], 3'(g), 6'o77}));
+    prepare_tree(root, leaves, 56'd1, 56'd1 << 40);
+    mac_low = u_mac.answer_delay_min;
+    mac_high = u_mac.answer_delay_max;
+    u_mac.answer_delay_min = 4;
+    u_mac.answer_delay_max = 4;
+    send(OP_READ, offset_in(leaves[7], 0));
+    wait_idle(8);
+
+    for (int trial = 0; trial < trials; trial++) begin
+      grandparent = {base[20:3], 3'(trial)};
+      address = node_address(tree_base, {3'd2, 6'd0, grandparent});
+      u_memory.slow_delay[address] = 80;
+      for (int i = 0; i < 14; i++)
+        send(OP_READ, offset_in(leaf_node({grandparent, 3'(i / 8), 3'(i)}), i % 4));
+      start = cycle;
+      while (!(md_req_valid && !md_req_write && md_req_addr == address) && cycle - start < 400)
+        @(posedge clk);
+      wait_cycles(first_delay - trial);
+      for (int j = 0; j < 3; j++)
+        send(OP_READ, offset_in(leaf_node({grandparent, 3'(2 + j), 3'(j)}), 0));
+      wait_idle(24);
+      u_memory.slow_delay.delete(address);
+      if (u_memory.read_count[address] != 1)
+        bench_error($sformatf("node %h read %0d times, with a walk step overtaken by its fill",
+                              {3'd2, 6'd0, grandparent}, u_memory.read_count[address]));
+    end
+    u_mac.answer_delay_min = mac_low;
+    u_mac.answer_delay_max = mac_high;
+  endtask
+
   // HOLD CLEAR BESIDE ERROR RETIRES
   // Three READs below a level-1 node F whose fetch fails, and one READ of an
   // absent leaf M elsewhere, installed as zeros below a present parent. The
@@ -167,4 +220,255 @@
     if (count != trials || worst > 10)
       bench_error($sformatf("READs of leaves whose last check retired beside error retires: %0d of %0d, latency up to %0d cycles, above 10",
                             count, trials, worst));
+  endtask
+
+  // LEAF ORDER DOWN THE TABLE
+  // READs of one absent leaf fill every free pending entry, the top ones
+  // included, and an INC of that leaf follows them. With the table full the
+  // INC waits at the router, cleared by the filter before the READs were
+  // rejected, and takes the first entry that frees, so it is younger than
+  // READs in higher entries. READs parked below a held-back level-2 node keep
+  // the middle of the table, and three spacers among the first checks hold
+  // the lowest entries. One spacer is answered in each trial, so the INC
+  // lands once in each of those entries. The leaf's own fetch is held back
+  // until the INC has been rejected, and the READs must then replay first.
+  localparam int ORDER_PARKED = 23;
+  localparam int ORDER_SPACERS = 3;
+  localparam int HELD_BACK_CYCLES = 2000;   // ended early by hurry, under the memory's report limit
+
+  task automatic order_down_table(int root);
+    logic [20:0] grandparent;
+    logic [29:0] leaves [$];
+    logic [29:0] warm;
+    logic [29:0] spacers [ORDER_SPACERS];
+    logic [29:0] leaf;
+    logic [47:0] held;
+    longint start;
+    int left;
+    int free;
+    grandparent = {root[5:0], 15'(random_range(0, (1 << 15) - 1))};
+    warm = leaf_node({grandparent ^ 21'd1, 6'd0});
+    for (int i = 0; i < ORDER_PARKED; i++)
+      leaves.push_back(leaf_node({grandparent, 3'(i / 8), 3'(i)}));
+    leaves.push_back(warm);
+    for (int i = 0; i < 2 * ORDER_SPACERS; i++)
+      leaves.push_back(leaf_node({grandparent ^ 21'd1, 3'd0, 3'(1 + i)}));
+    for (int i = 0; i < ORDER_SPACERS; i++)
+      spacers[i] = leaves[ORDER_PARKED + 1 + i];
+    prepare_tree(root, leaves, 56'd1, 56'd1 << 40);
+    send(OP_READ, offset_in(warm, 0));
+    wait_idle();
+
+    // spacers first, then the parked READs
+    held = node_address(tree_base, {3'd2, 6'd0, grandparent});
+    u_memory.slow_delay[held] = HELD_BACK_CYCLES;
+    foreach (spacers[i]) begin
+      u_memory.slow_delay[node_address(tree_base, spacers[i])] = HELD_BACK_CYCLES;
+      send(OP_READ, offset_in(spacers[i], 0));
+    end
+    for (int i = 0; i < ORDER_PARKED; i++)
+      send(OP_READ, offset_in(leaves[i], i % 4));
+    start = cycle;
+    while ((check_queue.size() != 0 || chk_valid || u_ref.outstanding.num() != ORDER_PARKED + ORDER_SPACERS) &&
+           cycle - start < 600)
+      @(posedge clk);
+    // The park's walk steps settle first, so that each group below issues
+    // back to back and its last check still passes the filter.
+    wait_cycles(100);
+
+    // The last group has nine checks, as many as the filter lets through
+    // before the first reject, and it waits for the spacer sent first,
+    // which the offer rotation seldom puts in entry 0.
+    free = PENDING_ENTRIES - ORDER_PARKED - ORDER_SPACERS;
+    for (int trial = 0; trial < ORDER_SPACERS; trial++) begin
+      leaf = leaves[ORDER_PARKED + 1 + ORDER_SPACERS + trial];
+      left = ORDER_PARKED + ORDER_SPACERS - trial - 1;
+      u_memory.slow_delay[node_address(tree_base, leaf)] = HELD_BACK_CYCLES;
+      for (int i = 0; i < free + trial; i++)
+        send(OP_READ, offset_in(leaf, 5));
+      send(OP_INC, offset_in(leaf, 5));
+      wait_cycles(40);
+      u_memory.hurry(node_address(tree_base, spacers[(trial + 1) % ORDER_SPACERS]));
+      start = cycle;
+      while (u_ref.outstanding.num() > left + free + trial + 1 && cycle - start < 400)
+        @(posedge clk);
+      wait_cycles(60);
+      u_memory.hurry(node_address(tree_base, leaf));
+      while (u_ref.outstanding.num() > left && cycle - start < 1000)
+        @(posedge clk);
+      wait_cycles(30);
+    end
+    u_memory.hurry(held);
+    wait_idle();
+    u_memory.slow_delay.delete();
+  endtask
+
+  // HOLD CLEAR WITH A WAITER LEFT
+  // A READ and an INC of one absent line take the only two free pending
+  // entries, and a second READ of the line, cleared by the filter before
+  // either was rejected, waits at the router for an entry. When the line is
+  // filled the first READ retires while the INC still waits behind it, so it
+  // must leave without a hold clear. The second READ then takes its entry,
+  // must be rejected HELD and must read the count after the INC. Entry 9 is
+  // one of the two free entries, held by a spacer until the trials start,
+  // and the trials step the phase of the offer rotation over the two.
+  // The spacer is sent twelfth, because the first walk steps delay the tenth
+  // check and the offer rotation then leaves entry 9 to the twelfth.
+  localparam int HOLD_SPACER = 11;
+
+  task automatic hold_clear_order(int root, int trials);
+    logic [20:0] grandparent;
+    logic [29:0] leaves [$];
+    logic [29:0] warm;
+    logic [29:0] spacer;
+    logic [29:0] leaf;
+    logic [47:0] held;
+    longint start;
+    int parked;
+    grandparent = {root[5:0], 15'(random_range(0, (1 << 15) - 1))};
+    warm = leaf_node({grandparent ^ 21'd1, 6'd0});
+    spacer = leaf_node({grandparent ^ 21'd1, 3'd0, 3'd1});
+    parked = PENDING_ENTRIES - 2;
+    for (int i = 0; i < parked; i++)
+      leaves.push_back(leaf_node({grandparent, 3'(i / 8), 3'(i)}));
+    leaves.push_back(warm);
+    leaves.push_back(spacer);
+    for (int trial = 0; trial < trials; trial++)
+      leaves.push_back(leaf_node({grandparent ^ 21'd1, 3'((trial + 2) / 8), 3'(trial + 2)}));
+    prepare_tree(root, leaves, 56'd1, 56'd1 << 40);
+    send(OP_READ, offset_in(warm, 0));
+    wait_idle();
+
+    // every entry but one taken, the spacer in entry 9
+    held = node_address(tree_base, {3'd2, 6'd0, grandparent});
+    u_memory.slow_delay[held] = HELD_BACK_CYCLES;
+    u_memory.slow_delay[node_address(tree_base, spacer)] = HELD_BACK_CYCLES;
+    for (int i = 0; i < parked; i++) begin
+      if (i == HOLD_SPACER)
+        send(OP_READ, offset_in(spacer, 0));
+      send(OP_READ, offset_in(leaves[i], i % 4));
+    end
+    start = cycle;
+    while ((check_queue.size() != 0 || chk_valid || u_ref.outstanding.num() != parked + 1) && cycle - start < 600)
+      @(posedge clk);
+    wait_cycles(100);
+
+    // entry 9 freed, then the trials
+    u_memory.hurry(node_address(tree_base, spacer));
+    while (u_ref.outstanding.num() > parked && cycle - start < 1000)
+      @(posedge clk);
+    wait_cycles(30);
+    for (int trial = 0; trial < trials; trial++) begin
+      leaf = leaves[parked + 2 + trial];
+      u_memory.slow_delay[node_address(tree_base, leaf)] = HELD_BACK_CYCLES;
+      send(OP_READ, offset_in(leaf, 3));
+      send(OP_INC, offset_in(leaf, 3));
+      send(OP_READ, offset_in(leaf, 3));
+      wait_cycles(40);
+      u_memory.hurry(node_address(tree_base, leaf));
+      start = cycle;
+      while (u_ref.outstanding.num() > parked && cycle - start < 600)
+        @(posedge clk);
+      wait_cycles(30 + trial);
+    end
+    u_memory.hurry(held);
+    wait_idle();
+    u_memory.slow_delay.delete();
+  endtask
+
+  // LEAF ORDER AT THE END OF AN UPGRADE
+  // An INC of a present clean line takes the only free pending entry,
+  // second, and waits for its upgrade. A READ of the line sent right behind
+  // it passes the new-check filter but finds the table full, and issues when
+  // a spacer has left entry first. The spacer's fetch is timed so that the
+  // READ is rejected UPWAIT a few cycles before the upgrade's DIRTY. Its
+  // replay then finds the line dirty and open, and it must still wait for
+  // the INC's. READs parked below a slow level-2 node hold the other
+  // entries. They go in bursts into an idle router, so that each takes the
+  // next entry, and a burst starts with three checks of one kind, since the
+  // free-entry offer turns over the three lowest entries.
+  localparam int BURST_PERIOD = 64;
+  localparam int SPACER_CYCLES = 540;
+  localparam int UPGRADE_PARK_CYCLES = 800;
+  // The INC is sent this long after the spacer, so that the READ issues
+  // about six cycles ahead of the DIRTY. Leads of 392 to 398 all put the
+  // READ's replay between the DIRTY and the INC's replay.
+  localparam int UPGRADE_LEAD = 395;
+
+  task automatic order_at_upgrade_end(int root, int first, int second);
+    logic [20:0] grandparent;
+    logic [20:0] near;
+    logic [29:0] leaves [$];
+    logic [29:0] parked [$];
+    logic [29:0] line;
+    logic [29:0] spacer;
+    logic [29:0] hole;
+    longint start;
+    longint spacer_sent;
+    int mac_low;
+    int mac_high;
+    int burst;
+    int entry;
+
+    // Only the first leaf is in memory below the grandparent, so the parked READs install as zeros.
+    grandparent = {root[5:0], 15'(random_range(0, (1 << 15) - 1))};
+    near = grandparent ^ 21'd1;
+    line = offset_in(leaf_node({near, 3'd1, 3'd2}), 5);
+    spacer = leaf_node({near, 3'd0, 3'd1});
+    hole = leaf_node({near, 3'd3, 3'd5});
+    leaves.push_back(leaf_node({grandparent, 3'd7, 3'd0}));
+    leaves.push_back(leaf_node(line[29:3]));
+    leaves.push_back(leaf_node({near, 3'd0, 3'd0}));
+    leaves.push_back(leaf_node({near, 3'd3, 3'd4}));
+    leaves.push_back(spacer);
+    leaves.push_back(hole);
+    // one level-1 node for each READ of a burst, so that no two share a walk
+    for (int i = 0; i < PENDING_ENTRIES - 2; i++)
+      parked.push_back(leaf_node({grandparent, 3'(i), 3'(i / 8 + 1)}));
+    prepare_tree(root, leaves, 56'd1, 56'd1 << 40);
+    for (int i = 1; i < 4; i++)
+      send(OP_READ, offset_in(leaves[i], 0));
+    wait_idle();
+
+    mac_low = u_mac.answer_delay_min;
+    mac_high = u_mac.answer_delay_max;
+    u_mac.answer_delay_min = 4;
+    u_mac.answer_delay_max = 4;
+    u_memory.slow_delay[node_address(tree_base, {3'd2, 6'd0, grandparent})] = UPGRADE_PARK_CYCLES;
+    u_memory.slow_delay[node_address(tree_base, spacer)] = SPACER_CYCLES;
+
+    // PARKED ENTRIES
+    start = cycle;
+    burst = 0;
+    entry = 0;
+    while (entry < PENDING_ENTRIES) begin
+      while (cycle < start + BURST_PERIOD * burst)
+        @(posedge clk);
+      for (int k = 0; k < 6 && entry < PENDING_ENTRIES; k++) begin
+        if (entry == first) begin
+          send(OP_READ, offset_in(spacer, 0));
+          spacer_sent = cycle;
+        end else if (entry == second) begin
+          // The hole's READ outlasts the bursts still to come.
+          u_memory.slow_delay[node_address(tree_base, hole)] = 20 + BURST_PERIOD * ((PENDING_ENTRIES - entry + 2) / 6);
+          send(OP_READ, offset_in(hole, 0));
+        end else begin
+          send(OP_READ, offset_in(parked.pop_front(), 0));
+        end
+        entry++;
+        if (entry == first - 3 || entry == second - 3)
+          break;
+      end
+      burst++;
+    end
+
+    // INC AND LATE READ
+    while (cycle < spacer_sent + UPGRADE_LEAD)
+      @(posedge clk);
+    send(OP_INC, line);
+    send(OP_READ, line);
+    wait_idle();
+    u_memory.slow_delay.delete();
+    u_mac.answer_delay_min = mac_low;
+    u_mac.answer_delay_max = mac_high;
   endtask
