@@ -84,3 +84,9 @@ run,id,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 086,top-strap-east,itree,final,-58.3,-4218.5,10.1,,0,10265.1,73483
 087,top-clock-pin-middle,itree,place,-108.2,-528.0,4.2,,,9138.9,62717
 087,top-clock-pin-middle,itree,final,-25.5,-1137.0,12.2,,0,10088.3,71950
+088,bank-signoff-mutant-phases,itree_bank,signoff,10.3,0.0,11.7,,0,6132.9,41103
+089,bank-eco-signoff-mutant-phases,itree_bank,signoff,10.3,0.0,6.7,,0,6134.3,41138
+090,sched-signoff-stale-rows,itree_sched,signoff,16.4,0.0,10.9,,0,3367.0,25761
+091,sched-eco-signoff-stale-rows,itree_sched,signoff,14.2,0.0,7.0,,0,3373.3,25869
+092,sched-signoff-mutant-phases,itree_sched,signoff,16.4,0.0,10.9,,0,3367.0,25761
+093,sched-eco-signoff-mutant-phases,itree_sched,signoff,14.2,0.0,7.0,,0,3373.3,25869

@@ -1,0 +1,70 @@
+Sign-off runs on the bench with the pending-table phases
+========================================================
+
+The scheduler's whole runs (079, 081) and the top's (085, 083) stayed open on mutants. Most
+survivors sat in the logic of one pending-table entry or one pair of entries, in states that the
+bench reached only in the lowest entries. Commit 097ed51 adds bench phases that steer checks into
+chosen entries (the offer of a free entry rotates over three entries while the lower ones are
+busy, so the phases fill the table under a held-back fetch, hold entries with spacers and sweep
+their send times), and commit a2cff10 fixes the errors run's bad-copy phase, which drew one leaf
+twice at seed 365 and so mended the copy it meant to break. The layouts are those of runs 048,
+033 and 065 and the ECO revision of runs 070, 071 and 076.
+
+============================================== ====================== ======== ===========
+phase (run)                                    catches                extra    window
+============================================== ====================== ======== ===========
+leaf order from the top entries down (walks)   scheduler 3            2,774    entries 0-2
+hold clear with a waiter left (walks)          scheduler 4            3,217    entry 9
+parent fill behind older walkers (walks)       top 109, scheduler 106 3,461    entry 16
+leaf order at the end of an upgrade (races)    top 106, scheduler 96  6,629    9 cycles
+                                               and 13
+upgrade's own fetch up to level 6 (upgrades)   top 18, scheduler 23   5,085    4 to 6
+                                                                               cycles
+============================================== ====================== ======== ===========
+
+The extra cycles are each phase's own, at the run's default seed. Before the sign-off runs, each
+changed run passed at seeds 1 to 100 (and the errors run at 1 to 400), and every mutant of both
+lists ran against the twelve runs in our own build of the sign-off command's mutant bench: 27 of
+30 and 15 of 20 at the scheduler, 27 of 30 and 14 of 20 at the top, with every mutant caught
+before still caught.
+
+Partitions (088 to 093)
+-----------------------
+
+The four partition runs on 097ed51 ran side by side at four cores each::
+
+    itree_bank       SIGNOFF PASS itree_bank: 27 passed
+    itree_bank_eco   SIGNOFF PASS itree_bank_eco: 29 passed
+    itree_sched      FAIL  mutants      2 of 3 items passed, 1712 s
+                       fail pending/*: nothing fails under the pending row itree_sched:mutants: remove the row
+    itree_sched_eco  FAIL  mutants      2 of 3 items passed, 1773 s
+                       fail pending/*: nothing fails under the pending row itree_sched_eco:mutants: remove the row
+
+Both scheduler runs caught 27 of 30 and 15 of 20 and failed only on the pending rows that still
+listed their mutants. Commit 2e80a08 takes out those rows and the top's mutant and level rows,
+and the scheduler's runs were repeated on it::
+
+    itree_sched      PASS  mutants      2 of 2 items passed, 1944 s
+                     SIGNOFF PASS itree_sched: 27 passed
+    itree_sched_eco  SIGNOFF PASS itree_sched_eco: 29 passed
+
+====================== ============= =============== ============== ===================
+figure                 bank (088)    scheduler (092) bank ECO (089) scheduler ECO (093)
+====================== ============= =============== ============== ===================
+setup / hold (ps)      +10.3 / +11.7 +16.4 / +10.9   +10.3 / +6.7   +14.2 / +7.0
+lines / branches       99.6% / 99.2% 90.3% / 94.3%   99.6% / 99.2%  90.3% / 94.3%
+mutants, all / control 27/30, 18/20  27/30, 15/20    27/30, 18/20   27/30, 15/20
+bench runs, RTL        36.5 s        34.2 s          37.1 s         36.4 s
+====================== ============= =============== ============== ===================
+
+Setup, hold and coverage equal those of runs 078 to 081. The bench's run time is the sign-off
+command's own figure, with other runs sharing the machine.
+
+The scheduler's survivors are 10, 15 and 18 over all modules and 92, 99, 101, 102 and 109 in
+control logic. From the RTL, 10 (a stale ``direct`` that no later state reads), 99 (the grant
+branch, where the other result flags are zero) and 109 (``alone`` is the same either way for a
+granted replay) change no port; 15 could show only if entry 25 were reused while the engine
+still ran for it, which the filter and the leaf order prevent; 102 lets entry 20 walk again at
+once on a stale released record, which only adds walk steps; 92 needs a parent evicted around
+an upgrade of entry 10, which no run reaches; 18 and 101 were not analysed. None of these was
+proved by the sign-off command's equivalence step.
