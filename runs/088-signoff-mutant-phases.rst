@@ -68,3 +68,43 @@ still ran for it, which the filter and the leaf order prevent; 102 lets entry 20
 once on a stale released record, which only adds walk steps; 92 needs a parent evicted around
 an upgrade of entry 10, which no run reaches; 18 and 101 were not analysed. None of these was
 proved by the sign-off command's equivalence step.
+
+Top (094, 095)
+--------------
+
+The top's whole run (094) started on 2e80a08 in the same minute as the scheduler's runs 092 and
+093, at eight cores::
+
+    PASS  bench        16 of 16 items passed, 682 s
+    PASS  slack        42 of 42 items passed, 1145 s
+    PASS  lvs          7 of 7 items passed, 2362 s
+    PASS  ir           2 of 2 items passed, 2469 s
+    PASS  mutants      2 of 2 items passed, 2725 s
+    PASS  drc          3 of 3 items passed, 6251 s
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail itree_sched: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL itree (not signed off): 28 passed; failed: levels
+
+The scheduler's GDS is the one that run 092 judged (the same SHA-256 in both reports), and the
+revised top's level check, run later, passes. A sign-off run first empties its report folder,
+and run 094 read the scheduler's folder while run 092 had just emptied it. Its power figure,
+307.7 mW, lacks the scheduler's 9.9 mW for the same reason (317.6 mW in run 085). Setup +23.3 ps,
+hold +11.6 ps, the drop of 1.68% and coverage of 96.5% and 97.5% equal run 085's. The mutants:
+27 of 30 and 14 of 20, with survivors 5, 7 and 12 over all modules and 93, 94, 96, 101, 105 and
+107 in control logic. From the RTL, 93, 94, 96 and 105 change a wait kind or level only in
+states that never read it; 101 needs a leaf reject while a hold clear is in flight, which the
+new-check filter prevents for new checks; and 107 drops bank 1's upgrade-wait flag, where every case that
+the twelve runs reach is also covered by the hold or the leaf order, with no difference at the
+ports.
+
+The revised top's bench, coverage, mutant and level checks ran on 2e80a08 once the revised
+partitions' runs had finished (095)::
+
+    PASS  bench        16 of 16 items passed, 254 s
+    PASS  coverage     3 of 3 items passed, 264 s
+    PASS  mutants      2 of 2 items passed, 1357 s
+    PASS  levels       2 of 2 items passed, 0 s
+    SIGNOFF PARTIAL itree_eco (not signed off): 4 passed
+
+Its other checks stand as in run 083, on the same layout and RTL, with the clock pin's slew in
+sign-off's extraction still open.

@@ -90,3 +90,5 @@ run,id,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 091,sched-eco-signoff-stale-rows,itree_sched,signoff,14.2,0.0,7.0,,0,3373.3,25869
 092,sched-signoff-mutant-phases,itree_sched,signoff,16.4,0.0,10.9,,0,3367.0,25761
 093,sched-eco-signoff-mutant-phases,itree_sched,signoff,14.2,0.0,7.0,,0,3373.3,25869
+094,top-signoff-mutant-phases,itree,signoff,23.3,0.0,11.6,,0,11402.8,71714
+095,top-eco-bench-checks,itree,signoff,,,,,,,

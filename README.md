@@ -21,31 +21,39 @@ run records: `runs/048-bank-line-release.rst`, `runs/057-sched-signoff-bench.rst
 `runs/049-top-signoff-fixes.rst`, `runs/059-top-mesh-and-eco.rst` and
 `runs/066-signoff-runs.rst` (runs 066 to 069), for the ECO revision
 `runs/070-eco-revision.rst` (runs 070 to 076), and for both revisions on the
-bench of commit 50ba812 `runs/078-signoff-seed-bench.rst` (runs 078 to 085).
-The bench's runs over other seeds are in `runs/077-bench-seeds.rst`.
+bench of commit 50ba812 `runs/078-signoff-seed-bench.rst` (runs 078 to 085),
+and on the bench with the pending-table phases
+`runs/088-signoff-mutant-phases.rst` (runs 088 to 095). The bench's runs
+over other seeds are in `runs/077-bench-seeds.rst`, and the pin placement
+trials of the top in `runs/086-top-strap-east.rst`.
 
 ## Status
 
-The bank partition is signed off: its whole run of the sign-off command on
-commit ac49c0d (run 078) gives SIGNOFF PASS, as run 066 on a3f3e46 did. The
-scheduler and the top are not signed off.
+The bank and the scheduler are signed off: their whole runs of the sign-off
+command give SIGNOFF PASS (runs 088 on commit 097ed51 and 092 on 2e80a08).
+The top's whole run on 2e80a08 (run 094) passes 28 checks, its mutants among
+them, and fails only its level check: it started together with the
+scheduler's run 092, which first empties the scheduler's report folder, so
+no scheduler report was there to read. The top is not signed off until a
+whole run passes.
 
 | level | layout | sign-off command | open |
 |---|---|---|---|
-| `itree_bank` | routed, GDS (128.52 x 194.94 um, run 048) | whole run on ac49c0d (run 078): SIGNOFF PASS, 27 checks | none |
-| `itree_sched` | routed, GDS (162.702 x 48.6 um, layout of commit 64afa3b) | whole run on ac49c0d (run 079): 26 checks pass, mutants open | mutants 23 of 30 (bar 26), control 13 of 20 (bar 14) |
-| `itree` | routed, GDS (673.92 x 336.96 um, run 065 with its routed ECO) | whole run on ac49c0d (run 085): 27 checks pass, among them slack, electrical, LVS, DRC, IR, power, routing, coverage and gatesim | mutants 12 of 20 in control logic (bar 14); levels, since the scheduler's run is open |
+| `itree_bank` | routed, GDS (128.52 x 194.94 um, run 048) | whole run on 097ed51 (run 088): SIGNOFF PASS, 27 checks | none |
+| `itree_sched` | routed, GDS (162.702 x 48.6 um, layout of commit 64afa3b) | whole run on 2e80a08 (run 092): SIGNOFF PASS, 27 checks | none |
+| `itree` | routed, GDS (673.92 x 336.96 um, run 065 with its routed ECO) | whole run on 2e80a08 (run 094): 28 checks pass, among them slack, electrical, LVS, DRC, IR, mutants, coverage and gatesim; SIGNOFF FAIL on levels | levels (run order); the power figure of run 094 leaves out the scheduler for the same reason |
 
 The ECO revision for the next stepping (hold uncertainty 10 ps, transition
 limit 80 ps) is built from each level's routed base database by a scripted
-stage (`make eco-build-LEVEL`, runs 070 to 076). The revised bank is signed
-off; the revised scheduler and top are not.
+stage (`make eco-build-LEVEL`, runs 070 to 076). The revised bank and
+scheduler are signed off; the revised top is not, on one clock pin's slew in
+sign-off's own extraction (a `tool:` row).
 
 | level | touched instances | sign-off command | open |
 |---|---|---|---|
-| `itree_bank_eco` | 72 of 41,116 (0.18%): 35 added, 19 resized, 18 moved | whole run on ac49c0d (run 080): SIGNOFF PASS, 29 checks | none |
-| `itree_sched_eco` | 108 of 25,762 (0.42%): 108 hold buffers | whole run on ac49c0d (run 081): 28 checks pass, mutants open | mutants, as in the base revision |
-| `itree_eco` | 3,161 of 71,720 (4.41%): 1,375 added, 1,328 resized, 458 moved | whole run on ac49c0d (run 083): 27 checks pass, among them frozen, slack, LVS, DRC, IR and goals; SIGNOFF OPEN | slew at one clock pin in sign-off (95.9 ps at SS, a `tool:` row); mutants and levels, as in the base revision |
+| `itree_bank_eco` | 72 of 41,116 (0.18%): 35 added, 19 resized, 18 moved | whole run on 097ed51 (run 089): SIGNOFF PASS, 29 checks | none |
+| `itree_sched_eco` | 108 of 25,762 (0.42%): 108 hold buffers | whole run on 2e80a08 (run 093): SIGNOFF PASS, 29 checks | none |
+| `itree_eco` | 3,161 of 71,720 (4.41%): 1,375 added, 1,328 resized, 458 moved | whole run on ac49c0d (run 083): 27 checks pass, among them frozen, slack, LVS, DRC, IR and goals; SIGNOFF OPEN. Bench, coverage, mutants and levels again on 2e80a08 (run 095): all four pass | slew at one clock pin in sign-off (95.9 ps at SS, a `tool:` row) |
 
 The routed revised top of run 076 is in `doc/images/itree_eco_routed.png`
 (`make eco-picture-itree`). Where the revision touched each level is drawn in
@@ -60,18 +68,19 @@ change after it (commit b8890bb) answers a sign-off report. The outline is
 
 Layout figures name their run (records in `runs/`, table in `runs/runs.csv`,
 sign-off figures in `runs/signoff.csv`). The clean-clone CI run of commit
-3a1c9aa (`.ci/run`, empty HOME, alone on the machine) passed in 22 minutes
-with the top's control mutants open (12 of 20); the twelve bench runs took
-38.9 s there, and 41 s in the CI run of f8abb30 beside two sign-off runs. Every bench run passes at seeds 1 to 300 as well
-as at its own seed (run 077).
+cacd23e (`.ci/run`, empty HOME) passed in 27 minutes beside the top's
+sign-off run, with the top's mutants at 27 of 30 and 15 of 20; the twelve
+bench runs took 41.9 s there. Every bench run passed at seeds 1 to 300 on
+the bench of 50ba812 (run 077); on the present bench the four changed runs
+pass at seeds 1 to 100, and the errors run at 1 to 400.
 
 | target | specification | measured | where | status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 850 MHz (1176.5 ps) | bank +10.3 / +11.7 ps, scheduler +16.4 / +10.9 ps, top +23.3 / +11.6 ps (setup / hold at sign-off) | runs 078, 079, 085 | met |
+| Core clock at SS, 0.63 V, 100 C | 850 MHz (1176.5 ps) | bank +10.3 / +11.7 ps, scheduler +16.4 / +10.9 ps, top +23.3 / +11.6 ps (setup / hold at sign-off) | runs 088, 092, 094 | met |
 | Placed timing within 5% of the period | WNS no worse than -59 ps | bank +24.0 ps, scheduler +19.4 ps, top -140.4 ps (closed by the clock tree's repair); pin changes gave -51.2 and -108.2 ps but worse routed timing, and were not kept | runs 048, 032, 065; 086, 087 | top open |
 | Setup / hold uncertainty | 35 / 5 ps | in every SDC | `constraints/` | set |
-| ECO revision: hold uncertainty | 10 ps | in every SDC of the revision; sign-off hold +6.7 ps (bank), +7.0 ps (scheduler), +6.6 ps (top) | `constraints/eco/`, runs 070, 071, 076 | met |
-| ECO revision: setup | at least 0 ps | +10.3 ps (bank), +14.2 ps (scheduler), +22.1 ps (top) at sign-off | runs 080, 081, 083 | met |
+| ECO revision: hold uncertainty | 10 ps | in every SDC of the revision; sign-off hold +6.7 ps (bank), +7.0 ps (scheduler), +6.6 ps (top) | `constraints/eco/`, runs 089, 093, 083 | met |
+| ECO revision: setup | at least 0 ps | +10.3 ps (bank), +14.2 ps (scheduler), +22.1 ps (top) at sign-off | runs 089, 093, 083 | met |
 | ECO revision: maximum transition | 80 ps | passes sign-off at the bank and scheduler; at the top one clock pin reads 95.9 ps at SS (`clkbuf_7_3_0_clk/A`) in sign-off and every other pin passes; the own clock-slew check, which stands in there, reads at most 74.2 ps | sign-off `electrical`, `make eco-checks`, runs 070, 071, 076 | open at the top (tool) |
 | ECO revision: touched instances | at most 5% of a level's | bank 0.18%, scheduler 0.42%, top 4.41% (`make eco-touched`); 0.18%, 0.42% and 4.39% by sign-off's own count | `make eco-touched`, sign-off `goals`, runs 070, 071, 076 | met |
 | ECO revision: frozen tree, macros, outline, pins | unchanged from the base | sign-off `frozen` passes at every level | runs 070, 071, 076 | met |
@@ -85,14 +94,14 @@ as at its own seed (run 077).
 | Top outline | 2:1, long edge south | 673.92 x 336.96 um | run 065 | met |
 | Routing layers | partitions to M6, top to M7 | every signal net at or below M6 in the partitions and M7 at the top; M8 and M9 carry only supply | layout check | met |
 | Maximum transition | 100 ps | passes sign-off's slew check at every level; clock pins at most 77.9 ps (bank), 66.2 ps (scheduler) and 74.2 ps (top) at SS | sign-off, `make clock-slew-LEVEL` on runs 048, 033, 065 | met |
-| Static IR drop | 1% per partition, 2% top | bank 0.77%, scheduler 0.66%, top 1.68% (VDD and VSS, 317.6 mW with the partitions' own power) | sign-off `ir`, runs 078, 079, 085 | met |
+| Static IR drop | 1% per partition, 2% top | bank 0.77%, scheduler 0.66%, top 1.68% (VDD and VSS, 317.6 mW with the partitions' own power in run 085) | sign-off `ir`, runs 088, 092, 094 | met |
 | SLVT share | at most 28% of cells | bank 11.4%, scheduler 17.3%, top 9.6% | layout check on runs 048, 033, 065 | met |
 | Hold buffers | at most 10% of cell area | bank 7.8%, scheduler 1.6%, top 6.3% | layout check on runs 048, 033, 065 | met |
-| Coverage | 90% of lines and branches | top's modules 96.5% / 97.5%; bank 99.6% / 99.2%; scheduler 90.3% / 94.3% | sign-off `coverage`, runs 085, 078, 079 | met |
-| Mutants | 26 of 30 and 14 of 20 | top 26/30 and 12/20; bank 27/30 and 18/20; scheduler 23/30 and 13/20 | sign-off `mutants`, runs 085, 078, 079 | open at the top and the scheduler |
+| Coverage | 90% of lines and branches | top's modules 96.5% / 97.5%; bank 99.6% / 99.2%; scheduler 90.3% / 94.3% | sign-off `coverage`, runs 094, 088, 092 | met |
+| Mutants | 26 of 30 and 14 of 20 | top 27/30 and 14/20; bank 27/30 and 18/20; scheduler 27/30 and 15/20 | sign-off `mutants`, runs 094, 088, 092 | met |
 | Scan | ten `clk` chains and one `ring_clk` chain within 10% | the routed top's 11 chains (4,348 to 4,351 flops through the partitions, and 345) shift through in simulation | `make scan-itree` and layout check on run 065 | met |
 | Flat timing across the hierarchy | setup at SS and hold at FF in both modes | func +21.6 / +11.8 ps, shift +467.3 / +11.8 ps on the routed top of run 065 with the routed partitions | `make flat-timing` | met |
-| Bench run time | twelve runs within 40 s | 35.2 s alone (run 077); 38.9 s in the CI run of 3a1c9aa; 36.9 to 42.4 s in sign-off runs 078 to 085 and 41 s in the CI run of f8abb30, with other runs sharing the machine | sign-off `bench` | open under load |
+| Bench run time | twelve runs within 40 s | 34.2 to 37.1 s in sign-off runs 088 to 094, 41.9 s in the CI run of cacd23e and 44.4 s in run 095, all with other runs sharing the machine; 35.2 s alone on the shorter bench of 50ba812 (run 077) | sign-off `bench` | open under load |
 | ECO revision: flat timing | setup at SS and hold at FF in both modes | func +21.5 / +6.8 ps, shift +467.6 / +6.8 ps on the revised top of run 076 with the revised partitions | `make eco-checks` | met |
 | Reset state | no unknown control output after reset | passes on the RTL and on the synthesized netlists | `make reset-x reset-x-netlist` | met |
 
@@ -110,22 +119,24 @@ The rows of `signoff/pending` give each miss with its figure.
   extraction, stands in and passes at 74.2 ps. A new route on M6 and M7,
   wider spacing and a wide-wire rule did not change sign-off's figure (runs
   072 to 075), and the tree's buffers may only be resized.
-- The ECO revision keeps the RTL and the bench, so the scheduler's and the
-  top's mutant rows, and the top's level check, stand there as in the base
-  revision.
-
-- Mutants at the scheduler: the bench catches 23 of 30 (bar 26) and 13 of
-  20 in control logic (bar 14) in run 079. Run 068 caught 24; the bench's
-  seed fixes (run 077) changed the races run's stimulus, and mutant 3, an
-  age bit that deadlocks entries 0 and 28 when they share a leaf, is no
-  longer caught. Of the other survivors two change no port that the bench
-  found, two only add latency, for which the specification gives no bound,
-  and two need an eviction between two back-to-back replays. The
-  top catches 26 of its 30 but 12 of 20 in control logic; its control
-  survivors sit in the same pending-table entry logic, and one in the bank's
-  upgrade-wait flag.
-- The top's level check needs each partition's own whole run to pass on the
-  same GDS and RTL; the scheduler's run is open on its mutants.
+- The revised top's last whole run (083) is on the bench of 50ba812, and
+  was open there on its mutants and level check as well. Its bench,
+  coverage, mutant and level checks ran again on 2e80a08 (run 095) and
+  pass; its other checks were not repeated, since its layout and RTL are
+  unchanged.
+- Mutant survivors within the bars: the top's 5, 7 and 12 over all
+  modules and 93, 94, 96, 101, 105 and 107 in control logic, the
+  scheduler's 10, 15 and 18 and 92, 99, 101, 102 and 109 (runs 094 and
+  092). From the RTL, the top's 93, 94, 96 and 105 and the scheduler's 10,
+  99 and 109 change no port, 101 and 107 at the top show no effect at the
+  ports in the twelve runs, and the scheduler's 102 only adds walk steps;
+  none of these was proved equivalent by the sign-off command, and the
+  others were not analysed (`runs/088-signoff-mutant-phases.rst`).
+- The bench phases that reach single pending entries (run 088) pass on any
+  entry placement, but reach their entries and races only through the
+  scheduler's present timing. Some catch their mutants in windows of four
+  to nine cycles, so an RTL timing change can make them miss without
+  failing.
 - Placement of the top at SS with ideal clocks misses by 140.4 ps (run 065)
   on `ring_node_id`, a strap on the north edge with a one-cycle bound, into
   the MAC header register at the east end of the south band, and by up to
@@ -143,10 +154,12 @@ The rows of `signoff/pending` give each miss with its figure.
   floorplan or the RTL of those paths, not to the pins.
 - The scheduler's line coverage (90.3%) rests on timing windows that the
   bench reaches three to six times; a change of bench or RTL can drop it.
-- The twelve bench runs take 35.2 s alone and 38.9 s in the CI run of
-  3a1c9aa, but 41 s in the CI run of f8abb30 and up to 42.4 s in sign-off
-  run 085, where other runs shared the machine, against the 40 s they may
-  take.
+- The twelve bench runs took 35.7 s in the top's sign-off run 094 and 34.2
+  to 37.1 s in the partitions' runs 088 to 093, with other runs sharing the
+  machine, but 41.9 s in the clean-clone CI run of cacd23e and 44.4 s in
+  run 095, each beside the top's sign-off run, against the 40 s they may
+  take. They were not timed alone on this bench by the sign-off command. The phases of run 088 add
+  about 21,000 cycles to the 550,000 of the twelve runs.
 - A burst of more than about five INCs to new lines of one bank in ten
   cycles waits at the router for write-queue credits, since a credit comes
   back nine cycles after its INC at the earliest (`doc/plan.rst`, bank
@@ -155,16 +168,19 @@ The rows of `signoff/pending` give each miss with its figure.
   mixed stream now keeps each bank within the stated bound.
 - What the sign-off figures rest on: the DRC deck ran on a sample of each
   die's 10 um windows (463 of 2,312 at the top, 52 of 260 in the bank and
-  36 of 85 in the scheduler, in runs 085, 078 and 079); timing through the
+  36 of 85 in the scheduler, in runs 094, 088 and 092); timing through the
   SRAMs uses their typical-only views and is an estimate; the SRAMs' power,
   and so each level's power and IR drop, is an estimate from Liberty and the
   assumed macro power; and the bank's RTL-to-netlist comparison rests on
   20,000 random cycles for 919 of its 25,373 compare points, which the proof
-  left open (run 078).
+  left open (run 088).
 - The bench's seed fixes draw leaves again when their paths would crowd a
   set, but the eight disjoint leaves of the walks run and the leaves of the
-  other runs are not checked that way. Every run passes at seeds 1 to 300,
-  so other seeds may still find such a case.
+  other runs are not checked that way. Every run passed at seeds 1 to 300
+  on 50ba812; seeds 301 to 400 then found one more such case in the errors
+  run (a leaf drawn twice, fixed in a2cff10), and other seeds may still
+  find others. Only the four changed runs were scanned again (seeds 1 to
+  100, and 1 to 400 for errors).
 - The planned sizes in the limits files (`cells`: 44,000 per bank, 38,000
   for the scheduler, 24,000 for the top) are twice the plan's estimates
   (22,000, 19,000 and 12,000). The locked files stay unchanged and the item
