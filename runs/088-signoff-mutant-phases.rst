@@ -23,7 +23,8 @@ upgrade's own fetch up to level 6 (upgrades)   top 18, scheduler 23   5,085    4
 ============================================== ====================== ======== ===========
 
 The extra cycles are each phase's own, at the run's default seed. Before the sign-off runs, each
-changed run passed at seeds 1 to 100 (and the errors run at 1 to 400), and every mutant of both
+changed run passed at seeds 1 to 100 (and the errors run at 1 to 400, after the fix), later at
+seeds 101 to 300 as well, and every mutant of both
 lists ran against the twelve runs in our own build of the sign-off command's mutant bench: 27 of
 30 and 15 of 20 at the scheduler, 27 of 30 and 14 of 20 at the top, with every mutant caught
 before still caught.

@@ -71,8 +71,8 @@ sign-off figures in `runs/signoff.csv`). The clean-clone CI run of commit
 cacd23e (`.ci/run`, empty HOME) passed in 27 minutes beside the top's
 sign-off run, with the top's mutants at 27 of 30 and 15 of 20; the twelve
 bench runs took 41.9 s there. Every bench run passed at seeds 1 to 300 on
-the bench of 50ba812 (run 077); on the present bench the four changed runs
-pass at seeds 1 to 100, and the errors run at 1 to 400.
+the bench of 50ba812 (run 077); on the present bench the three runs with
+new phases pass at seeds 1 to 300, and the errors run at 1 to 400.
 
 | target | specification | measured | where | status |
 |---|---|---|---|---|
@@ -180,7 +180,7 @@ The rows of `signoff/pending` give each miss with its figure.
   on 50ba812; seeds 301 to 400 then found one more such case in the errors
   run (a leaf drawn twice, fixed in a2cff10), and other seeds may still
   find others. Only the four changed runs were scanned again (seeds 1 to
-  100, and 1 to 400 for errors).
+  300, and 1 to 400 for errors).
 - The planned sizes in the limits files (`cells`: 44,000 per bank, 38,000
   for the scheduler, 24,000 for the top) are twice the plan's estimates
   (22,000, 19,000 and 12,000). The locked files stay unchanged and the item
