@@ -70,8 +70,8 @@ once on a stale released record, which only adds walk steps; 92 needs a parent e
 an upgrade of entry 10, which no run reaches; 18 and 101 were not analysed. None of these was
 proved by the sign-off command's equivalence step.
 
-Top (094, 095)
---------------
+Top (094 to 096)
+----------------
 
 The top's whole run (094) started on 2e80a08 in the same minute as the scheduler's runs 092 and
 093, at eight cores::
@@ -109,3 +109,25 @@ partitions' runs had finished (095)::
 
 Its other checks stand as in run 083, on the same layout and RTL, with the clock pin's slew in
 sign-off's extraction still open.
+
+The top's whole run was repeated on 2e80a08 with the partitions' reports in place (096), at
+twelve cores, with a seed scan of three processes beside it for its first quarter hour, in 62
+minutes::
+
+    PASS  mutants      2 of 2 items passed, 1267 s
+    PASS  drc          3 of 3 items passed, 3650 s
+    PASS  levels       2 of 2 items passed, 0 s
+    SIGNOFF PASS itree: 29 passed
+
+====================== ===============
+figure                 top (096)
+====================== ===============
+setup / hold (ps)      +23.3 / +11.6
+lines / branches       96.5% / 97.5%
+mutants, all / control 27/30, 14/20
+bench runs, RTL        37.4 s
+power on the workload  317.6 mW
+IR drop                1.68%
+====================== ===============
+
+The DRC deck ran on 463 of the die's 2,312 windows, as in run 085.

@@ -92,3 +92,4 @@ run,id,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 093,sched-eco-signoff-mutant-phases,itree_sched,signoff,14.2,0.0,7.0,,0,3373.3,25869
 094,top-signoff-mutant-phases,itree,signoff,23.3,0.0,11.6,,0,11402.8,71714
 095,top-eco-bench-checks,itree,signoff,,,,,,,
+096,top-signoff-mutant-phases-again,itree,signoff,23.3,0.0,11.6,,0,11402.8,71714

@@ -23,25 +23,24 @@ run records: `runs/048-bank-line-release.rst`, `runs/057-sched-signoff-bench.rst
 `runs/070-eco-revision.rst` (runs 070 to 076), and for both revisions on the
 bench of commit 50ba812 `runs/078-signoff-seed-bench.rst` (runs 078 to 085),
 and on the bench with the pending-table phases
-`runs/088-signoff-mutant-phases.rst` (runs 088 to 095). The bench's runs
+`runs/088-signoff-mutant-phases.rst` (runs 088 to 096). The bench's runs
 over other seeds are in `runs/077-bench-seeds.rst`, and the pin placement
 trials of the top in `runs/086-top-strap-east.rst`.
 
 ## Status
 
-The bank and the scheduler are signed off: their whole runs of the sign-off
-command give SIGNOFF PASS (runs 088 on commit 097ed51 and 092 on 2e80a08).
-The top's whole run on 2e80a08 (run 094) passes 28 checks, its mutants among
-them, and fails only its level check: it started together with the
-scheduler's run 092, which first empties the scheduler's report folder, so
-no scheduler report was there to read. The top is not signed off until a
-whole run passes.
+Every level of the base revision is signed off: the whole runs of the
+sign-off command give SIGNOFF PASS for the bank (run 088, commit 097ed51),
+the scheduler (run 092, commit 2e80a08) and the top (run 096, commit
+2e80a08). The top's first run on 2e80a08 (094) failed only its level check,
+because it started in the same minute as the scheduler's run 092, which
+first empties the scheduler's report folder.
 
 | level | layout | sign-off command | open |
 |---|---|---|---|
 | `itree_bank` | routed, GDS (128.52 x 194.94 um, run 048) | whole run on 097ed51 (run 088): SIGNOFF PASS, 27 checks | none |
 | `itree_sched` | routed, GDS (162.702 x 48.6 um, layout of commit 64afa3b) | whole run on 2e80a08 (run 092): SIGNOFF PASS, 27 checks | none |
-| `itree` | routed, GDS (673.92 x 336.96 um, run 065 with its routed ECO) | whole run on 2e80a08 (run 094): 28 checks pass, among them slack, electrical, LVS, DRC, IR, mutants, coverage and gatesim; SIGNOFF FAIL on levels | levels (run order); the power figure of run 094 leaves out the scheduler for the same reason |
+| `itree` | routed, GDS (673.92 x 336.96 um, run 065 with its routed ECO) | whole run on 2e80a08 (run 096): SIGNOFF PASS, 29 checks | none |
 
 The ECO revision for the next stepping (hold uncertainty 10 ps, transition
 limit 80 ps) is built from each level's routed base database by a scripted
@@ -76,7 +75,7 @@ new phases pass at seeds 1 to 300, and the errors run at 1 to 400.
 
 | target | specification | measured | where | status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 850 MHz (1176.5 ps) | bank +10.3 / +11.7 ps, scheduler +16.4 / +10.9 ps, top +23.3 / +11.6 ps (setup / hold at sign-off) | runs 088, 092, 094 | met |
+| Core clock at SS, 0.63 V, 100 C | 850 MHz (1176.5 ps) | bank +10.3 / +11.7 ps, scheduler +16.4 / +10.9 ps, top +23.3 / +11.6 ps (setup / hold at sign-off) | runs 088, 092, 096 | met |
 | Placed timing within 5% of the period | WNS no worse than -59 ps | bank +24.0 ps, scheduler +19.4 ps, top -140.4 ps (closed by the clock tree's repair); pin changes gave -51.2 and -108.2 ps but worse routed timing, and were not kept | runs 048, 032, 065; 086, 087 | top open |
 | Setup / hold uncertainty | 35 / 5 ps | in every SDC | `constraints/` | set |
 | ECO revision: hold uncertainty | 10 ps | in every SDC of the revision; sign-off hold +6.7 ps (bank), +7.0 ps (scheduler), +6.6 ps (top) | `constraints/eco/`, runs 089, 093, 083 | met |
@@ -94,14 +93,14 @@ new phases pass at seeds 1 to 300, and the errors run at 1 to 400.
 | Top outline | 2:1, long edge south | 673.92 x 336.96 um | run 065 | met |
 | Routing layers | partitions to M6, top to M7 | every signal net at or below M6 in the partitions and M7 at the top; M8 and M9 carry only supply | layout check | met |
 | Maximum transition | 100 ps | passes sign-off's slew check at every level; clock pins at most 77.9 ps (bank), 66.2 ps (scheduler) and 74.2 ps (top) at SS | sign-off, `make clock-slew-LEVEL` on runs 048, 033, 065 | met |
-| Static IR drop | 1% per partition, 2% top | bank 0.77%, scheduler 0.66%, top 1.68% (VDD and VSS, 317.6 mW with the partitions' own power in run 085) | sign-off `ir`, runs 088, 092, 094 | met |
+| Static IR drop | 1% per partition, 2% top | bank 0.77%, scheduler 0.66%, top 1.68% (VDD and VSS, 317.6 mW with the partitions' own power) | sign-off `ir`, runs 088, 092, 096 | met |
 | SLVT share | at most 28% of cells | bank 11.4%, scheduler 17.3%, top 9.6% | layout check on runs 048, 033, 065 | met |
 | Hold buffers | at most 10% of cell area | bank 7.8%, scheduler 1.6%, top 6.3% | layout check on runs 048, 033, 065 | met |
-| Coverage | 90% of lines and branches | top's modules 96.5% / 97.5%; bank 99.6% / 99.2%; scheduler 90.3% / 94.3% | sign-off `coverage`, runs 094, 088, 092 | met |
-| Mutants | 26 of 30 and 14 of 20 | top 27/30 and 14/20; bank 27/30 and 18/20; scheduler 27/30 and 15/20 | sign-off `mutants`, runs 094, 088, 092 | met |
+| Coverage | 90% of lines and branches | top's modules 96.5% / 97.5%; bank 99.6% / 99.2%; scheduler 90.3% / 94.3% | sign-off `coverage`, runs 096, 088, 092 | met |
+| Mutants | 26 of 30 and 14 of 20 | top 27/30 and 14/20; bank 27/30 and 18/20; scheduler 27/30 and 15/20 | sign-off `mutants`, runs 096, 088, 092 | met |
 | Scan | ten `clk` chains and one `ring_clk` chain within 10% | the routed top's 11 chains (4,348 to 4,351 flops through the partitions, and 345) shift through in simulation | `make scan-itree` and layout check on run 065 | met |
 | Flat timing across the hierarchy | setup at SS and hold at FF in both modes | func +21.6 / +11.8 ps, shift +467.3 / +11.8 ps on the routed top of run 065 with the routed partitions | `make flat-timing` | met |
-| Bench run time | twelve runs within 40 s | 34.2 to 37.1 s in sign-off runs 088 to 094, 41.9 s in the CI run of cacd23e and 44.4 s in run 095, all with other runs sharing the machine; 35.2 s alone on the shorter bench of 50ba812 (run 077) | sign-off `bench` | open under load |
+| Bench run time | twelve runs within 40 s | 34.2 to 37.4 s in sign-off runs 088 to 096, 41.9 s in the CI run of cacd23e and 44.4 s in run 095, all with other runs sharing the machine; 35.2 s alone on the shorter bench of 50ba812 (run 077) | sign-off `bench` | open under load |
 | ECO revision: flat timing | setup at SS and hold at FF in both modes | func +21.5 / +6.8 ps, shift +467.6 / +6.8 ps on the revised top of run 076 with the revised partitions | `make eco-checks` | met |
 | Reset state | no unknown control output after reset | passes on the RTL and on the synthesized netlists | `make reset-x reset-x-netlist` | met |
 
@@ -126,7 +125,7 @@ The rows of `signoff/pending` give each miss with its figure.
   unchanged.
 - Mutant survivors within the bars: the top's 5, 7 and 12 over all
   modules and 93, 94, 96, 101, 105 and 107 in control logic, the
-  scheduler's 10, 15 and 18 and 92, 99, 101, 102 and 109 (runs 094 and
+  scheduler's 10, 15 and 18 and 92, 99, 101, 102 and 109 (runs 096 and
   092). From the RTL, the top's 93, 94, 96 and 105 and the scheduler's 10,
   99 and 109 change no port, 101 and 107 at the top show no effect at the
   ports in the twelve runs, and the scheduler's 102 only adds walk steps;
@@ -154,9 +153,9 @@ The rows of `signoff/pending` give each miss with its figure.
   floorplan or the RTL of those paths, not to the pins.
 - The scheduler's line coverage (90.3%) rests on timing windows that the
   bench reaches three to six times; a change of bench or RTL can drop it.
-- The twelve bench runs took 35.7 s in the top's sign-off run 094 and 34.2
+- The twelve bench runs took 37.4 s in the top's sign-off run 096 and 34.2
   to 37.1 s in the partitions' runs 088 to 093, with other runs sharing the
-  machine, but 41.9 s in the clean-clone CI run of cacd23e and 44.4 s in
+  machine in each, but 41.9 s in the clean-clone CI run of cacd23e and 44.4 s in
   run 095, each beside the top's sign-off run, against the 40 s they may
   take. They were not timed alone on this bench by the sign-off command. The phases of run 088 add
   about 21,000 cycles to the 550,000 of the twelve runs.
