@@ -128,9 +128,11 @@ The rows of `signoff/pending` give each miss with its figure.
   scheduler's 10, 15 and 18 and 92, 99, 101, 102 and 109 (runs 096 and
   092). From the RTL, the top's 93, 94, 96 and 105 and the scheduler's 10,
   99 and 109 change no port, 101 and 107 at the top show no effect at the
-  ports in the twelve runs, and the scheduler's 102 only adds walk steps;
-  none of these was proved equivalent by the sign-off command, and the
-  others were not analysed (`runs/088-signoff-mutant-phases.rst`).
+  ports in the twelve runs, the scheduler's 102 only adds walk steps, and
+  its 15 and 92 need states that no run reaches. None of these was proved
+  equivalent by the sign-off command. The top's 5, 7 and 12 and the
+  scheduler's 18 and 101 were not analysed
+  (`runs/088-signoff-mutant-phases.rst`).
 - The bench phases that reach single pending entries (run 088) pass on any
   entry placement, but reach their entries and races only through the
   scheduler's present timing. Some catch their mutants in windows of four
