@@ -96,7 +96,7 @@ hold +11.6 ps, the drop of 1.68% and coverage of 96.5% and 97.5% equal run 085's
 states that never read it; 101 needs a leaf reject while a hold clear is in flight, which the
 new-check filter prevents for new checks; and 107 drops bank 1's upgrade-wait flag, where every case that
 the twelve runs reach is also covered by the hold or the leaf order, with no difference at the
-ports.
+ports. Survivors 5, 7 and 12 were not analysed.
 
 The revised top's bench, coverage, mutant and level checks ran on 2e80a08 once the revised
 partitions' runs had finished (095)::
