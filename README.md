@@ -67,9 +67,11 @@ change after it (commit b8890bb) answers a sign-off report. The outline is
 
 Layout figures name their run (records in `runs/`, table in `runs/runs.csv`,
 sign-off figures in `runs/signoff.csv`). The clean-clone CI run of commit
-cacd23e (`.ci/run`, empty HOME) passed in 27 minutes beside the top's
-sign-off run, with the top's mutants at 27 of 30 and 15 of 20; the twelve
-bench runs took 41.9 s there. Every bench run passed at seeds 1 to 300 on
+cbf7ed4 (`.ci/run`, empty HOME, alone on the machine) passed in 19 minutes,
+with the top's mutants at 27 of 30 and 17 of 20 (the mutant check's own
+proofs set aside one and three others as equivalent there), and the twelve
+bench runs took 25.9 s. The CI run of cacd23e, beside the top's sign-off
+run, passed in 27 minutes with 41.9 s for the bench. Every bench run passed at seeds 1 to 300 on
 the bench of 50ba812 (run 077); on the present bench the three runs with
 new phases pass at seeds 1 to 300, and the errors run at 1 to 400.
 
@@ -100,7 +102,7 @@ new phases pass at seeds 1 to 300, and the errors run at 1 to 400.
 | Mutants | 26 of 30 and 14 of 20 | top 27/30 and 14/20; bank 27/30 and 18/20; scheduler 27/30 and 15/20 | sign-off `mutants`, runs 096, 088, 092 | met |
 | Scan | ten `clk` chains and one `ring_clk` chain within 10% | the routed top's 11 chains (4,348 to 4,351 flops through the partitions, and 345) shift through in simulation | `make scan-itree` and layout check on run 065 | met |
 | Flat timing across the hierarchy | setup at SS and hold at FF in both modes | func +21.6 / +11.8 ps, shift +467.3 / +11.8 ps on the routed top of run 065 with the routed partitions | `make flat-timing` | met |
-| Bench run time | twelve runs within 40 s | 34.2 to 37.4 s in sign-off runs 088 to 096, 41.9 s in the CI run of cacd23e and 44.4 s in run 095, all with other runs sharing the machine; 35.2 s alone on the shorter bench of 50ba812 (run 077) | sign-off `bench` | open under load |
+| Bench run time | twelve runs within 40 s | 25.9 s alone in the CI run of cbf7ed4; 34.2 to 37.4 s in sign-off runs 088 to 096, 41.9 s in the CI run of cacd23e and 44.4 s in run 095, with other runs sharing the machine | sign-off `bench` | open under load |
 | ECO revision: flat timing | setup at SS and hold at FF in both modes | func +21.5 / +6.8 ps, shift +467.6 / +6.8 ps on the revised top of run 076 with the revised partitions | `make eco-checks` | met |
 | Reset state | no unknown control output after reset | passes on the RTL and on the synthesized netlists | `make reset-x reset-x-netlist` | met |
 
@@ -159,7 +161,7 @@ The rows of `signoff/pending` give each miss with its figure.
   to 37.1 s in the partitions' runs 088 to 093, with other runs sharing the
   machine in each, but 41.9 s in the clean-clone CI run of cacd23e and 44.4 s in
   run 095, each beside the top's sign-off run, against the 40 s they may
-  take. They were not timed alone on this bench by the sign-off command. The phases of run 088 add
+  take. Alone, in the CI run of cbf7ed4, they took 25.9 s. The phases of run 088 add
   about 21,000 cycles to the 550,000 of the twelve runs.
 - A burst of more than about five INCs to new lines of one bank in ten
   cycles waits at the router for write-queue credits, since a credit comes
