@@ -16,6 +16,10 @@ ECO_SLEW_MARGIN      := 5
 # 10% of the limit in hand. On the partitions 5% sufficed.
 itree_ECO_SLEW_MARGIN := 10
 
+# Signal wires are kept off the tracks beside the top's straight clock runs over 100 um, whose
+# coupling sign-off's extraction lumps on the far end. The partitions meet the limit without it.
+itree_ECO_CLEAR_LENGTH := 100
+
 # Each level's ECO repeats exactly at its thread count, so the count is fixed here.
 itree_bank_ECO_THREADS  := 4
 itree_sched_ECO_THREADS := 4
@@ -42,7 +46,8 @@ eco-revision-$(1):
 	cd $(ROOT) && $$(call ECO_FLOW,$(1)) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_revision.tcl RUN_LOG_NAME_STEM=6_0_eco_revision \
 	    ITREE_FLOW_SDC=$(ROOT)/constraints/eco/$(1)_flow.sdc ITREE_ECO_REPAIR=$(ROOT)/tools/hooks/eco_repair.tcl \
 	    ITREE_ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ITREE_ECO_TOUCHED_PERCENT=$(ECO_TOUCHED_PERCENT) \
-	    ITREE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ITREE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ITREE_ECO_SLEW_MARGIN=$(or $($(1)_ECO_SLEW_MARGIN),$(ECO_SLEW_MARGIN))
+	    ITREE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ITREE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ITREE_ECO_SLEW_MARGIN=$(or $($(1)_ECO_SLEW_MARGIN),$(ECO_SLEW_MARGIN)) \
+	    ITREE_ECO_CLEAR_LENGTH=$(or $($(1)_ECO_CLEAR_LENGTH),0)
 	grep -q "FLW-0944" $(call eco_dir,$(1))/logs/6_0_eco_revision.log
 	! grep -q "ERROR" $(call eco_dir,$(1))/logs/6_0_eco_revision.log
 	cd $(ROOT) && $$(call ECO_FLOW,$(1)) do-6_report do-gds

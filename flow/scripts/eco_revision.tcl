@@ -10,6 +10,7 @@ load_design 6_0_start.odb 6_0_start.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set limit_ps $::env(ITREE_ECO_SLEW_LIMIT)
 set touched_limit $::env(ITREE_ECO_TOUCHED_PERCENT)
 
@@ -75,7 +76,8 @@ report_state "before"
 # CLOCK NETS OVER THE TARGET
 # The tree's buffers stay where they are, so a clock net whose sinks see more than the repair's
 # slew target is only reported. On the top's longest one (158 um of M6 between two buffers) a
-# new route on M6 and M7, wider spacing and a wider wire all left sign-off's slew over the limit.
+# new route on M6 and M7, wider spacing and a wider wire all left sign-off's slew over the limit,
+# and the tracks beside its run are cleared below.
 set clock_target [expr {$limit_ps * (1.0 - $::env(ITREE_ECO_SLEW_MARGIN) / 100.0)}]
 set slow_nets 0
 foreach net $clock_nets {
@@ -90,10 +92,156 @@ foreach net $clock_nets {
 }
 utl::info FLW 943 "$slow_nets clock nets over the slew target stay as routed"
 
+# CLOCK RUN NEIGHBOURS
+# Sign-off's extraction keeps a long straight wire as one resistor with its coupling on the far
+# node, so a clock run beside long signal wires reads far more slew there than here (95.9 ps in
+# sign-off run 076 against 72.4 ps here, on the top's 158 um run of M6). Signal wires are kept
+# 0.112 to 0.24 um off the centre line of every straight clock run longer than
+# ITREE_ECO_CLEAR_LENGTH um by routing obstructions, which leave out other clock wires, and the
+# nets that used those tracks are routed again. The obstructions stay through the repair, so that
+# its new routes keep off the tracks too.
+set clear_length $::env(ITREE_ECO_CLEAR_LENGTH)
+set obstructions {}
+if {$clear_length > 0} {
+    set dbu [$block getDbUnitsPerMicron]
+    set near [expr {round(0.112 * $dbu)}]
+    set far [expr {round(0.24 * $dbu)}]
+
+    # Shapes of a net's wire as {layers xmin ymin xmax ymax}, with both layers of a via
+    proc wire_shapes {net} {
+        set shapes {}
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            return $shapes
+        }
+        $::shape_iterator begin $wire
+        while {[$::shape_iterator next $::shape]} {
+            if {[$::shape isVia]} {
+                set via [$::shape getTechVia]
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+            } else {
+                set layers [list [[$::shape getTechLayer] getName]]
+            }
+            lappend shapes [list $layers [$::shape xMin] [$::shape yMin] [$::shape xMax] [$::shape yMax]]
+        }
+        return $shapes
+    }
+    set ::shape_iterator [odb::dbWireShapeItr]
+    set ::shape [odb::dbShape]
+    set clock_shapes {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
+            foreach item [wire_shapes $net] {
+                lappend clock_shapes [list $net {*}$item]
+            }
+        }
+    }
+
+    # Bands on both sides of each long run
+    set bands {}
+    foreach item $clock_shapes {
+        lassign $item net layers x0 y0 x1 y1
+        if {[llength $layers] != 1} {
+            continue
+        }
+        set layer [$tech findLayer [lindex $layers 0]]
+        if {[$layer getDirection] eq "HORIZONTAL" && $x1 - $x0 >= $clear_length * $dbu} {
+            set centre [expr {($y0 + $y1) / 2}]
+            lappend bands [list $net $layer H $x0 [expr {$centre + $near}] $x1 [expr {$centre + $far}]]
+            lappend bands [list $net $layer H $x0 [expr {$centre - $far}] $x1 [expr {$centre - $near}]]
+        } elseif {[$layer getDirection] eq "VERTICAL" && $y1 - $y0 >= $clear_length * $dbu} {
+            set centre [expr {($x0 + $x1) / 2}]
+            lappend bands [list $net $layer V [expr {$centre + $near}] $y0 [expr {$centre + $far}] $y1]
+            lappend bands [list $net $layer V [expr {$centre - $far}] $y0 [expr {$centre - $near}] $y1]
+        }
+    }
+
+    # Other clock wires in a band split it, with a spacing of $near on each side
+    foreach band $bands {
+        lassign $band owner layer direction x0 y0 x1 y1
+        set pieces [list [expr {$direction eq "H" ? [list $x0 $x1] : [list $y0 $y1]}]]
+        foreach item $clock_shapes {
+            lassign $item net layers sx0 sy0 sx1 sy1
+            if {$net eq $owner || [$layer getName] ni $layers || $sx1 <= $x0 || $sx0 >= $x1 || $sy1 <= $y0 || $sy0 >= $y1} {
+                continue
+            }
+            if {$direction eq "H"} {
+                set cut [list [expr {$sx0 - $near}] [expr {$sx1 + $near}]]
+            } else {
+                set cut [list [expr {$sy0 - $near}] [expr {$sy1 + $near}]]
+            }
+            set kept {}
+            foreach piece $pieces {
+                lassign $piece low high
+                if {[lindex $cut 0] > $low} {
+                    lappend kept [list $low [expr {min($high, [lindex $cut 0])}]]
+                }
+                if {[lindex $cut 1] < $high} {
+                    lappend kept [list [expr {max($low, [lindex $cut 1])}] $high]
+                }
+            }
+            set pieces $kept
+        }
+        foreach piece $pieces {
+            lassign $piece low high
+            if {$high - $low < $dbu} {
+                continue
+            }
+            if {$direction eq "H"} {
+                lappend obstructions [odb::dbObstruction_create $block $layer $low $y0 $high $y1]
+            } else {
+                lappend obstructions [odb::dbObstruction_create $block $layer $x0 $low $x1 $high]
+            }
+        }
+    }
+
+    # Signal nets with metal in an obstruction
+    set boxes {}
+    foreach obstruction $obstructions {
+        set box [$obstruction getBBox]
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set moved_nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        foreach item [wire_shapes $net] {
+            lassign $item layers sx0 sy0 sx1 sy1
+            foreach box $boxes {
+                lassign $box layer_name bx0 by0 bx1 by1
+                if {$layer_name in $layers && $sx1 > $bx0 && $sx0 < $bx1 && $sy1 > $by0 && $sy0 < $by1} {
+                    dict set moved_nets [$net getName] $net
+                }
+            }
+        }
+    }
+    utl::info FLW 947 "[expr {[llength $bands] / 2}] clock runs over $clear_length um, [llength $obstructions] obstructions, [dict size $moved_nets] signal nets routed again"
+
+    global_route -start_incremental
+    dict for {name net} $moved_nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -output_drc $::env(REPORTS_DIR)/6_0_eco_neighbours_drc.rpt
+    dict for {name net} $moved_nets {
+        if {[$net getWire] eq "NULL"} {
+            utl::error FLW 948 "net $name was not routed again"
+        }
+    }
+    extract
+    report_state "clock runs cleared"
+}
+
 # REPAIR
 source $::env(ITREE_ECO_REPAIR)
 extract
 report_state "after"
+
+foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
 
 # FILLERS
 filler_placement $::env(FILL_CELLS)
