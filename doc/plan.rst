@@ -826,13 +826,19 @@ base revision's scripts unchanged, so that make still rebuilds the base.
   more slew than the flow on data nets, so the top's repair aims at 72 ps (10%
   in hand) and the partitions' at 76 ps (5%).
 - A clock net over that target is reported and left as routed, since its
-  buffers may not move. The top has one that sign-off reads over the limit,
-  ``clknet_6_3_0_clk``: 158 um of M6 between two buffers of the tree, which
-  sign-off reads at 95.9 ps and the flow at 72.4 ps. Sign-off's extraction
-  puts all of that run's coupling capacitance on its far node; spread along
-  the wire, the same totals read 74.7 ps. A new route on M6 and M7, wider
-  spacing and a 0.16 um wide rule did not change sign-off's figure (runs 072
-  to 075), and it is listed as pending against the sign-off command.
+  buffers may not move. At the top, ``clknet_6_3_0_clk`` runs 158 um of M6
+  between two buffers of the tree, beside long signal wires two and three
+  tracks away. Sign-off put all of that run's coupling capacitance (11 fF) on
+  its far node and read 95.9 ps, against 72.4 ps in the flow (run 076). A new
+  route on M6 and M7, wider spacing and a 0.16 um wide rule did not help (runs
+  072 to 075).
+- The top's stage therefore keeps signal wires 0.112 to 0.24 um off the centre
+  line of every straight clock run over 100 um. Routing obstructions are laid
+  along both sides of each run (leaving out other clock wires), the signal nets that
+  used those tracks are routed again, and the obstructions stay through the
+  repair and are removed before fill. At the top that moved 133 nets beside
+  five runs, and sign-off's coupling on the run fell to 0.06 fF (run 097).
+  The partitions meet the limit without it.
 - The partitions are revised first, and the top reads their revised views and
   GDS. Each level has its own sign-off configuration (``signoff/LEVEL_eco.toml``)
   with the same limits, the revision's constraints, a ``[frozen]`` table

@@ -147,22 +147,30 @@ if {$clear_length > 0} {
         set layer [$tech findLayer [lindex $layers 0]]
         if {[$layer getDirection] eq "HORIZONTAL" && $x1 - $x0 >= $clear_length * $dbu} {
             set centre [expr {($y0 + $y1) / 2}]
-            lappend bands [list $net $layer H $x0 [expr {$centre + $near}] $x1 [expr {$centre + $far}]]
-            lappend bands [list $net $layer H $x0 [expr {$centre - $far}] $x1 [expr {$centre - $near}]]
+            lappend bands [list $layer H $x0 [expr {$centre + $near}] $x1 [expr {$centre + $far}]]
+            lappend bands [list $layer H $x0 [expr {$centre - $far}] $x1 [expr {$centre - $near}]]
         } elseif {[$layer getDirection] eq "VERTICAL" && $y1 - $y0 >= $clear_length * $dbu} {
             set centre [expr {($x0 + $x1) / 2}]
-            lappend bands [list $net $layer V [expr {$centre + $near}] $y0 [expr {$centre + $far}] $y1]
-            lappend bands [list $net $layer V [expr {$centre - $far}] $y0 [expr {$centre - $near}] $y1]
+            lappend bands [list $layer V [expr {$centre + $near}] $y0 [expr {$centre + $far}] $y1]
+            lappend bands [list $layer V [expr {$centre - $far}] $y0 [expr {$centre - $near}] $y1]
         }
     }
 
-    # Other clock wires in a band split it, with a spacing of $near on each side
+    # Clock wires in a band or within $spacing of it split the band, with $near on each side,
+    # since the router would otherwise move them off the obstruction
+    set spacing [expr {round(0.08 * $dbu)}]
     foreach band $bands {
-        lassign $band owner layer direction x0 y0 x1 y1
+        lassign $band layer direction x0 y0 x1 y1
         set pieces [list [expr {$direction eq "H" ? [list $x0 $x1] : [list $y0 $y1]}]]
+        if {$direction eq "H"} {
+            set reach [list $x0 [expr {$y0 - $spacing}] $x1 [expr {$y1 + $spacing}]]
+        } else {
+            set reach [list [expr {$x0 - $spacing}] $y0 [expr {$x1 + $spacing}] $y1]
+        }
+        lassign $reach rx0 ry0 rx1 ry1
         foreach item $clock_shapes {
             lassign $item net layers sx0 sy0 sx1 sy1
-            if {$net eq $owner || [$layer getName] ni $layers || $sx1 <= $x0 || $sx0 >= $x1 || $sy1 <= $y0 || $sy0 >= $y1} {
+            if {[$layer getName] ni $layers || $sx1 <= $rx0 || $sx0 >= $rx1 || $sy1 <= $ry0 || $sy0 >= $ry1} {
                 continue
             }
             if {$direction eq "H"} {
