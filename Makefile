@@ -264,13 +264,19 @@ ci:
 	cd $(ROOT) && $(SIGNOFF_EXE) run -j $(THREADS) signoff/itree.toml --early $(BUILD)/itree/synth/itree.v
 
 # SIGN-OFF
-# Every level is rebuilt to GDS, partitions first, since the top reads their routed views. Each
-# level then gets a whole run of the sign-off command, whose figures are recorded, and the
-# project's own checks follow. The ECO revision then follows in the same order from the base
-# revision's routed databases. Every step runs even when one before it failed, and the target
-# fails if any did.
-SIGNOFF_RECORD ?= --record
-ECO_LEVELS     := itree
+# Every level is rebuilt to GDS, partitions first, since the top reads their routed views, and
+# then the ECO revision of each partition from its routed base database. The four partition runs
+# of the sign-off command go side by side, then each top runs alone (two top runs did not fit in
+# 47 GB), each after the runs whose reports it reads. The project's own checks and the revised
+# top's build go beside those runs. The runs record nothing here: their record check compares
+# their figures with runs/signoff.csv. Every step runs even when one before it failed, and the
+# target fails if any did.
+SIGNOFF_RECORD            ?= --record
+SIGNOFF_PARTITION_THREADS ?= 3
+SIGNOFF_TOP_THREADS       ?= 12
+SIGNOFF_CHECK_THREADS     ?= 2
+ECO_LEVELS                := itree
+PARTITIONS                := itree_bank itree_sched
 
 
 define SIGNOFF_RULES
@@ -289,11 +295,17 @@ signoff:
 	$(MAKE) clean
 	status=0; \
 	for level in $(LEVELS); do $(MAKE) signoff-build-$$level || status=1; done; \
-	for level in $(LEVELS); do $(MAKE) signoff-run-$$level || status=1; done; \
-	$(MAKE) -k layout-checks sim-checks || status=1; \
-	for level in $(LEVELS); do $(MAKE) eco-build-$$level || status=1; done; \
-	for level in $(LEVELS); do $(MAKE) eco-signoff-run-$$level || status=1; done; \
-	$(MAKE) eco-checks || status=1; \
+	for level in $(PARTITIONS); do $(MAKE) eco-build-$$level || status=1; done; \
+	$(MAKE) -j 4 -k $(foreach level,$(PARTITIONS),signoff-run-$(level) eco-signoff-run-$(level)) \
+	    THREADS=$(SIGNOFF_PARTITION_THREADS) SIGNOFF_RECORD= & runs=$$!; \
+	$(MAKE) -k layout-checks sim-checks THREADS=$(SIGNOFF_CHECK_THREADS) || status=1; \
+	wait $$runs || status=1; \
+	$(MAKE) signoff-run-itree THREADS=$(SIGNOFF_TOP_THREADS) SIGNOFF_RECORD= & runs=$$!; \
+	$(MAKE) eco-build-itree || status=1; \
+	wait $$runs || status=1; \
+	$(MAKE) eco-signoff-run-itree THREADS=$(SIGNOFF_TOP_THREADS) SIGNOFF_RECORD= & runs=$$!; \
+	$(MAKE) eco-checks THREADS=$(SIGNOFF_CHECK_THREADS) || status=1; \
+	wait $$runs || status=1; \
 	exit $$status
 
 clean:
