@@ -131,3 +131,41 @@ IR drop                1.68%
 ====================== ===============
 
 The DRC deck ran on 463 of the die's 2,312 windows, as in run 085.
+
+Survivors analysed after the runs
+---------------------------------
+
+The top's survivors 5, 7 and 12 and the scheduler's 18 and 101 were analysed from the RTL on
+commit 24c364e, and the states that each changes were traced with temporary prints in a copy of
+the plain RTL bench over the twelve runs at their default seeds:
+
+- Top 7 (``seen_buffer`` of entry 1 stuck at 1): a walk step that finds no free buffer walks
+  again at once instead of waiting for a free buffer. The original takes the same path whenever
+  a buffer was freed since the pick, a repeat that still finds none gets the same outcome, and
+  the fetch unit's reservation prevents a second fetch. Only extra probes and latency on other
+  lines follow, whose order the specification leaves free. The path was taken 2 to 193 times a run.
+- Top 12 (one bit of the compare constant for data bit 34 in bank 1's word 0 decoder): the
+  compare matches syndrome 0xAA instead of 0xA2, so a single-bit error in bit 34 would be
+  reported uncorrectable and one double-error syndrome corrected. Neither syndrome can arise: the
+  ECC-inject register flips data bit 0, or bits 0 and 1 (syndromes 0x07 and 0x0C), and every other
+  write stores a freshly encoded or patched word.
+- Scheduler 18 (the ``state_now != FLIGHT`` term of entry 17's cancel stuck at 1, the same
+  change as the top's control survivor 101 in entry 0): a reject of the leaf also cancels the
+  entry while its hold clear is in flight. A dropped hold clear is repeated by the newer rejected
+  check, which the new-check filter covers, and a stale operation cannot outlive the entry's
+  reuse, since operations go ahead of new checks. No run reached the state.
+- Scheduler 101 (the upgrade engine's ``buffer_wait`` stuck at 1): any freed buffer sends the
+  waiting engine back to probe, which finds the node still reserved, or present and filled as the
+  fill would have left it. The path was taken up to 27 times a run.
+- Top 5 (entry 8's ``valid`` inverted in the age matrix's hold-back of entry 28): entry 28 may
+  replay while an older linked entry 8 is pending, and is held back after it has left. With a
+  READ, an INC and a second READ of one absent line in entries 8 and 28 (the INC in 8), the second
+  READ replays beside the first and is granted the count from before the INC. The walks run's
+  only pair in entries 8 and 28 replays them back to back, with 8 first.
+
+A stage at the end of the walks run's cross-entry phase, with three trials of a READ, an INC and a
+READ of one line, caught top 5 at the default seed and at seeds 1, 2, 3, 5 and 6 (not 4), cost
+1,022 cycles (96,203 to 97,225) and passed at seeds 1 to 40. It moves the draws of the run's
+later phases, and the scheduler's control mutant 95 (``~issued`` stuck at 0 in entry 29's
+release), which that run caught, then survived all twelve runs. The stage was therefore not taken
+into the bench, and top 5 stays a survivor with a known test.

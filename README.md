@@ -22,8 +22,10 @@ run records: `runs/048-bank-line-release.rst`, `runs/057-sched-signoff-bench.rst
 `runs/066-signoff-runs.rst` (runs 066 to 069), for the ECO revision
 `runs/070-eco-revision.rst` (runs 070 to 076), and for both revisions on the
 bench of commit 50ba812 `runs/078-signoff-seed-bench.rst` (runs 078 to 085),
-and on the bench with the pending-table phases
-`runs/088-signoff-mutant-phases.rst` (runs 088 to 096). The bench's runs
+on the bench with the pending-table phases
+`runs/088-signoff-mutant-phases.rst` (runs 088 to 096), and for the revised
+top's cleared clock tracks `runs/097-eco-clock-run-tracks.rst` (runs 097
+and 098). The bench's runs
 over other seeds are in `runs/077-bench-seeds.rst`, and the pin placement
 trials of the top in `runs/086-top-strap-east.rst`.
 
@@ -44,17 +46,19 @@ first empties the scheduler's report folder.
 
 The ECO revision for the next stepping (hold uncertainty 10 ps, transition
 limit 80 ps) is built from each level's routed base database by a scripted
-stage (`make eco-build-LEVEL`, runs 070 to 076). The revised bank and
-scheduler are signed off; the revised top is not, on one clock pin's slew in
-sign-off's own extraction (a `tool:` row).
+stage (`make eco-build-LEVEL`, runs 070 to 076 and 097). Every level of it is
+signed off as well: the bank (run 089, commit 097ed51), the scheduler (run
+093, commit 2e80a08) and the top (run 098, commit 24c364e). At the top the
+stage keeps signal wires off the tracks beside the long clock runs, which
+mended the one clock pin that had read 95.9 ps in sign-off (run 097).
 
 | level | touched instances | sign-off command | open |
 |---|---|---|---|
 | `itree_bank_eco` | 72 of 41,116 (0.18%): 35 added, 19 resized, 18 moved | whole run on 097ed51 (run 089): SIGNOFF PASS, 29 checks | none |
 | `itree_sched_eco` | 108 of 25,762 (0.42%): 108 hold buffers | whole run on 2e80a08 (run 093): SIGNOFF PASS, 29 checks | none |
-| `itree_eco` | 3,161 of 71,720 (4.41%): 1,375 added, 1,328 resized, 458 moved | whole run on ac49c0d (run 083): 27 checks pass, among them frozen, slack, LVS, DRC, IR and goals; SIGNOFF OPEN. Bench, coverage, mutants and levels again on 2e80a08 (run 095): all four pass | slew at one clock pin in sign-off (95.9 ps at SS, a `tool:` row) |
+| `itree_eco` | 3,137 of 71,720 (4.37%): 1,365 added, 1,322 resized, 450 moved | whole run on 24c364e (run 098): SIGNOFF PASS, 30 checks | none |
 
-The routed revised top of run 076 is in `doc/images/itree_eco_routed.png`
+The routed revised top of run 097 is in `doc/images/itree_eco_routed.png`
 (`make eco-picture-itree`). Where the revision touched each level is drawn in
 `doc/images/itree_eco_touched.png`, `doc/images/itree_bank_eco_touched.png`
 and `doc/images/itree_sched_eco_touched.png` (`make eco-map-LEVEL`).
@@ -80,12 +84,12 @@ new phases pass at seeds 1 to 300, and the errors run at 1 to 400.
 | Core clock at SS, 0.63 V, 100 C | 850 MHz (1176.5 ps) | bank +10.3 / +11.7 ps, scheduler +16.4 / +10.9 ps, top +23.3 / +11.6 ps (setup / hold at sign-off) | runs 088, 092, 096 | met |
 | Placed timing within 5% of the period | WNS no worse than -59 ps | bank +24.0 ps, scheduler +19.4 ps, top -140.4 ps (closed by the clock tree's repair); pin changes gave -51.2 and -108.2 ps but worse routed timing, and were not kept | runs 048, 032, 065; 086, 087 | top open |
 | Setup / hold uncertainty | 35 / 5 ps | in every SDC | `constraints/` | set |
-| ECO revision: hold uncertainty | 10 ps | in every SDC of the revision; sign-off hold +6.7 ps (bank), +7.0 ps (scheduler), +6.6 ps (top) | `constraints/eco/`, runs 089, 093, 083 | met |
-| ECO revision: setup | at least 0 ps | +10.3 ps (bank), +14.2 ps (scheduler), +22.1 ps (top) at sign-off | runs 089, 093, 083 | met |
-| ECO revision: maximum transition | 80 ps | passes sign-off at the bank and scheduler; at the top one clock pin reads 95.9 ps at SS (`clkbuf_7_3_0_clk/A`) in sign-off and every other pin passes; the own clock-slew check, which stands in there, reads at most 74.2 ps | sign-off `electrical`, `make eco-checks`, runs 070, 071, 076 | open at the top (tool) |
-| ECO revision: touched instances | at most 5% of a level's | bank 0.18%, scheduler 0.42%, top 4.41% (`make eco-touched`); 0.18%, 0.42% and 4.39% by sign-off's own count | `make eco-touched`, sign-off `goals`, runs 070, 071, 076 | met |
-| ECO revision: frozen tree, macros, outline, pins | unchanged from the base | sign-off `frozen` passes at every level | runs 070, 071, 076 | met |
-| ECO revision: hold buffers | at most 10% of cell area | bank 7.8% (477.7 um2), scheduler 1.8% (61.8 um2), top 6.3% (717.1 um2) | `make eco-checks` on runs 070, 071, 076 | met |
+| ECO revision: hold uncertainty | 10 ps | in every SDC of the revision; sign-off hold +6.7 ps (bank), +7.0 ps (scheduler), +6.6 ps (top) | `constraints/eco/`, runs 089, 093, 098 | met |
+| ECO revision: setup | at least 0 ps | +10.3 ps (bank), +14.2 ps (scheduler), +23.8 ps (top) at sign-off | runs 089, 093, 098 | met |
+| ECO revision: maximum transition | 80 ps | passes sign-off's slew check at every level (top: worst 78.95 ps at SS on a data pin, 72.3 ps at TT on `clkbuf_7_3_0_clk/A`); clock pins at most 77.9 ps (bank), 66.2 ps (scheduler) and 74.8 ps (top) at SS in the own check | sign-off `electrical`, `make eco-checks`, runs 089, 093, 098 | met |
+| ECO revision: touched instances | at most 5% of a level's | bank 0.18%, scheduler 0.42%, top 4.37% (`make eco-touched`); 0.18%, 0.42% and 4.36% by sign-off's own count | `make eco-touched`, sign-off `goals`, runs 089, 093, 098 | met |
+| ECO revision: frozen tree, macros, outline, pins | unchanged from the base | sign-off `frozen` passes at every level | runs 089, 093, 098 | met |
+| ECO revision: hold buffers | at most 10% of cell area | bank 7.8% (477.7 um2), scheduler 1.8% (61.8 um2), top 6.3% (717.1 um2) | `make eco-checks` on runs 070, 071, 097 | met |
 | Hit grant rate | 1.0 per cycle | 1.000 | bench `+test=workload` | met |
 | Hit latency | at most 10 cycles | 8 | bench `+test=workload` | met |
 | Increments to distinct lines of one bank | one grant per two cycles | 0.502 for lines in distinct sets and for the four lines of one set | bench `FIGURE one_set_inc_rate` | met |
@@ -103,28 +107,13 @@ new phases pass at seeds 1 to 300, and the errors run at 1 to 400.
 | Scan | ten `clk` chains and one `ring_clk` chain within 10% | the routed top's 11 chains (4,348 to 4,351 flops through the partitions, and 345) shift through in simulation | `make scan-itree` and layout check on run 065 | met |
 | Flat timing across the hierarchy | setup at SS and hold at FF in both modes | func +21.6 / +11.8 ps, shift +467.3 / +11.8 ps on the routed top of run 065 with the routed partitions | `make flat-timing` | met |
 | Bench run time | twelve runs within 40 s | 25.9 s alone in the CI run of cbf7ed4; 34.2 to 37.4 s in sign-off runs 088 to 096, 41.9 s in the CI run of cacd23e and 44.4 s in run 095, with other runs sharing the machine | sign-off `bench` | open under load |
-| ECO revision: flat timing | setup at SS and hold at FF in both modes | func +21.5 / +6.8 ps, shift +467.6 / +6.8 ps on the revised top of run 076 with the revised partitions | `make eco-checks` | met |
+| ECO revision: flat timing | setup at SS and hold at FF in both modes | func +21.9 / +6.8 ps, shift +467.3 / +6.8 ps on the revised top of run 097 with the revised partitions | `make eco-checks` | met |
 | Reset state | no unknown control output after reset | passes on the RTL and on the synthesized netlists | `make reset-x reset-x-netlist` | met |
 
 ## Open items
 
 The rows of `signoff/pending` give each miss with its figure.
 
-- ECO revision, slew at the top (a `tool:` row): `clkbuf_7_3_0_clk/A` reads
-  95.9 ps at SS against 80 ps in sign-off. It ends `clknet_6_3_0_clk`, 158 um
-  of M6 between two buffers of the frozen tree. Sign-off's extraction keeps
-  the 150 um run as one resistor and puts all its coupling capacitance on the
-  far node, though it splits the ground capacitance between both ends; with
-  the same totals split or spread along the wire the same timing reads 73.5
-  to 74.7 ps (run 076). The project's clock-slew check, on the flow's
-  extraction, stands in and passes at 74.2 ps. A new route on M6 and M7,
-  wider spacing and a wide-wire rule did not change sign-off's figure (runs
-  072 to 075), and the tree's buffers may only be resized.
-- The revised top's last whole run (083) is on the bench of 50ba812, and
-  was open there on its mutants and level check as well. Its bench,
-  coverage, mutant and level checks ran again on 2e80a08 (run 095) and
-  pass; its other checks were not repeated, since its layout and RTL are
-  unchanged.
 - Mutant survivors within the bars: the top's 5, 7 and 12 over all
   modules and 93, 94, 96, 101, 105 and 107 in control logic, the
   scheduler's 10, 15 and 18 and 92, 99, 101, 102 and 109 (runs 096 and
@@ -132,9 +121,19 @@ The rows of `signoff/pending` give each miss with its figure.
   99 and 109 change no port, 101 and 107 at the top show no effect at the
   ports in the twelve runs, the scheduler's 102 only adds walk steps, and
   its 15 and 92 need states that no run reaches. None of these was proved
-  equivalent by the sign-off command. The top's 5, 7 and 12 and the
-  scheduler's 18 and 101 were not analysed
-  (`runs/088-signoff-mutant-phases.rst`).
+  equivalent by the sign-off command. The top's 5, 7 and 12 and the scheduler's 18 and 101 were analysed from
+  the RTL, with the states they change traced in the twelve runs
+  (`runs/088-signoff-mutant-phases.rst`). Four never show at a port: the
+  top's 7 and the scheduler's 101 only add probes that find what the
+  original finds, the top's 12 changes the decode of syndromes that no
+  write and no ECC injection can produce, and the scheduler's 18 cancels an
+  entry whose hold clear is in flight, which no run reaches and which the
+  newer rejected check repeats. The top's 5 shows: with a READ, an INC and
+  a second READ of one absent line, the second READ can replay beside the
+  first and be granted the count from before the INC. A stage at the end of
+  the walks run's cross-entry phase catches it for about 1,000 cycles, but
+  it moves that run's later draws, and the scheduler's mutant 95 then
+  survives, so it was not taken in.
 - The bench phases that reach single pending entries (run 088) pass on any
   entry placement, but reach their entries and races only through the
   scheduler's present timing. Some catch their mutants in windows of four
@@ -221,7 +220,7 @@ Other targets:
 | `make layout-check-LEVEL clock-slew-LEVEL flat-timing` | the project's own layout, clock-slew and flat-timing checks |
 | `make scan-LEVEL reset-x reset-x-netlist` | the scan shift simulation and the four-state reset simulation |
 | `make checks-selftest sim-checks-selftest` | each own check run on bad inputs, which it must fail |
-| `make signoff` | every level from a clean build to GDS, the sign-off command on each, and the own checks, then the same for the ECO revision |
+| `make signoff` | every level of both revisions from a clean build to GDS, the sign-off command on each (the four partition runs side by side, each top alone) and the own checks |
 | `make bench` | every testbench run in the simulator |
 | `make model` | the Murphi models of the protocol (outside CI) |
 
