@@ -95,3 +95,4 @@ run,id,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 096,top-signoff-mutant-phases-again,itree,signoff,23.3,0.0,11.6,,0,11402.8,71714
 097,top-eco-clock-tracks,itree,eco,6.2,0.0,6.7,,0,11433.5,73079
 098,top-eco-signoff-clock-tracks,itree,signoff,23.8,0.0,6.6,,0,11433.5,73079
+099,make-signoff-clean-clone,itree,signoff,23.3,0.0,11.6,,0,11402.8,71714

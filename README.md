@@ -31,6 +31,13 @@ trials of the top in `runs/086-top-strap-east.rst`.
 
 ## Status
 
+Both revisions are signed off at every level. `make signoff` on a clean
+clone of commit 226f5d6 (run 099, `runs/099-make-signoff.rst`) rebuilt
+every level of both revisions from the RTL to byte-identical layouts, gave
+SIGNOFF PASS on all six sign-off configurations, and the project's own
+checks of both revisions passed. The revised top's bench took 41.2 s there,
+with the own checks running beside it (see the open items).
+
 Every level of the base revision is signed off: the whole runs of the
 sign-off command give SIGNOFF PASS for the bank (run 088, commit 097ed51),
 the scheduler (run 092, commit 2e80a08) and the top (run 096, commit
@@ -106,7 +113,7 @@ new phases pass at seeds 1 to 300, and the errors run at 1 to 400.
 | Mutants | 26 of 30 and 14 of 20 | top 27/30 and 14/20; bank 27/30 and 18/20; scheduler 27/30 and 15/20 | sign-off `mutants`, runs 096, 088, 092 | met |
 | Scan | ten `clk` chains and one `ring_clk` chain within 10% | the routed top's 11 chains (4,348 to 4,351 flops through the partitions, and 345) shift through in simulation | `make scan-itree` and layout check on run 065 | met |
 | Flat timing across the hierarchy | setup at SS and hold at FF in both modes | func +21.6 / +11.8 ps, shift +467.3 / +11.8 ps on the routed top of run 065 with the routed partitions | `make flat-timing` | met |
-| Bench run time | twelve runs within 40 s | 25.9 s alone in the CI run of cbf7ed4; 34.2 to 37.4 s in sign-off runs 088 to 096, 41.9 s in the CI run of cacd23e and 44.4 s in run 095, with other runs sharing the machine | sign-off `bench` | open under load |
+| Bench run time | twelve runs within 40 s | 25.9 s alone in the CI run of cbf7ed4; 34.2 to 37.4 s in sign-off runs 088 to 098 and 25.4 to 29.7 s in run 099, but 41.9 s in the CI run of cacd23e, 44.4 s in run 095 and 41.2 s for the revised top in run 099, with other runs sharing the machine | sign-off `bench` | open under load |
 | ECO revision: flat timing | setup at SS and hold at FF in both modes | func +21.9 / +6.8 ps, shift +467.3 / +6.8 ps on the revised top of run 097 with the revised partitions | `make eco-checks` | met |
 | Reset state | no unknown control output after reset | passes on the RTL and on the synthesized netlists | `make reset-x reset-x-netlist` | met |
 
@@ -159,8 +166,9 @@ The rows of `signoff/pending` give each miss with its figure.
 - The twelve bench runs took 37.4 s in the top's sign-off run 096 and 34.2
   to 37.1 s in the partitions' runs 088 to 093, with other runs sharing the
   machine in each, but 41.9 s in the clean-clone CI run of cacd23e and 44.4 s in
-  run 095, each beside the top's sign-off run, against the 40 s they may
-  take. Alone, in the CI run of cbf7ed4, they took 25.9 s. The phases of run 088 add
+  run 095, each beside the top's sign-off run, and 41.2 s in the revised
+  top's run of `make signoff` (099) beside the own checks, against the 40 s
+  they may take. Alone, in the CI run of cbf7ed4, they took 25.9 s. The phases of run 088 add
   about 21,000 cycles to the 550,000 of the twelve runs.
 - A burst of more than about five INCs to new lines of one bank in ten
   cycles waits at the router for write-queue credits, since a credit comes
