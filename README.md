@@ -78,10 +78,11 @@ change after it (commit b8890bb) answers a sign-off report. The outline is
 
 Layout figures name their run (records in `runs/`, table in `runs/runs.csv`,
 sign-off figures in `runs/signoff.csv`). The clean-clone CI run of commit
-cbf7ed4 (`.ci/run`, empty HOME, alone on the machine) passed in 19 minutes,
-with the top's mutants at 27 of 30 and 17 of 20 (the mutant check's own
-proofs set aside one and three others as equivalent there), and the twelve
-bench runs took 25.9 s. The CI run of cacd23e, beside the top's sign-off
+9f69f3c (`.ci/run`, empty HOME, alone on the machine) passed in 21 minutes,
+with the top's mutants at 27 of 30 and 16 of 20 (the mutant check's own
+proofs set aside one and two others as equivalent there), and the twelve
+bench runs took 23.9 s. The CI run of cbf7ed4 passed in 19 minutes, with
+25.9 s for the bench. The CI run of cacd23e, beside the top's sign-off
 run, passed in 27 minutes with 41.9 s for the bench. Every bench run passed at seeds 1 to 300 on
 the bench of 50ba812 (run 077); on the present bench the three runs with
 new phases pass at seeds 1 to 300, and the errors run at 1 to 400.
