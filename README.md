@@ -80,7 +80,8 @@ Layout figures name their run (records in `runs/`, table in `runs/runs.csv`,
 sign-off figures in `runs/signoff.csv`). The clean-clone CI run of commit
 9f69f3c (`.ci/run`, empty HOME, alone on the machine) passed in 21 minutes,
 with the top's mutants at 27 of 30 and 16 of 20 (the mutant check's own
-proofs set aside one and two others as equivalent there), and the twelve
+proofs found one more equivalent in each draw and set aside one more in the
+control draw), and the twelve
 bench runs took 23.9 s. The CI run of cbf7ed4 passed in 19 minutes, with
 25.9 s for the bench. The CI run of cacd23e, beside the top's sign-off
 run, passed in 27 minutes with 41.9 s for the bench. Every bench run passed at seeds 1 to 300 on
