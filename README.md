@@ -180,7 +180,9 @@ The rows of `signoff/pending` give each miss with its figure.
   mixed stream now keeps each bank within the stated bound.
 - What the sign-off figures rest on: the DRC deck ran on a sample of each
   die's 10 um windows (463 of 2,312 at the top, 52 of 260 in the bank and
-  36 of 85 in the scheduler, in runs 094, 088 and 092); timing through the
+  36 of 85 in the scheduler, in both revisions, in runs 088 to 099), and
+  did not judge the markers of the 11 to 18 rules that the kit's stock
+  blocks break too (475,756 at the top in run 099); timing through the
   SRAMs uses their typical-only views and is an estimate; the SRAMs' power,
   and so each level's power and IR drop, is an estimate from Liberty and the
   assumed macro power; and the bank's RTL-to-netlist comparison rests on
