@@ -78,7 +78,8 @@ change after it (commit b8890bb) answers a sign-off report. The outline is
 
 Layout figures name their run (records in `runs/`, table in `runs/runs.csv`,
 sign-off figures in `runs/signoff.csv`). The clean-clone CI run of commit
-9f69f3c (`.ci/run`, empty HOME, alone on the machine) passed in 21 minutes,
+76111f8 (`.ci/run`, empty HOME, alone on the machine) passed in 20 minutes.
+That of 9f69f3c passed in 21 minutes,
 with the top's mutants at 27 of 30 and 16 of 20 (the mutant check's own
 proofs found one more equivalent in each draw and set aside one more in the
 control draw), and the twelve
