@@ -175,7 +175,9 @@ Checks on one protected line take effect, and are granted, in the order of
 their transfer edges. Checks on different protected lines may be granted in
 any order, including checks on other slots of the same node. New checks enter
 the block's issue point in transfer order, and a check that cannot issue
-holds back those behind it (``chk_ready`` stays low meanwhile).
+holds back those behind it (``chk_ready`` stays low meanwhile). A malformed
+check (op 2 or 3) is granted in any order against the other checks of its
+line.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -191,8 +193,10 @@ The block takes at most one check per cycle and drives at most one grant per
 cycle. It sustains one grant per cycle for hit streams that reuse nodes:
 READs of any protected lines, INCs of sequential protected lines, and INCs of
 one hot counter. INCs in which each check touches a different node of the
-same bank run at one grant every two cycles. This is the stated bound, and a
-bench run checks it. The bank of a protected line is bits [4:3] of its
+same bank run at one grant every two cycles, because each costs a read and a
+write of the bank's single-port check SRAM. The requirement of one grant per
+cycle is therefore not met for such streams, nor in full for a random mix of
+hits over all banks. The bank of a protected line is bits [4:3] of its
 offset, so eight sequential protected lines share a node and the next eight
 go to the next bank.
 
@@ -288,8 +292,9 @@ Credits
   and the data path then pulses its initial credits. The data path must never
   let the block hold more than 15.
 - The data path holds a count of response credits and sends a response only
-  with one. After ``por_n`` the block pulses ``md_rsp_credit`` four times, one
-  per cycle. Afterwards it pulses once for every response that it has taken,
+  with one. After ``por_n`` the block pulses ``md_rsp_credit`` four times, in
+  consecutive cycles from the edge at which the block takes its inputs again
+  (see `Resets seen at the ports`_). Afterwards it pulses once for every response that it has taken,
   when the fill buffer that took it is free again. A buffer that was never
   filled from the link returns no credit.
 - Credit pulses are at most one per cycle in each direction.
@@ -367,7 +372,8 @@ MAC port
 
 A frame is four beats. Once its header has been taken, the block offers the
 next beat in every cycle until ``mac_req_last`` has been taken, and it never
-interleaves frames.
+interleaves frames. Every beat, the header included, stays offered and
+unchanged until it is taken.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -533,7 +539,8 @@ outside a ring reset.
      - w
      - [0] arm, [2:1] bank, [5:3] word, [6] double. Corrupts one data bit
        (double = 0) or two (double = 1) of that word in the next node that
-       the bank writes by a fill.
+       the bank writes by a fill, including one installed as zeros without a
+       link read. Each bank keeps its own arming.
    * - 0x05
      - ROOT_INDEX
      - rw
@@ -551,7 +558,9 @@ outside a ring reset.
      - ERR_NODE
      - r
      - [31] valid, [29:0] node id of the first write-back since ``por_n``
-       that was poisoned. Sticky until ``por_n``.
+       that was poisoned, undefined while [31] is 0. Sticky until ``por_n``.
+       Reads show it no later than 4 ``ring_clk`` cycles after the poisoned
+       write is sent.
 
 Register rules:
 
@@ -561,7 +570,8 @@ Register rules:
   the core when a later write to this node is answered with busy = 0.
 - Reads return the ring-side copy, which is the last value written over the
   ring, or the synchronized copy of ERR_NODE. A register that has not been written since
-  power-on reads as an undefined value. Reads of ECC_INJECT, of ERR_NODE's
+  power-on reads as an undefined value. Bits outside a register's fields are
+  not stored and read as 0. Reads of ECC_INJECT, of ERR_NODE's
   unused bits and of unused register numbers return 0, and writes to ERR_NODE
   or to unused numbers are answered and ignored.
 - PROT_BASE and TREE_BASE may be changed only while the block holds no node,
@@ -577,7 +587,8 @@ Register rules:
 - An uncorrectable word read by a check or a walk gives INTEGRITY and is not
   written. A dirty node with such a word is written back poisoned (its MAC
   inverted) and logged in ERR_NODE. Its next fetch fails, so every check
-  below it is granted INTEGRITY until the next core reset. A clean node with
+  that needs the node fetched is granted INTEGRITY until the next core reset.
+  A check whose leaf is still cached is served from that copy. A clean node with
   such a word is simply fetched again after its eviction.
 
 Scan
@@ -673,8 +684,9 @@ Where requests meet
        installs the node dirty. No counter value repeats.
    * - Node
      - A fetch fails (MAC mismatch or uncorrectable word).
-     - Every check waiting on that node or below it is granted INTEGRITY,
-       also checks that waited on another check's walk. A MAC mismatch
+     - Every check that needs the node fetched is granted INTEGRITY, also
+       checks that waited on another check's walk. A check whose leaf is
+       still cached is served from that copy. A MAC mismatch
        counts only if the node is absent from its bank when the fill
        arrives there: a node that is already cached (for example dirty,
        with its parent counter already incremented) keeps its cached copy,
@@ -767,8 +779,8 @@ the block still completes an ``rst_n`` drain before it leaves reset.
        frames arriving in reset or before the third ring edge after release
        are dropped. A frame in transit is lost. A register write that has
        not yet been taken by the core may be lost, and is never applied
-       twice or with other data. The core keeps its registers and its
-       traffic.
+       twice or with other data. Reads return the values written before the
+       ring reset. The core keeps its registers and its traffic.
    * - all together
      - the longest of the above
      - As ``por_n``, and the ring as ``ring_rst_n``.

@@ -930,7 +930,10 @@ The bank's single-port SRAMs set the throughput. An INC that writes a word
 the queue does not hold costs a read and a write of its data SRAM and of the
 check SRAM, which every slot shares. INCs that each touch a different node
 (cache line) of one bank therefore need two cycles of the check SRAM each,
-and run at one grant per two cycles. The queue's four credits stall the router until a
+and run at one grant per two cycles. The requirement of one grant per cycle
+for every stream of hits is not met for them, and a random mix of hits over
+all banks loses a few cycles in every thousand checks where two such INCs meet
+in one bank. The queue's four credits stall the router until a
 drain frees one, so the queue never overflows. A stream that reuses lines
 finds its words in the queue and leaves the SRAMs free for their drains, so
 it runs at one grant per cycle, as do READs of any lines.
@@ -1009,8 +1012,9 @@ Decisions the models or the bench must confirm
 - The upgrade engine ends every upgrade it starts, when its node is
   evicted, filled by another walker or left without a parent on the way
   (message model).
-- The node filter lets a hot node leave the held state, and the workload
-  reaches one grant per cycle at 8 cycles latency (``workload``).
+- The node filter lets a hot node leave the held state, and lone hits are
+  granted within 8 cycles (``workload``). The run measures the grant rate
+  over every kind of hit stream, which is below one per cycle.
 - Pseudo-LRU eviction of held lines makes progress when more than four
   walks share a set (``evictions``).
 - The drain finishes within the minimum ``rst_n`` when the partners meet
