@@ -177,6 +177,8 @@ report-final-$(1): $(call flow_results,$(1))/6_final.odb
 $(BUILD)/$(1)/final.def: $(call flow_results,$(1))/6_final.odb
 	cp $(call flow_results,$(1))/6_final.def $$@
 
+# Hand-off views, one session a corner. The top's are timed through its partitions' views of
+# the same corner.
 views-$(1): $(call flow_results,$(1))/6_final.odb
 	mkdir -p $(BUILD)/$(1)/views
 	cd $(ROOT) && for corner in slow typical fast; do \
@@ -184,7 +186,7 @@ views-$(1): $(call flow_results,$(1))/6_final.odb
 	    libs="$$(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$$(vt)_$$$${kit}_nldm_211120.lib.gz \
 	          $(LIB_DIR)/asap7sc7p5t_INVBUF_$$(vt)_$$$${kit}_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$$(vt)_$$$${kit}_nldm_211120.lib.gz \
 	          $(LIB_DIR)/asap7sc7p5t_SEQ_$$(vt)_$$$${kit}_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SIMPLE_$$(vt)_$$$${kit}_nldm_211120.lib.gz) \
-	          $$(foreach macro,$$($(1)_MACROS),$(LIB_DIR)/$$(macro).lib)"; \
+	          $$(foreach macro,$$($(1)_MACROS),$(LIB_DIR)/$$(macro).lib) $$(foreach view,$$($(1)_VIEWS),$$(view)_$$$${corner}.lib)"; \
 	    ITREE_LEVEL=$(1) ITREE_CORNER=$$$$corner ITREE_LIBS="$$$$libs" ITREE_ODB=$$< ITREE_SPEF=$(call flow_results,$(1))/6_final.spef \
 	    ITREE_SDC=$(ROOT)/constraints/$(1)_func.sdc ITREE_VIEWS=$(BUILD)/$(1)/views \
 	    $(PNR_CMD) $(ROOT)/flow/scripts/write_views.tcl > $(BUILD)/$(1)/views/$$$$corner.log || exit 1; \
@@ -268,10 +270,12 @@ ci:
 # then the ECO revision of each partition from its routed base database. The four partition runs
 # of the sign-off command go side by side, then each top runs alone (two top runs did not fit in
 # 47 GB), each after the runs whose reports it reads. The project's own checks and the revised
-# top's build go beside those runs. The runs record nothing here: their record check compares
-# their figures with runs/signoff.csv. Every step runs even when one before it failed, and the
+# top's build go beside those runs. The runs record nothing unless SIGNOFF_RUN_RECORD is
+# --record (for a new layout), and their record check compares their figures with
+# runs/signoff.csv. Every step runs even when one before it failed, and the
 # target fails if any did.
 SIGNOFF_RECORD            ?= --record
+SIGNOFF_RUN_RECORD        ?=
 SIGNOFF_PARTITION_THREADS ?= 3
 SIGNOFF_TOP_THREADS       ?= 12
 SIGNOFF_CHECK_THREADS     ?= 2
@@ -284,7 +288,7 @@ signoff-build-$(1):
 	$$(MAKE) finish-$(1)
 	$$(if $$(filter $(1),$(ECO_LEVELS)),$$(MAKE) eco-$(1))
 	$$(MAKE) $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.png
-	$$(if $$(filter-out itree,$(1)),$$(MAKE) views-$(1))
+	$$(MAKE) views-$(1)
 
 signoff-run-$(1):
 	cd $(ROOT) && $(SIGNOFF_EXE) run -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(1) signoff/$(1).toml
@@ -297,13 +301,13 @@ signoff:
 	for level in $(LEVELS); do $(MAKE) signoff-build-$$level || status=1; done; \
 	for level in $(PARTITIONS); do $(MAKE) eco-build-$$level || status=1; done; \
 	$(MAKE) -j 4 -k $(foreach level,$(PARTITIONS),signoff-run-$(level) eco-signoff-run-$(level)) \
-	    THREADS=$(SIGNOFF_PARTITION_THREADS) SIGNOFF_RECORD= & runs=$$!; \
+	    THREADS=$(SIGNOFF_PARTITION_THREADS) SIGNOFF_RECORD=$(SIGNOFF_RUN_RECORD) & runs=$$!; \
 	$(MAKE) -k layout-checks sim-checks THREADS=$(SIGNOFF_CHECK_THREADS) || status=1; \
 	wait $$runs || status=1; \
-	$(MAKE) signoff-run-itree THREADS=$(SIGNOFF_TOP_THREADS) SIGNOFF_RECORD= & runs=$$!; \
+	$(MAKE) signoff-run-itree THREADS=$(SIGNOFF_TOP_THREADS) SIGNOFF_RECORD=$(SIGNOFF_RUN_RECORD) & runs=$$!; \
 	$(MAKE) eco-build-itree || status=1; \
 	wait $$runs || status=1; \
-	$(MAKE) eco-signoff-run-itree THREADS=$(SIGNOFF_TOP_THREADS) SIGNOFF_RECORD= & runs=$$!; \
+	$(MAKE) eco-signoff-run-itree THREADS=$(SIGNOFF_TOP_THREADS) SIGNOFF_RECORD=$(SIGNOFF_RUN_RECORD) & runs=$$!; \
 	$(MAKE) eco-checks THREADS=$(SIGNOFF_CHECK_THREADS) || status=1; \
 	wait $$runs || status=1; \
 	exit $$status

@@ -60,7 +60,7 @@ eco-views-$(1):
 	    libs="$$(foreach vt,LVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$$(vt)_$$$${kit}_nldm_211120.lib.gz \
 	          $(LIB_DIR)/asap7sc7p5t_INVBUF_$$(vt)_$$$${kit}_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$$(vt)_$$$${kit}_nldm_211120.lib.gz \
 	          $(LIB_DIR)/asap7sc7p5t_SEQ_$$(vt)_$$$${kit}_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SIMPLE_$$(vt)_$$$${kit}_nldm_211120.lib.gz) \
-	          $$(foreach macro,$$($(1)_MACROS),$(LIB_DIR)/$$(macro).lib)"; \
+	          $$(foreach macro,$$($(1)_MACROS),$(LIB_DIR)/$$(macro).lib) $$(if $$(filter itree,$(1)),$$(foreach view,$(ECO_PARTITION_VIEWS),$$(view)_$$$${corner}.lib))"; \
 	    ITREE_LEVEL=$(1) ITREE_CORNER=$$$$corner ITREE_LIBS="$$$$libs" ITREE_ODB=$(call eco_dir,$(1))/results/6_final.odb \
 	    ITREE_SPEF=$(call eco_dir,$(1))/results/6_final.spef \
 	    ITREE_SDC=$(ROOT)/constraints/eco/$(1)_func.sdc ITREE_VIEWS=$(call eco_dir,$(1))/views \
@@ -84,7 +84,7 @@ eco-map-$(1):
 eco-build-$(1):
 	$$(MAKE) eco-revision-$(1)
 	$$(MAKE) eco-picture-$(1)
-	$$(if $$(filter-out itree,$(1)),$$(MAKE) eco-views-$(1))
+	$$(MAKE) eco-views-$(1)
 
 eco-signoff-run-$(1):
 	cd $(ROOT) && $(SIGNOFF_EXE) run -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(1)_eco signoff/$(1)_eco.toml
