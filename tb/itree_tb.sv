@@ -942,8 +942,9 @@ module itree_tb;
 
   // SEGMENTS OF MEASURED CHECKS
   localparam int SEGMENT_LATENCY = 1;
-  localparam int SEGMENT_STREAM = 20;     // 20 to 24, one for each kind of hit stream
-  localparam int SEGMENT_DISTINCT = 3;
+  localparam int SEGMENT_STREAM = 20;     // 20 to 25, one for each kind of hit stream
+  localparam int STREAM_SKIP = 32;        // grants left out at the start of a stream
+  localparam int SEGMENT_SPREAD = 3;
   localparam int SEGMENT_HOT_MISS = 4;
   localparam int SEGMENT_RANGE = 5;
   localparam int SEGMENT_HOT_HELD = 6;
@@ -1030,9 +1031,21 @@ module itree_tb;
     int worst;
     int latency_worst;
     int pick;
+    int last_node [4];
+    int last_inc [4];
     int busy_until [4];
+    int bound_cycles;
+    int bound_start;
+    int part_checks [6];
+    int lost;
+    int allowed;
+    int mix_checks;
     logic [1:0] op;
     real rate;
+
+    // +mix_checks=N sets the length of the random mix.
+    mix_checks = 2048;
+    void'($value$plusargs("mix_checks=%d", mix_checks));
     start_up();
 
     // Warm-up: 64 dirty leaves, 16 in each bank, then every line read once.
@@ -1055,22 +1068,32 @@ module itree_tb;
     if (count != 24)
       bench_error($sformatf("%0d of 24 lone hits were measured", count));
 
-    // Sustained hits: mixed over all banks, sequential INCs in one bank,
-    // a hot counter and READs of any lines, back to back.
+    // Sustained hits: a random mix over all banks, sequential INCs in one
+    // bank, a hot counter, READs of any lines, sequential INCs and INCs that
+    // each touch another node of one bank, back to back.
     phase("Sustained hits");
     bank = random_range(0, 3);
     hot = first + 27'(random_range(0, 63));
-    // An INC of the mixed part is drawn again while its bank's check SRAM is
-    // still busy, counting two cycles for an INC and one for a READ. A random
-    // run of INCs to other lines of one bank would otherwise wait for
-    // write-queue credits.
-    busy_until = '{default: 0};
-    for (int i = 0; i < 512; i++) begin
-      do begin
-        op = random_op();
-        pick = random_range(0, 63);
-      end while (op == OP_INC && busy_until[pick % 4] > i);
-      busy_until[pick % 4] = (busy_until[pick % 4] > i ? busy_until[pick % 4] : i) + (op == OP_INC ? 2 : 1);
+
+    // The mix is held to the stated rates, taken as a bank that starts an INC
+    // of another node than its last INC's at most every second cycle and any
+    // other hit in one cycle. bound_cycles follows that schedule.
+    last_node = '{default: -1};
+    last_inc = '{default: -2};
+    bound_cycles = 0;
+    bound_start = 0;
+    for (int i = 0; i < mix_checks; i++) begin
+      op = random_op();
+      pick = random_range(0, 63);
+      bound_cycles++;
+      if (op == OP_INC) begin
+        if (last_node[pick % 4] != pick && bound_cycles - last_inc[pick % 4] < 2)
+          bound_cycles = last_inc[pick % 4] + 2;
+        last_inc[pick % 4] = bound_cycles;
+        last_node[pick % 4] = pick;
+      end
+      if (i == STREAM_SKIP)
+        bound_start = bound_cycles;
       send(op, offset_in(leaf_node(first + 27'(pick)), random_range(0, 7)), SEGMENT_STREAM);
     end
     for (int j = 0; j < 16; j++)
@@ -1082,32 +1105,67 @@ module itree_tb;
       send(OP_READ, offset_in(leaf_node(first + 27'(random_range(0, 63))), random_range(0, 7)), SEGMENT_STREAM + 3);
     for (int i = 0; i < 128; i++)
       send(OP_INC, offset_in(leaf_node(first + 27'(i / 8)), i % 8), SEGMENT_STREAM + 4);
-    wait_idle(200);
-    for (int part = 0; part < 5; part++) begin
-      rate = segment_rate(SEGMENT_STREAM + part, part == 0 ? 32 : 0, count, worst);
-      bench_note($sformatf("hit stream part %0d (%s): %0d grants at %0.4f, worst latency %0d", part,
-                           part == 0 ? "mixed, all banks" : part == 1 ? "sequential INCs, one bank" :
-                           part == 2 ? "hot counter" : part == 3 ? "READs" : "sequential INCs",
-                           count, rate, worst));
+    for (int s = 0; s < 8; s++)
+      for (int j = 0; j < 16; j++)
+        send(OP_INC, offset_in(leaf_node(first + 27'(4 * j + bank)), s), SEGMENT_STREAM + 5);
+    wait_idle(200, 60000 + 4 * longint'(mix_checks));
+
+    // Rate of each part
+    // The first INCs to distinct nodes run on the bank's write-queue credits
+    // and then wait for their return, so that part is timed from its ninth grant.
+    part_checks = '{mix_checks - STREAM_SKIP, 128, 192, 192, 128, 120};
+    for (int part = 0; part < 6; part++) begin
+      rate = segment_rate(SEGMENT_STREAM + part, part == 0 ? STREAM_SKIP : part == 5 ? 8 : 0, count, worst);
+      lost = count == 0 ? 0 : int'(real'(count) / rate) - count;
+      bench_note($sformatf("hit stream part %0d (%s): %0d grants at %0.4f, %0d cycles lost, worst latency %0d", part,
+                           part == 0 ? "random mix, all banks" : part == 1 ? "sequential INCs, one bank" :
+                           part == 2 ? "hot counter" : part == 3 ? "READs" : part == 4 ? "sequential INCs" :
+                           $sformatf("distinct-node INCs, bank %0d", bank), count, rate, lost, worst));
+      if (count != part_checks[part])
+        bench_error($sformatf("%0d of %0d grants of hit stream part %0d were measured", count, part_checks[part], part));
+      if (part == 0) begin
+        allowed = bound_cycles - bound_start + 1 - count;
+        bench_note($sformatf("random mix: %0d checks, %0.2f lost grant cycles per 1,000 checks, %0d allowed by the stated rates",
+                             count, 1000.0 * real'(lost) / real'(count), allowed));
+        if (lost > allowed)
+          bench_error($sformatf("random mix lost %0d grant cycles, more than the %0d of the stated rates", lost, allowed));
+      end else if (part == 5) begin
+        if (rate < 0.5)
+          bench_error($sformatf("INCs to distinct nodes of bank %0d run at %0.4f, below one per two cycles", bank, rate));
+      end else if (lost > 0) begin
+        bench_error($sformatf("hit stream part %0d lost %0d grant cycles, below one grant per cycle", part, lost));
+      end
     end
-    rate = segment_rate(SEGMENT_STREAM, 32, count, worst, SEGMENT_STREAM + 4);
+
+    // The figure is the grants over the cycles from the first measured grant
+    // of the stream to its last.
+    rate = segment_rate(SEGMENT_STREAM, STREAM_SKIP, count, worst, SEGMENT_STREAM + 5);
     $display("FIGURE hit_grant_rate %0.3f", rate);
     $display("FIGURE hit_latency_cycles %0d", latency_worst);
-    bench_note($sformatf("hit stream: %0d grants measured after 32, rate %0.4f, worst latency %0d", count, rate, worst));
-    if (rate < 1.0)
-      bench_error($sformatf("hit stream runs at %0.4f grants per cycle, below one per cycle", rate));
+    bench_note($sformatf("hit stream: %0d grants measured after %0d, rate %0.4f, worst latency %0d", count, STREAM_SKIP,
+                         rate, worst));
     if (latency_worst > 10)
       bench_error($sformatf("lone hit latency %0d cycles, above 10", latency_worst));
 
-    phase("INCs that each touch another node of one bank, at the stated bound");
-    for (int s = 0; s < 8; s++)
-      for (int j = 0; j < 16; j++)
-        send(OP_INC, offset_in(leaf_node(first + 27'(4 * j + bank)), s), SEGMENT_DISTINCT);
+    // An INC is drawn again while its bank's check SRAM is still busy,
+    // counting two cycles for an INC and one for a READ. No bank then takes
+    // INCs of distinct nodes faster than one per two cycles.
+    phase("Hits spread so that every bank keeps its INC rate");
+    busy_until = '{default: 0};
+    for (int i = 0; i < 512; i++) begin
+      do begin
+        op = random_op();
+        pick = random_range(0, 63);
+      end while (op == OP_INC && busy_until[pick % 4] > i);
+      busy_until[pick % 4] = (busy_until[pick % 4] > i ? busy_until[pick % 4] : i) + (op == OP_INC ? 2 : 1);
+      send(op, offset_in(leaf_node(first + 27'(pick)), random_range(0, 7)), SEGMENT_SPREAD);
+    end
     wait_idle(200);
-    rate = segment_rate(SEGMENT_DISTINCT, 8, count, worst);
-    bench_note($sformatf("distinct-node INCs in bank %0d: rate %0.4f", bank, rate));
-    if (rate < 0.5)
-      bench_error($sformatf("INCs to distinct nodes of one bank run at %0.4f, below one per two cycles", rate));
+    rate = segment_rate(SEGMENT_SPREAD, STREAM_SKIP, count, worst);
+    lost = count == 0 ? 0 : int'(real'(count) / rate) - count;
+    bench_note($sformatf("spread hits: %0d grants at %0.4f, %0d cycles lost, worst latency %0d", count, rate, lost, worst));
+    if (count != 512 - STREAM_SKIP || lost > 0)
+      bench_error($sformatf("spread hits: %0d of %0d grants measured, %0d cycles lost", count, 512 - STREAM_SKIP, lost));
 
     // Four dirty leaves that fill the ways of one set, no ancestor of theirs in that set.
     phase("INCs that each touch another line of one set");
