@@ -233,6 +233,8 @@ module itree_sched (
 
     wire        engine_idle;
     wire        engine_ready;
+    wire        engine_owned;
+    wire [PENDING_ENTRIES-1:0] engine_free;
     wire        engine_busy;
     wire        engine_request;
     wire [2:0]  engine_code;
@@ -308,7 +310,7 @@ module itree_sched (
                 .retire_alone          (retire_alone),
                 .check_leaf            (chk_node[26:0]),
                 .tick                  (hold_tick),
-                .engine_idle           (engine_ready),
+                .engine_idle           (engine_free[e]),
                 .engine_walk           (owner_walk & owner_select[e]),
                 .engine_error          (owner_error & owner_select[e]),
                 .engine_level          (owner_level),
@@ -629,10 +631,15 @@ module itree_sched (
 
     // UPGRADE ENGINE
     // The engine starts a cycle after its pick, from the pick stage, and no entry asks for it meanwhile.
+    // Only the owner may start it again until the owner's check is granted or retires. Two upgrades
+    // that took turns while their owners walked would evict each other's path nodes in a shared set.
     wire owner_waiting;
+    wire owner_pending;
 
     assign owner_waiting = |(waiting & owner_select);
+    assign owner_pending = |(valid & ~clearing & owner_select);
     assign engine_ready = engine_idle & ~start_pending;
+    assign engine_free = {PENDING_ENTRIES{engine_ready}} & (owner_select | {PENDING_ENTRIES{~engine_owned}});
 
     itree_sched_upgrade u_upgrade (
         .clk             (clk),
@@ -653,7 +660,9 @@ module itree_sched (
         .wake_node       (wake_in_node),
         .buffer_free     (buffer_free),
         .owner_waiting   (owner_waiting),
+        .owner_pending   (owner_pending),
         .idle            (engine_idle),
+        .owned           (engine_owned),
         .busy            (engine_busy),
         .request         (engine_request),
         .request_code    (engine_code),

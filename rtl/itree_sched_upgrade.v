@@ -21,8 +21,10 @@ module itree_sched_upgrade (
     input  wire [29:0] wake_node,
     input  wire        buffer_free,
     input  wire        owner_waiting,
+    input  wire        owner_pending,
 
     output wire        idle,
+    output reg         owned,        // kept for the owner until its check leaves the table
     output reg         busy,
     output wire        request,
     output reg  [2:0]  request_code,
@@ -384,11 +386,13 @@ module itree_sched_upgrade (
             busy <= 1'b0;
             incremented <= 1'b0;
             owner_valid <= 1'b0;
+            owned <= 1'b0;
         end else begin
             state <= next_state;
             busy <= (next_state != IDLE);
             incremented <= next_incremented;
             owner_valid <= (start & idle) | (owner_valid & owner_waiting);
+            owned <= (start & idle) | (owned & owner_pending);
         end
     end
 

@@ -1887,6 +1887,7 @@ module itree_tb;
     int root;
     longint writes_before;
     longint reads_before;
+    longint timeout;
     int counts [logic [47:0]];
     start_up();
     root = fresh_root();
@@ -1955,7 +1956,11 @@ module itree_tb;
       bench_error("prepared leaves came in without link reads");
     check_no_reads(leaves, counts);
 
+    // Upgrades are served one at a time, and here the table fills with INCs that
+    // each climb to a fresh root, so the last of them waits for about 30 upgrades.
     phase("Mixed traffic over few sets");
+    timeout = check_timeout_cycles;
+    check_timeout_cycles = 20000;
     gap_percent = 20;
     for (int i = 0; i < 200; i++) begin
       logic [26:0] index;
@@ -1964,6 +1969,7 @@ module itree_tb;
         send(random_op(), offset_in(leaf_node(index), random_range(0, 7)));
     end
     wait_idle();
+    check_timeout_cycles = timeout;
     check_credits_idle("evictions");
     reset_over_full_sets(random_range(0, 3));
   endtask
