@@ -1710,6 +1710,93 @@ module itree_tb;
     end
   endtask
 
+  // UPGRADES THAT SHARE A SET
+  // Waits a bounded time for every check sent to be granted. Checks that are
+  // still open then fail the phase, and a core reset drops them.
+  task automatic wait_granted(string what, int limit);
+    longint start;
+    start = cycle;
+    while ((check_queue.size() != 0 || chk_valid || u_ref.outstanding.num() != 0) && cycle - start < limit)
+      @(posedge clk);
+    if (check_queue.size() != 0 || chk_valid || u_ref.outstanding.num() != 0) begin
+      bench_error($sformatf("%s: %0d checks without a grant and %0d not sent after %0d cycles", what,
+                            u_ref.outstanding.num(), check_queue.size(), limit));
+      report_state();
+      report_outstanding();
+      check_queue.delete();
+      core_reset();
+      wait_ready();
+    end
+  endtask
+
+  function automatic void expect_place(logic [29:0] node, logic [7:0] place);
+    if (node_place(node) != place)
+      bench_error($sformatf("bench: node %h is not in bank %0d, set %0d", node, place[1:0], place[7:2]));
+  endfunction
+
+  // Two INCs from an empty tree. Their leaves, their level-2 nodes and the
+  // level-5 node they share all lie in bank 0, set 28, five nodes for four
+  // ways. A READ of the first leaf follows once both are granted.
+  task automatic upgrades_over_one_set();
+    logic [29:0] first;
+    logic [29:0] second;
+    int shared [3];
+    first = 30'h3684b82;
+    second = 30'h36a4b83;
+    shared = '{0, 2, 5};
+    foreach (shared[i]) begin
+      expect_place(node_of(first, shared[i]), {6'd28, 2'd0});
+      expect_place(node_of(second, shared[i]), {6'd28, 2'd0});
+    end
+    core_reset();
+    wait_ready();
+    send(OP_INC, first);
+    send(OP_INC, second);
+    wait_granted("two INCs whose paths share bank 0, set 28", 3000);
+    send(OP_READ, first | 30'd7);
+    wait_granted("a READ after two INCs whose paths share bank 0, set 28", 3000);
+    wait_idle();
+  endtask
+
+  // Two INCs of one counter on each of four lines under root 0. Each line
+  // puts its leaf and level-1 node in bank 3, set 63, where the level-6 and
+  // level-7 nodes of the root lie too, ten nodes for four ways. Link reads
+  // take 40 cycles and MAC results 5.
+  task automatic upgrades_over_top_set();
+    logic [29:0] lines [$];
+    int shared [4];
+    int memory_low;
+    int memory_high;
+    int mac_low;
+    int mac_high;
+    lines = '{30'h000bff8, 30'h0087ff8, 30'h0187ff8, 30'h006bff8};
+    shared = '{0, 1, 6, 7};
+    foreach (lines[i])
+      foreach (shared[j])
+        expect_place(node_of(lines[i], shared[j]), {6'd63, 2'd3});
+    core_reset();
+    wait_ready();
+    memory_low = u_memory.answer_delay_min;
+    memory_high = u_memory.answer_delay_max;
+    mac_low = u_mac.answer_delay_min;
+    mac_high = u_mac.answer_delay_max;
+    u_memory.answer_delay_min = 40;
+    u_memory.answer_delay_max = 40;
+    u_mac.answer_delay_min = 5;
+    u_mac.answer_delay_max = 5;
+    foreach (lines[i]) begin
+      lines[i] = lines[i] | 30'(random_range(0, 7));
+      send(OP_INC, lines[i]);
+      send(OP_INC, lines[i]);
+    end
+    wait_granted("INCs on four lines that share bank 3, set 63 with the top of their tree", 6000);
+    wait_idle();
+    u_memory.answer_delay_min = memory_low;
+    u_memory.answer_delay_max = memory_high;
+    u_mac.answer_delay_min = mac_low;
+    u_mac.answer_delay_max = mac_high;
+  endtask
+
   // UPGRADES
   task automatic test_upgrades();
     logic [29:0] saturating [$];
@@ -1799,6 +1886,11 @@ module itree_tb;
     wait_idle();
     if (u_ref.status_count[STATUS_SATURATED] == 0)
       bench_error("no INC reached a saturated counter");
+
+    phase("Upgrades whose two paths need more nodes of one set than its ways");
+    upgrades_over_one_set();
+    phase("Upgrades of four lines whose paths share one set with the top of the tree");
+    upgrades_over_top_set();
 
     check_credits_idle("upgrades");
   endtask
