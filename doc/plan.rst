@@ -403,8 +403,8 @@ Rejects
   replay once after a first issue, so that an INC's replay, not a younger
   check, sets the upgrade-wait flag. After a replay they make the entry wait
   for the leaf's made-dirty wake. Every entry that waits for that wake asks
-  for the upgrade engine while the engine is idle, and the oldest one
-  starts it.
+  for the upgrade engine while the engine is idle and has no other owner,
+  and the oldest one starts it.
 
 Leaf order
   A replay waits while an older entry of its leaf is pending and either of
@@ -469,6 +469,15 @@ Upgrade engine
   owner walks for the missing node first. The engine stays busy until the
   leaf's made-dirty wake, which releases the waiters.
 
+  The entry that starts the engine owns it until the entry's check is granted
+  or retires with an error, or a reset clears the table. Meanwhile only the
+  owner can start the engine again, after its walks, and the other waiters
+  keep waiting without fetching anything. A flop (``owned``) marks the engine
+  as kept, and each entry's engine request compares the entry with the
+  owner. Upgrades are therefore served one check after another. In the
+  ``evictions`` run a table full of INCs that each climb to a fresh root
+  waits up to 12,400 cycles for its last grant.
+
 Hold clear window
   When the last entry of a leaf node retires after a reject, it keeps its
   slot and counts down seven steps of two cycles, longer than the longest
@@ -505,8 +514,22 @@ Protocol rules
   exactly once for each child that becomes dirty.
 - A dirty victim is signed with the parent counter stored in it and written
   back without waiting for any other node. Every fill and every write-back
-  therefore finishes, walks and upgrades climb strictly towards the root,
-  and the pending table cannot deadlock.
+  therefore finishes, and walks and upgrades climb strictly towards the root.
+- An upgrade needs each node of its path, from the leaf up to the lowest
+  dirty ancestor, present when its climb probes it, and a FILL takes the
+  pseudo-LRU way even when that line is held or dirty. Two upgrades that
+  took turns at the engine could therefore evict each other's path for good
+  (two leaves, their level-2 nodes and a shared level-5 node are five nodes
+  for four ways). The engine is therefore kept for its owner until the
+  owner's check leaves the table. Any other entry's walk fetches at most
+  the nodes of its own path before the entry replays, and an entry that
+  then needs an upgrade waits without fetching. Once those walks have
+  ended, the only fills into the owner's sets are the owner's walks and the
+  engine's own fetches. The owner's path alone has at most four nodes in
+  one set, its walks fetch the missing ones from the top down and its climb
+  probes them from the leaf up, so the upgrade finishes. The owner's replay
+  after the upgrade also finds its dirty leaf, since no other upgrade fills
+  in between, and the pending table cannot deadlock or livelock.
 - A MAC mismatch in a fetched node is an error only if the node is absent
   when its FILL reaches the bank, since a cached node is never older than
   its copy in memory. An uncorrectable word in the parent read by a walk
