@@ -355,6 +355,8 @@ module itree_tb;
         if (reset_window_por && cycle - release_cycle < 2 + TAG_CLEAR_CYCLES)
           bench_error($sformatf("chk_ready rose %0d cycles after por_n, before the %0d-cycle clear could end",
                                 cycle - release_cycle, TAG_CLEAR_CYCLES));
+        if (!reset_window_por && partner_work() != "")
+          bench_error($sformatf("checks enabled again after rst_n with %s", partner_work()));
         reset_window = 0;
         ready_deadline_armed = 0;
         ready_rise_cycle = cycle;
@@ -589,7 +591,73 @@ module itree_tb;
     if (u_memory.response_credits != 4)
       bench_error($sformatf("%s: the data path holds %0d response credits with the link idle, expected 4",
                             where, u_memory.response_credits));
+    if (block_request_credits() != u_memory.block_credits)
+      bench_error($sformatf("%s: the block counts %0d request credits, the data path has given it %0d",
+                            where, block_request_credits(), u_memory.block_credits));
   endtask
+
+  // BLOCK STATE SEEN BY THE BENCH
+  // A link read or MAC frame that starts at the coming clk edge, for timing a reset against it
+  wire read_starting = dut.u_link.send_read;
+  wire frame_starting = dut.u_mac_port.start;
+
+  // Request credits that the block holds, with the one sampled at the last edge
+  function automatic int block_request_credits();
+    return int'(dut.u_link.request_credits) + int'(dut.u_link.credit_in);
+  endfunction
+
+  // Reads and MAC frames that the partners still have to answer, or "" when none
+  function automatic string partner_work();
+    int reads;
+    int frames;
+    reads = u_memory.outstanding_reads();
+    frames = u_mac.open_frames();
+    if (reads < u_memory.pending_reads.size())
+      reads = u_memory.pending_reads.size();
+    if (frames < u_mac.answers.size())
+      frames = u_mac.answers.size();
+    if (reads == 0 && frames == 0)
+      return "";
+    return $sformatf("%0d link reads and %0d MAC frames unanswered", reads, frames);
+  endfunction
+
+  // RESET WIRES
+  // The constraints let each reset wire take up to one core period. The synchronizers that
+  // rst_n reaches in the core are listed below, the sequencer's first, each with its own wire
+  // delay. The check port's
+  // pair is left out, because the port rules judge chk_ready and gnt_valid from rst_n itself.
+  // The simulator joins a port to the net above it, so a delay is modelled at the synchronizer's
+  // flops. They keep their state until the delayed edge, where a synchronizer with an
+  // asynchronous clear clears at once and a plain one samples again from the next clk edge.
+  bit reset_wires_delayed = 0;
+
+  `define RESET_WIRE(number, sync, clears_at_once) \
+    always @(rst_n) begin \
+      if (reset_wires_delayed && !rst_n) begin \
+        force sync.first_stage = 1'b1; \
+        force sync.second_stage = 1'b1; \
+        #(reset_wire_ns[number]); \
+        if (clears_at_once) begin \
+          force sync.first_stage = 1'b0; \
+          force sync.second_stage = 1'b0; \
+        end else begin \
+          release sync.first_stage; \
+          release sync.second_stage; \
+        end \
+      end else if (reset_wires_delayed) begin \
+        force sync.first_stage = 1'b0; \
+        force sync.second_stage = 1'b0; \
+        #(reset_wire_ns[number]); \
+        release sync.first_stage; \
+        release sync.second_stage; \
+      end \
+    end
+
+  localparam int RESET_WIRES = 2;
+  real reset_wire_ns [RESET_WIRES] = '{default: 0.0};
+
+  `RESET_WIRE(0, dut.u_reset_ctrl.u_rst_sync, 1)
+  `RESET_WIRE(1, dut.u_reset_ctrl.u_rst_port_sync, 1)
 
   // RESETS
   // Resets are asserted and released between clock edges, as the ports are asynchronous.
@@ -636,6 +704,11 @@ module itree_tb;
 
   task automatic core_reset(int core_cycles = CORE_RESET_MIN_CYCLES);
     #(period_ns * (0.1 + 0.8 * real'(random_range(0, 99)) / 100.0));
+    hold_core_reset(core_cycles);
+  endtask
+
+  // rst_n from now, for core_cycles clk edges.
+  task automatic hold_core_reset(int core_cycles);
     rst_n = 1'b0;
     u_ref.reset_tree();
     expect_poison.delete();
@@ -2621,6 +2694,25 @@ module itree_tb;
       bench_note("reset taken without two reads and an open MAC frame outstanding");
   endtask
 
+  // Waits for a clk edge at which a link read (or a MAC frame) starts while the partners have
+  // nothing else to answer, and returns lead ns before that edge.
+  task automatic wait_for_lone_start(bit frame, real lead, longint limit, output bit found);
+    real last_edge;
+    real clk_period;
+    longint start;
+    start = cycle;
+    found = 0;
+    @(posedge clk);
+    last_edge = $realtime;
+    while (!found && cycle - start < limit) begin
+      @(posedge clk);
+      clk_period = $realtime - last_edge;
+      last_edge = $realtime;
+      #(clk_period - lead);
+      found = (frame ? frame_starting : read_starting) && !md_req_valid && !mac_req_valid && partner_work() == "";
+    end
+  endtask
+
   task automatic test_resets_alone();
     logic [29:0] leaves [$];
     logic [31:0] value;
@@ -2718,6 +2810,62 @@ module itree_tb;
       leaves.push_back(leaf_node({root[5:0], 21'(random_range(0, (1 << 21) - 1))}));
     prepare_tree(root, leaves, 56'd1, 56'd1 << 40);
     traffic_on(root, leaves, 60);
+    wait_idle();
+    check_credits_idle("after por_n alone");
+
+    // Short core resets that fall just before the edge at which a lone link read or MAC frame
+    // starts, with the reset wires skewed. In the first four trials the sequencer's wire and the
+    // others lie on either side of that edge.
+    phase("Core resets on skewed wires, just before a lone link read or MAC frame starts");
+    u_memory.answer_delay_min = 150;
+    u_memory.answer_delay_max = 220;
+    u_mac.answer_delay_min = 150;
+    u_mac.answer_delay_max = 220;
+    u_mac.ready_percent = 60;
+    gap_percent = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      bit frame;
+      bit found;
+      real lead;
+      frame = trial % 2 == 0;
+      lead = trial < 4 ? 0.08 : 0.02 + 0.001 * real'(random_range(0, 1100));
+      for (int w = 0; w < RESET_WIRES; w++) begin
+        if (trial < 2)
+          reset_wire_ns[w] = w == 0 ? 0.0 : 0.15;
+        else if (trial < 4)
+          reset_wire_ns[w] = w == 0 ? 0.15 : 0.0;
+        else
+          reset_wire_ns[w] = 0.001 * real'(random_range(0, 1176));
+      end
+      root = fresh_root();
+      forget_image();
+      leaves.delete();
+      for (int i = 0; i < 6; i++)
+        leaves.push_back(leaf_node({root[5:0], 21'(random_range(0, (1 << 21) - 1))}));
+      prepare_tree(root, leaves, 56'd1, 56'd1 << 40);
+      foreach (leaves[i])
+        send(random_op(), offset_in(leaves[i], random_range(0, 7)));
+      reset_wires_delayed = 1;
+      wait_for_lone_start(frame, lead, 8000, found);
+      if (!found) begin
+        bench_error($sformatf("no lone %s start to reset against", frame ? "MAC frame" : "link read"));
+      end else begin
+        hold_core_reset(20);
+        wait_ready();
+      end
+      wait_idle();
+      reset_wires_delayed = 0;
+      check_credits_idle($sformatf("rst_n %0.3f ns before a %s start", lead, frame ? "MAC frame" : "link read"));
+    end
+
+    // Traffic after the last of them
+    root = fresh_root();
+    forget_image();
+    leaves.delete();
+    for (int i = 0; i < 6; i++)
+      leaves.push_back(leaf_node({root[5:0], 21'(random_range(0, (1 << 21) - 1))}));
+    prepare_tree(root, leaves, 56'd1, 56'd1 << 40);
+    traffic_on(root, leaves, 30);
     wait_idle();
     check_credits_idle("resets alone");
   endtask
@@ -2934,6 +3082,28 @@ module itree_tb;
       which = 1;
   endtask
 
+  // A PROT_BASE_LO write that is answered busy = 0, with por_n asserted delay clk cycles after
+  // the ring edge at which the node takes the header and held for length cycles.
+  task automatic power_on_in_write(logic [31:0] value, int delay, int length);
+    longint driven;
+    int earlier;
+    bit seen;
+    driven = u_ring.beats_driven;
+    earlier = u_ring.response_count;
+    fork
+      u_ring.send_frame({2'd1, ring_node_id, 1'b1, 1'b0, 16'd0, REG_PROT_BASE_LO}, value);
+      begin
+        wait (u_ring.beats_driven != driven);
+        @(posedge ring_clk);
+        wait_cycles(delay);
+        power_on(length, 0, 0);
+      end
+    join
+    u_ring.wait_response(earlier, seen);
+    if (!seen || u_ring.response_busy)
+      bench_error($sformatf("PROT_BASE_LO write before a power-on reset %s", seen ? "answered busy" : "not answered"));
+  endtask
+
   task automatic test_ring_transfer();
     logic [47:0] base_a;
     logic [47:0] base_b;
@@ -3041,6 +3211,35 @@ module itree_tb;
     send_line(OP_READ, 48'(PROBE_ROOT) << 24);
     send_line(OP_READ, current + (48'(PROBE_ROOT) << 24));
     wait_idle();
+
+    // After the reset a later write is answered busy = 0, and checks at the edges of the region
+    // that starts at the written value, and of the one at 0, show the core's PROT_BASE.
+    phase("Power-on reset while a PROT_BASE_LO write crosses into the core");
+    for (int trial = 0; trial < 20; trial++) begin
+      int delay;
+      int length;
+      int errors_before;
+      delay = trial < 12 ? 4 + trial : trial - 4;
+      length = trial < 12 ? 40 : POR_MIN_CYCLES;
+      wanted = {18'd1, 18'(random_range(0, (1 << 18) - 1)), 12'd0};
+      u_ring.confirm_writes();
+      power_on_in_write(wanted[31:0], delay, length);
+      wait_ready();
+      u_ring.confirm_writes();
+      prot_base = wanted;
+      u_ref.prot_base = wanted;
+      errors_before = error_count;
+      send_line(OP_READ, 48'd0);
+      send_line(OP_READ, 48'h3FFF_FFFF);
+      send_line(OP_READ, wanted - 48'd1);
+      send_line(OP_READ, wanted);
+      send_line(OP_READ, wanted + 48'h3FFF_FFFF);
+      send_line(OP_READ, wanted + 48'h4000_0000);
+      wait_idle();
+      if (error_count != errors_before)
+        bench_error($sformatf("%0d-cycle por_n %0d cycles after the header of a PROT_BASE_LO write: PROT_BASE is not %h",
+                              length, delay, wanted));
+    end
     check_credits_idle("ring transfer");
   endtask
 
