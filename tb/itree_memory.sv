@@ -19,6 +19,7 @@ module itree_memory (
   int initial_credits = 6;
   int credit_delay_min = 1;
   int credit_delay_max = 4;
+  bit credits_held = 0;              // request credits wait while set
   int answer_delay_min = 4;
   int answer_delay_max = 12;
   bit in_order = 0;
@@ -202,7 +203,7 @@ module itree_memory (
       // Nothing is sent before the third edge after por_n rises.
       md_req_credit <= 1'b0;
       md_rsp_valid <= 1'b0;
-      if (por_edges >= 2 && credits_due > 0) begin
+      if (por_edges >= 2 && credits_due > 0 && !credits_held) begin
         md_req_credit <= 1'b1;
         credits_due = credits_due - 1;
       end

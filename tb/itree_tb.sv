@@ -600,6 +600,7 @@ module itree_tb;
   // A link read or MAC frame that starts at the coming clk edge, for timing a reset against it
   wire read_starting = dut.u_link.send_read;
   wire frame_starting = dut.u_mac_port.start;
+  wire read_waiting = dut.u_link.read_valid;
 
   // Request credits that the block holds, with the one sampled at the last edge
   function automatic int block_request_credits();
@@ -2694,9 +2695,9 @@ module itree_tb;
       bench_note("reset taken without two reads and an open MAC frame outstanding");
   endtask
 
-  // Waits for a clk edge at which a link read (or a MAC frame) starts while the partners have
-  // nothing else to answer, and returns lead ns before that edge.
-  task automatic wait_for_lone_start(bit frame, real lead, longint limit, output bit found);
+  // Waits for a clk edge at which a MAC frame starts while the partners have nothing else to
+  // answer, and returns lead ns before that edge.
+  task automatic wait_for_lone_start(real lead, longint limit, output bit found);
     real last_edge;
     real clk_period;
     longint start;
@@ -2709,8 +2710,54 @@ module itree_tb;
       clk_period = $realtime - last_edge;
       last_edge = $realtime;
       #(clk_period - lead);
-      found = (frame ? frame_starting : read_starting) && !md_req_valid && !mac_req_valid && partner_work() == "";
+      found = frame_starting && !md_req_valid && !mac_req_valid && partner_work() == "";
     end
+  endtask
+
+  // With request credits held, waits until the block has spent its credits, a read waits and
+  // the partners have nothing else to answer. One credit is then returned, so that the read
+  // starts at the fourth edge from here, and a 20-cycle rst_n falls early cycles and lead ns
+  // before that edge.
+  int planned_reads = 0;                // held reads that started at their planned edge
+
+  task automatic reset_before_held_read(int early, real lead, longint limit, output bit found);
+    real last_edge;
+    real clk_period;
+    real start_edge;
+    longint start;
+    int quiet;
+    start = cycle;
+    found = 0;
+    quiet = 0;
+    @(posedge clk);
+    last_edge = $realtime;
+    while (!found && cycle - start < limit) begin
+      @(posedge clk);
+      clk_period = $realtime - last_edge;
+      last_edge = $realtime;
+      if (block_request_credits() == 0 && read_waiting && !md_req_valid && !mac_req_valid && partner_work() == "")
+        quiet++;
+      else
+        quiet = 0;
+      found = quiet >= 4;
+    end
+    if (!found)
+      return;
+    start_edge = last_edge + 4.0 * clk_period;
+    #(0.01);
+    u_memory.credits_held = 0;
+    #(start_edge - real'(early) * clk_period - lead - $realtime);
+    fork
+      hold_core_reset(20);
+      begin
+        #(start_edge + 0.1 - $realtime);
+        if (md_req_valid && !md_req_write)
+          planned_reads++;
+        else
+          bench_note($sformatf("the held read did not start at the planned edge, %0d cycles and %0.3f ns after rst_n fell",
+                               early, lead));
+      end
+    join
   endtask
 
   task automatic test_resets_alone();
@@ -2813,26 +2860,31 @@ module itree_tb;
     wait_idle();
     check_credits_idle("after por_n alone");
 
-    // Short core resets that fall just before the edge at which a lone link read or MAC frame
-    // starts, with the reset wires skewed. In the first four trials the sequencer's wire and the
-    // others lie on either side of that edge.
-    phase("Core resets on skewed wires, just before a lone link read or MAC frame starts");
+    // Short core resets around the edge at which a lone link read or MAC frame starts, with
+    // the reset wires skewed. A read is held for want of a request credit, so that it starts
+    // at a known edge, and rst_n falls 0 to 2 cycles and a fraction before that edge. A frame
+    // is caught at the edge before it starts. In the first trials of each kind the sequencer's
+    // wire and the others lie on either side of the edge that the reset falls before.
+    phase("Core resets on skewed wires, around the start of a lone link read or MAC frame");
     u_memory.answer_delay_min = 150;
     u_memory.answer_delay_max = 220;
     u_mac.answer_delay_min = 150;
     u_mac.answer_delay_max = 220;
     u_mac.ready_percent = 60;
     gap_percent = 0;
-    for (int trial = 0; trial < 8; trial++) begin
+    planned_reads = 0;
+    for (int trial = 0; trial < 13; trial++) begin
       bit frame;
       bit found;
+      int early;
       real lead;
-      frame = trial % 2 == 0;
-      lead = trial < 4 ? 0.08 : 0.02 + 0.001 * real'(random_range(0, 1100));
+      frame = trial >= 9;
+      early = frame ? 0 : trial % 3;
+      lead = trial < 6 || trial == 9 || trial == 10 ? 0.08 : 0.02 + 0.001 * real'(random_range(0, 1100));
       for (int w = 0; w < RESET_WIRES; w++) begin
-        if (trial < 2)
+        if (trial < 3 || trial == 9)
           reset_wire_ns[w] = w == 0 ? 0.0 : 0.15;
-        else if (trial < 4)
+        else if (trial < 6 || trial == 10)
           reset_wire_ns[w] = w == 0 ? 0.15 : 0.0;
         else
           reset_wire_ns[w] = 0.001 * real'(random_range(0, 1176));
@@ -2843,20 +2895,28 @@ module itree_tb;
       for (int i = 0; i < 6; i++)
         leaves.push_back(leaf_node({root[5:0], 21'(random_range(0, (1 << 21) - 1))}));
       prepare_tree(root, leaves, 56'd1, 56'd1 << 40);
+      u_memory.credits_held = !frame;
       foreach (leaves[i])
         send(random_op(), offset_in(leaves[i], random_range(0, 7)));
       reset_wires_delayed = 1;
-      wait_for_lone_start(frame, lead, 8000, found);
+      if (frame)
+        wait_for_lone_start(lead, 8000, found);
+      else
+        reset_before_held_read(early, lead, 8000, found);
       if (!found) begin
         bench_error($sformatf("no lone %s start to reset against", frame ? "MAC frame" : "link read"));
+        u_memory.credits_held = 0;
       end else begin
-        hold_core_reset(20);
+        if (frame)
+          hold_core_reset(20);
         wait_ready();
       end
       wait_idle();
       reset_wires_delayed = 0;
-      check_credits_idle($sformatf("rst_n %0.3f ns before a %s start", lead, frame ? "MAC frame" : "link read"));
+      check_credits_idle($sformatf("rst_n %0d cycles and %0.3f ns before a %s start", early, lead,
+                                   frame ? "MAC frame" : "link read"));
     end
+    bench_note($sformatf("%0d of 9 held reads started at their planned edge", planned_reads));
 
     // Traffic after the last of them
     root = fresh_root();
