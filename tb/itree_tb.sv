@@ -3272,10 +3272,12 @@ module itree_tb;
     send_line(OP_READ, current + (48'(PROBE_ROOT) << 24));
     wait_idle();
 
-    // After the reset a later write is answered busy = 0, and checks at the edges of the region
-    // that starts at the written value, and of the one at 0, show the core's PROT_BASE.
+    // The 8-cycle resets start up to 20 cycles after the header, while the ring node still waits
+    // for the acknowledge. After the reset a later write is answered busy = 0, and checks at the edges
+    // of the region that starts at the written value, and of the one at 0, show the core's
+    // PROT_BASE.
     phase("Power-on reset while a PROT_BASE_LO write crosses into the core");
-    for (int trial = 0; trial < 20; trial++) begin
+    for (int trial = 0; trial < 25; trial++) begin
       int delay;
       int length;
       int errors_before;
