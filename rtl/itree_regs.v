@@ -55,15 +55,18 @@ module itree_regs (
         .data_out (req_sync)
     );
 
-    // After a reset of the core side, a request still high belongs to a
-    // transfer from before the reset. It is acknowledged without effect, so
-    // the last write is never applied twice.
+    // After a ring reset, a request still high belongs to a transfer from
+    // before the reset. It is acknowledged without effect, so the last write
+    // is never applied twice. A power-on reset leaves the ring side running
+    // and keeps armed, so a write that is crossing is applied after it.
     wire apply = req_sync & armed & !csr_ack & !hold_local;
 
     always @(posedge clk) begin
-        if (por_local | ring_core_rst) begin
+        if (ring_core_rst) begin
             csr_ack <= 1'b0;
             armed   <= 1'b0;
+        end else if (por_local) begin
+            csr_ack <= 1'b0;
         end else if (!req_sync) begin
             csr_ack <= 1'b0;
             armed   <= 1'b1;
