@@ -164,6 +164,8 @@ module itree_tb;
   bit release_seen = 0;
   longint ready_rise_cycle = 0;
   bit rst_n_seen = 1'b0;
+  bit mac_valid_before = 1'b0;
+  bit reset_wires_delayed = 0;       // rst_n reaches the synchronizers through skewed wires
   bit por_n_seen = 1'b0;
 
   logic [47:0] prot_base = 48'd0;
@@ -313,6 +315,16 @@ module itree_tb;
                                               chk_ready, gnt_valid, md_req_valid, md_rsp_credit, mac_req_valid));
       if (reset_window && reset_window_edges >= 2 && gnt_valid !== 1'b0)
         bench_error($sformatf("gnt_valid during a core reset (id %0d)", gnt_data[69:56]));
+      // A read or frame started at the fourth edge of rst_n or later shows from the fifth. The
+      // skewed wires may move that edge by one.
+      if (reset_window && !reset_window_por && reset_window_edges >= (reset_wires_delayed ? 6 : 5)) begin
+        if (md_req_valid && !md_req_write)
+          bench_error_kind("start in reset", $sformatf("link read tag %0d sent at edge %0d of rst_n", md_req_tag,
+                                                       reset_window_edges - 1));
+        if (mac_req_valid && !mac_valid_before)
+          bench_error_kind("start in reset", $sformatf("MAC frame started at edge %0d of rst_n", reset_window_edges - 1));
+      end
+      mac_valid_before = mac_req_valid;
 
       if (reset_window && por_n && rst_n && !release_seen) begin
         release_seen = 1;
@@ -625,13 +637,11 @@ module itree_tb;
   // RESET WIRES
   // The constraints let each reset wire take up to one core period. The synchronizers that
   // rst_n reaches in the core are listed below, the sequencer's first, each with its own wire
-  // delay. The check port's
-  // pair is left out, because the port rules judge chk_ready and gnt_valid from rst_n itself.
-  // The simulator joins a port to the net above it, so a delay is modelled at the synchronizer's
-  // flops. They keep their state until the delayed edge, where a synchronizer with an
-  // asynchronous clear clears at once and a plain one samples again from the next clk edge.
-  bit reset_wires_delayed = 0;
-
+  // delay. The check port's pair is left out, because the port rules judge chk_ready and
+  // gnt_valid from rst_n itself. The simulator joins a port to the net above it, so a delay is
+  // modelled at the synchronizer's flops. They keep their state until the delayed edge, where a
+  // synchronizer with an asynchronous clear clears at once and a plain one samples again from
+  // the next clk edge.
   `define RESET_WIRE(number, sync, clears_at_once) \
     always @(rst_n) begin \
       if (reset_wires_delayed && !rst_n) begin \
@@ -2862,9 +2872,10 @@ module itree_tb;
 
     // Short core resets around the edge at which a lone link read or MAC frame starts, with
     // the reset wires skewed. A read is held for want of a request credit, so that it starts
-    // at a known edge, and rst_n falls 0 to 2 cycles and a fraction before that edge. A frame
-    // is caught at the edge before it starts. In the first trials of each kind the sequencer's
-    // wire and the others lie on either side of the edge that the reset falls before.
+    // at a known edge unless the reset stops it, and rst_n falls 0 to 3 cycles and a fraction
+    // before that edge. A frame is caught at the edge before it starts. In the first trials of
+    // each kind the sequencer's wire and the others lie on either side of the edge that rst_n
+    // falls before.
     phase("Core resets on skewed wires, around the start of a lone link read or MAC frame");
     u_memory.answer_delay_min = 150;
     u_memory.answer_delay_max = 220;
@@ -2873,18 +2884,18 @@ module itree_tb;
     u_mac.ready_percent = 60;
     gap_percent = 0;
     planned_reads = 0;
-    for (int trial = 0; trial < 13; trial++) begin
+    for (int trial = 0; trial < 11; trial++) begin
       bit frame;
       bit found;
       int early;
       real lead;
-      frame = trial >= 9;
-      early = frame ? 0 : trial % 3;
-      lead = trial < 6 || trial == 9 || trial == 10 ? 0.08 : 0.02 + 0.001 * real'(random_range(0, 1100));
+      frame = trial >= 8;
+      early = frame ? 0 : trial % 4;
+      lead = trial < 4 || trial == 8 || trial == 9 ? 0.08 : 0.02 + 0.001 * real'(random_range(0, 1100));
       for (int w = 0; w < RESET_WIRES; w++) begin
-        if (trial < 3 || trial == 9)
+        if (trial < 4 || trial == 8)
           reset_wire_ns[w] = w == 0 ? 0.0 : 0.15;
-        else if (trial < 6 || trial == 10)
+        else if (trial == 9)
           reset_wire_ns[w] = w == 0 ? 0.15 : 0.0;
         else
           reset_wire_ns[w] = 0.001 * real'(random_range(0, 1176));
@@ -2916,7 +2927,7 @@ module itree_tb;
       check_credits_idle($sformatf("rst_n %0d cycles and %0.3f ns before a %s start", early, lead,
                                    frame ? "MAC frame" : "link read"));
     end
-    bench_note($sformatf("%0d of 9 held reads started at their planned edge", planned_reads));
+    bench_note($sformatf("%0d of 8 held reads started at their planned edge", planned_reads));
 
     // Traffic after the last of them
     root = fresh_root();
