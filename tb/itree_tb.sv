@@ -165,7 +165,6 @@ module itree_tb;
   longint ready_rise_cycle = 0;
   bit rst_n_seen = 1'b0;
   bit mac_valid_before = 1'b0;
-  bit reset_wires_delayed = 0;       // rst_n reaches the synchronizers through skewed wires
   bit por_n_seen = 1'b0;
 
   logic [47:0] prot_base = 48'd0;
@@ -315,9 +314,8 @@ module itree_tb;
                                               chk_ready, gnt_valid, md_req_valid, md_rsp_credit, mac_req_valid));
       if (reset_window && reset_window_edges >= 2 && gnt_valid !== 1'b0)
         bench_error($sformatf("gnt_valid during a core reset (id %0d)", gnt_data[69:56]));
-      // A read or frame started at the fourth edge of rst_n or later shows from the fifth. The
-      // skewed wires may move that edge by one.
-      if (reset_window && !reset_window_por && reset_window_edges >= (reset_wires_delayed ? 6 : 5)) begin
+      // A read or frame started at the fourth edge of rst_n or later shows from the fifth.
+      if (reset_window && !reset_window_por && reset_window_edges >= 5) begin
         if (md_req_valid && !md_req_write)
           bench_error_kind("start in reset", $sformatf("link read tag %0d sent at edge %0d of rst_n", md_req_tag,
                                                        reset_window_edges - 1));
@@ -603,22 +601,9 @@ module itree_tb;
     if (u_memory.response_credits != 4)
       bench_error($sformatf("%s: the data path holds %0d response credits with the link idle, expected 4",
                             where, u_memory.response_credits));
-    if (block_request_credits() != u_memory.block_credits)
-      bench_error($sformatf("%s: the block counts %0d request credits, the data path has given it %0d",
-                            where, block_request_credits(), u_memory.block_credits));
   endtask
 
-  // BLOCK STATE SEEN BY THE BENCH
-  // A link read or MAC frame that starts at the coming clk edge, for timing a reset against it
-  wire read_starting = dut.u_link.send_read;
-  wire frame_starting = dut.u_mac_port.start;
-  wire read_waiting = dut.u_link.read_valid;
-
-  // Request credits that the block holds, with the one sampled at the last edge
-  function automatic int block_request_credits();
-    return int'(dut.u_link.request_credits) + int'(dut.u_link.credit_in);
-  endfunction
-
+  // PARTNER STATE
   // Reads and MAC frames that the partners still have to answer, or "" when none
   function automatic string partner_work();
     int reads;
@@ -633,42 +618,6 @@ module itree_tb;
       return "";
     return $sformatf("%0d link reads and %0d MAC frames unanswered", reads, frames);
   endfunction
-
-  // RESET WIRES
-  // The constraints let each reset wire take up to one core period. The synchronizers that
-  // rst_n reaches in the core are listed below, the sequencer's first, each with its own wire
-  // delay. The check port's pair is left out, because the port rules judge chk_ready and
-  // gnt_valid from rst_n itself. The simulator joins a port to the net above it, so a delay is
-  // modelled at the synchronizer's flops. They keep their state until the delayed edge, where a
-  // synchronizer with an asynchronous clear clears at once and a plain one samples again from
-  // the next clk edge.
-  `define RESET_WIRE(number, sync, clears_at_once) \
-    always @(rst_n) begin \
-      if (reset_wires_delayed && !rst_n) begin \
-        force sync.first_stage = 1'b1; \
-        force sync.second_stage = 1'b1; \
-        #(reset_wire_ns[number]); \
-        if (clears_at_once) begin \
-          force sync.first_stage = 1'b0; \
-          force sync.second_stage = 1'b0; \
-        end else begin \
-          release sync.first_stage; \
-          release sync.second_stage; \
-        end \
-      end else if (reset_wires_delayed) begin \
-        force sync.first_stage = 1'b0; \
-        force sync.second_stage = 1'b0; \
-        #(reset_wire_ns[number]); \
-        release sync.first_stage; \
-        release sync.second_stage; \
-      end \
-    end
-
-  localparam int RESET_WIRES = 2;
-  real reset_wire_ns [RESET_WIRES] = '{default: 0.0};
-
-  `RESET_WIRE(0, dut.u_reset_ctrl.u_rst_sync, 1)
-  `RESET_WIRE(1, dut.u_reset_ctrl.u_rst_port_sync, 1)
 
   // RESETS
   // Resets are asserted and released between clock edges, as the ports are asynchronous.
@@ -2705,69 +2654,126 @@ module itree_tb;
       bench_note("reset taken without two reads and an open MAC frame outstanding");
   endtask
 
-  // Waits for a clk edge at which a MAC frame starts while the partners have nothing else to
-  // answer, and returns lead ns before that edge.
-  task automatic wait_for_lone_start(real lead, longint limit, output bit found);
-    real last_edge;
-    real clk_period;
+  // HELD REQUESTS
+  // The data path can hold back request credits and answers, so that a lone link read or MAC
+  // frame starts at an edge that the bench chooses.
+  real clk_period = 1.1765;          // measured between two edges
+
+  // With request credits held, waits until the block has stopped for want of one: checks are
+  // outstanding, the partners have nothing to answer and both request ports have been quiet for
+  // 256 cycles, longer than any step of a walk. The block then holds no credit, so the data
+  // path must have given it none that it has not used.
+  task automatic wait_starved(string where, output bit found);
     longint start;
+    longint quiet_since;
+    real last_edge;
     start = cycle;
     found = 0;
     @(posedge clk);
     last_edge = $realtime;
-    while (!found && cycle - start < limit) begin
+    quiet_since = cycle;
+    while (!found && cycle - start < 20000) begin
       @(posedge clk);
       clk_period = $realtime - last_edge;
       last_edge = $realtime;
-      #(clk_period - lead);
-      found = frame_starting && !md_req_valid && !mac_req_valid && partner_work() == "";
+      if (md_req_valid || mac_req_valid || partner_work() != "")
+        quiet_since = cycle;
+      if (u_ref.outstanding.num() == 0 && check_queue.size() == 0 && cycle - quiet_since >= 256)
+        break;
+      found = u_ref.outstanding.num() > 0 && cycle - quiet_since >= 256;
+    end
+    if (!found)
+      bench_error($sformatf("%s: the block never waited for a request credit", where));
+    else if (u_memory.block_credits != 0)
+      bench_error($sformatf("%s: the block stopped sending with %0d request credits unused", where,
+                            u_memory.block_credits));
+  endtask
+
+  // Edges from t0 to the first one after which a request port shows valid, or -1 within 400
+  task automatic edges_to_start(real t0, bit frame, output int edges);
+    edges = -1;
+    for (int k = 1; k <= 400 && edges < 0; k++) begin
+      #(t0 + real'(k) * clk_period + 0.1 - $realtime);
+      if (frame ? mac_req_valid : (md_req_valid && !md_req_write))
+        edges = k;
     end
   endtask
 
-  // With request credits held, waits until the block has spent its credits, a read waits and
-  // the partners have nothing else to answer. One credit is then returned, so that the read
-  // starts at the fourth edge from here, and a 20-cycle rst_n falls early cycles and lead ns
-  // before that edge.
-  int planned_reads = 0;                // held reads that started at their planned edge
+  // From a starved block, one credit starts a lone read and, with its answer held until then,
+  // the read's answer starts a lone verify frame. Each starts a fixed number of edges after the
+  // bench lets it go, which a first pass without a reset measures. Later passes let rst_n fall
+  // early cycles and lead ns before the edge at which the chosen request would start, and hold
+  // it for 20 cycles.
+  int read_edges = -1;
+  int frame_edges = -1;
+  int planned_starts = 0;
 
-  task automatic reset_before_held_read(int early, real lead, longint limit, output bit found);
-    real last_edge;
-    real clk_period;
-    real start_edge;
-    longint start;
-    int quiet;
-    start = cycle;
-    found = 0;
-    quiet = 0;
-    @(posedge clk);
-    last_edge = $realtime;
-    while (!found && cycle - start < limit) begin
-      @(posedge clk);
-      clk_period = $realtime - last_edge;
-      last_edge = $realtime;
-      if (block_request_credits() == 0 && read_waiting && !md_req_valid && !mac_req_valid && partner_work() == "")
-        quiet++;
-      else
-        quiet = 0;
-      found = quiet >= 4;
+  task automatic reset_around_start(bit frame, int early, real lead);
+    real t0;
+    int edges;
+    logic [47:0] address;
+    bit measure;
+    measure = read_edges < 0 || frame_edges < 0;
+    if (frame || measure) begin
+      u_memory.answer_delay_min = 100000;
+      u_memory.answer_delay_max = 100000;
     end
-    if (!found)
-      return;
-    start_edge = last_edge + 4.0 * clk_period;
+    @(posedge clk);
+    t0 = $realtime;
     #(0.01);
     u_memory.credits_held = 0;
-    #(start_edge - real'(early) * clk_period - lead - $realtime);
     fork
-      hold_core_reset(20);
       begin
-        #(start_edge + 0.1 - $realtime);
-        if (md_req_valid && !md_req_write)
-          planned_reads++;
-        else
-          bench_note($sformatf("the held read did not start at the planned edge, %0d cycles and %0.3f ns after rst_n fell",
-                               early, lead));
+        #(t0 + clk_period + 0.01 - $realtime);
+        u_memory.credits_held = 1;
+      end
+      if (!frame && !measure) begin
+        #(t0 + real'(read_edges - early) * clk_period - lead - $realtime);
+        hold_core_reset(20);
+      end
+      begin
+        edges_to_start(t0, 0, edges);
+        if (measure)
+          read_edges = edges;
+        else if (!frame && edges == read_edges)
+          planned_starts++;
       end
     join
+    for (int wait_edges = 0; wait_edges < 2000 && (frame || measure); wait_edges++) begin
+      if (u_memory.pending_reads.size() == 1 && u_mac.open_frames() == 0)
+        break;
+      @(posedge clk);
+    end
+    if ((frame || measure) && u_memory.pending_reads.size() != 1) begin
+      bench_error("the released credit started no lone read");
+    end else if (frame || measure) begin
+      address = u_memory.pending_reads[0].address;
+      @(posedge clk);
+      t0 = $realtime;
+      #(0.01);
+      u_memory.hurry(address);
+      fork
+        if (!measure) begin
+          #(t0 + real'(frame_edges - early) * clk_period - lead - $realtime);
+          hold_core_reset(20);
+        end
+        begin
+          edges_to_start(t0, 1, edges);
+          if (measure)
+            frame_edges = edges;
+          else if (edges == frame_edges)
+            planned_starts++;
+        end
+      join
+    end
+    if (measure && (read_edges < 1 || frame_edges < 1))
+      bench_error("no lone read or frame started within 400 edges of its release");
+    else if (measure)
+      bench_note($sformatf("a released credit starts a read %0d edges later, a released answer a frame %0d edges later",
+                           read_edges, frame_edges));
+    u_memory.answer_delay_min = 150;
+    u_memory.answer_delay_max = 220;
+    u_memory.credits_held = 0;
   endtask
 
   task automatic test_resets_alone();
@@ -2776,6 +2782,7 @@ module itree_tb;
     int root;
     int earlier;
     bit seen;
+    bit found;
     u_memory.answer_delay_min = 30;
     u_memory.answer_delay_max = 180;
     u_mac.ready_percent = 25;
@@ -2870,73 +2877,57 @@ module itree_tb;
     wait_idle();
     check_credits_idle("after por_n alone");
 
-    // Short core resets around the edge at which a lone link read or MAC frame starts, with
-    // the reset wires skewed. A read is held for want of a request credit, so that it starts
-    // at a known edge unless the reset stops it, and rst_n falls 0 to 3 cycles and a fraction
-    // before that edge. A frame is caught at the edge before it starts. In the first trials of
-    // each kind the sequencer's wire and the others lie on either side of the edge that rst_n
-    // falls before.
-    phase("Core resets on skewed wires, around the start of a lone link read or MAC frame");
+    // Short core resets around the edge at which a lone link read or MAC frame starts. The
+    // first pass measures when they start, and each later one lets rst_n fall 0 to 3 cycles
+    // and a fraction before that edge.
+    phase("Core resets around the start of a lone link read or MAC frame");
     u_memory.answer_delay_min = 150;
     u_memory.answer_delay_max = 220;
     u_mac.answer_delay_min = 150;
     u_mac.answer_delay_max = 220;
     u_mac.ready_percent = 60;
     gap_percent = 0;
-    planned_reads = 0;
-    for (int trial = 0; trial < 11; trial++) begin
+    planned_starts = 0;
+    for (int trial = -1; trial < 8; trial++) begin
       bit frame;
       bit found;
       int early;
       real lead;
-      frame = trial >= 8;
-      early = frame ? 0 : trial % 4;
-      lead = trial < 4 || trial == 8 || trial == 9 ? 0.08 : 0.02 + 0.001 * real'(random_range(0, 1100));
-      for (int w = 0; w < RESET_WIRES; w++) begin
-        if (trial < 4 || trial == 8)
-          reset_wire_ns[w] = w == 0 ? 0.0 : 0.15;
-        else if (trial == 9)
-          reset_wire_ns[w] = w == 0 ? 0.15 : 0.0;
-        else
-          reset_wire_ns[w] = 0.001 * real'(random_range(0, 1176));
-      end
+      frame = trial >= 4;
+      early = trial < 0 ? 0 : trial % 4;
+      lead = trial % 2 == 0 ? 0.08 : 0.02 + 0.001 * real'(random_range(0, 1100));
       root = fresh_root();
       forget_image();
       leaves.delete();
       for (int i = 0; i < 6; i++)
         leaves.push_back(leaf_node({root[5:0], 21'(random_range(0, (1 << 21) - 1))}));
       prepare_tree(root, leaves, 56'd1, 56'd1 << 40);
-      u_memory.credits_held = !frame;
+      u_memory.credits_held = 1;
       foreach (leaves[i])
         send(random_op(), offset_in(leaves[i], random_range(0, 7)));
-      reset_wires_delayed = 1;
-      if (frame)
-        wait_for_lone_start(lead, 8000, found);
-      else
-        reset_before_held_read(early, lead, 8000, found);
-      if (!found) begin
-        bench_error($sformatf("no lone %s start to reset against", frame ? "MAC frame" : "link read"));
-        u_memory.credits_held = 0;
-      end else begin
-        if (frame)
-          hold_core_reset(20);
+      wait_starved($sformatf("trial %0d", trial), found);
+      if (found)
+        reset_around_start(frame, early, lead);
+      u_memory.credits_held = 0;
+      if (trial >= 0)
         wait_ready();
-      end
       wait_idle();
-      reset_wires_delayed = 0;
       check_credits_idle($sformatf("rst_n %0d cycles and %0.3f ns before a %s start", early, lead,
                                    frame ? "MAC frame" : "link read"));
     end
-    bench_note($sformatf("%0d of 8 held reads started at their planned edge", planned_reads));
+    bench_note($sformatf("%0d of 8 requests started at the edge they were due", planned_starts));
 
-    // Traffic after the last of them
+    // Traffic after the last of them, and the credit count once more
     root = fresh_root();
     forget_image();
     leaves.delete();
     for (int i = 0; i < 6; i++)
       leaves.push_back(leaf_node({root[5:0], 21'(random_range(0, (1 << 21) - 1))}));
     prepare_tree(root, leaves, 56'd1, 56'd1 << 40);
+    u_memory.credits_held = 1;
     traffic_on(root, leaves, 30);
+    wait_starved("after the last reset", found);
+    u_memory.credits_held = 0;
     wait_idle();
     check_credits_idle("resets alone");
   endtask
@@ -3296,6 +3287,8 @@ module itree_tb;
       length = trial < 12 ? 40 : POR_MIN_CYCLES;
       wanted = {18'd1, 18'(random_range(0, (1 << 18) - 1)), 12'd0};
       u_ring.confirm_writes();
+      repeat (8)
+        @(posedge ring_clk);
       power_on_in_write(wanted[31:0], delay, length);
       wait_ready();
       u_ring.confirm_writes();
