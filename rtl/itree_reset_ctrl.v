@@ -24,6 +24,7 @@ module itree_reset_ctrl (
     localparam [1:0] STATE_RUN   = 2'd0;
     localparam [1:0] STATE_DRAIN = 2'd1;
     localparam [1:0] STATE_CLEAR = 2'd2;
+    localparam [1:0] STATE_STOP  = 2'd3;
 
     // The clear phase covers the partition reset pipeline and the 64-cycle
     // sweep of the tag SRAMs and root counters.
@@ -33,15 +34,17 @@ module itree_reset_ctrl (
 
     // SYNCHRONIZERS
     // The sequencer, the check port and the link and MAC ports each have their
-    // own pair for por_n and rst_n. Ports that must be quiet from the first
-    // edge of a reset then clear from a synchronizer next to them, and no
-    // reset net crosses the die within a cycle.
+    // own pair for por_n, and the check port one for rst_n. Ports that must be
+    // quiet from the first edge of a reset then clear from a synchronizer next
+    // to them, and no reset net crosses the die within a cycle. The sequencer
+    // takes rst_n through a plain two-flop synchronizer instead, because the
+    // link and MAC records that rst_n does not reset must stop on a registered
+    // decision, and an asynchronous term could reach them inside a setup window.
     wire por_sync_n;
     wire rst_sync_n;
     wire por_west_n;
     wire rst_west_n;
     wire por_port_n;
-    wire rst_port_n;
     wire ring_sync_n;
     wire ring_core_sync_n;
 
@@ -51,10 +54,10 @@ module itree_reset_ctrl (
         .reset_out_n (por_sync_n)
     );
 
-    itree_reset_sync u_rst_sync (
-        .clk         (clk),
-        .reset_in_n  (rst_n),
-        .reset_out_n (rst_sync_n)
+    itree_sync u_rst_sync (
+        .clk      (clk),
+        .data_in  (rst_n),
+        .data_out (rst_sync_n)
     );
 
     itree_reset_sync u_por_west_sync (
@@ -73,12 +76,6 @@ module itree_reset_ctrl (
         .clk         (clk),
         .reset_in_n  (por_n),
         .reset_out_n (por_port_n)
-    );
-
-    itree_reset_sync u_rst_port_sync (
-        .clk         (clk),
-        .reset_in_n  (rst_n),
-        .reset_out_n (rst_port_n)
     );
 
     itree_reset_sync u_ring_core_sync (
@@ -103,7 +100,9 @@ module itree_reset_ctrl (
 
     // SEQUENCER
     // The state and count are reset by por_n alone, so a random power-up
-    // state can never wait for a response that was not requested.
+    // state can never wait for a response that was not requested. The stop
+    // state lasts one edge, so the idle flags that the drain tests already
+    // hold every read and frame that started before the ports stopped.
     reg [1:0] state;
     reg [6:0] count;
     reg       running;
@@ -116,7 +115,10 @@ module itree_reset_ctrl (
             case (state)
                 STATE_RUN: begin
                     if (!rst_sync_n)
-                        state <= STATE_DRAIN;
+                        state <= STATE_STOP;
+                end
+                STATE_STOP: begin
+                    state <= STATE_DRAIN;
                 end
                 STATE_DRAIN: begin
                     count <= 7'd0;
@@ -157,8 +159,10 @@ module itree_reset_ctrl (
     // RESET TREE
     // One register for the north band and one for each partition. The south
     // band units register block_rst themselves, each in its own place. The
-    // copies of block_rst and quiesce take over from the synchronizers at the
-    // first edge, so the port resets never drop for a cycle.
+    // copy of block_rst takes over the grant reset from the check port's
+    // synchronizers before they release. quiesce_hold is the one register
+    // from which the link and MAC ports stop, and it stands in the south band
+    // between them.
     reg running_west;
 
     always @(posedge clk) begin
@@ -172,6 +176,6 @@ module itree_reset_ctrl (
     assign chk_enable   = por_west_n & rst_west_n & running_west;
     assign grant_rst    = !por_west_n | !rst_west_n | north_rst;
     assign port_por     = !por_port_n;
-    assign port_quiesce = !por_port_n | !rst_port_n | quiesce_hold;
+    assign port_quiesce = quiesce_hold;
 
 endmodule
