@@ -753,11 +753,12 @@ the block still completes an ``rst_n`` drain before it leaves reset.
      - 1,030 ``clk`` cycles
      - ``chk_ready`` falls at once, and ``gnt_valid`` is low from the first
        ``clk`` edge in reset until ``chk_ready`` rises. Checks in flight are
-       dropped without a grant. No new link read or MAC frame starts, an
-       open MAC frame is completed, and every outstanding read and MAC
-       result is taken and discarded, each read response with its credit
-       pulse. Unsent write-backs are dropped. Then the core is cleared,
-       keeping both credit counts, PROT_BASE, TREE_BASE and ERR_NODE, and
+       dropped without a grant. No new link read or MAC frame starts from
+       the fourth ``clk`` edge in reset, an open MAC frame is completed, and
+       every outstanding read and MAC result is taken and discarded, each
+       read response with its credit pulse. Unsent write-backs are dropped.
+       Then the core is cleared, keeping both credit counts, PROT_BASE,
+       TREE_BASE and ERR_NODE, and
        ``chk_ready`` rises no later than 80 cycles after ``rst_n`` rises.
        Register writes wait and are applied after the reset. The ring keeps
        running.

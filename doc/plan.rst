@@ -219,10 +219,11 @@ Ring node and registers
   and ERR_NODE is copied back to the ring side once it is set.
 
 Reset synchronizers and sequencer
-  One ``itree_reset_sync`` per reset and clock (``por_n`` and ``rst_n`` on
-  ``clk``, ``ring_rst_n`` on ``ring_clk`` and a copy on ``clk``), with two
-  more pairs for ``por_n`` and ``rst_n`` at the check port and at the link and
-  MAC ports, and the sequencer described in `Resets`_.
+  One ``itree_reset_sync`` per reset and clock (``por_n`` on ``clk``,
+  ``ring_rst_n`` on ``ring_clk`` and a copy on ``clk``), more pairs for
+  ``por_n`` and ``rst_n`` at the check port and for ``por_n`` at the link and
+  MAC ports, a plain ``itree_sync`` that brings ``rst_n`` to the sequencer,
+  and the sequencer described in `Resets`_.
 
 Bank partition
 --------------
@@ -600,10 +601,11 @@ Resets
 ------
 
 Every reset is asserted asynchronously at the port and released through a
-two-flop ``itree_reset_sync``. The logic behind it resets synchronously,
-because ASAP7 scan flops have no asynchronous reset. ``chk_ready`` is gated
-by the outputs of a synchronizer pair at the west edge, so no check is taken
-at the edge that samples a reset. The port valid registers (``gnt_valid``,
+two-flop ``itree_reset_sync``, except that the sequencer samples ``rst_n``
+through a plain two-flop ``itree_sync``. The logic behind them resets
+synchronously, because ASAP7 scan flops have no asynchronous reset.
+``chk_ready`` is gated by the outputs of a synchronizer pair at the west
+edge, so no check is taken at the edge that samples a reset. The port valid registers (``gnt_valid``,
 ``md_req_valid``, ``mac_req_valid`` and ``ring_out_valid``) and the registers
 that sample ``md_req_credit``, ``md_rsp_valid`` and ``mac_rsp_valid`` clear
 straight from the outputs of the synchronizers at their own edge. They are
@@ -619,21 +621,36 @@ times on its way (twice in the top, once at the partition input), and each
 partition has its own second register. The rest of the top's logic resets from
 a registered copy of the sequencer's reset for the north band, and each unit
 of the south band registers the block reset itself, so that no reset register
-fans out across the die. Every unit is cleared one edge after the port
-registers.
+fans out across the die. Under ``por_n`` every unit is cleared one edge
+after the port registers.
 
 ``por_n`` clears everything in the core domain at once, including the
 records of outstanding link and MAC tags, the MAC frame state and both
 credit counts. The data path and the MAC engine are reset with it, and
 ``ring_rst_n`` is asserted with it at power-on. After release the tag SRAMs
 and root counters are cleared in 64 cycles with ``chk_ready`` low, and four
-response credits are returned.
+response credits are returned. The ring side keeps running, so a register
+write that is crossing stays armed at the handshake, waits for the end of
+the clear and is then applied. Only the ring reset disarms the core side.
 
-``rst_n`` alone starts the sequencer. Grants, new checks, link reads and new
-MAC frames stop from the first edge. The top's own logic is held in reset
-from the second edge until one edge after the end of the clear, which drops
-the checks in flight and the unsent write-backs. A MAC frame already started
-is completed, and every outstanding read response and MAC result is taken
+``rst_n`` alone starts the sequencer. Grants and new checks stop from the
+first edge. The sequencer sees ``rst_n`` at the third edge, through its plain
+synchronizer, and sets ``quiesce_hold`` at that edge. Every record of the
+link and MAC ports and of the fetch and write-back units that ``rst_n`` does
+not reset decides from that one register, so link reads and new MAC frames
+stop from the fourth edge. The sequencer passes through a one-edge stop state
+and enters the drain at the fourth edge, so the idle flags that it tests,
+which are a cycle old, already count every read and frame started before.
+No asynchronous ``rst_n`` term reaches these records. ``quiesce_hold``
+stands in the middle of the south band. Its input comes from the
+synchronizer and the state in the north band, an ordinary one-cycle path
+that crosses the 195 um bank row, some 250 to 300 um in all, and its output
+reaches the link, the buffers and the MAC port at the east end of the band,
+up to about 340 um away. Both paths were timed before, from the state. The
+top's own logic is held in reset from the fourth edge until one edge after
+the end of the clear, which drops the checks in flight and the unsent
+write-backs. A MAC frame already started is completed, and every
+outstanding read response and MAC result is taken
 and discarded, with a response credit for each read. The partitions and the
 rest of the core are then reset except the credit counts, the base registers
 and ERR_NODE, and the tag SRAMs and root counters are cleared. The sequencer
