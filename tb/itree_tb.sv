@@ -2661,7 +2661,7 @@ module itree_tb;
 
   // With request credits held, waits until the block has stopped for want of one: checks are
   // outstanding, the partners have nothing to answer and both request ports have been quiet for
-  // 256 cycles, longer than any step of a walk. The block then holds no credit, so the data
+  // 160 cycles, longer than any step of a walk. The block then holds no credit, so the data
   // path must have given it none that it has not used.
   task automatic wait_starved(string where, output bit found);
     longint start;
@@ -2678,9 +2678,9 @@ module itree_tb;
       last_edge = $realtime;
       if (md_req_valid || mac_req_valid || partner_work() != "")
         quiet_since = cycle;
-      if (u_ref.outstanding.num() == 0 && check_queue.size() == 0 && cycle - quiet_since >= 256)
+      if (u_ref.outstanding.num() == 0 && check_queue.size() == 0 && cycle - quiet_since >= 160)
         break;
-      found = u_ref.outstanding.num() > 0 && cycle - quiet_since >= 256;
+      found = u_ref.outstanding.num() > 0 && cycle - quiet_since >= 160;
     end
     if (!found)
       bench_error($sformatf("%s: the block never waited for a request credit", where));
@@ -2703,7 +2703,8 @@ module itree_tb;
   // the read's answer starts a lone verify frame. Each starts a fixed number of edges after the
   // bench lets it go, which a first pass without a reset measures. Later passes let rst_n fall
   // early cycles and lead ns before the edge at which the chosen request would start, and hold
-  // it for 20 cycles.
+  // it for 20 cycles. The request is answered 150 to 220 cycles after it starts, after the
+  // clear.
   int read_edges = -1;
   int frame_edges = -1;
   int planned_starts = 0;
@@ -2714,10 +2715,10 @@ module itree_tb;
     logic [47:0] address;
     bit measure;
     measure = read_edges < 0 || frame_edges < 0;
-    if (frame || measure) begin
-      u_memory.answer_delay_min = 100000;
-      u_memory.answer_delay_max = 100000;
-    end
+    u_memory.answer_delay_min = frame || measure ? 100000 : 150;
+    u_memory.answer_delay_max = frame || measure ? 100000 : 220;
+    u_mac.answer_delay_min = 150;
+    u_mac.answer_delay_max = 220;
     @(posedge clk);
     t0 = $realtime;
     #(0.01);
@@ -2771,8 +2772,10 @@ module itree_tb;
     else if (measure)
       bench_note($sformatf("a released credit starts a read %0d edges later, a released answer a frame %0d edges later",
                            read_edges, frame_edges));
-    u_memory.answer_delay_min = 150;
-    u_memory.answer_delay_max = 220;
+    u_memory.answer_delay_min = 20;
+    u_memory.answer_delay_max = 60;
+    u_mac.answer_delay_min = 20;
+    u_mac.answer_delay_max = 60;
     u_memory.credits_held = 0;
   endtask
 
@@ -2881,10 +2884,10 @@ module itree_tb;
     // first pass measures when they start, and each later one lets rst_n fall 0 to 3 cycles
     // and a fraction before that edge.
     phase("Core resets around the start of a lone link read or MAC frame");
-    u_memory.answer_delay_min = 150;
-    u_memory.answer_delay_max = 220;
-    u_mac.answer_delay_min = 150;
-    u_mac.answer_delay_max = 220;
+    u_memory.answer_delay_min = 20;
+    u_memory.answer_delay_max = 60;
+    u_mac.answer_delay_min = 20;
+    u_mac.answer_delay_max = 60;
     u_mac.ready_percent = 60;
     gap_percent = 0;
     planned_starts = 0;
