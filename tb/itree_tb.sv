@@ -164,6 +164,7 @@ module itree_tb;
   bit release_seen = 0;
   longint ready_rise_cycle = 0;
   bit rst_n_seen = 1'b0;
+  bit mac_valid_before = 1'b0;
   bit por_n_seen = 1'b0;
 
   logic [47:0] prot_base = 48'd0;
@@ -313,6 +314,15 @@ module itree_tb;
                                               chk_ready, gnt_valid, md_req_valid, md_rsp_credit, mac_req_valid));
       if (reset_window && reset_window_edges >= 2 && gnt_valid !== 1'b0)
         bench_error($sformatf("gnt_valid during a core reset (id %0d)", gnt_data[69:56]));
+      // A read or frame started at the fourth edge of rst_n or later shows from the fifth.
+      if (reset_window && !reset_window_por && reset_window_edges >= 5) begin
+        if (md_req_valid && !md_req_write)
+          bench_error_kind("start in reset", $sformatf("link read tag %0d sent at edge %0d of rst_n", md_req_tag,
+                                                       reset_window_edges - 1));
+        if (mac_req_valid && !mac_valid_before)
+          bench_error_kind("start in reset", $sformatf("MAC frame started at edge %0d of rst_n", reset_window_edges - 1));
+      end
+      mac_valid_before = mac_req_valid;
 
       if (reset_window && por_n && rst_n && !release_seen) begin
         release_seen = 1;
@@ -355,6 +365,8 @@ module itree_tb;
         if (reset_window_por && cycle - release_cycle < 2 + TAG_CLEAR_CYCLES)
           bench_error($sformatf("chk_ready rose %0d cycles after por_n, before the %0d-cycle clear could end",
                                 cycle - release_cycle, TAG_CLEAR_CYCLES));
+        if (!reset_window_por && partner_work() != "")
+          bench_error($sformatf("checks enabled again after rst_n with %s", partner_work()));
         reset_window = 0;
         ready_deadline_armed = 0;
         ready_rise_cycle = cycle;
@@ -591,6 +603,22 @@ module itree_tb;
                             where, u_memory.response_credits));
   endtask
 
+  // PARTNER STATE
+  // Reads and MAC frames that the partners still have to answer, or "" when none
+  function automatic string partner_work();
+    int reads;
+    int frames;
+    reads = u_memory.outstanding_reads();
+    frames = u_mac.open_frames();
+    if (reads < u_memory.pending_reads.size())
+      reads = u_memory.pending_reads.size();
+    if (frames < u_mac.answers.size())
+      frames = u_mac.answers.size();
+    if (reads == 0 && frames == 0)
+      return "";
+    return $sformatf("%0d link reads and %0d MAC frames unanswered", reads, frames);
+  endfunction
+
   // RESETS
   // Resets are asserted and released between clock edges, as the ports are asynchronous.
   // Call power_on and core_reset at a clk edge. From a ring_clk edge the delay below can
@@ -636,6 +664,11 @@ module itree_tb;
 
   task automatic core_reset(int core_cycles = CORE_RESET_MIN_CYCLES);
     #(period_ns * (0.1 + 0.8 * real'(random_range(0, 99)) / 100.0));
+    hold_core_reset(core_cycles);
+  endtask
+
+  // rst_n from now, for core_cycles clk edges.
+  task automatic hold_core_reset(int core_cycles);
     rst_n = 1'b0;
     u_ref.reset_tree();
     expect_poison.delete();
@@ -2777,12 +2810,138 @@ module itree_tb;
       bench_note("reset taken without two reads and an open MAC frame outstanding");
   endtask
 
+  // HELD REQUESTS
+  // The data path can hold back request credits and answers, so that a lone link read or MAC
+  // frame starts at an edge that the bench chooses.
+  real clk_period = 1.1765;          // measured between two edges
+
+  // With request credits held, waits until the block has stopped for want of one: checks are
+  // outstanding, the partners have nothing to answer and both request ports have been quiet for
+  // 160 cycles, longer than any step of a walk. The block then holds no credit, so the data
+  // path must have given it none that it has not used.
+  task automatic wait_starved(string where, output bit found);
+    longint start;
+    longint quiet_since;
+    real last_edge;
+    start = cycle;
+    found = 0;
+    @(posedge clk);
+    last_edge = $realtime;
+    quiet_since = cycle;
+    while (!found && cycle - start < 20000) begin
+      @(posedge clk);
+      clk_period = $realtime - last_edge;
+      last_edge = $realtime;
+      if (md_req_valid || mac_req_valid || partner_work() != "")
+        quiet_since = cycle;
+      if (u_ref.outstanding.num() == 0 && check_queue.size() == 0 && cycle - quiet_since >= 160)
+        break;
+      found = u_ref.outstanding.num() > 0 && cycle - quiet_since >= 160;
+    end
+    if (!found)
+      bench_error($sformatf("%s: the block never waited for a request credit", where));
+    else if (u_memory.block_credits != 0)
+      bench_error($sformatf("%s: the block stopped sending with %0d request credits unused", where,
+                            u_memory.block_credits));
+  endtask
+
+  // Edges from t0 to the first one after which a request port shows valid, or -1 within 400
+  task automatic edges_to_start(real t0, bit frame, output int edges);
+    edges = -1;
+    for (int k = 1; k <= 400 && edges < 0; k++) begin
+      #(t0 + real'(k) * clk_period + 0.1 - $realtime);
+      if (frame ? mac_req_valid : (md_req_valid && !md_req_write))
+        edges = k;
+    end
+  endtask
+
+  // From a starved block, one credit starts a lone read and, with its answer held until then,
+  // the read's answer starts a lone verify frame. Each starts a fixed number of edges after the
+  // bench lets it go, which a first pass without a reset measures. Later passes let rst_n fall
+  // early cycles and lead ns before the edge at which the chosen request would start, and hold
+  // it for 20 cycles. The request is answered 150 to 220 cycles after it starts, after the
+  // clear.
+  int read_edges = -1;
+  int frame_edges = -1;
+  int planned_starts = 0;
+
+  task automatic reset_around_start(bit frame, int early, real lead);
+    real t0;
+    int edges;
+    logic [47:0] address;
+    bit measure;
+    measure = read_edges < 0 || frame_edges < 0;
+    u_memory.answer_delay_min = frame || measure ? 100000 : 150;
+    u_memory.answer_delay_max = frame || measure ? 100000 : 220;
+    u_mac.answer_delay_min = 150;
+    u_mac.answer_delay_max = 220;
+    @(posedge clk);
+    t0 = $realtime;
+    #(0.01);
+    u_memory.credits_held = 0;
+    fork
+      begin
+        #(t0 + clk_period + 0.01 - $realtime);
+        u_memory.credits_held = 1;
+      end
+      if (!frame && !measure) begin
+        #(t0 + real'(read_edges - early) * clk_period - lead - $realtime);
+        hold_core_reset(20);
+      end
+      begin
+        edges_to_start(t0, 0, edges);
+        if (measure)
+          read_edges = edges;
+        else if (!frame && edges == read_edges)
+          planned_starts++;
+      end
+    join
+    for (int wait_edges = 0; wait_edges < 2000 && (frame || measure); wait_edges++) begin
+      if (u_memory.pending_reads.size() == 1 && u_mac.open_frames() == 0)
+        break;
+      @(posedge clk);
+    end
+    if ((frame || measure) && u_memory.pending_reads.size() != 1) begin
+      bench_error("the released credit started no lone read");
+    end else if (frame || measure) begin
+      address = u_memory.pending_reads[0].address;
+      @(posedge clk);
+      t0 = $realtime;
+      #(0.01);
+      u_memory.hurry(address);
+      fork
+        if (!measure) begin
+          #(t0 + real'(frame_edges - early) * clk_period - lead - $realtime);
+          hold_core_reset(20);
+        end
+        begin
+          edges_to_start(t0, 1, edges);
+          if (measure)
+            frame_edges = edges;
+          else if (edges == frame_edges)
+            planned_starts++;
+        end
+      join
+    end
+    if (measure && (read_edges < 1 || frame_edges < 1))
+      bench_error("no lone read or frame started within 400 edges of its release");
+    else if (measure)
+      bench_note($sformatf("a released credit starts a read %0d edges later, a released answer a frame %0d edges later",
+                           read_edges, frame_edges));
+    u_memory.answer_delay_min = 20;
+    u_memory.answer_delay_max = 60;
+    u_mac.answer_delay_min = 20;
+    u_mac.answer_delay_max = 60;
+    u_memory.credits_held = 0;
+  endtask
+
   task automatic test_resets_alone();
     logic [29:0] leaves [$];
     logic [31:0] value;
     int root;
     int earlier;
     bit seen;
+    bit found;
     u_memory.answer_delay_min = 30;
     u_memory.answer_delay_max = 180;
     u_mac.ready_percent = 25;
@@ -2874,6 +3033,60 @@ module itree_tb;
       leaves.push_back(leaf_node({root[5:0], 21'(random_range(0, (1 << 21) - 1))}));
     prepare_tree(root, leaves, 56'd1, 56'd1 << 40);
     traffic_on(root, leaves, 60);
+    wait_idle();
+    check_credits_idle("after por_n alone");
+
+    // Short core resets around the edge at which a lone link read or MAC frame starts. The
+    // first pass measures when they start, and each later one lets rst_n fall 0 to 3 cycles
+    // and a fraction before that edge.
+    phase("Core resets around the start of a lone link read or MAC frame");
+    u_memory.answer_delay_min = 20;
+    u_memory.answer_delay_max = 60;
+    u_mac.answer_delay_min = 20;
+    u_mac.answer_delay_max = 60;
+    u_mac.ready_percent = 60;
+    gap_percent = 0;
+    planned_starts = 0;
+    for (int trial = -1; trial < 8; trial++) begin
+      bit frame;
+      bit found;
+      int early;
+      real lead;
+      frame = trial >= 4;
+      early = trial < 0 ? 0 : trial % 4;
+      lead = trial % 2 == 0 ? 0.08 : 0.02 + 0.001 * real'(random_range(0, 1100));
+      root = fresh_root();
+      forget_image();
+      leaves.delete();
+      for (int i = 0; i < 6; i++)
+        leaves.push_back(leaf_node({root[5:0], 21'(random_range(0, (1 << 21) - 1))}));
+      prepare_tree(root, leaves, 56'd1, 56'd1 << 40);
+      u_memory.credits_held = 1;
+      foreach (leaves[i])
+        send(random_op(), offset_in(leaves[i], random_range(0, 7)));
+      wait_starved($sformatf("trial %0d", trial), found);
+      if (found)
+        reset_around_start(frame, early, lead);
+      u_memory.credits_held = 0;
+      if (trial >= 0)
+        wait_ready();
+      wait_idle();
+      check_credits_idle($sformatf("rst_n %0d cycles and %0.3f ns before a %s start", early, lead,
+                                   frame ? "MAC frame" : "link read"));
+    end
+    bench_note($sformatf("%0d of 8 requests started at the edge they were due", planned_starts));
+
+    // Traffic after the last of them, and the credit count once more
+    root = fresh_root();
+    forget_image();
+    leaves.delete();
+    for (int i = 0; i < 6; i++)
+      leaves.push_back(leaf_node({root[5:0], 21'(random_range(0, (1 << 21) - 1))}));
+    prepare_tree(root, leaves, 56'd1, 56'd1 << 40);
+    u_memory.credits_held = 1;
+    traffic_on(root, leaves, 30);
+    wait_starved("after the last reset", found);
+    u_memory.credits_held = 0;
     wait_idle();
     check_credits_idle("resets alone");
   endtask
@@ -3090,6 +3303,28 @@ module itree_tb;
       which = 1;
   endtask
 
+  // A PROT_BASE_LO write that is answered busy = 0, with por_n asserted delay clk cycles after
+  // the ring edge at which the node takes the header and held for length cycles.
+  task automatic power_on_in_write(logic [31:0] value, int delay, int length);
+    longint driven;
+    int earlier;
+    bit seen;
+    driven = u_ring.beats_driven;
+    earlier = u_ring.response_count;
+    fork
+      u_ring.send_frame({2'd1, ring_node_id, 1'b1, 1'b0, 16'd0, REG_PROT_BASE_LO}, value);
+      begin
+        wait (u_ring.beats_driven != driven);
+        @(posedge ring_clk);
+        wait_cycles(delay);
+        power_on(length, 0, 0);
+      end
+    join
+    u_ring.wait_response(earlier, seen);
+    if (!seen || u_ring.response_busy)
+      bench_error($sformatf("PROT_BASE_LO write before a power-on reset %s", seen ? "answered busy" : "not answered"));
+  endtask
+
   task automatic test_ring_transfer();
     logic [47:0] base_a;
     logic [47:0] base_b;
@@ -3197,6 +3432,39 @@ module itree_tb;
     send_line(OP_READ, 48'(PROBE_ROOT) << 24);
     send_line(OP_READ, current + (48'(PROBE_ROOT) << 24));
     wait_idle();
+
+    // The 8-cycle resets start up to 20 cycles after the header, while the ring node still waits
+    // for the acknowledge. After the reset a later write is answered busy = 0, and checks at the edges
+    // of the region that starts at the written value, and of the one at 0, show the core's
+    // PROT_BASE.
+    phase("Power-on reset while a PROT_BASE_LO write crosses into the core");
+    for (int trial = 0; trial < 25; trial++) begin
+      int delay;
+      int length;
+      int errors_before;
+      delay = trial < 12 ? 4 + trial : trial - 4;
+      length = trial < 12 ? 40 : POR_MIN_CYCLES;
+      wanted = {18'd1, 18'(random_range(0, (1 << 18) - 1)), 12'd0};
+      u_ring.confirm_writes();
+      repeat (8)
+        @(posedge ring_clk);
+      power_on_in_write(wanted[31:0], delay, length);
+      wait_ready();
+      u_ring.confirm_writes();
+      prot_base = wanted;
+      u_ref.prot_base = wanted;
+      errors_before = error_count;
+      send_line(OP_READ, 48'd0);
+      send_line(OP_READ, 48'h3FFF_FFFF);
+      send_line(OP_READ, wanted - 48'd1);
+      send_line(OP_READ, wanted);
+      send_line(OP_READ, wanted + 48'h3FFF_FFFF);
+      send_line(OP_READ, wanted + 48'h4000_0000);
+      wait_idle();
+      if (error_count != errors_before)
+        bench_error($sformatf("%0d-cycle por_n %0d cycles after the header of a PROT_BASE_LO write: PROT_BASE is not %h",
+                              length, delay, wanted));
+    end
     check_credits_idle("ring transfer");
   endtask
 
