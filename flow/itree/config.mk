@@ -61,7 +61,7 @@ export MAX_ROUTING_LAYER     = M7
 # PLACEMENT
 # The band fences move these registers into the south band after the chains are stitched.
 export ITREE_SCAN_TAIL_AVOID = u_fetch* u_writeback* u_link* u_mac_port* u_reset_ctrl.u_por_port_sync* \
-                               u_reset_ctrl.u_rst_port_sync* u_reset_ctrl.quiesce_hold*
+                               u_reset_ctrl.quiesce_hold*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ITREE_ROOT)/flow/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(ITREE_ROOT)/flow/scripts/top_bands.tcl
 export ITREE_SCAN_CHAINS = clk 10 ring_clk 1

@@ -10,13 +10,14 @@
 # crosses, or else with the side that it drives. The fences are removed afterwards, so that repair and
 # legalization can use the bank row. The MAC port's registers and the logic between them and the
 # MAC pins stand at the east end of the south band, since mac_req_ready must reach them within
-# the port budget. The reset synchronizers of the link and MAC ports stand in the middle of the
-# south band, between the link and the MAC port, which both take their outputs within a cycle.
+# the port budget. The por_n synchronizer of the link and MAC ports and their registered stop
+# stand in the middle of the south band, between the link and the MAC port, which both take
+# their outputs within a cycle.
 # The hook runs inside a procedure, so names used by the procedures are global.
 
 set ::north_units {u_intake u_router u_root u_result u_direct u_regs u_ring u_reset_ctrl copy_}
 set ::south_units {u_fetch u_writeback u_link u_mac_port}
-set ::port_resets {u_reset_ctrl.u_por_port_sync* u_reset_ctrl.u_rst_port_sync* u_reset_ctrl.quiesce_hold*}
+set ::port_resets {u_reset_ctrl.u_por_port_sync* u_reset_ctrl.quiesce_hold*}
 set ::static_ports {clk ring_clk por_n rst_n ring_rst_n ring_node_id* scan_*}
 
 set block [ord::get_db_block]
