@@ -52,8 +52,9 @@ At power-on:
 #. Release ``por_n`` after at least 8 ``clk`` cycles and ``ring_rst_n``
    after at least 4 ``ring_clk`` cycles. ``rst_n`` may rise with ``por_n``.
    The channel data path and the MAC engine leave reset with ``por_n``.
-#. The data path pulses its request credits, and itree pulses four response
-   credits.
+#. From the fifth ``clk`` edge after ``por_n`` rises, the data path pulses
+   its request credits, and itree pulses four response credits. Ring frames
+   may be sent from the fourth ``ring_clk`` edge after ``ring_rst_n`` rises.
 #. System software writes PROT_BASE and TREE_BASE over the ring and gives
    the MAC engine a new key for this channel.
 #. ``chk_ready`` rises within 80 ``clk`` cycles of ``por_n`` rising, and

@@ -312,7 +312,7 @@ Data path obligations
 - It is reset with ``por_n`` and only with it. Across ``rst_n`` alone it keeps
   answering outstanding reads and keeps returning request credits.
 - After ``por_n`` rises it sends no credit pulse and no response before the
-  third rising edge of ``clk``.
+  fifth rising edge of ``clk``.
 
 MAC port
 --------
@@ -423,7 +423,7 @@ MAC engine obligations
   ``rst_n`` rests on these bounds.
 - It is reset with ``por_n`` and only with it. Across ``rst_n`` alone it takes
   the rest of an open frame and answers every frame that it has taken.
-- After ``por_n`` rises it sends no result before the third rising edge of
+- After ``por_n`` rises it sends no result before the fifth rising edge of
   ``clk``.
 
 Ring and registers
@@ -756,17 +756,19 @@ the block still completes an ``rst_n`` drain before it leaves reset.
        ``por_n`` rises. Grants, link requests and MAC beats stop from the
        first ``clk`` edge in reset, and an open MAC frame is cut (the engine
        is reset too). Both credit counts are cleared. ``md_req_credit``,
-       ``md_rsp_valid`` and ``mac_rsp_valid`` are ignored until the third
-       edge after release. Four ``md_rsp_credit`` pulses follow the release.
-       PROT_BASE, TREE_BASE, root counters, ECC injection and ERR_NODE are
-       cleared in the core. A register write that is crossing is applied
+       ``md_rsp_valid`` and ``mac_rsp_valid`` are ignored before the third
+       edge after release and taken again from the fifth at the latest.
+       Four ``md_rsp_credit`` pulses follow from the edge at which they are
+       taken again. PROT_BASE, TREE_BASE, root counters, ECC injection and
+       ERR_NODE's valid bit are cleared in the core. A register write that is crossing is applied
        after the reset.
    * - ``rst_n`` alone
      - 1,030 ``clk`` cycles
      - ``chk_ready`` falls at once, and ``gnt_valid`` is low from the first
        ``clk`` edge in reset until ``chk_ready`` rises. Checks in flight are
        dropped without a grant. No new link read or MAC frame starts from
-       the fourth ``clk`` edge in reset, an open MAC frame is completed, and
+       the fourth ``clk`` edge in reset (the sixth at the latest), a MAC
+       frame whose header has been offered is completed, and
        every outstanding read and MAC result is taken and discarded, each
        read response with its credit pulse. Unsent write-backs are dropped.
        Then the core is cleared, keeping both credit counts, PROT_BASE,
@@ -778,15 +780,23 @@ the block still completes an ``rst_n`` drain before it leaves reset.
      - 4 ``ring_clk`` cycles (40 ns)
      - ``ring_out_valid`` is low from the first ring edge in reset, and
        frames arriving in reset or before the third ring edge after release
-       are dropped. A frame in transit is lost. A register write that has
+       are dropped. Frames are taken again from the fourth ring edge at the
+       latest. A frame in transit is lost. A register write that has
        not yet been taken by the core may be lost, and is never applied
        twice or with other data. Reads return the values written before the
        ring reset. The core keeps its registers and its traffic.
+   * - ``por_n`` and ``rst_n`` overlapping, in either order
+     - as each alone
+     - As ``por_n``, and ``chk_ready`` rises no later than 80 cycles after
+       the later release. A ``por_n`` during an ``rst_n`` drain ends the
+       drain.
    * - all together
      - the longest of the above
      - As ``por_n``, and the ring as ``ring_rst_n``.
 
 The first check may be offered in the first cycle in which ``chk_ready`` is
-high after a reset, and the first ring frame at the third ring edge after
-``ring_rst_n`` rises. The minimum lengths are derived in itree plan, section
+high after a reset, and the first ring frame at the fourth ring edge after
+``ring_rst_n`` rises. Inputs are taken again up to two edges after the
+earliest edge, because the reset wires may be one core period long and a
+synchronizer may release one edge late. The minimum lengths are derived in itree plan, section
 Resets.

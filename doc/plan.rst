@@ -634,7 +634,21 @@ that sample ``md_req_credit``, ``md_rsp_valid`` and ``mac_rsp_valid`` clear
 straight from the outputs of the synchronizers at their own edge. They are
 low from the first edge in reset, and the inputs are sampled again from the
 third edge after release. No logic sits on the reset pins ahead of the
-synchronizers. In simulation a reset that is low
+synchronizers.
+
+These edges are the earliest. Edges are counted from the first ``clk``
+edge after the port changes. A synchronizer takes the change at that edge
+only if it arrives outside the edge's recovery or setup window, and the
+constraints bound the reset wires by one core period (RESETS), so a change
+can arrive up to a period late and then fall inside the window of the next
+edge. A synchronizer can therefore take a change two edges late. The port
+registers take their inputs again from the fifth edge after release in the
+worst case, and the data path and the MAC engine must send nothing before
+it. Link reads and MAC frames stop from the fourth edge of ``rst_n`` at the
+earliest and the sixth at the latest. The ring clock's period (10 ns) is far
+longer than the wire bound, so only the window counts there. The ring node
+takes frames again from the third ring edge at the earliest and the fourth
+at the latest, and the ring master sends nothing before the fourth. In simulation a reset that is low
 from time zero gives the synchronizer no falling edge, so it clears at its
 first edge and the port registers at the second, and the testbench judges the
 first reset from its third edge. The register block clears its core
