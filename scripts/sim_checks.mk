@@ -85,7 +85,20 @@ $(foreach scenario,$(RESET_X_SCENARIOS),$(eval $(call RESET_X_RULES,$(scenario))
 reset-x: $(foreach scenario,$(RESET_X_SCENARIOS),reset-x-rtl-$(scenario))
 reset-x-netlist: $(foreach scenario,$(RESET_X_SCENARIOS),reset-x-netlist-$(scenario))
 
-sim-checks: $(foreach level,$(LEVELS),scan-$(level)) reset-x reset-x-netlist
+# RESET WIRE SKEW
+# Core resets reach each listed synchronizer through a wire of its own delay within the bound of
+# the constraints. The list is first matched against the synchronizers that por_n and rst_n reach
+# in the RTL.
+RESET_SKEW_LIST   ?= $(ROOT)/tests/reset_skew/reset_wires.svh
+reset_skew_sources = $(1) $(reset_x_models) tb/itree_tb_pkg.sv tb/itree_ref.sv tb/itree_memory.sv tb/itree_mac_engine.sv \
+                     tb/itree_ring_driver.sv +incdir+$(dir $(RESET_SKEW_LIST)) tests/reset_skew/reset_skew_tb.sv
+
+reset-skew:
+	mkdir -p $(SIM_CHECKS)/reset_skew
+	@cd $(ROOT) && python3 tests/reset_skew/reset_wires.py --top itree --list $(RESET_SKEW_LIST) $(itree_RTL)
+	@$(call sim_check,reset_skew,PASS reset_skew:,$(SIM_CHECKS)/reset_skew/rtl.log,reset_skew_tb,$(call reset_skew_sources,$(itree_RTL)))
+
+sim-checks: $(foreach level,$(LEVELS),scan-$(level)) reset-x reset-x-netlist reset-skew
 
 # SELF-TEST
 # Two broken copies of the bank netlist, one with a scan input left open and one with a flop
@@ -108,6 +121,6 @@ selftest-reset-x:
 
 sim-checks-selftest: selftest-scan-cut selftest-scan-skip selftest-reset-x
 
-.PHONY: sim-checks sim-checks-selftest reset-x reset-x-netlist selftest-scan-cut selftest-scan-skip selftest-reset-x \
+.PHONY: sim-checks sim-checks-selftest reset-x reset-x-netlist reset-skew selftest-scan-cut selftest-scan-skip selftest-reset-x \
         $(foreach level,$(LEVELS),scan-$(level)) \
         $(foreach scenario,$(RESET_X_SCENARIOS),reset-x-rtl-$(scenario) reset-x-netlist-$(scenario))
