@@ -91,21 +91,24 @@ reset-x-netlist: $(foreach scenario,$(RESET_X_SCENARIOS),reset-x-netlist-$(scena
 # in the RTL.
 RESET_SKEW_LIST   ?= $(ROOT)/tests/reset_skew/reset_wires.svh
 reset_skew_sources = $(1) $(reset_x_models) tb/itree_tb_pkg.sv tb/itree_ref.sv tb/itree_memory.sv tb/itree_mac_engine.sv \
-                     tb/itree_ring_driver.sv +incdir+$(dir $(RESET_SKEW_LIST)) tests/reset_skew/reset_skew_tb.sv
+                     tb/itree_ring_driver.sv +incdir+$(dir $(2)) tests/reset_skew/reset_skew_tb.sv
 
 reset-skew:
 	mkdir -p $(SIM_CHECKS)/reset_skew
 	@cd $(ROOT) && python3 tests/reset_skew/reset_wires.py --top itree --list $(RESET_SKEW_LIST) $(itree_RTL)
-	@$(call sim_check,reset_skew,PASS reset_skew:,$(SIM_CHECKS)/reset_skew/rtl.log,reset_skew_tb,$(call reset_skew_sources,$(itree_RTL)))
+	@$(call sim_check,reset_skew,PASS reset_skew:,$(SIM_CHECKS)/reset_skew/rtl.log,reset_skew_tb,$(call reset_skew_sources,$(itree_RTL),$(RESET_SKEW_LIST)))
 
 sim-checks: $(foreach level,$(LEVELS),scan-$(level)) reset-x reset-x-netlist reset-skew
 
 # SELF-TEST
 # Two broken copies of the bank netlist, one with a scan input left open and one with a flop
-# taken out of its chain, and a copy of the RTL whose response credit count has no reset.
+# taken out of its chain, a copy of the RTL whose response credit count has no reset, and one
+# whose sequencer and ports take rst_n through separate synchronizers.
 SELFTEST       := $(SIM_CHECKS)/selftest
 SELFTEST_LEVEL ?= itree_bank
 SELFTEST_PATCH := $(ROOT)/tests/cases/reset_x_credits_owed.patch
+SKEW_PATCH     := $(ROOT)/tests/cases/reset_skew_port_sync.patch
+SKEW_LIST      := $(ROOT)/tests/cases/reset_skew_port_sync/reset_wires.svh
 
 selftest-scan-cut selftest-scan-skip: selftest-scan-%: $(SIM_CHECKS)/$(SELFTEST_LEVEL)/scan_dut.sv $(CELL_MODELS)
 	mkdir -p $(SELFTEST)
@@ -119,8 +122,23 @@ selftest-reset-x:
 	patch -d $(SELFTEST)/rtl -p1 < $(SELFTEST_PATCH)
 	@$(call sim_check_fails,selftest reset_x,PASS reset_x together:,$(SELFTEST)/reset_x.log,reset_x_tb,$(call reset_x_sources,$(addprefix $(SELFTEST)/rtl/,$(itree_RTL)),together),^FAIL reset_x together: md_rsp_credit unknown)
 
-sim-checks-selftest: selftest-scan-cut selftest-scan-skip selftest-reset-x
+# The list of the unchanged RTL must not match the patched copy, and with the copy's own list the
+# simulation must find a read or frame left unanswered.
+selftest-reset-skew:
+	rm -rf $(SELFTEST)/skew_rtl && mkdir -p $(SELFTEST)/skew_rtl
+	cd $(ROOT) && cp --parents $(itree_RTL) $(SELFTEST)/skew_rtl
+	patch -d $(SELFTEST)/skew_rtl -p1 < $(SKEW_PATCH)
+	@if python3 $(ROOT)/tests/reset_skew/reset_wires.py --top itree --list $(RESET_SKEW_LIST) \
+	        $(addprefix $(SELFTEST)/skew_rtl/,$(itree_RTL)) > $(SELFTEST)/reset_skew_wires.log; then \
+	    echo "FAIL selftest reset_skew wires: the list matched"; exit 1; fi; \
+	grep -m 1 'which the list does not hold' $(SELFTEST)/reset_skew_wires.log || \
+	    { cat $(SELFTEST)/reset_skew_wires.log; echo "FAIL selftest reset_skew wires: no unlisted synchronizer"; exit 1; }; \
+	echo "PASS selftest reset_skew wires: the check fails"
+	@$(call sim_check_fails,selftest reset_skew,PASS reset_skew:,$(SELFTEST)/reset_skew.log,reset_skew_tb,$(call reset_skew_sources,$(addprefix $(SELFTEST)/skew_rtl/,$(itree_RTL)),$(SKEW_LIST)),^FAIL reset_skew: cycle [0-9]*: checks enabled again after rst_n with)
+
+sim-checks-selftest: selftest-scan-cut selftest-scan-skip selftest-reset-x selftest-reset-skew
 
 .PHONY: sim-checks sim-checks-selftest reset-x reset-x-netlist reset-skew selftest-scan-cut selftest-scan-skip selftest-reset-x \
+        selftest-reset-skew \
         $(foreach level,$(LEVELS),scan-$(level)) \
         $(foreach scenario,$(RESET_X_SCENARIOS),reset-x-rtl-$(scenario) reset-x-netlist-$(scenario))
