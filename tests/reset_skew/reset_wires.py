@@ -4,6 +4,7 @@ import sys
 
 SOURCES = ("por_n", "rst_n")
 INSTANCE_NAME = "dut"
+POSITIONAL = "(by position)"
 
 
 def strip_comments(text):
@@ -28,7 +29,6 @@ class Module:
     def __init__(self, name, header, body):
         self.name = name
         self.body = body
-        self.inputs = set(re.findall(r"\binput\s+(?:wire|logic|reg)?\s*(?:\[[^\]]*\]\s*)?(\w+)", header))
         self.regs = set(re.findall(r"\breg\s+(?:\[[^\]]*\]\s*)?(\w+)", body))
         self.generate = [(match.start(), match.end()) for match in
                          re.finditer(r"\bgenerate\b.*?\bendgenerate\b", body, flags=re.S)]
@@ -36,10 +36,9 @@ class Module:
         self.connection_spans = []
 
     def find_instances(self, known):
+        """Instances of the known modules, and of others where their connections are named."""
         for match in re.finditer(r"\b(\w+)\s+(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(\w+)\s*\(", self.body):
             kind, name = match.group(1), match.group(2)
-            if kind not in known:
-                continue
             open_at = match.end() - 1
             close_at = balanced(self.body, open_at)
             connections = {}
@@ -47,12 +46,18 @@ class Module:
             for port in re.finditer(r"\.(\w+)\s*\(", text):
                 end = balanced(text, port.end() - 1)
                 connections[port.group(1)] = text[port.end():end - 1].strip()
+            if kind not in known:
+                if not connections or kind in ("module", "if", "case"):
+                    continue
+                kind = None
+            elif not connections and text.strip():
+                connections[POSITIONAL] = text.strip()
             in_generate = any(low <= match.start() < high for low, high in self.generate)
             self.instances.append((kind, name, connections, in_generate))
             self.connection_spans.append((open_at, close_at))
 
     def uses(self, net):
-        """Uses of net outside instance connections, as (kind, text) pairs."""
+        """Statements that use net outside instance connections."""
         found = []
         for match in re.finditer(r"\b%s\b" % re.escape(net), self.body):
             if any(low <= match.start() < high for low, high in self.connection_spans):
@@ -105,7 +110,11 @@ def trace(modules, top):
                 if not re.search(r"\b%s\b" % re.escape(net), expression):
                     continue
                 child = "%s.%s" % (path, name)
-                if expression != net:
+                if kind is None:
+                    faults.append("%s reaches %s, an instance of a module outside the RTL" % (source, child))
+                elif port == POSITIONAL:
+                    faults.append("%s reaches %s through a connection by position" % (source, child))
+                elif expression != net:
                     faults.append("%s reaches logic at the port %s of %s (%s)" % (source, port, child, expression))
                 elif in_generate:
                     faults.append("%s reaches %s inside a generate block, which the list cannot name" % (source, child))
@@ -134,7 +143,8 @@ def instance_paths(modules, top):
         module, path = work.pop()
         paths.add(path)
         for kind, name, _, _ in module.instances:
-            work.append((modules[kind], "%s.%s" % (path, name)))
+            if kind is not None:
+                work.append((modules[kind], "%s.%s" % (path, name)))
     return paths
 
 
