@@ -67,9 +67,10 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[10]}]
 # The reset inputs are asserted asynchronously. rst_n reaches the sequencer only through a plain
 # two-flop synchronizer, whose first flop ends the path. Every other reset synchronizer clears at
 # once, and past it por_n and ring_rst_n reach only registers that they reset, and rst_n only
-# chk_ready and the check intake and grant registers, whose contents it discards. The edge at
-# which a reset arrives does not matter to any of these, so only the paths' delay is bounded, by
-# one core period, with no hold check.
+# chk_ready and the check intake and grant registers, whose contents it discards. A wire of up
+# to one core period and a synchronizer's recovery window move a reset's effect by at most two
+# edges, which the interface's reset edges allow for, so only the paths' delay is bounded, by one
+# core period, with no hold check.
 set_max_delay 1176.5 -ignore_clock_latency -from [get_ports {por_n rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {por_n rst_n ring_rst_n}]
 
