@@ -88,15 +88,17 @@ reset-x-netlist: $(foreach scenario,$(RESET_X_SCENARIOS),reset-x-netlist-$(scena
 # RESET WIRE SKEW
 # Core resets reach each listed synchronizer through a wire of its own delay within the bound of
 # the constraints. The list is first matched against the synchronizers that por_n and rst_n reach
-# in the RTL.
-RESET_SKEW_LIST   ?= $(ROOT)/tests/reset_skew/reset_wires.svh
+# in the RTL. The data path's first request credit after por_n reaches the block at edge
+# RESET_SKEW_CREDIT_EDGE after the rise, the earliest edge that the interface allows.
+RESET_SKEW_LIST        ?= $(ROOT)/tests/reset_skew/reset_wires.svh
+RESET_SKEW_CREDIT_EDGE ?= 5
 reset_skew_sources = $(1) $(reset_x_models) tb/itree_tb_pkg.sv tb/itree_ref.sv tb/itree_memory.sv tb/itree_mac_engine.sv \
-                     tb/itree_ring_driver.sv +incdir+$(dir $(2)) tests/reset_skew/reset_skew_tb.sv
+                     tb/itree_ring_driver.sv +incdir+$(dir $(2)) tests/reset_skew/reset_skew_tb.sv +credit_edge=$(3)
 
 reset-skew:
 	mkdir -p $(SIM_CHECKS)/reset_skew
 	@cd $(ROOT) && python3 tests/reset_skew/reset_wires.py --top itree --list $(RESET_SKEW_LIST) $(itree_RTL)
-	@$(call sim_check,reset_skew,PASS reset_skew:,$(SIM_CHECKS)/reset_skew/rtl.log,reset_skew_tb,$(call reset_skew_sources,$(itree_RTL),$(RESET_SKEW_LIST)))
+	@$(call sim_check,reset_skew,PASS reset_skew:,$(SIM_CHECKS)/reset_skew/rtl.log,reset_skew_tb,$(call reset_skew_sources,$(itree_RTL),$(RESET_SKEW_LIST),$(RESET_SKEW_CREDIT_EDGE)))
 
 sim-checks: $(foreach level,$(LEVELS),scan-$(level)) reset-x reset-x-netlist reset-skew
 
@@ -134,7 +136,7 @@ selftest-reset-skew:
 	grep -m 1 'which the list does not hold' $(SELFTEST)/reset_skew_wires.log || \
 	    { cat $(SELFTEST)/reset_skew_wires.log; echo "FAIL selftest reset_skew wires: no unlisted synchronizer"; exit 1; }; \
 	echo "PASS selftest reset_skew wires: the check fails"
-	@$(call sim_check_fails,selftest reset_skew,PASS reset_skew:,$(SELFTEST)/reset_skew.log,reset_skew_tb,$(call reset_skew_sources,$(addprefix $(SELFTEST)/skew_rtl/,$(itree_RTL)),$(SKEW_LIST)),^FAIL reset_skew: cycle [0-9]*: checks enabled again after rst_n with)
+	@$(call sim_check_fails,selftest reset_skew,PASS reset_skew:,$(SELFTEST)/reset_skew.log,reset_skew_tb,$(call reset_skew_sources,$(addprefix $(SELFTEST)/skew_rtl/,$(itree_RTL)),$(SKEW_LIST),$(RESET_SKEW_CREDIT_EDGE)),^FAIL reset_skew: cycle [0-9]*: checks enabled again after rst_n with)
 
 sim-checks-selftest: selftest-scan-cut selftest-scan-skip selftest-reset-x selftest-reset-skew
 

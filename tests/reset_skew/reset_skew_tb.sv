@@ -9,7 +9,9 @@ module reset_skew_tb;
   real ring_period_ns = 10.0;
   real wire_bound_ns = 1.1765;       // reset input wires, RESETS in the functional constraints
   real corner_lead_ns = 0.08;
+  real mid_lead_ns = 0.5;
   int short_reset_cycles = 20;
+  int credit_edge = 5;               // edge after por_n rises at which the first request credit arrives
   longint limit_cycles = 1000000;
   logic [63:0] random_state = 64'd17;
 
@@ -132,6 +134,22 @@ module reset_skew_tb;
 
   itree_ref u_ref ();
 
+  // The data path holds its request credits through por_n and lets the first one reach the block at
+  // edge credit_edge after the rise. Its responses and the MAC engine's results cannot come sooner,
+  // because por_n clears every read and frame on both sides.
+  initial
+    u_memory.credits_held = 1;
+
+  always @(negedge por_n)
+    u_memory.credits_held = 1;
+
+  always @(posedge por_n) begin
+    repeat (credit_edge - 2)
+      @(posedge clk);
+    @(negedge clk);
+    u_memory.credits_held = !por_n;
+  end
+
   function automatic int random_range(int low, int high);
     return tree_calc::range(random_state, low, high);
   endfunction
@@ -160,9 +178,10 @@ module reset_skew_tb;
   int wire_delayed [WIRES_MAX] = '{default: 0};    // input changes that took a delay
   int wire_faults = 0;
 
-  // Stage values just after the edge that follows a falling input, against the wire delays
+  // Stage values just after the edge that follows an input change, against the wire delays
   event probe_wires;
   string probe_source = "";
+  logic probe_level = 1'b0;
   real probe_lead = 0.0;
   int probes_checked = 0;
 
@@ -179,9 +198,10 @@ module reset_skew_tb;
     if (arrival > -0.02 && arrival < 0.02)
       return;
     probes_checked++;
-    if (first_stage !== (arrival > 0.0 ? 1'b1 : 1'b0))
-      wire_fault($sformatf("%s: first stage %b after the edge with its wire at %0.3f ns and %s %0.3f ns before the edge",
-                           wire_path[number], first_stage, wire_ns[number], probe_source, probe_lead));
+    if (first_stage !== (arrival > 0.0 ? !probe_level : probe_level))
+      wire_fault($sformatf("%s: first stage %b after the edge with its wire at %0.3f ns and %s %s %0.3f ns before the edge",
+                           wire_path[number], first_stage, wire_ns[number], probe_source,
+                           probe_level ? "rising" : "falling", probe_lead));
   endfunction
 
   `define RESET_WIRE(number, sync, source, kind) \
@@ -238,26 +258,33 @@ module reset_skew_tb;
     return 1;
   endfunction
 
-  function automatic string wire_text();
+  function automatic string wire_text(string source = "rst_n");
     string text;
     text = "";
     for (int i = 0; i < RESET_WIRES; i++)
-      if (wire_source[i] == "rst_n")
+      if (wire_source[i] == source)
         text = {text, $sformatf(" %0.4f", wire_ns[i])};
     return text;
   endfunction
 
-  // Wire delays of one trial: every rst_n wire at 0 or at the bound from a pattern, or drawn
-  function automatic void set_wires(int pattern);
-    int rank;
+  function automatic int wire_count(string source);
     int count;
     count = 0;
     for (int i = 0; i < RESET_WIRES; i++)
-      if (wire_source[i] == "rst_n")
+      if (wire_source[i] == source)
         count++;
+    return count;
+  endfunction
+
+  // Wire delays of one trial: every wire of the source at 0 or at the bound from a pattern, or
+  // drawn, and the wires of the other source drawn
+  function automatic void set_wires(int pattern, string source = "rst_n");
+    int rank;
+    int count;
+    count = wire_count(source);
     rank = 0;
     for (int i = 0; i < RESET_WIRES; i++) begin
-      if (pattern < 0 || wire_source[i] != "rst_n")
+      if (pattern < 0 || wire_source[i] != source)
         wire_ns[i] = random_ns(0.0, wire_bound_ns);
       else if (pattern == 0)
         wire_ns[i] = 0.0;
@@ -267,19 +294,16 @@ module reset_skew_tb;
         wire_ns[i] = rank == pattern - 2 ? 0.0 : wire_bound_ns;
       else
         wire_ns[i] = rank == pattern - 2 - count ? wire_bound_ns : 0.0;
-      if (wire_source[i] == "rst_n")
+      if (wire_source[i] == source)
         rank++;
     end
   endfunction
 
   // All at 0, all at the bound, then each wire alone at 0 and each alone at the bound. With one
   // wire the last two kinds repeat the first two, and with two wires they repeat each other.
-  function automatic int corner_patterns();
+  function automatic int corner_patterns(string source = "rst_n");
     int count;
-    count = 0;
-    for (int i = 0; i < RESET_WIRES; i++)
-      if (wire_source[i] == "rst_n")
-        count++;
+    count = wire_count(source);
     if (count < 2)
       return 2;
     if (count == 2)
@@ -301,7 +325,14 @@ module reset_skew_tb;
   bit release_seen = 0;
   longint release_cycle = 0;
   int dropped_checks = 0;
-  int resets_taken = 0;
+  bit por_skewed = 0;
+  int por_window_edges = 0;          // edges of this window from the first one with por_n low
+  int por_high_edges = 0;            // edges since por_n rose
+  int take_edge = 0;                 // first of them at which the link port takes its inputs
+  bit credit_seen = 0;
+  int rsp_credits_seen = 0;          // of the four that the block returns after por_n
+  int por_releases = 0;
+  int credits_on_edge = 0;           // por_n releases with the first request credit at credit_edge
   bit frame_open = 0;
   bit header_shown = 0;
   int rule_errors = 0;
@@ -365,15 +396,28 @@ module reset_skew_tb;
         low_edges = 0;
         ready_late = 0;
         window_skewed = skewing && !wires_zero(!por_n ? "por_n" : "rst_n");
-        resets_taken++;
       end
-      if (!por_n)
+      if (!por_n && !window_por) begin
         window_por = 1;
+        por_window_edges = 0;
+        por_skewed = skewing && !wires_zero("por_n");
+      end
       low_edges++;
     end
     if (reset_window)
       window_edges++;
+    if (reset_window && window_por)
+      por_window_edges++;
     grant_edges = window_skewed ? 2 : 1;
+
+    if (!por_n) begin
+      por_high_edges = 0;
+      take_edge = 0;
+      credit_seen = 0;
+      rsp_credits_seen = 0;
+    end else if (por_high_edges < 1000000) begin
+      por_high_edges++;
+    end
 
     // MAC frame boundaries at the port
     frame_start_seen = 0;
@@ -399,8 +443,9 @@ module reset_skew_tb;
         rule_error($sformatf("chk_ready %b at edge %0d of a core reset", chk_ready, window_edges));
       if (reset_window && window_edges > grant_edges && gnt_valid !== 1'b0)
         rule_error($sformatf("gnt_valid %b at edge %0d of a core reset", gnt_valid, window_edges));
-      if (reset_window && window_por && window_edges > grant_edges && (md_req_valid !== 1'b0 || mac_req_valid !== 1'b0))
-        rule_error($sformatf("link or MAC request at edge %0d of por_n", window_edges));
+      if (reset_window && window_por && por_window_edges > (por_skewed ? 2 : 1) &&
+          (md_req_valid !== 1'b0 || mac_req_valid !== 1'b0))
+        rule_error($sformatf("link or MAC request at edge %0d of por_n", por_window_edges));
 
       // Starts in an rst_n window: a read or frame that starts at the fourth edge shows from the fifth
       if (reset_window && !window_por && window_edges >= 4 + grant_edges) begin
@@ -442,6 +487,41 @@ module reset_skew_tb;
         rule_error($sformatf("chk_ready still low %0d cycles after the release", cycle - release_cycle));
         ready_late = 1;
       end
+
+      // Link port after por_n
+      // The port takes its inputs again from the third edge after the rise, the fifth at the latest,
+      // and returns the four response credits in the cycles that follow.
+      if (por_n && por_high_edges == 1)
+        por_releases++;
+      if (por_n && take_edge == 0 && dut.port_por === 1'b0) begin
+        take_edge = por_high_edges;
+        if (take_edge < 3)
+          rule_error($sformatf("the link port takes its inputs again at edge %0d after por_n rose", take_edge));
+      end
+      if (por_n && take_edge == 0 && por_high_edges == 6) begin
+        rule_error("the link port is still in reset at edge 6 after por_n rose");
+        take_edge = 6;
+      end
+      if (por_n && !credit_seen && md_req_credit === 1'b1) begin
+        credit_seen = 1;
+        if (por_high_edges == credit_edge)
+          credits_on_edge++;
+        else
+          rule_error($sformatf("first request credit at edge %0d after por_n rose, planned for edge %0d",
+                               por_high_edges, credit_edge));
+      end
+      if (por_n && take_edge != 0 && rsp_credits_seen < 4 && por_high_edges > take_edge) begin
+        if (md_rsp_credit === 1'b1) begin
+          rsp_credits_seen++;
+        end else begin
+          rule_error($sformatf("md_rsp_credit %b at edge %0d after por_n rose, after %0d of the four response credits from edge %0d",
+                               md_rsp_credit, por_high_edges, rsp_credits_seen, take_edge + 1));
+          rsp_credits_seen = 4;
+        end
+      end
+      if (por_n && (take_edge == 0 || por_high_edges <= take_edge) && md_rsp_credit === 1'b1)
+        rule_error($sformatf("md_rsp_credit at edge %0d after por_n rose, before the link port takes its inputs",
+                             por_high_edges));
     end
 
     // Check transfer and the next check
@@ -707,6 +787,7 @@ module reset_skew_tb;
       lone_trials++;
       edge_time = $realtime + lead;
       probe_source = "rst_n";
+      probe_level = 1'b0;
       probe_lead = lead;
       fork
         hold_core_reset(length);
@@ -752,6 +833,124 @@ module reset_skew_tb;
     $display("note: %s, %0d cycles", what, length);
   endtask
 
+  // POWER-ON TRIALS
+  // por_n falls at a drawn moment, with the partners idle or busy, and rises lead ns before an
+  // edge. rst_n may overlap it in three ways: rst_n first with por_n inside it, por_n first with
+  // rst_n falling inside it and rising later, or rst_n first with por_n rising after it.
+  localparam int POR_ALONE = 0;
+  localparam int POR_IN_RST = 1;
+  localparam int RST_IN_POR = 2;
+  localparam int POR_PAST_RST = 3;
+
+  real clk_period_ns = 0.0;
+  int power_on_trials = 0;
+
+  task automatic hold_power_on(int length, real lead);
+    por_n = 1'b0;
+    repeat (length)
+      @(posedge clk);
+    #(clk_period_ns - lead);
+    por_n = 1'b1;
+    probe_source = "por_n";
+    probe_level = 1'b1;
+    probe_lead = lead;
+    #(lead + 0.01);
+    -> probe_wires;
+  endtask
+
+  task automatic hold_rst(int length);
+    rst_n = 1'b0;
+    repeat (length)
+      @(posedge clk);
+    #(random_ns(0.02, clk_period_ns - 0.02));
+    rst_n = 1'b1;
+  endtask
+
+  task automatic power_on_trial(int pattern, real lead, int length, int overlap, bit busy);
+    logic [29:0] leaves [$];
+    logic [29:0] siblings [$];
+    string what;
+    int offset;
+    trials++;
+    power_on_trials++;
+    fresh_leaves(32 + trials % 30, leaves, siblings);
+    start_trial(leaves, siblings);
+
+    u_memory.answer_delay_min = 4;
+    u_memory.answer_delay_max = 220;
+    u_mac.answer_delay_min = 2;
+    u_mac.answer_delay_max = 120;
+    set_wires(pattern, "por_n");
+    what = $sformatf("trial %0d: por_n %0d cycles %s%s, released %0.3f ns before an edge, por_n wires%s ns", trials,
+                     length, busy ? "in traffic" : "from idle",
+                     overlap == POR_IN_RST ? " within rst_n" : overlap == RST_IN_POR ? " with rst_n released later" :
+                     overlap == POR_PAST_RST ? " past the end of rst_n" : "", lead, wire_text("por_n"));
+    if (overlap != POR_ALONE)
+      what = {what, ", rst_n wires", wire_text("rst_n"), " ns"};
+    if (busy)
+      for (int i = 0; i < 40; i++) begin
+        logic [29:0] leaf;
+        leaf = random_range(0, 1) == 1 ? leaves[random_range(0, 3)] : siblings[random_range(0, 3)];
+        send(random_range(0, 2) == 0 ? OP_INC : OP_READ, leaf, random_range(0, 7));
+      end
+    skewing = 1;
+    repeat (busy ? random_range(20, 400) : random_range(1, 20))
+      @(posedge clk);
+    #(random_ns(0.02, clk_period_ns - 0.02));
+    u_ref.reset_tree();
+
+    case (overlap)
+      POR_ALONE:
+        hold_power_on(length, lead);
+      POR_IN_RST: begin
+        offset = random_range(2, 300);
+        fork
+          hold_rst(CORE_RESET_MIN_CYCLES);
+          begin
+            repeat (offset)
+              @(posedge clk);
+            #(random_ns(0.02, clk_period_ns - 0.02));
+            hold_power_on(length, lead);
+          end
+        join
+      end
+      RST_IN_POR: begin
+        offset = random_range(1, length - 1);
+        fork
+          hold_power_on(length, lead);
+          begin
+            repeat (offset)
+              @(posedge clk);
+            #(random_ns(0.02, clk_period_ns - 0.02));
+            hold_rst(CORE_RESET_MIN_CYCLES);
+          end
+        join
+      end
+      default: begin
+        offset = CORE_RESET_MIN_CYCLES - random_range(1, length - 1);
+        fork
+          hold_rst(CORE_RESET_MIN_CYCLES);
+          begin
+            repeat (offset)
+              @(posedge clk);
+            #(random_ns(0.02, clk_period_ns - 0.02));
+            hold_power_on(length, lead);
+          end
+        join
+      end
+    endcase
+    u_mac.epoch[ring_node_id] = u_mac.epoch[ring_node_id] + 1;
+
+    // The core lost its registers and root counters, and a fresh tree is checked. Its root differs
+    // from that of the next tree, which is built without a reset in between.
+    wait_ready();
+    program_bases();
+    fresh_leaves(32 + (trials + 15) % 30, leaves, siblings);
+    start_trial(leaves, siblings);
+    finish_trial(what);
+    $display("note: %s", what);
+  endtask
+
   // RUN
   initial begin
     logic [29:0] leaves [$];
@@ -759,6 +958,9 @@ module reset_skew_tb;
     int corners;
 
     void'($value$plusargs("seed=%d", random_state));
+    void'($value$plusargs("credit_edge=%d", credit_edge));
+    if (credit_edge < 3)
+      $fatal(1, "FAIL reset_skew: the data path model sends its first credit at the third edge at the earliest");
     if (RESET_WIRES > WIRES_MAX)
       $fatal(1, "FAIL reset_skew: %0d reset wires listed, room for %0d", RESET_WIRES, WIRES_MAX);
     u_mac.ready_percent = 70;
@@ -783,6 +985,10 @@ module reset_skew_tb;
     repeat (3)
       @(posedge ring_clk);
     program_bases();
+    @(posedge clk);
+    clk_period_ns = $realtime;
+    @(posedge clk);
+    clk_period_ns = $realtime - clk_period_ns;
 
     // Each rst_n wire at 0 or at the bound, rst_n 80 ps before the start. Slow answers are still
     // outstanding when a short reset ends, and quick ones come back within it.
@@ -798,6 +1004,21 @@ module reset_skew_tb;
 
     for (int i = 0; i < 4; i++)
       traffic_trial(i % 2 == 0 ? short_reset_cycles : CORE_RESET_MIN_CYCLES);
+
+    // Each por_n wire at 0 or at the bound: por_n alone from idle released 80 ps before an edge,
+    // alone in traffic released 500 ps before, and with rst_n at a drawn lead
+    corners = corner_patterns("por_n");
+    for (int pattern = 0; pattern < corners; pattern++) begin
+      power_on_trial(pattern, corner_lead_ns, POR_MIN_CYCLES, POR_ALONE, 0);
+      power_on_trial(pattern, mid_lead_ns, POR_MIN_CYCLES + random_range(0, 24), POR_ALONE, 1);
+      power_on_trial(pattern, random_ns(0.02, clk_period_ns - 0.02), POR_MIN_CYCLES + random_range(0, 24),
+                     1 + pattern % 3, pattern % 2);
+    end
+
+    // Drawn wires and leads
+    for (int i = 0; i < 8; i++)
+      power_on_trial(-1, i % 3 == 0 ? corner_lead_ns : i % 3 == 1 ? mid_lead_ns : random_ns(0.02, clk_period_ns - 0.02),
+                     POR_MIN_CYCLES + random_range(0, 40), i % 4, i % 2);
 
     // Checks after the last reset
     fresh_leaves(32 + trials % 30, leaves, siblings);
@@ -819,19 +1040,26 @@ module reset_skew_tb;
     int unskewed;
     failures = 0;
     unskewed = 0;
-    $display("note: %0d trials, %0d with a lone start, %0d of them started at the planned edge", trials, lone_trials,
-             planned_starts);
+    $display("note: %0d trials, %0d with a lone start, %0d of them started at the planned edge, %0d with por_n", trials,
+             lone_trials, planned_starts, power_on_trials);
+    $display("note: %0d por_n releases, %0d with the first request credit at edge %0d", por_releases, credits_on_edge,
+             credit_edge);
     $display("note: %0d synchronizer first stages checked against their wire delays", probes_checked);
     $display("note: %0d checks accepted, %0d grants judged, %0d dropped by resets, %0d link reads, %0d MAC frames",
              checks_accepted, grants_judged, dropped_checks, u_memory.reads_total, u_mac.frames_verify + u_mac.frames_sign);
     for (int i = 0; i < RESET_WIRES; i++) begin
       $display("note: %s (%s) took %0d delayed input changes", wire_path[i], wire_source[i], wire_delayed[i]);
-      if (wire_source[i] == "rst_n" && wire_delayed[i] == 0)
+      if (wire_delayed[i] == 0)
         unskewed++;
     end
     if (unskewed != 0) begin
       failures++;
-      $display("FAIL reset_skew: %0d rst_n wires never took a delay", unskewed);
+      $display("FAIL reset_skew: %0d reset wires never took a delay", unskewed);
+    end
+    if (credits_on_edge != por_releases || power_on_trials == 0) begin
+      failures++;
+      $display("FAIL reset_skew: %0d of %0d por_n releases with the first request credit at edge %0d",
+               credits_on_edge, por_releases, credit_edge);
     end
     if (probes_checked == 0) begin
       failures++;
@@ -849,8 +1077,8 @@ module reset_skew_tb;
     end
     if (failures != 0)
       $fatal(1, "FAIL reset_skew: %0d failures", failures);
-    $display("PASS reset_skew: %0d rst_n resets on wires of 0 to %0.4f ns, %0d grants judged", resets_taken - 1,
-             wire_bound_ns, grants_judged);
+    $display("PASS reset_skew: %0d rst_n and %0d por_n resets on wires of 0 to %0.4f ns, first request credit at edge %0d, %0d grants judged",
+             trials - power_on_trials, power_on_trials, wire_bound_ns, credit_edge, grants_judged);
     $finish;
   endtask
 
