@@ -138,9 +138,15 @@ selftest-reset-skew:
 	echo "PASS selftest reset_skew wires: the check fails"
 	@$(call sim_check_fails,selftest reset_skew,PASS reset_skew:,$(SELFTEST)/reset_skew.log,reset_skew_tb,$(call reset_skew_sources,$(addprefix $(SELFTEST)/skew_rtl/,$(itree_RTL)),$(SKEW_LIST),$(RESET_SKEW_CREDIT_EDGE)),^FAIL reset_skew: cycle [0-9]*: checks enabled again after rst_n with)
 
-sim-checks-selftest: selftest-scan-cut selftest-scan-skip selftest-reset-x selftest-reset-skew
+# With the data path's first credit after por_n moved to the third edge, a late por_n wire to the
+# ports' synchronizer must make the block lose it.
+selftest-reset-skew-credit:
+	mkdir -p $(SELFTEST)
+	@$(call sim_check_fails,selftest reset_skew credit,PASS reset_skew:,$(SELFTEST)/reset_skew_credit.log,reset_skew_tb,$(call reset_skew_sources,$(itree_RTL),$(RESET_SKEW_LIST),3),^FAIL reset_skew: cycle [0-9]*: trial [0-9]*: por_n .*the data path has given it)
+
+sim-checks-selftest: selftest-scan-cut selftest-scan-skip selftest-reset-x selftest-reset-skew selftest-reset-skew-credit
 
 .PHONY: sim-checks sim-checks-selftest reset-x reset-x-netlist reset-skew selftest-scan-cut selftest-scan-skip selftest-reset-x \
-        selftest-reset-skew \
+        selftest-reset-skew selftest-reset-skew-credit \
         $(foreach level,$(LEVELS),scan-$(level)) \
         $(foreach scenario,$(RESET_X_SCENARIOS),reset-x-rtl-$(scenario) reset-x-netlist-$(scenario))
