@@ -248,7 +248,8 @@ upgrade-wait flag (one each per line) are flops.
    * - B2
      - Data and check SRAM out or forwarded word, SEC-DED correction.
    * - B3
-     - Increment, new check byte, write-queue update, result register.
+     - Increment, saturation and word test, new check byte, write-queue
+       update, flags of a clean INC, result register.
 
 A request presented at the bank's pins is in the result register four edges
 after its B0 register loads. The bank takes one request per cycle and has no
@@ -331,8 +332,10 @@ injection.
    * - 1
      - INC
      - Hit on a dirty line neither held nor upgrade-waiting: GRANT with the
-       counter plus one, or SATURATED. On a clean line: REJECT CLEAN, and a
-       replay also sets the line's upgrade-wait flag.
+       counter plus one, or SATURATED. On a clean line: GRANT with
+       ``rsp_error`` for an uncorrectable word, SATURATED for a counter at
+       2^56-1, else REJECT CLEAN, and a replay rejected CLEAN also sets the
+       line's upgrade-wait flag.
    * - 2
      - PROBE
      - Read a slot of a node (the parent in a walk). PROBE_HIT with counter
@@ -361,6 +364,17 @@ A new (not replayed) check on a held line is rejected HELD and changes
 nothing. Any check on an upgrade-waiting line is rejected UPWAIT, and a miss
 is rejected MISS. A new check rejected for any reason on a present line sets
 the line's hold. Replays pass the hold but not the upgrade-wait flag.
+
+An INC on a clean line that passes both flags is decided in B3, after its
+word has been corrected and its counter tested, because an uncorrectable word
+or a saturated counter is granted at once and must leave the line's flags as
+a grant does. It changes no flag in B1. When B3 rejects it CLEAN, B3 sets the
+line's hold, and for a replay the upgrade-wait flag, through a second write
+port of the flag registers, which reaches any set. Until then every check
+that hits the same line in B1, replays included, is rejected HELD. An op in
+B1 that evicts that line or clears its flags while the INC is in B2 cancels
+both writes, and a DIRTY of the line cancels the upgrade-wait flag. When B3
+and B1 write one set in the same cycle, B3's flags are applied first.
 
 Scheduler partition
 -------------------
@@ -490,12 +504,12 @@ Protocol rules
 --------------
 
 - A READ is granted on a present line that is neither held nor
-  upgrade-waiting. An INC is granted only on such a line when it is dirty.
-  Every other check is rejected and parked. Checks on one protected line
-  take effect in arrival order: the hold keeps new checks behind parked
-  ones, the upgrade-wait flag keeps a check behind an INC that waits for
-  its upgrade, and the scheduler replays the entries of a leaf in age order
-  whenever an INC is among them.
+  upgrade-waiting. An INC is granted only on such a line, and OK only when
+  the line is dirty. Every other check is rejected and parked. Checks on
+  one protected line take effect in arrival order: the hold keeps new
+  checks behind parked ones, the upgrade-wait flag keeps a check behind an
+  INC that waits for its upgrade, and the scheduler replays the entries of
+  a leaf in age order whenever an INC is among them.
 - A node is fetched once however many walks need it, and a fill of a
   present node drops itself. A walk step never starts a fetch of a node
   whose FILL has just been issued: until the fill's wakes are sent it finds

@@ -225,8 +225,13 @@ module itree_bank (
     wire [3:0]   hit_way;
     wire         hit;
     wire         hit_dirty;
-    wire         hit_hold;
+    wire         hit_held;
     wire         hit_upwait;
+    wire [3:0]   held_ways;
+    wire [3:0]   testing_ways;
+    wire         late_hold;
+    wire         late_upwait;
+    wire         testing_line;
     wire [3:0]   invalid;
     wire [3:0]   first_invalid;
     wire [3:0]   lru_way;
@@ -246,6 +251,7 @@ module itree_bank (
     wire         passes;
     wire         grant_read;
     wire         grant_inc;
+    wire         clean_inc;
     wire         go_pinc;
     wire         go_dirty;
     wire         install;
@@ -266,6 +272,16 @@ module itree_bank (
     wire [8:0]   drain;
     wire [71:0]  drain_address;
     wire [575:0] drain_word;
+
+    reg          b2_mark_hold;
+    reg          b2_mark_upwait;
+    reg  [1:0]   b2_way;
+    reg          b3_mark_hold;
+    reg          b3_mark_upwait;
+    reg  [29:0]  b3_node;
+    reg  [1:0]   b3_way;
+    wire [5:0]   b2_set;
+    wire [5:0]   b3_set;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -331,9 +347,19 @@ module itree_bank (
         end
     endgenerate
 
+    // Clean INCs under test
+    // An INC on a clean line has its word tested in B3 before it is rejected CLEAN, and B3 then
+    // sets the line's hold and upgrade-wait flags, so that an INC refused for its word leaves them
+    // as a grant does. A check that meets such an INC in B2 or B3 on its line is rejected HELD.
+    assign b2_set = set_of(b2_node);
+    assign b3_set = set_of(b3_node);
+    assign testing_ways = ((b2_mark_hold && (b2_set == b1_set)) ? (4'b0001 << b2_way) : 4'd0)
+                      | ((b3_mark_hold && (b3_set == b1_set)) ? (4'b0001 << b3_way) : 4'd0);
+    assign held_ways = (b1_replay ? 4'd0 : line_hold) | testing_ways;
+
     assign hit = |hit_way;
     assign hit_dirty = |(hit_way & line_dirty);
-    assign hit_hold = |(hit_way & line_hold);
+    assign hit_held = |(hit_way & held_ways);
     assign hit_upwait = |(hit_way & line_upwait);
 
     // Victim selection
@@ -356,9 +382,10 @@ module itree_bank (
     assign is_fill = b1_valid && (b1_op == OP_FILL);
     assign is_hclr = b1_valid && (b1_op == OP_HCLR);
 
-    assign passes = !hit_upwait && (!hit_hold || b1_replay);
+    assign passes = !hit_upwait && !hit_held;
     assign grant_read = is_read && hit && passes;
     assign grant_inc = is_inc && hit && passes && hit_dirty;
+    assign clean_inc = is_inc && hit && passes && !hit_dirty;
     assign go_pinc = is_pinc && hit && hit_dirty;
     assign go_dirty = is_dirty && hit;
     // A failed FILL of an absent node installs nothing and takes no victim. Where the
@@ -369,7 +396,7 @@ module itree_bank (
 
     assign b1_reason = !hit ? REASON_MISS
                      : hit_upwait ? REASON_UPWAIT
-                     : (hit_hold && !b1_replay) ? REASON_HELD
+                     : hit_held ? REASON_HELD
                      : REASON_CLEAN;
 
     assign b1_kind = reject ? KIND_REJECT
@@ -381,6 +408,10 @@ module itree_bank (
 
     assign target = install ? victim : hit_way;
     assign target_way = {target[3] || target[2], target[3] || target[1]};
+
+    // A B1 op that evicts the line of a clean INC in B2, marks it dirty or clears its flags acts
+    // after that INC, so the flags that the INC sets from B3 give way to it.
+    assign testing_line = (b1_set == b2_set) && (target_way == b2_way);
 
     // Line flags and pseudo-LRU, updated at the end of B1
     itree_bank_lines u_lines (
@@ -397,10 +428,13 @@ module itree_bank (
         .install       (install),
         .install_dirty (b1_fill_dirty),
         .mark_dirty    (go_dirty),
-        .set_hold      ((reject || is_fill) && hit),
-        .set_upwait    (is_inc && hit && !hit_upwait && !hit_dirty && b1_replay),
+        .set_hold      (((reject && !clean_inc) || is_fill) && hit),
         .clear_flags   (is_hclr && hit),
-        .touch         ((b1_valid && hit && (b1_op != OP_HCLR)) || install)
+        .touch         ((b1_valid && hit && (b1_op != OP_HCLR)) || install),
+        .late_set      (b3_set),
+        .late_way      (4'b0001 << b3_way),
+        .late_hold     (late_hold),
+        .late_upwait   (late_upwait)
     );
 
     // Data and check SRAM use
@@ -444,7 +478,6 @@ module itree_bank (
     reg          b2_increment;
     reg          b2_write;
     reg  [4:0]   b2_entry;
-    reg  [1:0]   b2_way;
     reg          b2_install;
     reg          b2_dropped;
     reg          b2_refused;
@@ -453,7 +486,6 @@ module itree_bank (
     reg  [8:0]   b2_need;
     reg  [511:0] b2_payload;
     wire         b2_payload_clk;
-    wire [5:0]   b2_set;
     wire [8:0]   source_valid;
     wire [575:0] source_word;
     wire [63:0]  raw_check;
@@ -467,9 +499,13 @@ module itree_bank (
         if (rst) begin
             b2_valid <= 1'b0;
             b2_write <= 1'b0;
+            b2_mark_hold <= 1'b0;
+            b2_mark_upwait <= 1'b0;
         end else begin
             b2_valid <= b1_valid;
             b2_write <= claim;
+            b2_mark_hold <= clean_inc;
+            b2_mark_upwait <= clean_inc && b1_replay;
         end
     end
 
@@ -481,7 +517,7 @@ module itree_bank (
         b2_kind <= b1_kind;
         b2_reason <= b1_reason;
         b2_dirty <= hit_dirty;
-        b2_use_slot <= grant_read || grant_inc || (is_probe && hit) || go_pinc;
+        b2_use_slot <= grant_read || grant_inc || clean_inc || (is_probe && hit) || go_pinc;
         b2_use_line <= go_dirty;
         b2_increment <= grant_inc || go_pinc;
         b2_entry <= claim_entry;
@@ -505,12 +541,8 @@ module itree_bank (
         b2_payload <= b1_payload;
     end
 
-    assign b2_set = set_of(b2_node);
-
     // The newest copy of a word comes from B3, then the write queue, then the SRAM.
     wire         b3_valid_write;
-    reg  [29:0]  b3_node;
-    reg  [1:0]   b3_way;
     wire [8:0]   write_mask;
     wire [511:0] clean_word;
     wire [63:0]  check_word;
@@ -577,6 +609,8 @@ module itree_bank (
     wire         slot_error;
     wire [55:0]  counter;
     wire         saturated;
+    wire         clean_test;
+    wire         refused;
     wire [55:0]  new_counter;
     wire [63:0]  increment_word;
     wire [7:0]   increment_check;
@@ -589,9 +623,13 @@ module itree_bank (
         if (rst) begin
             b3_valid <= 1'b0;
             b3_write <= 1'b0;
+            b3_mark_hold <= 1'b0;
+            b3_mark_upwait <= 1'b0;
         end else begin
             b3_valid <= b2_valid;
             b3_write <= b2_write;
+            b3_mark_hold <= b2_mark_hold && !(testing_line && (install || (is_hclr && hit)));
+            b3_mark_upwait <= b2_mark_upwait && !(testing_line && (install || go_dirty || (is_hclr && hit)));
         end
     end
 
@@ -650,6 +688,13 @@ module itree_bank (
     assign saturated = &counter;
     assign new_counter = saturated ? counter : counter + 56'd1;
     assign increment_word = {slot_word[63:56], new_counter};
+
+    // A clean INC is the only rejected op that used its slot. It is granted here when its word is
+    // uncorrectable or its counter saturated, and otherwise it sets its line's flags now.
+    assign clean_test = b3_use_slot && (b3_kind == KIND_REJECT);
+    assign refused = clean_test && (slot_error || saturated);
+    assign late_hold = b3_valid && b3_mark_hold && !refused;
+    assign late_upwait = b3_valid && b3_mark_upwait && !refused;
 
     itree_bank_secded_encode u_increment_encode (
         .data  (increment_word),
@@ -817,11 +862,11 @@ module itree_bank (
             rsp_tag <= 20'd0;
             rsp_counter <= 56'd0;
         end else begin
-            rsp_kind <= b3_kind;
+            rsp_kind <= refused ? KIND_GRANT : b3_kind;
             rsp_reason <= b3_reason;
             rsp_op <= b3_op;
             rsp_dirty <= b3_dirty;
-            rsp_saturated <= b3_increment && saturated;
+            rsp_saturated <= (b3_increment || clean_test) && saturated;
             rsp_error <= (b3_use_slot && slot_error) || (b3_use_line && (|b3_error)) || b3_refused;
             rsp_node <= b3_node;
             rsp_tag <= b3_tag;

@@ -15,9 +15,13 @@ module itree_bank_lines (
     input  wire       install_dirty,
     input  wire       mark_dirty,    // also clears upgrade-wait
     input  wire       set_hold,
-    input  wire       set_upwait,
     input  wire       clear_flags,   // hold and upgrade-wait
-    input  wire       touch
+    input  wire       touch,
+
+    input  wire [5:0] late_set,      // flags set from B3, in any set
+    input  wire [3:0] late_way,
+    input  wire       late_hold,
+    input  wire       late_upwait
 );
 
     wire [1215:0] state;
@@ -30,8 +34,11 @@ module itree_bank_lines (
     wire [2:0]    next_lru;
     wire [18:0]   next_state;
     wire          update;
+    wire          update_marks;
     wire [3:0]    installed;
     wire [3:0]    cleared_upwait;
+    wire [7:0]    late_marks;
+    wire          late_same;
 
     // READ PORT
     genvar s;
@@ -60,12 +67,15 @@ module itree_bank_lines (
     assign lru = current[18:16];
 
     // NEXT STATE OF THE SELECTED SET
+    // The flags set from B3 belong to an older op, so the selected set takes them before B1's update.
+    assign late_marks = {late_upwait ? late_way : 4'b0000, late_hold ? late_way : 4'b0000};
+    assign late_same = (late_set == set);
     assign installed = install ? way : 4'b0000;
     assign cleared_upwait = (install || mark_dirty || clear_flags) ? way : 4'b0000;
     assign next_valid = valid | installed;
     assign next_dirty = (dirty & ~installed) | (install_dirty ? installed : 4'b0000) | (mark_dirty ? way : 4'b0000);
-    assign next_hold = (hold & ~(clear_flags ? way : 4'b0000)) | installed | (set_hold ? way : 4'b0000);
-    assign next_upwait = (upwait & ~cleared_upwait) | (set_upwait ? way : 4'b0000);
+    assign next_hold = ((hold | (late_same ? late_marks[3:0] : 4'b0000)) & ~(clear_flags ? way : 4'b0000)) | installed | (set_hold ? way : 4'b0000);
+    assign next_upwait = (upwait | (late_same ? late_marks[7:4] : 4'b0000)) & ~cleared_upwait;
 
     // Bit 0 points at the pair to replace next, bits 1 and 2 at the way within each pair.
     assign next_lru[0] = touch ? (way[0] || way[1]) : lru[0];
@@ -73,14 +83,22 @@ module itree_bank_lines (
     assign next_lru[2] = (touch && way[2]) ? 1'b1 : ((touch && way[3]) ? 1'b0 : lru[2]);
 
     assign next_state = {next_lru, next_upwait, next_hold, next_dirty, next_valid};
-    assign update = install || mark_dirty || set_hold || set_upwait || clear_flags || touch;
+    assign update = install || mark_dirty || touch;
+    assign update_marks = install || mark_dirty || set_hold || clear_flags;
 
     // SET REGISTERS
-    // Each set is clocked only when it is updated (or reset), so the next state is shared.
+    // Each set is clocked only when it is updated (or reset), so the next state is shared. The
+    // hold and upgrade-wait flags have a gate of their own, because the flags set from B3 can
+    // fall in any set.
     generate
         for (s = 0; s < 64; s = s + 1) begin : g_set
             wire       gated_clk;
-            reg [18:0] flags;
+            wire       marks_clk;
+            wire       late_here;
+            reg [10:0] flags;
+            reg [7:0]  marks;
+
+            assign late_here = (late_hold || late_upwait) && (late_set == s);
 
             itree_clock_gate u_gate (
                 .clk       (clk),
@@ -91,12 +109,28 @@ module itree_bank_lines (
 
             always @(posedge gated_clk) begin
                 if (rst)
-                    flags <= 19'd0;
+                    flags <= 11'd0;
                 else
-                    flags <= next_state;
+                    flags <= {next_state[18:16], next_state[7:0]};
             end
 
-            assign state[19 * s +: 19] = flags;
+            itree_clock_gate u_marks_gate (
+                .clk       (clk),
+                .enable    (rst || (update_marks && selected[s]) || late_here),
+                .scan_en   (scan_en),
+                .gated_clk (marks_clk)
+            );
+
+            always @(posedge marks_clk) begin
+                if (rst)
+                    marks <= 8'd0;
+                else if (selected[s])
+                    marks <= next_state[15:8];
+                else
+                    marks <= marks | late_marks;
+            end
+
+            assign state[19 * s +: 19] = {flags[10:8], marks, flags[7:0]};
         end
     endgenerate
 
