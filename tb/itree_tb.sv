@@ -1800,6 +1800,9 @@ module itree_tb;
     if (u_ref.status_count[STATUS_SATURATED] == 0)
       bench_error("no INC reached a saturated counter");
 
+    phase("An INC of a saturated counter on a clean leaf writes nothing");
+    refused_inc_on_clean_leaf(1);
+
     check_credits_idle("upgrades");
   endtask
 
@@ -2303,6 +2306,71 @@ module itree_tb;
     u_ref.break_above(parent, 8'd1 << word);
   endtask
 
+  // An INC refused on a clean leaf, for an uncorrectable word or a saturated
+  // counter, changes nothing. The leaf L and its sibling are prepared, the
+  // sibling's READ caches the path above L, and a READ fills L. An INC of the
+  // same line follows at the next transfer edge, and another once L is idle.
+  // L's eviction must write nothing, and its refetch from the intact memory
+  // copy must grant all eight lines OK.
+  task automatic refused_inc_on_clean_leaf(bit saturated);
+    logic [29:0] leaf;
+    logic [29:0] sibling;
+    logic [29:0] leaves [$];
+    logic [47:0] address;
+    int writes [logic [47:0]];
+    int reads;
+    int poisoned;
+    int root;
+    int word;
+    root = fresh_root();
+    leaf = leaf_node({root[5:0], 21'(random_range(0, (1 << 21) - 1))});
+    sibling = leaf_node(leaf[26:0] ^ 27'd1);
+    if (saturated)
+      preset_counters[leaf] = {8{COUNTER_MAX}};
+    leaves.push_back(leaf);
+    leaves.push_back(sibling);
+    prepare_tree(root, leaves, 56'd1, 56'd1 << 40);
+    word = random_range(0, 7);
+    send(OP_READ, offset_in(sibling, random_range(0, 7)));
+    wait_idle(40);
+    if (!saturated) begin
+      inject_ecc(int'(leaf[1:0]), word, 1);
+      u_ref.break_node(leaf, 8'd1 << word);
+    end
+
+    for (int level = 0; level < 8; level++) begin
+      address = node_address(tree_base, node_of(offset_in(leaf, 0), level));
+      writes[address] = u_memory.write_count.exists(address) ? u_memory.write_count[address] : 0;
+    end
+    address = node_address(tree_base, leaf);
+    poisoned = poisoned_nodes.size();
+    send(OP_READ, offset_in(leaf, word));
+    send(OP_INC, offset_in(leaf, word));
+    wait_idle();
+    send(OP_INC, offset_in(leaf, word));
+    wait_idle();
+    evict(leaf, root, 12);
+    wait_cycles(40);
+    foreach (writes[written]) begin
+      logic [29:0] node;
+      void'(address_node(tree_base, written, node));
+      if ((u_memory.write_count.exists(written) ? u_memory.write_count[written] : 0) != writes[written])
+        bench_error($sformatf("node %h (level %0d) was written back after a refused INC of clean leaf %h", node,
+                              node_level(node), leaf));
+    end
+    if (poisoned_nodes.size() != poisoned)
+      bench_error($sformatf("clean leaf %h was written back poisoned", leaf));
+
+    reads = u_memory.read_count[address];
+    u_ref.mend_node(leaf);
+    for (int slot = 0; slot < 8; slot++)
+      send(OP_READ, offset_in(leaf, slot));
+    wait_idle();
+    if (u_memory.read_count[address] != reads + 1)
+      bench_error($sformatf("leaf %h was read %0d times after its eviction, expected once", leaf,
+                            u_memory.read_count[address] - reads));
+  endtask
+
   // True when no node on the path of the leaf index lies in either place.
   function automatic bit path_avoids(logic [26:0] index, logic [7:0] first_place, logic [7:0] second_place);
     logic [7:0] place;
@@ -2491,6 +2559,9 @@ module itree_tb;
 
     phase("An upgrade that fails while INCs of other leaves wait for the engine");
     upgrade_error_among_waiters(root);
+
+    phase("An INC of an uncorrectable word on a clean leaf writes nothing");
+    refused_inc_on_clean_leaf(0);
 
     check_credits_idle("errors");
     injected_words_in_queue();
