@@ -380,8 +380,8 @@ Scheduler partition
 -------------------
 
 The pending table has ``PENDING_ENTRIES`` entries. Each entry keeps in flops
-its awaited node, wait kind, walk level, state and its rows of the age
-matrix and of the leaf links. The payload ``{op[1:0], id[13:0],
+its awaited node, its line's slot, wait kind, walk level, state and its rows
+of the age matrix and of the leaf links. The payload ``{op[1:0], id[13:0],
 offset[29:0]}`` sits in the 32x46 two-port register file. An entry is
 allocated when the router issues a new check into it and is freed on the
 check's grant.
@@ -421,18 +421,23 @@ Rejects
   starts it.
 
 Leaf order
-  A replay waits while an older entry of its leaf is pending and either of
+  A replay or an error retire waits while an older entry of its line is
+  pending, and while an older entry of its leaf is pending when either of
   the two is an INC. Without this a replay that misses lets a younger
   replay of the same line pass it, behind an eviction that dropped the
-  upgrade-wait flag or behind a fill that lands between the two. Each
-  reject of a leaf check records, in a link bit per pair of entries, which
-  entries share the leaf, from the leaf compare that the result makes
-  anyway. Every older entry was allocated before that result, so the record
-  is complete when the entry next replays, and the age matrix tells which
-  of two linked entries goes first. The order is registered, to keep its
-  reduction out of the release loop, so a replay waits for the two cycles
-  after its reject. READs of a leaf still drain back to back, while the
-  INCs of a leaf replay one per round trip.
+  upgrade-wait flag or behind a fill that lands between the two. A younger
+  READ whose fill wake comes while an older one's walk step is still out
+  would replay first, and an entry whose walk fails would retire ahead of
+  older ones whose walks reach the bad word later. Walk steps do not wait.
+  Each reject of a leaf check records, in a link bit per pair of entries,
+  which entries it must follow, from the leaf compare that the result makes
+  anyway and a compare of the slots beside it. Every older entry was
+  allocated before that result, so the record is complete when the entry
+  next retires, and the age matrix tells which of two linked entries goes
+  first. The order is registered, to keep its reduction out of the release
+  loop, so a retire waits for the two cycles after its reject. READs of
+  different lines of a leaf still drain back to back, while the checks of
+  one line, and the INCs of a leaf, retire one per round trip.
 
 Walks with fetch reservations
   A walk step for node X is a PROBE of X's parent that also asks the fetch
@@ -508,8 +513,8 @@ Protocol rules
   the line is dirty. Every other check is rejected and parked. Checks on
   one protected line take effect in arrival order: the hold keeps new
   checks behind parked ones, the upgrade-wait flag keeps a check behind an
-  INC that waits for its upgrade, and the scheduler replays the entries of
-  a leaf in age order whenever an INC is among them.
+  INC that waits for its upgrade, and the scheduler retires the entries of
+  a line in age order, and those of a leaf whenever an INC is among them.
 - A node is fetched once however many walks need it, and a fill of a
   present node drops itself. A walk step never starts a fetch of a node
   whose FILL has just been issued: until the fill's wakes are sent it finds

@@ -216,6 +216,7 @@ module itree_sched (
     wire [2*PENDING_ENTRIES-1:0]  action;
     wire [3*PENDING_ENTRIES-1:0]  level;
     wire [27*PENDING_ENTRIES-1:0] leaf;
+    wire [3*PENDING_ENTRIES-1:0]  slot;
     wire [PENDING_ENTRIES-1:0]    increment;
     wire [PENDING_ENTRIES-1:0]    waiting;
     wire [PENDING_ENTRIES-1:0]    clearing;
@@ -285,6 +286,7 @@ module itree_sched (
                 .scan_en               (scan_en),
                 .alloc                 (alloc_select[e]),
                 .alloc_leaf            (write_payload[29:3]),
+                .alloc_slot            (write_payload[2:0]),
                 .alloc_increment       (write_payload[44]),
                 .wake_valid            (wake_in_valid),
                 .wake_kind             (wake_in_kind),
@@ -323,6 +325,7 @@ module itree_sched (
                 .action                (action[2*e+1:2*e]),
                 .level                 (level[3*e+2:3*e]),
                 .leaf                  (leaf[27*e+26:27*e]),
+                .slot                  (slot[3*e+2:3*e]),
                 .increment             (increment[e]),
                 .waiting               (waiting[e]),
                 .clearing              (clearing[e]),
@@ -333,14 +336,31 @@ module itree_sched (
     endgenerate
 
     // LEAF ORDER
-    // A check rejected for a leaf records which entries share that leaf, from the compare that the
-    // result makes anyway. A replay then waits behind the older ones of these when either of the two
-    // is an INC. Every entry older than the rejected one was allocated before its result, so the
-    // record is complete whenever the entry next replays.
+    // A check rejected for a leaf records which entries it must be ordered with, from the leaf
+    // compare that the result makes anyway: those of its own line, and those of its leaf when either
+    // of the two is an INC. A replay or an error retire then waits behind the older ones of these.
+    // Every entry older than the rejected one was allocated before its result, so the record is
+    // complete whenever the entry next retires. The result's slot is taken from the entries' own
+    // slots, and its compare runs beside the leaf compare, so the record keeps its depth.
     wire [PENDING_ENTRIES-1:0] reject_select;
+    wire [PENDING_ENTRIES-1:0] same_slot;
+    reg  [2:0]                 result_slot;
+
+    always @(*) begin
+        result_slot = 3'd0;
+        for (k = 0; k < PENDING_ENTRIES; k = k + 1) begin
+            result_slot = result_slot | (slot[3*k+:3] & {3{result_entry[k]}});
+        end
+    end
+
+    generate
+        for (e = 0; e < PENDING_ENTRIES; e = e + 1) begin : line_order
+            assign same_slot[e] = (slot[3*e+:3] == result_slot);
+        end
+    endgenerate
 
     assign reject_select = result_entry & {PENDING_ENTRIES{result_reject_leaf}};
-    assign related = match & (increment | {PENDING_ENTRIES{result_increment}});
+    assign related = match & (same_slot | increment | {PENDING_ENTRIES{result_increment}});
 
     // AGE ORDER
     itree_sched_age #(

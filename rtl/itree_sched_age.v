@@ -1,11 +1,11 @@
-// Age matrix over the pending entries, granting the oldest requester and ordering replays of one leaf.
+// Age matrix over the pending entries, granting the oldest requester and ordering the entries of one line.
 module itree_sched_age #(
     parameter ENTRIES = 32
 ) (
     input  wire               clk,
     input  wire [ENTRIES-1:0] alloc,
     input  wire [ENTRIES-1:0] reject,     // a check of this entry was rejected
-    input  wire [ENTRIES-1:0] related,    // entries of its leaf that it must be ordered with
+    input  wire [ENTRIES-1:0] related,    // entries that it must be ordered with
     input  wire [ENTRIES-1:0] valid,
     input  wire [ENTRIES-1:0] request,
     output wire [ENTRIES-1:0] grant,
@@ -21,9 +21,10 @@ module itree_sched_age #(
 
     // ORDER BITS
     // Only the upper triangle is stored. Every pair is written when either entry is allocated, before
-    // either can request, so the bits need no reset. A link bit marks two entries of one leaf of
-    // which at least one is an INC, and the age bit tells which of the two goes first. It is written
-    // whenever either entry is rejected, and only the younger one's write is ever used.
+    // either can request, so the bits need no reset. A link bit marks two entries of one line, or of
+    // one leaf when at least one of them is an INC, and the age bit tells which of the two goes
+    // first. It is written whenever either entry is rejected, and only the younger one's write is
+    // ever used.
     generate
         for (i = 0; i < ENTRIES; i = i + 1) begin : row
             for (j = 0; j < ENTRIES; j = j + 1) begin : column

@@ -6,6 +6,7 @@ module itree_sched_entry (
 
     input  wire        alloc,
     input  wire [26:0] alloc_leaf,
+    input  wire [2:0]  alloc_slot,
     input  wire        alloc_increment,
 
     input  wire        wake_valid,
@@ -50,6 +51,7 @@ module itree_sched_entry (
     output reg  [1:0]  action,
     output reg  [2:0]  level,        // walk level, and the hold-clear countdown while clearing
     output reg  [26:0] leaf,
+    output reg  [2:0]  slot,         // the line's slot in its leaf
     output reg         increment,
     output wire        waiting,
     output wire        clearing,
@@ -305,10 +307,11 @@ module itree_sched_entry (
     assign leave = (retiring & ~(flagged & alone)) | quit | cancel;
 
     // LEAF ORDER
-    // A replay waits while an older entry of its leaf that it must follow is pending, because that
-    // entry's replay can still miss and let this one pass it. The order is taken a cycle late to keep
-    // it off the release loop. Its links for this entry are written by the entry's own reject, so a
-    // replay waits for the two cycles after a reject until they show.
+    // A replay or an error retire waits while an older entry that it must follow is pending, because
+    // that entry's replay can still miss, or its walk meet the error later, and let this one pass it.
+    // The order is taken a cycle late to keep it off the release loop. Its links for this entry are
+    // written by the entry's own reject, so a retire waits for the two cycles after a reject until
+    // they show.
     wire reject_here;
     reg  behind_late;
     reg  rejected;
@@ -334,7 +337,7 @@ module itree_sched_entry (
 
     assign go_ready = (next_state == READY);
     assign go_upgrade = (next_state == WAIT) & (next_wait == ON_UPGRADE);
-    assign request = valid & ((go_ready & ~(order_wait & (next_action == REPLAY))) | (go_upgrade & engine_idle));
+    assign request = valid & ((go_ready & ~(order_wait & ((next_action == REPLAY) | (next_action == ERROR)))) | (go_upgrade & engine_idle));
     assign ready = go_ready;
 
     assign waiting = valid & (state_now == WAIT);
@@ -432,6 +435,7 @@ module itree_sched_entry (
 
     always @(posedge leaf_clk) begin
         leaf <= alloc_leaf;
+        slot <= alloc_slot;
         increment <= alloc_increment;
     end
 
