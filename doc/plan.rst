@@ -984,7 +984,8 @@ order per line, data, single ownership of a node's fetch and upgrade, and
 deadlock. Each counterexample becomes a bench test.
 
 The self-checking testbench is written from itree interface, independently
-of the RTL. It holds a reference model of the counters, a memory
+of the RTL. It holds a reference model of the counters, which also checks
+that the checks of each line are granted in transfer order, a memory
 model with read-after-write order, a MAC stand-in keyed per channel and per
 core reset, and a ring driver. Its runs are ``workload``, ``walks``,
 ``upgrades``, ``evictions``, ``races``, ``errors``, ``malformed``,

@@ -21,6 +21,7 @@ module itree_ref;
   } expect_t;
 
   expect_t outstanding [int];
+  int line_order [logic [29:0]][$];           // ids outstanding on each protected line, in transfer order
   string history [logic [29:0]][$];
   logic [1:0] probe_result [int];
   longint accepted_count = 0;
@@ -84,6 +85,7 @@ module itree_ref;
     int count;
     count = outstanding.num();
     outstanding.delete();
+    line_order.delete();
     return count;
   endfunction
 
@@ -145,6 +147,7 @@ module itree_ref;
     outstanding[id] = entry;
     accepted_count++;
     if (entry.status != STATUS_RANGE) begin
+      line_order[offset].push_back(id);
       history[offset].push_back($sformatf("id %0d %s at cycle %0d expects %s %0d", id, op_name(op), cycle,
                                           status_name(entry.status), entry.counter));
       if (history[offset].size() > 8)
@@ -167,6 +170,8 @@ module itree_ref;
     status_count[status]++;
     last_grant = cycle;
     void'(in_range(entry.line, offset));
+    if (entry.status != STATUS_RANGE)
+      check_order(id, entry, offset, cycle);
     if (entry.either && status == STATUS_INTEGRITY)
       broken[node_of(offset, 0)] = 8'hFF;
     if (entry.either && status != STATUS_INTEGRITY) begin
@@ -194,6 +199,24 @@ module itree_ref;
           $display("  line history: %s", history[offset][i]);
     end
     return int'(cycle - entry.accepted);
+  endfunction
+
+  // Checks on one protected line are granted in transfer order.
+  function automatic void check_order(int id, expect_t entry, logic [29:0] offset, longint cycle);
+    int position;
+    position = -1;
+    foreach (line_order[offset][i])
+      if (line_order[offset][i] == id)
+        position = i;
+    if (position > 0) begin
+      bench_error($sformatf("id %0d %s line %h accepted at cycle %0d is granted at cycle %0d before id %0d %s accepted at cycle %0d",
+                            id, op_name(entry.op), entry.line, entry.accepted, cycle, line_order[offset][0],
+                            op_name(outstanding[line_order[offset][0]].op), outstanding[line_order[offset][0]].accepted));
+    end
+    if (position >= 0)
+      line_order[offset].delete(position);
+    if (line_order[offset].size() == 0)
+      line_order.delete(offset);
   endfunction
 
   function automatic longint oldest_age(longint cycle, output int oldest_id);

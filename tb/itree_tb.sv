@@ -2192,6 +2192,9 @@ module itree_tb;
     order_at_upgrade_end(fresh_root(), 14, 29);
     order_at_upgrade_end(fresh_root(), 14, 23);
     order_at_upgrade_end(fresh_root(), 8, 12);
+
+    phase("READs of one line whose first walk step finds no fill buffer free");
+    reads_behind_buffer_race(fresh_root(), 10, 15);
   endtask
 
   // ERRORS
@@ -2562,6 +2565,10 @@ module itree_tb;
 
     phase("An INC of an uncorrectable word on a clean leaf writes nothing");
     refused_inc_on_clean_leaf(0);
+
+    phase("READs and INCs of one line that fail their walks at a node above the leaf");
+    for (int level = 4; level <= 6; level++)
+      errors_in_line_order(fresh_root(), level);
 
     check_credits_idle("errors");
     injected_words_in_queue();

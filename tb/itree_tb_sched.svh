@@ -472,3 +472,110 @@
     u_mac.answer_delay_min = mac_low;
     u_mac.answer_delay_max = mac_high;
   endtask
+
+  // GRANT ORDER OF ONE LINE
+  // A level-k node N whose fill leaves the slot of line o's path uncorrectable,
+  // and no node above N in N's bank, so that N's fill is the first one there
+  // after the arming. A READ through another slot of N fills it. Then READ,
+  // INC, READ and INC of o, three or four cycles apart, fail their walks at N
+  // and must be granted INTEGRITY in transfer order.
+  task automatic errors_in_line_order(int root, int level);
+    logic [29:0] leaves [$];
+    logic [29:0] line;
+    logic [29:0] other;
+    logic [29:0] node;
+    bit clash;
+    int word;
+    do begin
+      line = {root[5:0], 24'(random_range(0, (1 << 24) - 1))};
+      node = node_of(line, level);
+      clash = 0;
+      for (int above = level + 1; above < 8; above++)
+        if (node_place(node_of(line, above)) % 4 == node_place(node) % 4)
+          clash = 1;
+    end while (clash);
+    word = slot_of(line, level);
+    other = line ^ (30'(random_range(1, 7)) << (3 * level));
+    leaves.push_back(node_of(line, 0));
+    leaves.push_back(node_of(other, 0));
+    prepare_tree(root, leaves, 56'd1, 56'd1 << 40);
+    inject_ecc(int'(node_place(node) % 4), word, 1);
+    send(OP_READ, other);
+    wait_idle(40);
+    u_ref.break_node(node, 8'd1 << word);
+    for (int i = 0; i < 4; i++) begin
+      send(i % 2 == 0 ? OP_READ : OP_INC, line);
+      wait_cycles(random_range(3, 4));
+    end
+    wait_idle();
+  endtask
+
+  // Four blocker READs take every fill buffer, the first one for a short
+  // time, and ten READs of other leaves park behind them, waiting for a
+  // buffer. Three READs of one line follow at an offset from the first
+  // blocker's link response, swept over the trials, so that its buffer comes
+  // free between the walk steps of the first and the third READ. The first
+  // READ steps again only after the older parked READs have stepped, and the
+  // line's leaf, under a zero root counter, is installed without a link read,
+  // so its fill comes while that step is out. The other leaves' level-1 nodes
+  // are cached first, so that each of those READs fetches its leaf only.
+  task automatic reads_behind_buffer_race(int root, int trials, int first_offset);
+    logic [29:0] leaves [$];
+    logic [23:0] parents [$];
+    logic [23:0] zero_parent;
+    logic [29:0] line;
+    logic [47:0] first;
+    int mac_low;
+    int mac_high;
+    int seen [4];
+    bit answered;
+    longint start;
+    for (int i = 0; i < 2 * trials; i++)
+      parents.push_back({root[5:0], 18'(random_range(0, (1 << 18) - 1))});
+    foreach (parents[i])
+      for (int j = 0; j < 8; j++)
+        leaves.push_back(leaf_node({parents[i], 3'(j)}));
+    prepare_tree(root, leaves, 56'd1, 56'd1 << 40);
+    mac_low = u_mac.answer_delay_min;
+    mac_high = u_mac.answer_delay_max;
+    u_mac.answer_delay_min = 4;
+    u_mac.answer_delay_max = 4;
+    for (int trial = 0; trial < trials; trial++) begin
+      zero_parent = {1'b0, 23'(random_range(0, (1 << 23) - 1))};
+      send(OP_READ, offset_in(leaf_node({parents[2 * trial], 3'd0}), 0));
+      send(OP_READ, offset_in(leaf_node({parents[2 * trial + 1], 3'd0}), 0));
+      send(OP_READ, offset_in(leaf_node({zero_parent, 3'd0}), 0));
+      wait_idle(8);
+      first = node_address(tree_base, leaf_node({parents[2 * trial], 3'd1}));
+      for (int j = 1; j < 5; j++) begin
+        u_memory.slow_delay[node_address(tree_base, leaf_node({parents[2 * trial], 3'(j)}))] = j == 1 ? 40 : 100;
+        send(OP_READ, offset_in(leaf_node({parents[2 * trial], 3'(j)}), 0));
+      end
+      wait_cycles(20);
+      for (int j = 5; j < 8; j++)
+        send(OP_READ, offset_in(leaf_node({parents[2 * trial], 3'(j)}), 0));
+      for (int j = 1; j < 8; j++)
+        send(OP_READ, offset_in(leaf_node({parents[2 * trial + 1], 3'(j)}), 0));
+      seen = u_memory.delivered;
+      answered = 0;
+      start = cycle;
+      while (!answered && cycle - start < 400) begin
+        @(posedge clk);
+        for (int tag = 0; tag < 4; tag++)
+          if (u_memory.delivered[tag] != seen[tag] && u_memory.delivered_address[tag] == first)
+            answered = 1;
+      end
+      if (!answered)
+        bench_error($sformatf("the first blocker's read of %h was not answered", first));
+      wait_cycles(first_offset + trial);
+      line = offset_in(leaf_node({zero_parent, 3'(random_range(1, 7))}), random_range(0, 7));
+      for (int i = 0; i < 3; i++) begin
+        send(OP_READ, line);
+        wait_cycles(1);
+      end
+      wait_idle();
+    end
+    u_memory.slow_delay.delete();
+    u_mac.answer_delay_min = mac_low;
+    u_mac.answer_delay_max = mac_high;
+  endtask
