@@ -275,6 +275,7 @@ module itree_bank (
 
     reg          b2_mark_hold;
     reg          b2_mark_upwait;
+    reg  [29:0]  b2_node;
     reg  [1:0]   b2_way;
     reg          b3_mark_hold;
     reg          b3_mark_upwait;
@@ -467,7 +468,6 @@ module itree_bank (
 
     reg          b2_valid;
     reg  [2:0]   b2_op;
-    reg  [29:0]  b2_node;
     reg  [2:0]   b2_slot;
     reg  [19:0]  b2_tag;
     reg  [2:0]   b2_kind;

@@ -205,7 +205,7 @@ module itree_ref;
   function automatic void check_order(int id, expect_t entry, logic [29:0] offset, longint cycle);
     int position;
     position = -1;
-    foreach (line_order[offset][i])
+    for (int i = 0; i < line_order[offset].size(); i++)
       if (line_order[offset][i] == id)
         position = i;
     if (position > 0) begin
