@@ -249,7 +249,8 @@ upgrade-wait flag (one each per line) are flops.
    * - B2
      - Data and check SRAM out or forwarded word, SEC-DED correction.
    * - B3
-     - Increment, new check byte, write-queue update, result register.
+     - Increment, saturation and word test, new check byte, write-queue
+       update, flags of a clean INC, result register.
 
 A request presented at the bank's pins is in the result register four edges
 after its B0 register loads. The bank takes one request per cycle and has no
@@ -332,8 +333,10 @@ injection.
    * - 1
      - INC
      - Hit on a dirty line neither held nor upgrade-waiting: GRANT with the
-       counter plus one, or SATURATED. On a clean line: REJECT CLEAN, and a
-       replay also sets the line's upgrade-wait flag.
+       counter plus one, or SATURATED. On a clean line: GRANT with
+       ``rsp_error`` for an uncorrectable word, SATURATED for a counter at
+       2^56-1, else REJECT CLEAN, and a replay rejected CLEAN also sets the
+       line's upgrade-wait flag.
    * - 2
      - PROBE
      - Read a slot of a node (the parent in a walk). PROBE_HIT with counter
@@ -363,12 +366,23 @@ nothing. Any check on an upgrade-waiting line is rejected UPWAIT, and a miss
 is rejected MISS. A new check rejected for any reason on a present line sets
 the line's hold. Replays pass the hold but not the upgrade-wait flag.
 
+An INC on a clean line that passes both flags is decided in B3, after its
+word has been corrected and its counter tested, because an uncorrectable word
+or a saturated counter is granted at once and must leave the line's flags as
+a grant does. It changes no flag in B1. When B3 rejects it CLEAN, B3 sets the
+line's hold, and for a replay the upgrade-wait flag, through a second write
+port of the flag registers, which reaches any set. Until then every check
+that hits the same line in B1, replays included, is rejected HELD. An op in
+B1 that evicts that line or clears its flags while the INC is in B2 cancels
+both writes, and a DIRTY of the line cancels the upgrade-wait flag. When B3
+and B1 write one set in the same cycle, B3's flags are applied first.
+
 Scheduler partition
 -------------------
 
 The pending table has ``PENDING_ENTRIES`` entries. Each entry keeps in flops
-its awaited node, wait kind, walk level, state and its rows of the age
-matrix and of the leaf links. The payload ``{op[1:0], id[13:0],
+its awaited node, its line's slot, wait kind, walk level, state and its rows
+of the age matrix and of the leaf links. The payload ``{op[1:0], id[13:0],
 offset[29:0]}`` sits in the 32x46 two-port register file. An entry is
 allocated when the router issues a new check into it and is freed on the
 check's grant.
@@ -408,18 +422,23 @@ Rejects
   and the oldest one starts it.
 
 Leaf order
-  A replay waits while an older entry of its leaf is pending and either of
+  A replay or an error retire waits while an older entry of its line is
+  pending, and while an older entry of its leaf is pending when either of
   the two is an INC. Without this a replay that misses lets a younger
   replay of the same line pass it, behind an eviction that dropped the
-  upgrade-wait flag or behind a fill that lands between the two. Each
-  reject of a leaf check records, in a link bit per pair of entries, which
-  entries share the leaf, from the leaf compare that the result makes
-  anyway. Every older entry was allocated before that result, so the record
-  is complete when the entry next replays, and the age matrix tells which
-  of two linked entries goes first. The order is registered, to keep its
-  reduction out of the release loop, so a replay waits for the two cycles
-  after its reject. READs of a leaf still drain back to back, while the
-  INCs of a leaf replay one per round trip.
+  upgrade-wait flag or behind a fill that lands between the two. A younger
+  READ whose fill wake comes while an older one's walk step is still out
+  would replay first, and an entry whose walk fails would retire ahead of
+  older ones whose walks reach the bad word later. Walk steps do not wait.
+  Each reject of a leaf check records, in a link bit per pair of entries,
+  which entries it must follow, from the leaf compare that the result makes
+  anyway and a compare of the slots beside it. Every older entry was
+  allocated before that result, so the record is complete when the entry
+  next retires, and the age matrix tells which of two linked entries goes
+  first. The order is registered, to keep its reduction out of the release
+  loop, so a retire waits for the two cycles after its reject. READs of
+  different lines of a leaf still drain back to back, while the checks of
+  one line, and the INCs of a leaf, retire one per round trip.
 
 Walks with fetch reservations
   A walk step for node X is a PROBE of X's parent that also asks the fetch
@@ -500,12 +519,12 @@ Protocol rules
 --------------
 
 - A READ is granted on a present line that is neither held nor
-  upgrade-waiting. An INC is granted only on such a line when it is dirty.
-  Every other check is rejected and parked. Checks on one protected line
-  take effect in arrival order: the hold keeps new checks behind parked
-  ones, the upgrade-wait flag keeps a check behind an INC that waits for
-  its upgrade, and the scheduler replays the entries of a leaf in age order
-  whenever an INC is among them.
+  upgrade-waiting. An INC is granted only on such a line, and OK only when
+  the line is dirty. Every other check is rejected and parked. Checks on
+  one protected line take effect in arrival order: the hold keeps new
+  checks behind parked ones, the upgrade-wait flag keeps a check behind an
+  INC that waits for its upgrade, and the scheduler retires the entries of
+  a line in age order, and those of a leaf whenever an INC is among them.
 - A node is fetched once however many walks need it, and a fill of a
   present node drops itself. A walk step never starts a fetch of a node
   whose FILL has just been issued: until the fill's wakes are sent it finds
@@ -1022,7 +1041,8 @@ order per line, data, single ownership of a node's fetch and upgrade, and
 deadlock. Each counterexample becomes a bench test.
 
 The self-checking testbench is written from itree interface, independently
-of the RTL. It holds a reference model of the counters, a memory
+of the RTL. It holds a reference model of the counters, which also checks
+that the checks of each line are granted in transfer order, a memory
 model with read-after-write order, a MAC stand-in keyed per channel and per
 core reset, and a ring driver. Its runs are ``workload``, ``walks``,
 ``upgrades``, ``evictions``, ``races``, ``errors``, ``malformed``,
