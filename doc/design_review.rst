@@ -4,7 +4,8 @@ itree design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it, and was then fixed as below. Cases S1 to
 S6 come from a second reading of the fixed plan, M1 from the top-level
-testbench, M2 from a unit test of the scheduler, and P1 to P8 from the protocol models (findings 1 to 8 of
+testbench, M2 from a unit test of the scheduler, D1 to D6 from cases run at
+the ports on the signed-off RTL, and P1 to P8 from the protocol models (findings 1 to 8 of
 ``model/README.rst``). Bench runs are named by their ``+test`` argument, and
 the Murphi models are ``itree_msg`` (messages, with the configurations
 ``msg``, ``msg_errors``, ``msg_siblings`` and ``msg_written``) and
@@ -31,8 +32,9 @@ the Murphi models are ``itree_msg`` (messages, with the configurations
        the queue fills after four and the run takes 12 to 16 cycles.
      - serious
      - Queue entry reserved at issue, writes merged per line, covered reads
-       skip the SRAM, per-SRAM drains. Distinct lines in one bank run at
-       one grant per two cycles, as specified.
+       skip the SRAM, per-SRAM drains. INCs that each touch another node
+       of one bank still run at one grant per two cycles, which misses the
+       requirement of one grant per cycle (listed open).
      - ``+test=workload`` (``hit_grant_rate`` and the distinct-line bound)
    * - R3
      - A hold is cleared on the last waiter's replay while another reject
@@ -310,3 +312,62 @@ the Murphi models are ``itree_msg`` (messages, with the configurations
        ``+test=resets_alone`` (a core reset with a MAC frame open); the engine
        stand-in checks every header and each verify frame's node and counters
        against the line read
+   * - D1
+     - An INC of a clean leaf whose word is uncorrectable, or whose counter
+       is saturated, is rejected CLEAN in B1 before its word is tested. The
+       upgrade engine then increments the parent and makes the leaf dirty,
+       so it is written back poisoned or with a new parent counter.
+     - serious
+     - The bank reads the word of a clean INC and decides in B3: INTEGRITY,
+       SATURATED, or a CLEAN reject that only then sets the hold and
+       upgrade-wait flags. A check meeting such an INC on its line in B2 or
+       B3 is rejected HELD.
+     - ``+test=errors`` ("An INC of an uncorrectable word on a clean leaf
+       writes nothing"), ``+test=upgrades`` (the saturated case)
+   * - D2
+     - Two INCs whose leaves, level-2 nodes and shared level-5 node fill one
+       set of four ways (five nodes) take turns at the upgrade engine while
+       their owners walk, each walk evicting the other's path. Neither is
+       ever granted, and the channel hangs.
+     - serious
+     - The engine is kept for its owner until the owner's check leaves the
+       table, so only one upgrade fills into its sets at a time.
+     - ``+test=upgrades`` (two phases, the five-node set and four lines
+       sharing the top of the tree)
+   * - D3
+     - A register write that is crossing into the core when ``por_n`` is
+       asserted is acknowledged without being applied.
+     - serious
+     - Only the ring reset disarms the core side of the handshake.
+     - ``+test=ring_transfer`` ("Power-on reset while a PROT_BASE_LO write
+       crosses into the core")
+   * - D4
+     - READs of one line pass each other when the older one's walk step is
+       in flight as the fill wakes the younger, and an entry that retires
+       with an error leaves ahead of older entries of its line.
+     - serious
+     - Entries of one line are always linked in the leaf order, and error
+       retires wait on it as replays do. Every run checks grant order per
+       line.
+     - ``+test=races`` ("READs of one line whose first walk step finds no
+       fill buffer free"), ``+test=errors`` ("READs and INCs of one line
+       that fail their walks at a node above the leaf"), the reference model
+   * - D5
+     - ``rst_n`` reaches, within the cycle, link and MAC records that it does
+       not reset, through an asynchronous term, and the sequencer and the
+       ports use separate synchronizers. With the wire skew that the
+       constraints allow, a read or frame starts as the drain starts and is
+       left outstanding, or a credit is miscounted.
+     - serious
+     - One registered stop (``quiesce_hold``) from a single ``rst_n``
+       synchronizer, and a one-edge stop state before the drain.
+     - ``+test=resets_alone`` ("Core resets around the start of a lone link
+       read or MAC frame"), ``make reset-skew`` (reset wires from 0 to one
+       period)
+   * - D6
+     - The top's LEF and Liberty were never built, and its view rule did not
+       load the partitions' views.
+     - moderate
+     - ``make signoff`` builds the top's views in both revisions, one corner
+       a session, with the partitions' views of that corner.
+     - ``make signoff`` (the top's ``views`` folders)
