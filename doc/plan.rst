@@ -1106,5 +1106,9 @@ What is left out
 - Root counters and the live state are not readable over the ring. ERR_NODE
   keeps only the first poisoned node.
 - The models leave out SEC-DED, credits, the ring, addresses and the router
-  priority, and hold counters as small integers. A model cut down to finish
+  priority, and hold counters as small integers. They still describe the
+  leaf order that linked two entries only when one was an INC, the CLEAN
+  reject of a clean INC in B1, and an upgrade engine that any waiter could
+  start between its owner's walks. The bench phases of review findings D1,
+  D2 and D4 cover those three rules instead. A model cut down to finish
   within five minutes says what it drops.
