@@ -129,6 +129,47 @@ foreach entry [lsort -real -decreasing -index 1 $ordered] {
 }
 utl::info FLW 930 "$trimmed of [llength $candidates] hold buffers on paths under $goal ps of setup slack taken out"
 
+# SLEW MARGIN ON THE ROUTED WIRES
+# The earlier stages keep slews 20% under the 100 ps limit, but only on their estimates. On the
+# routed wires of run 100, 1,471 pins read over 80 ps at SS, and the revision for the next stepping,
+# whose limit is 80 ps and whose ECO may touch 5% of the instances, needed 6.6% to mend them. The
+# margin is therefore restored here on the extracted wires, with the clock tree kept out, and the
+# new cells are legalized with every other cell held.
+set clock_parts {}
+foreach pin [get_pins -hierarchical *] {
+    if {[sta::is_clock $pin] && [get_property $pin direction] eq "output"} {
+        set cell [get_property [$pin instance] liberty_cell]
+        if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+            lappend clock_parts [$pin instance] [get_nets -of_objects $pin]
+        }
+    }
+}
+set_dont_touch $clock_parts
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_design -slew_margin $::env(ITREE_SLEW_MARGIN)
+unset_dont_touch $clock_parts
+set held {}
+set repaired 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend touched $name
+        set nets [concat $nets [signal_nets $inst]]
+        incr repaired
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+utl::info FLW 933 "$repaired instances added or resized for the routed slew margin"
+
 # ROUTE THE CHANGED NETS
 foreach name [lsort -unique $nets] {
     set net [$block findNet $name]
