@@ -279,7 +279,7 @@ SIGNOFF_RUN_RECORD        ?=
 SIGNOFF_PARTITION_THREADS ?= 3
 SIGNOFF_TOP_THREADS       ?= 12
 SIGNOFF_CHECK_THREADS     ?= 2
-ECO_LEVELS                := itree
+ECO_LEVELS                := itree_sched itree
 PARTITIONS                := itree_bank itree_sched
 
 

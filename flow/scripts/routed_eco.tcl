@@ -30,8 +30,9 @@ proc signal_nets {inst} {
 }
 
 # PORT BUFFERS
-# Timing repair after the tree took out the input buffer of ring_rst_n, which then met its four
-# synchronizer flops directly, and every port needs a buffer between it and its logic. An input
+# Timing repair can leave an input port meeting logic directly: at the top, repair after the tree
+# took out the input buffer of ring_rst_n, and in the scheduler, repair at placement hung an AND-OR
+# gate on op_ready beside its buffer. Every port needs a buffer between it and its logic. An input
 # port that meets anything but a buffer gets one at the port, placed in the nearest free site.
 set port_buffers {}
 foreach bterm [$block getBTerms] {
@@ -82,52 +83,54 @@ utl::info FLW 931 "[llength $port_buffers] input ports given a buffer: $port_buf
 # was 85 ps at FF, so flat timing missed setup by 20 ps there. On every path that keeps less setup
 # slack than the goal, hold buffers are taken out, the slowest first, while the hold slack through
 # each stays above the margin.
-set goal $::env(ITREE_TRIM_SETUP_GOAL)
-set keep $::env(ITREE_TRIM_HOLD_KEEP)
+if {[info exists ::env(ITREE_TRIM_SETUP_GOAL)]} {
+    set goal $::env(ITREE_TRIM_SETUP_GOAL)
+    set keep $::env(ITREE_TRIM_HOLD_KEEP)
 
-proc pin_delay {buffer kind} {
-    set delay 0.0
-    foreach edge {rise fall} {
-        set in [get_property [get_pins $buffer/A] arrival_${kind}_$edge]
-        set out [get_property [get_pins $buffer/Y] arrival_${kind}_$edge]
-        if {$in ne "" && $out ne ""} {
-            set delay [expr {max($delay, $out - $in)}]
+    proc pin_delay {buffer kind} {
+        set delay 0.0
+        foreach edge {rise fall} {
+            set in [get_property [get_pins $buffer/A] arrival_${kind}_$edge]
+            set out [get_property [get_pins $buffer/Y] arrival_${kind}_$edge]
+            if {$in ne "" && $out ne ""} {
+                set delay [expr {max($delay, $out - $in)}]
+            }
+        }
+        return $delay
+    }
+
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $goal -group_path_count 2000 \
+            -endpoint_path_count 1 -sort_by_slack] {
+        foreach pin [[$path_end path] pins] {
+            if {[regexp {^(hold[0-9]+)/Y$} [get_full_name $pin] -> buffer] && $buffer ni $candidates} {
+                lappend candidates $buffer
+            }
         }
     }
-    return $delay
-}
 
-set candidates {}
-foreach path_end [find_timing_paths -path_delay max -slack_max $goal -group_path_count 2000 \
-        -endpoint_path_count 1 -sort_by_slack] {
-    foreach pin [[$path_end path] pins] {
-        if {[regexp {^(hold[0-9]+)/Y$} [get_full_name $pin] -> buffer] && $buffer ni $candidates} {
-            lappend candidates $buffer
+    # Slowest first, so that the fewest cells change.
+    set ordered {}
+    foreach buffer $candidates {
+        lappend ordered [list $buffer [pin_delay $buffer max]]
+    }
+    set trimmed 0
+    foreach entry [lsort -real -decreasing -index 1 $ordered] {
+        set buffer [lindex $entry 0]
+        set pin [get_pins $buffer/Y]
+        if {[get_property $pin slack_max] >= $goal} {
+            continue
         }
+        if {[get_property $pin slack_min] - [pin_delay $buffer min] < $keep} {
+            continue
+        }
+        set nets [concat $nets [signal_nets [$block findInst $buffer]]]
+        remove_buffers [list $buffer]
+        lappend touched $buffer
+        incr trimmed
     }
+    utl::info FLW 930 "$trimmed of [llength $candidates] hold buffers on paths under $goal ps of setup slack taken out"
 }
-
-# Slowest first, so that the fewest cells change.
-set ordered {}
-foreach buffer $candidates {
-    lappend ordered [list $buffer [pin_delay $buffer max]]
-}
-set trimmed 0
-foreach entry [lsort -real -decreasing -index 1 $ordered] {
-    set buffer [lindex $entry 0]
-    set pin [get_pins $buffer/Y]
-    if {[get_property $pin slack_max] >= $goal} {
-        continue
-    }
-    if {[get_property $pin slack_min] - [pin_delay $buffer min] < $keep} {
-        continue
-    }
-    set nets [concat $nets [signal_nets [$block findInst $buffer]]]
-    remove_buffers [list $buffer]
-    lappend touched $buffer
-    incr trimmed
-}
-utl::info FLW 930 "$trimmed of [llength $candidates] hold buffers on paths under $goal ps of setup slack taken out"
 
 # SLEW MARGIN ON THE ROUTED WIRES
 # The earlier stages keep slews 20% under the 100 ps limit, but only on their estimates. On the
@@ -135,40 +138,42 @@ utl::info FLW 930 "$trimmed of [llength $candidates] hold buffers on paths under
 # whose limit is 80 ps and whose ECO may touch 5% of the instances, needed 6.6% to mend them. The
 # margin is therefore restored here on the extracted wires, with the clock tree kept out, and the
 # new cells are legalized with every other cell held.
-set clock_parts {}
-foreach pin [get_pins -hierarchical *] {
-    if {[sta::is_clock $pin] && [get_property $pin direction] eq "output"} {
-        set cell [get_property [$pin instance] liberty_cell]
-        if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
-            lappend clock_parts [$pin instance] [get_nets -of_objects $pin]
+if {[info exists ::env(ITREE_ROUTED_SLEW_MARGIN)]} {
+    set clock_parts {}
+    foreach pin [get_pins -hierarchical *] {
+        if {[sta::is_clock $pin] && [get_property $pin direction] eq "output"} {
+            set cell [get_property [$pin instance] liberty_cell]
+            if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+                lappend clock_parts [$pin instance] [get_nets -of_objects $pin]
+            }
         }
     }
-}
-set_dont_touch $clock_parts
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-repair_design -slew_margin $::env(ITREE_SLEW_MARGIN)
-unset_dont_touch $clock_parts
-set held {}
-set repaired 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-        lappend touched $name
-        set nets [concat $nets [signal_nets $inst]]
-        incr repaired
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
+    set_dont_touch $clock_parts
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
     }
+    repair_design -slew_margin $::env(ITREE_ROUTED_SLEW_MARGIN)
+    unset_dont_touch $clock_parts
+    set held {}
+    set repaired 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend touched $name
+            set nets [concat $nets [signal_nets $inst]]
+            incr repaired
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    utl::info FLW 933 "$repaired instances added or resized for the routed slew margin"
 }
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-utl::info FLW 933 "$repaired instances added or resized for the routed slew margin"
 
 # ROUTE THE CHANGED NETS
 foreach name [lsort -unique $nets] {
