@@ -8,6 +8,14 @@ set_propagated_clock [all_clocks]
 foreach corner [sta::corners] {
     read_spef -corner [$corner name] $::env(RESULTS_DIR)/6_final.spef
 }
+
+# The port budgets count from the mean clock arrival, which the constraints measure when they are
+# read. Read before the tree was propagated, they took an arbitrary register as the reference, and
+# this stage then saw no hold miss at output ports that the final report showed. They are read
+# again on the propagated tree and the extracted wires.
+set ::clock_tree_built 1
+source $::env(ITREE_FLOW_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -136,8 +144,10 @@ if {[info exists ::env(ITREE_TRIM_SETUP_GOAL)]} {
 # The earlier stages keep slews 20% under the 100 ps limit, but only on their estimates. On the
 # routed wires of run 100, 1,471 pins read over 80 ps at SS, and the revision for the next stepping,
 # whose limit is 80 ps and whose ECO may touch 5% of the instances, needed 6.6% to mend them. The
-# margin is therefore restored here on the extracted wires, with the clock tree kept out, and the
-# new cells are legalized with every other cell held.
+# margin is therefore restored here on the extracted wires, with the clock tree kept out. The
+# stronger drivers shorten the fast paths, and output ports of early registers then missed hold
+# by up to 2.6 ps at FF, so hold is repaired again to the stage's margin. The new cells are
+# legalized with every other cell held.
 if {[info exists ::env(ITREE_ROUTED_SLEW_MARGIN)]} {
     set clock_parts {}
     foreach pin [get_pins -hierarchical *] {
@@ -154,6 +164,7 @@ if {[info exists ::env(ITREE_ROUTED_SLEW_MARGIN)]} {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
     repair_design -slew_margin $::env(ITREE_ROUTED_SLEW_MARGIN)
+    repair_timing -hold -hold_margin $::env(ITREE_HOLD_MARGIN)
     unset_dont_touch $clock_parts
     set held {}
     set repaired 0
