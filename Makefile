@@ -131,7 +131,8 @@ $(call flow_results,$(1))/6_final.odb:
 # The routed database's last misses are mended by a stage of its own, which writes the fill
 # stage's database again, from which the final stage and the GDS follow.
 eco-$(1): $(call flow_results,$(1))/6_final.odb
-	cd $(ROOT) && $$(call FLOW,$(1)) run RUN_SCRIPT=$(ROOT)/flow/scripts/routed_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cd $(ROOT) && $$(call FLOW,$(1)) run RUN_SCRIPT=$(ROOT)/flow/scripts/routed_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    ITREE_ROUTED_SLEW_REPAIR=$(ROOT)/tools/hooks/routed_slew.tcl
 	cd $(ROOT) && $$(call FLOW,$(1)) do-6_report do-gds
 
 $(BUILD)/$(1)/placed.def: $(call flow_results,$(1))/3_place.odb

@@ -140,52 +140,6 @@ if {[info exists ::env(ITREE_TRIM_SETUP_GOAL)]} {
     utl::info FLW 930 "$trimmed of [llength $candidates] hold buffers on paths under $goal ps of setup slack taken out"
 }
 
-# SLEW MARGIN ON THE ROUTED WIRES
-# The earlier stages keep slews 20% under the 100 ps limit, but only on their estimates. On the
-# routed wires of run 100, 1,471 pins read over 80 ps at SS, and the revision for the next stepping,
-# whose limit is 80 ps and whose ECO may touch 5% of the instances, needed 6.6% to mend them. The
-# margin is therefore restored here on the extracted wires, with the clock tree kept out. The
-# stronger drivers shorten the fast paths, and output ports of early registers then missed hold
-# by up to 2.6 ps at FF, so hold is repaired again to the stage's margin. The new cells are
-# legalized with every other cell held.
-if {[info exists ::env(ITREE_ROUTED_SLEW_MARGIN)]} {
-    set clock_parts {}
-    foreach pin [get_pins -hierarchical *] {
-        if {[sta::is_clock $pin] && [get_property $pin direction] eq "output"} {
-            set cell [get_property [$pin instance] liberty_cell]
-            if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
-                lappend clock_parts [$pin instance] [get_nets -of_objects $pin]
-            }
-        }
-    }
-    set_dont_touch $clock_parts
-    set masters [dict create]
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    repair_design -slew_margin $::env(ITREE_ROUTED_SLEW_MARGIN)
-    repair_timing -hold -hold_margin $::env(ITREE_HOLD_MARGIN)
-    unset_dont_touch $clock_parts
-    set held {}
-    set repaired 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-            lappend touched $name
-            set nets [concat $nets [signal_nets $inst]]
-            incr repaired
-        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
-        }
-    }
-    detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
-    utl::info FLW 933 "$repaired instances added or resized for the routed slew margin"
-}
-
 # ROUTE THE CHANGED NETS
 foreach name [lsort -unique $nets] {
     set net [$block findNet $name]
@@ -196,6 +150,46 @@ foreach name [lsort -unique $nets] {
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+# SLEW MARGIN ON THE ROUTED WIRES
+# The earlier stages keep slews 20% under the 100 ps limit, but only on their estimates. On the
+# routed wires of the new top, 1,471 pins read over 80 ps at SS, and the revision for the next
+# stepping, whose limit is 80 ps and whose ECO may touch 5% of the instances, needed 6.6% to mend
+# them. The routed repair therefore brings the slews under the base's margin on extracted wires,
+# routing and extracting again after each round, with the limit held at that margin for the
+# repair alone and the clock tree kept out. A repair of this kind that legalized its buffers
+# with every other cell held left 91 pins over 100 ps in sign-off, on buffers moved far from
+# their nets.
+if {[info exists ::env(ITREE_ROUTED_SLEW_MARGIN)]} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    set clock_parts {}
+    foreach pin [get_pins -hierarchical *] {
+        if {[sta::is_clock $pin] && [get_property $pin direction] eq "output"} {
+            set cell [get_property [$pin instance] liberty_cell]
+            if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+                lappend clock_parts [$pin instance] [get_nets -of_objects $pin]
+            }
+        }
+    }
+    set_dont_touch $clock_parts
+    set_max_transition [expr {100.0 * (1.0 - $::env(ITREE_ROUTED_SLEW_MARGIN) / 100.0)}] [current_design]
+    source $::env(ITREE_ROUTED_SLEW_REPAIR)
+    set_max_transition 100 [current_design]
+    unset_dont_touch $clock_parts
+    set repaired 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] getType] ni {CORE_SPACER CORE_WELLTAP}
+            && (![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName])} {
+            lappend touched $name
+            incr repaired
+        }
+    }
+    utl::info FLW 933 "$repaired instances added or resized for the routed slew margin"
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 utl::info FLW 932 "[llength $touched] instances touched: [lsort $touched]"
