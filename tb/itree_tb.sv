@@ -2384,6 +2384,8 @@ module itree_tb;
 
     phase("READs of one line whose first walk step finds no fill buffer free");
     reads_behind_buffer_race(fresh_root(), 10, 15);
+
+    late_flags_every_set(random_range(0, 3));
   endtask
 
   // ERRORS
