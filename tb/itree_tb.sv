@@ -2504,8 +2504,9 @@ module itree_tb;
   // counter, changes nothing. The leaf L and its sibling are prepared, the
   // sibling's READ caches the path above L, and a READ fills L. An INC of the
   // same line follows at the next transfer edge, and another once L is idle.
-  // L's eviction must write nothing, and its refetch from the intact memory
-  // copy must grant all eight lines OK.
+  // The second is granted without a reject, so no hold clear follows it, and
+  // a READ of L must then hit. L's eviction must write nothing, and its
+  // refetch from the intact memory copy must grant all eight lines OK.
   task automatic refused_inc_on_clean_leaf(bit saturated);
     logic [29:0] leaf;
     logic [29:0] sibling;
@@ -2543,6 +2544,7 @@ module itree_tb;
     wait_idle();
     send(OP_INC, offset_in(leaf, word));
     wait_idle();
+    expect_hit(leaf, (word + 1) % 8);
     evict(leaf, root, 12);
     wait_cycles(40);
     foreach (writes[written]) begin
