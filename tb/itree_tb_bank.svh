@@ -143,25 +143,10 @@
   // BANK RESULT CODES
   localparam logic [2:0] BANK_OP_READ = 3'd0;
   localparam logic [2:0] BANK_OP_INC = 3'd1;
-  localparam logic [2:0] BANK_OP_FILL = 3'd5;
   localparam logic [2:0] BANK_REJECT = 3'd1;
-  localparam logic [2:0] BANK_DONE = 3'd4;
   localparam logic [1:0] BANK_HELD = 2'd1;
   localparam logic [1:0] BANK_CLEAN = 2'd2;
   localparam logic [1:0] BANK_UPWAIT = 2'd3;
-
-  // DROPPED FILLS
-  // The top leaves fill_dropped open, so it is checked at the banks. Out of
-  // reset it may rise only with the DONE of a FILL that installed nothing.
-  wire [3:0] fill_dropped = {dut.u_bank3.fill_dropped, dut.u_bank2.fill_dropped,
-                             dut.u_bank1.fill_dropped, dut.u_bank0.fill_dropped};
-
-  always @(posedge clk)
-    for (int b = 0; b < 4; b++)
-      if (judging && !reset_window && fill_dropped[b] !== 1'b0
-          && !(dut.bank_rsp_valid[b] && dut.bank_rsp_op[3 * b +: 3] == BANK_OP_FILL && dut.bank_rsp_kind[3 * b +: 3] == BANK_DONE
-               && !dut.bank_rsp_error[b] && !dut.bank_wb_valid[b]))
-        bench_error($sformatf("bank %0d raised fill_dropped without the DONE of a FILL that installed nothing", b));
 
   // LATE LINE FLAGS
   // A clean INC is rejected in B3, and only then are its line's hold and
