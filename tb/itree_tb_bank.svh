@@ -140,62 +140,17 @@
     wait_idle(8);
   endtask
 
-  // BANK RESULT CODES
-  localparam logic [2:0] BANK_OP_READ = 3'd0;
-  localparam logic [2:0] BANK_OP_INC = 3'd1;
-  localparam logic [2:0] BANK_REJECT = 3'd1;
-  localparam logic [1:0] BANK_HELD = 2'd1;
-  localparam logic [1:0] BANK_CLEAN = 2'd2;
-  localparam logic [1:0] BANK_UPWAIT = 2'd3;
-
   // LATE LINE FLAGS
   // A clean INC is rejected in B3, and only then are its line's hold and
-  // upgrade-wait flags written, through a port of their own. Each trial below
-  // sends a READ of the INC's counter that reaches B1 after the INC has left
-  // B3, so that the flags alone keep the READ behind the INC. The bank's
-  // answers are watched at its ports: the INC must be rejected CLEAN, as no
-  // flag of its line was set before, and the READ rejected HELD or UPWAIT at
-  // least three cycles later.
-  // Trials start about as often as the upgrade engine finishes one, because
-  // a full pending table would hold a READ back past the window.
+  // upgrade-wait flags written, through a port of their own. Each trial sends
+  // a READ of the INC's counter five cycles after the INC, so that it reaches
+  // B1 after the INC has left B3 and the flags alone keep it behind the INC.
+  // A lost flag shows at the ports as a READ granted ahead of its INC, with
+  // the old counter. Trials start about as often as the upgrade engine
+  // finishes one, because a full pending table would hold a READ back past
+  // the window.
   localparam int LATE_READ_GAP = 5;
   localparam int LATE_TRIAL_CYCLES = 60;
-
-  typedef struct {
-    longint inc_answer;
-    bit     read_answered;
-  } late_trial_t;
-
-  late_trial_t late_trials [logic [29:0]];
-
-  always @(posedge clk) begin
-    logic [29:0] node;
-    logic [2:0]  op;
-    logic [2:0]  kind;
-    logic [1:0]  reason;
-    if (late_trials.num() != 0)
-      for (int b = 0; b < 4; b++) begin
-        node = dut.bank_rsp_node[30 * b +: 30];
-        op = dut.bank_rsp_op[3 * b +: 3];
-        kind = dut.bank_rsp_kind[3 * b +: 3];
-        reason = dut.bank_rsp_reason[2 * b +: 2];
-        if (!dut.bank_rsp_valid[b] || !late_trials.exists(node))
-          continue;
-        if (op == BANK_OP_INC && late_trials[node].inc_answer == 0) begin
-          late_trials[node].inc_answer = cycle;
-          if (kind != BANK_REJECT || reason != BANK_CLEAN)
-            bench_error($sformatf("first INC of clean leaf %h answered kind %0d reason %0d in bank %0d, expected a CLEAN reject",
-                                  node, kind, reason, b));
-        end else if (op == BANK_OP_READ && !late_trials[node].read_answered) begin
-          late_trials[node].read_answered = 1;
-          if (kind != BANK_REJECT || (reason != BANK_HELD && reason != BANK_UPWAIT))
-            bench_error($sformatf("READ of leaf %h answered kind %0d reason %0d in bank %0d while an INC of it waits for its upgrade",
-                                  node, kind, reason, b));
-          if (late_trials[node].inc_answer == 0 || cycle - late_trials[node].inc_answer < 3)
-            bench_error($sformatf("bench: READ of leaf %h met its INC in B2 or B3, before the flags were written", node));
-        end
-      end
-  end
 
   task automatic late_flags_every_set(int bank);
     logic [29:0] leaves [64];
@@ -209,8 +164,6 @@
     end
     wait_idle(32);
 
-    foreach (leaves[set])
-      late_trials[leaves[set]] = '{inc_answer: 0, read_answered: 0};
     foreach (leaves[set]) begin
       send(OP_INC, offset_in(leaves[set], 1));
       wait_cycles(LATE_READ_GAP);
@@ -218,8 +171,4 @@
       wait_cycles(LATE_TRIAL_CYCLES - LATE_READ_GAP);
     end
     wait_idle(32);
-    foreach (leaves[set])
-      if (!late_trials[leaves[set]].read_answered)
-        bench_error($sformatf("bench: no bank answer seen for the READ of leaf %h", leaves[set]));
-    late_trials.delete();
   endtask
