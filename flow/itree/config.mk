@@ -93,8 +93,9 @@ export ITREE_SLEW_MARGIN     = $(SLEW_MARGIN)
 # above 20 ps, which covers the flat timing's spread against the top alone.
 export ITREE_TRIM_SETUP_GOAL = 30
 export ITREE_TRIM_HOLD_KEEP  = 20
-# The routed wires keep the base's slew margin, for the revision's 80 ps limit.
-export ITREE_ROUTED_SLEW_MARGIN = $(SLEW_MARGIN)
+# The routed wires keep slews under 72 ps, where the revision's repair aims (10% under its 80 ps
+# limit), so that the revision touches few instances.
+export ITREE_ROUTED_SLEW_MARGIN = 28
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(ITREE_ROOT)/flow/scripts/top_final_report.tcl

@@ -154,7 +154,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
 # The earlier stages keep slews 20% under the 100 ps limit, but only on their estimates. On the
 # routed wires of the new top, 1,471 pins read over 80 ps at SS, and the revision for the next
 # stepping, whose limit is 80 ps and whose ECO may touch 5% of the instances, needed 6.6% to mend
-# them. The routed repair therefore brings the slews under the base's margin on extracted wires,
+# them. The routed repair therefore brings the slews under the level's margin on extracted wires,
 # routing and extracting again after each round, with the limit held at that margin for the
 # repair alone and the clock tree kept out. A repair of this kind that legalized its buffers
 # with every other cell held left 91 pins over 100 ps in sign-off, on buffers moved far from
