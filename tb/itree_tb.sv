@@ -1978,8 +1978,9 @@ module itree_tb;
     if (u_ref.status_count[STATUS_SATURATED] == 0)
       bench_error("no INC reached a saturated counter");
 
-    phase("An INC of a saturated counter on a clean leaf writes nothing");
-    refused_inc_on_clean_leaf(1);
+    phase("An INC of a saturated counter on a clean leaf writes nothing, in each bank");
+    for (int bank = 0; bank < 4; bank++)
+      refused_inc_on_clean_leaf(1, bank);
 
     phase("Upgrades whose two paths need more nodes of one set than its ways");
     upgrades_over_one_set();
@@ -2385,7 +2386,8 @@ module itree_tb;
     phase("READs of one line whose first walk step finds no fill buffer free");
     reads_behind_buffer_race(fresh_root(), 10, 15);
 
-    late_flags_every_set(random_range(0, 3));
+    for (int bank = 0; bank < 4; bank++)
+      late_flags_every_set(bank);
   endtask
 
   // ERRORS
@@ -2507,7 +2509,8 @@ module itree_tb;
   // The second is granted without a reject, so no hold clear follows it, and
   // a READ of L must then hit. L's eviction must write nothing, and its
   // refetch from the intact memory copy must grant all eight lines OK.
-  task automatic refused_inc_on_clean_leaf(bit saturated);
+  // L lies in the given bank.
+  task automatic refused_inc_on_clean_leaf(bit saturated, int bank);
     logic [29:0] leaf;
     logic [29:0] sibling;
     logic [29:0] leaves [$];
@@ -2518,7 +2521,7 @@ module itree_tb;
     int root;
     int word;
     root = fresh_root();
-    leaf = leaf_node({root[5:0], 21'(random_range(0, (1 << 21) - 1))});
+    leaf = leaf_node({root[5:0], 19'(random_range(0, (1 << 19) - 1)), 2'(bank)});
     sibling = leaf_node(leaf[26:0] ^ 27'd1);
     if (saturated)
       preset_counters[leaf] = {8{COUNTER_MAX}};
@@ -2756,8 +2759,9 @@ module itree_tb;
     phase("An upgrade that fails while INCs of other leaves wait for the engine");
     upgrade_error_among_waiters(root);
 
-    phase("An INC of an uncorrectable word on a clean leaf writes nothing");
-    refused_inc_on_clean_leaf(0);
+    phase("An INC of an uncorrectable word on a clean leaf writes nothing, in each bank");
+    for (int bank = 0; bank < 4; bank++)
+      refused_inc_on_clean_leaf(0, bank);
 
     phase("READs and INCs of one line that fail their walks at a node above the leaf");
     for (int level = 4; level <= 6; level++)
