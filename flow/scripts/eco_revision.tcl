@@ -71,6 +71,14 @@ proc report_state {label} {
 
 remove_fillers
 extract
+
+# The port budgets count from the mean clock arrival, which the constraints measure when they are
+# read. load_design read them before the wires were extracted, so they took another register as
+# the reference. The repair then downsized the three buffers ahead of the top's chk_ready, which
+# missed its output budget by 28.7 ps at SS once the budgets were read on the extracted wires. They
+# are read again here on the propagated tree and the extracted wires.
+source $::env(ITREE_FLOW_SDC)
+set_propagated_clock [all_clocks]
 report_state "before"
 
 # CLOCK NETS OVER THE TARGET
