@@ -303,8 +303,10 @@ can drain three cycles later, the entry retires in the next cycle, and
 therefore carry about five INCs to new lines of one bank in any ten cycles,
 just over one grant per two cycles. A denser burst waits at the router for a
 credit while the check SRAM may be idle, because the words in flight are not
-yet written. In a random mix of hits over all banks with half of them INCs,
-such bursts cost 3.3 grant cycles per 1,000 checks (run 077).
+yet written. In random mixes of 100,000 hits over all banks, on the 512
+present lines of 64 dirty leaves and with half of them INCs, such bursts cost
+3.20 to 3.56 grant cycles per 1,000 checks at bench seeds 1 to 7 (run 114);
+other seeds give other figures.
 
 SEC-DED uses eight check bits per 64-bit word. A single-bit error is
 corrected on read, and the corrected word is stored by the next write of the

@@ -96,3 +96,16 @@ run,id,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 097,top-eco-clock-tracks,itree,eco,6.2,0.0,6.7,,0,11433.5,73079
 098,top-eco-signoff-clock-tracks,itree,signoff,23.8,0.0,6.6,,0,11433.5,73079
 099,make-signoff-clean-clone,itree,signoff,23.3,0.0,11.6,,0,11402.8,71714
+100,port-defects-layout-bank,itree_bank,final,20.7,0.0,11.1,,0,6126.6,41116
+100,port-defects-layout-sched,itree_sched,final,3.3,0.0,9.3,,0,3512.5,26725
+100,port-defects-layout-top,itree,final,0.1,0.0,8.7,,0,9988.2,78774
+101,port-defects-eco-bank,itree_bank,eco,20.8,0.0,6.1,,0,6128.2,
+101,port-defects-eco-sched,itree_sched,eco,7.0,0.0,0.3,,0,3523.1,
+101,port-defects-eco-top,itree,eco,0.1,0.0,5.6,,0,10042.4,
+102,bank-signoff-port-defects,itree_bank,signoff,30.1,0.0,11.1,,0,6126.6,41116
+103,bank-eco-signoff-port-defects,itree_bank,signoff,30.2,0.0,6.1,,0,6128.2,
+104,sched-signoff-port-buffer,itree_sched,signoff,,,,,,,
+105,sched-signoff-port-defects,itree_sched,signoff,5.6,0.0,9.5,,0,3512.5,26725
+106,sched-eco-signoff-port-defects,itree_sched,signoff,7.3,0.0,0.7,,0,3523.1,
+107,bank-signoff-late-flag-phase,itree_bank,signoff,30.1,0.0,11.1,,0,6126.6,41116
+108,top-signoff-port-defects,itree,signoff,21.0,0.0,11.1,,0,9988.2,78774
