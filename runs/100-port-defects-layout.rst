@@ -86,5 +86,24 @@ ports only adds latency and an upgrade; 96 inverts ``fill_dropped``, which the t
 unconnected. Checks on the banks' result ports caught those too, but the bench may not reach
 inside the design, so they were taken out again (e66227c).
 
+The bank's run 107 on e66227c then passed::
+
+    SIGNOFF PASS itree_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with setup +30.1 ps, hold +11.1 ps, IR drop 0.77%, coverage 99.6% / 99.3% and mutants 26 of 30
+and 16 of 20.
+
+The top's run 108 on 62d6542 (bench of dd26ecc) failed two checks::
+
+    SIGNOFF FAIL itree (not signed off): 26 passed; failed: mutants, levels; open: goals; ...
+
+Its control draw caught 13 of 20 (survivors 92, 93, 96, 101, 102, 106 and 110), and its level
+check found no passing run of the bank, since run 107 had not finished when it started. Every
+other check passed: setup +21.0 ps (``chk_valid`` into ``u_intake.head_data[55]``), hold
++11.1 ps, IR drop 1.66%, DRC and routing clean. Its power check gave 21.37 mW, against
+318.3 mW in run 110 on the same layout, where the check counted each partition with its own
+run's power; run 108's report folder was emptied by run 110 before the difference was traced. The open goal is the
+hit-stream rate (0.951 against 1.0), listed in ``signoff/pending``.
+
 The bench's twelve runs took 63 to 68 s inside these sign-off runs, with other runs sharing the
-machine.
+machine. The mends after run 108 are in ``runs/109-eco-port-budgets.rst``.
