@@ -109,3 +109,15 @@ run,id,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 106,sched-eco-signoff-port-defects,itree_sched,signoff,7.3,0.0,0.7,,0,3523.1,
 107,bank-signoff-late-flag-phase,itree_bank,signoff,30.1,0.0,11.1,,0,6126.6,41116
 108,top-signoff-port-defects,itree,signoff,21.0,0.0,11.1,,0,9988.2,78774
+109,eco-port-budgets-bank,itree_bank,eco,27.5,0.0,6.1,,0,6128.2,41138
+109,eco-port-budgets-sched,itree_sched,eco,6.6,0.0,0.8,,0,3512.6,26726
+109,eco-port-budgets-top,itree,eco,8.3,0.0,5.6,,0,9988.2,78774
+110,top-signoff-every-bank,itree,signoff,21.0,0.0,11.1,,0,9988.2,78774
+111,bank-eco-signoff-port-budgets,itree_bank,signoff,30.1,0.0,6.1,,0,6128.2,41138
+112,sched-eco-signoff-port-budgets,itree_sched,signoff,8.2,0.0,0.6,,0,3512.6,26726
+113,top-eco-signoff-out-of-memory,itree,signoff,,,,,,,
+114,hit-mix-seeds,itree,bench,,,,,,,
+115,sched-signoff-every-bank,itree_sched,signoff,5.6,0.0,9.5,,0,3512.5,26725
+116,bank-signoff-stopped,itree_bank,signoff,,,,,,,
+117,top-eco-signoff-port-budgets,itree,signoff,21.3,0.0,6.1,,0,9988.2,78774
+118,bank-signoff-every-bank,itree_bank,signoff,30.1,0.0,11.1,,0,6126.6,41116

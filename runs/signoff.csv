@@ -46,23 +46,23 @@ itree_bank_eco,synth_cells,27802
 itree_bank_eco,timed_endpoints,35166
 itree_bank_eco,touched_cells_pct,0.367057
 itree_bank_eco,wire_length_um,309131
-itree_eco,bench_hit_grant_rate,1
+itree_eco,bench_hit_grant_rate,0.951
 itree_eco,bench_hit_latency_cycles,8
 itree_eco,bench_one_set_inc_rate,0.502
-itree_eco,cell_area_um2,11433.5
+itree_eco,cell_area_um2,9988.23
 itree_eco,core_area_um2,224905
 itree_eco,die_area_um2,227084
-itree_eco,excepted_endpoints,892
+itree_eco,excepted_endpoints,880
 itree_eco,exceptions,18
-itree_eco,hold_slack_ns,0.006595
+itree_eco,hold_slack_ns,0.006134
 itree_eco,max_delays_ns,1.1765
 itree_eco,period_ns,1.1765
-itree_eco,power_mw,317.614
-itree_eco,setup_slack_ns,0.023844
-itree_eco,synth_cells,23647
-itree_eco,timed_endpoints,42372
-itree_eco,touched_cells_pct,4.35693
-itree_eco,wire_length_um,1.69739e+06
+itree_eco,power_mw,318.255
+itree_eco,setup_slack_ns,0.021286
+itree_eco,synth_cells,23698
+itree_eco,timed_endpoints,42368
+itree_eco,touched_cells_pct,0
+itree_eco,wire_length_um,1.75299e+06
 itree_sched,bench_hit_grant_rate,0.951
 itree_sched,bench_hit_latency_cycles,8
 itree_sched,bench_one_set_inc_rate,0.502
