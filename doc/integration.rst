@@ -53,7 +53,8 @@ At power-on:
    after at least 4 ``ring_clk`` cycles. ``rst_n`` may rise with ``por_n``.
    The channel data path and the MAC engine leave reset with ``por_n``.
 #. From the fifth ``clk`` edge after ``por_n`` rises, the data path pulses
-   its request credits, and itree pulses four response credits. Ring frames
+   its request credits. itree pulses four response credits from the third
+   edge, and the data path counts them from that edge. Ring frames
    may be sent from the fourth ``ring_clk`` edge after ``ring_rst_n`` rises.
 #. System software writes PROT_BASE and TREE_BASE over the ring and gives
    the MAC engine a new key for this channel.

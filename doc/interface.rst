@@ -312,7 +312,8 @@ Data path obligations
 - It is reset with ``por_n`` and only with it. Across ``rst_n`` alone it keeps
   answering outstanding reads and keeps returning request credits.
 - After ``por_n`` rises it sends no credit pulse and no response before the
-  fifth rising edge of ``clk``.
+  fifth rising edge of ``clk``. It counts ``md_rsp_credit`` pulses from the
+  third rising edge.
 
 MAC port
 --------
