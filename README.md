@@ -37,14 +37,14 @@ ECO revision in run 109. The figures below are from those layouts and the
 sign-off runs named in each row.
 
 What is closed: both partitions are signed off in both revisions (SIGNOFF
-PASS), the base top passes every check of the sign-off command, and every
-own check of both revisions passes (floorplan, clock slew, flat timing,
-scan shift, reset state, reset skew, touched count). What is open: the
+PASS), both tops pass every check of the sign-off command, and every own
+check of both revisions passes (floorplan, clock slew, flat timing, scan
+shift, reset state, reset skew, touched count). What is open: the
 hit-stream rate misses the requirement (0.951 against one grant per cycle),
 so the command's verdict on each top is OPEN, not PASS, and neither top is
 signed off; placement of the top misses its target; and the bench runs take
-longer than the 40 s they may, 44 s even alone on the machine. The open items below give each with its
-figure.
+longer than the 40 s they may, 44 s even alone on the machine. The open
+items below give each with its figure.
 
 | level | layout | sign-off command | open |
 |---|---|---|---|
