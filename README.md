@@ -85,34 +85,34 @@ machine) passed in 21 minutes.
 | target | specification | measured | where | status |
 |---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 850 MHz (1176.5 ps) | bank +30.1 / +11.1 ps, scheduler +5.6 / +9.5 ps, top +21.0 / +11.1 ps (setup / hold at sign-off) | runs 118, 115, 110 | met |
-| Placed timing within 5% of the period | WNS no worse than -59 ps | bank +18.4 ps, scheduler +8.4 ps, top -264.1 ps (closed by the clock tree's repair) | `make report-LEVEL` on run 100 | top open |
+| Placed timing within 5% of the period | WNS no worse than -59 ps | bank +18.4 ps, scheduler +8.4 ps, top -264.1 ps (closed by the clock tree's repair) | `make report-LEVEL` on run 100 (partitions on 6b41083, top on 62d6542) | top open |
 | Setup / hold uncertainty | 35 / 5 ps | in every SDC | `constraints/` | set |
 | ECO revision: hold uncertainty | 10 ps | in every SDC of the revision; sign-off hold +6.1 ps (bank), +0.6 ps (scheduler), +6.1 ps (top) | `constraints/eco/`, runs 111, 112, 117 | met |
 | ECO revision: setup | at least 0 ps | +30.1 ps (bank), +8.2 ps (scheduler), +21.3 ps (top) at sign-off | runs 111, 112, 117 | met |
 | ECO revision: maximum transition | 80 ps | passes sign-off's slew check at every level: worst 77.7 ps (bank, on a clock buffer's input), 68.3 ps (scheduler) and 79.5 ps (top, on a data pin) at SS; clock pins at most 77.6 ps (bank), 66.7 ps (scheduler) and 73.3 ps (top) at SS in the own check | sign-off `electrical`, `make eco-checks`, runs 111, 112, 117 | met |
 | ECO revision: touched instances | at most 5% of a level's | bank 0.35%, scheduler 0.01%, top 0% (`make eco-touched`); 0.37%, 0.01% and 0% by sign-off's own count | `make eco-touched`, sign-off `goals`, runs 109, 111, 112, 117 | met |
 | ECO revision: frozen tree, macros, outline, pins | unchanged from the base | sign-off `frozen` passes at every level | runs 111, 112, 117 | met |
-| ECO revision: hold buffers | at most 10% of cell area | bank 5.9% (362.5 um2), scheduler 1.7% (60.2 um2), top 8.3% (830.0 um2) | `make eco-checks` on run 109 | met |
-| Hit grant rate | 1.0 per cycle | 0.951 over the workload run's hit streams: INCs that each touch another node of one bank run at one grant per two cycles (0.502), and random mixes of 100,000 hits lose 3.20 to 3.56 grant cycles per 1,000 checks at seeds 1 to 7 | bench `+test=workload`, run 114 | missed (pending) |
-| Hit latency | at most 10 cycles | 8 | bench `+test=workload` | met |
-| Increments to distinct lines of one bank | one grant per two cycles (the interface's stated bound, below the requirement above) | 0.502 for lines in distinct sets and for the four lines of one set | bench `FIGURE one_set_inc_rate` | met |
+| ECO revision: hold buffers | at most 10% of cell area | bank 5.9% (362.5 um2), scheduler 1.7% (60.2 um2), top 8.3% (830.0 um2) | `make eco-checks` on run 109 (6b41083) | met |
+| Hit grant rate | 1.0 per cycle | 0.951 over the workload run's hit streams: INCs that each touch another node of one bank run at one grant per two cycles (0.502), and random mixes of 100,000 hits lose 3.20 to 3.56 grant cycles per 1,000 checks at seeds 1 to 7 | bench `+test=workload`, sign-off runs 110 and 117; run 114 for the mixes | missed (pending) |
+| Hit latency | at most 10 cycles | 8 | bench `+test=workload`, sign-off runs 110 and 117 | met |
+| Increments to distinct lines of one bank | one grant per two cycles (the interface's stated bound, below the requirement above) | 0.502 for lines in distinct sets and for the four lines of one set | bench `FIGURE one_set_inc_rate`, sign-off runs 110 and 117 | met |
 | Pending-table entries | 24 to 48 | 32 | `rtl/itree_sched.v` | chosen |
-| Utilization | banks 53%, scheduler 48% | 53.0%, 48.8% in the routed layouts (the check allows 2 points) | layout check on run 100 | met |
-| Channels between partitions | at most 12 um | 11.88 um between banks, 9.18 um under the scheduler | layout check on run 100 | met |
+| Utilization | banks 53%, scheduler 48% | 53.0%, 48.8% in the routed layouts (the check allows 2 points) | layout check of run 100 (own checks on 62d6542) | met |
+| Channels between partitions | at most 12 um | 11.88 um between banks, 9.18 um under the scheduler | layout check of run 100 (own checks on 62d6542) | met |
 | Top outline | 2:1, long edge south | 673.92 x 336.96 um | run 100 | met |
-| Routing layers | partitions to M6, top to M7 | every signal net at or below M6 in the partitions and M7 at the top; M8 and M9 carry only supply | layout check on run 100 | met |
-| Maximum transition | 100 ps | passes sign-off's slew check at every level; clock pins at most 77.6 ps (bank), 66.7 ps (scheduler) and 73.4 ps (top) at SS | sign-off, `make clock-slew-LEVEL` on run 100 | met |
+| Routing layers | partitions to M6, top to M7 | every signal net at or below M6 in the partitions and M7 at the top; M8 and M9 carry only supply | layout check of run 100 (own checks on 62d6542) | met |
+| Maximum transition | 100 ps | passes sign-off's slew check at every level; clock pins at most 77.6 ps (bank), 66.7 ps (scheduler) and 73.4 ps (top) at SS | sign-off runs 118, 115, 110; `make clock-slew-LEVEL` on run 100 (62d6542) | met |
 | Static IR drop | 1% per partition, 2% top | bank 0.77%, scheduler 0.65%, top 1.68% (VDD and VSS, 318.3 mW with the partitions' own power) | sign-off `ir`, runs 118, 115, 110 | met |
-| SLVT share | at most 28% of cells | bank 12.6%, scheduler 17.8%, top 13.1% | layout check on run 100 | met |
-| Hold buffers | at most 10% of cell area | bank 5.9%, scheduler 1.7%, top 8.3% | layout check on run 100 | met |
+| SLVT share | at most 28% of cells | bank 12.6%, scheduler 17.8%, top 13.1% | layout check of run 100 (own checks on 62d6542) | met |
+| Hold buffers | at most 10% of cell area | bank 5.9%, scheduler 1.7%, top 8.3% | layout check of run 100 (own checks on 62d6542) | met |
 | Coverage | 90% of lines and branches | top's modules 96.5% / 97.6%; bank 99.6% / 99.3%; scheduler 90.4% / 94.3% | sign-off `coverage`, runs 110, 118, 115 | met |
 | Mutants | 26 of 30 and 14 of 20 | top 26/30 and 16/20; bank 26/30 and 17/20; scheduler 27/30 and 14/20 | sign-off `mutants`, runs 110, 118, 115 | met |
-| Scan | ten `clk` chains and one `ring_clk` chain within 10% | the routed top's 11 chains (4,361 to 4,362 flops through the partitions, and 345) shift through in simulation | `make scan-itree` and layout check on run 100 | met |
-| Flat timing across the hierarchy | setup at SS and hold at FF in both modes | func +8.7 / +10.6 ps, shift +394.7 / +10.6 ps on the routed top of run 100 with the routed partitions | `make flat-timing` | met |
-| ECO revision: flat timing | setup at SS and hold at FF in both modes | func +8.8 / +5.6 ps, shift +394.7 / +5.6 ps on the revised top of run 109 with the revised partitions | `make eco-checks` | met |
+| Scan | ten `clk` chains and one `ring_clk` chain within 10% | the routed top's 11 chains (4,361 to 4,362 flops through the partitions, and 345) shift through in simulation | `make scan-itree` and layout check on run 100 (62d6542), and again on run 109 (6b41083) | met |
+| Flat timing across the hierarchy | setup at SS and hold at FF in both modes | func +8.7 / +10.6 ps, shift +394.7 / +10.6 ps on the routed top of run 100 with the routed partitions | `make flat-timing` on 62d6542 | met |
+| ECO revision: flat timing | setup at SS and hold at FF in both modes | func +8.8 / +5.6 ps, shift +394.7 / +5.6 ps on the revised top of run 109 with the revised partitions | `make eco-checks` on 6b41083 | met |
 | Bench run time | twelve runs within 40 s | 46 to 70 s in the sign-off runs 110 to 118 of the present layouts, each with other runs sharing the machine; 44 s in the clean-clone CI run of feadfef, alone on the machine | sign-off `bench` | open |
-| Reset state | no unknown control output after reset | passes on the RTL and on the synthesized netlists | `make reset-x reset-x-netlist` | met |
-| Reset skew | every reset synchronizer's wire anywhere within one core period | 28 `rst_n` and 32 `por_n` resets in traffic, no miss | `make reset-skew` | met |
+| Reset state | no unknown control output after reset | passes on the RTL and on the synthesized netlists | `make reset-x reset-x-netlist` on 62d6542 and 6b41083 | met |
+| Reset skew | every reset synchronizer's wire anywhere within one core period | 28 `rst_n` and 32 `por_n` resets in traffic, 1,709 grants judged, no miss | `make reset-skew` on 62d6542 and 6b41083 | met |
 
 ## Open items
 
