@@ -43,7 +43,7 @@ shift, reset state, reset skew, touched count). What is open: the
 hit-stream rate misses the requirement (0.951 against one grant per cycle),
 so the command's verdict on each top is OPEN, not PASS, and neither top is
 signed off; placement of the top misses its target; and the bench runs take
-longer than the 40 s they may, 44 s even alone on the machine. The open
+longer than the 40 s they may, 44 to 45 s even alone on the machine. The open
 items below give each with its figure.
 
 | level | layout | sign-off command | open |
@@ -79,8 +79,8 @@ at the ports (the three branches merged up to commit c8d94fa). The outline is
 
 Layout figures name their run (records in `runs/`, table in `runs/runs.csv`,
 sign-off figures in `runs/signoff.csv`, written by the runs themselves).
-The clean-clone CI run of feadfef (`.ci/run`, empty HOME, alone on the
-machine) passed in 21 minutes.
+The clean-clone CI runs of feadfef and 1674bea (`.ci/run`, empty HOME,
+alone on the machine) passed in 21 and 22 minutes.
 
 | target | specification | measured | where | status |
 |---|---|---|---|---|
@@ -110,7 +110,7 @@ machine) passed in 21 minutes.
 | Scan | ten `clk` chains and one `ring_clk` chain within 10% | the routed top's 11 chains (4,361 to 4,362 flops through the partitions, and 345) shift through in simulation | `make scan-itree` and layout check on run 100 (62d6542), and again on run 109 (6b41083) | met |
 | Flat timing across the hierarchy | setup at SS and hold at FF in both modes | func +8.7 / +10.6 ps, shift +394.7 / +10.6 ps on the routed top of run 100 with the routed partitions | `make flat-timing` on 62d6542 | met |
 | ECO revision: flat timing | setup at SS and hold at FF in both modes | func +8.8 / +5.6 ps, shift +394.7 / +5.6 ps on the revised top of run 109 with the revised partitions | `make eco-checks` on 6b41083 | met |
-| Bench run time | twelve runs within 40 s | 46 to 70 s in the sign-off runs 110 to 118 of the present layouts, each with other runs sharing the machine; 44 s in the clean-clone CI run of feadfef, alone on the machine | sign-off `bench` | open |
+| Bench run time | twelve runs within 40 s | 46 to 70 s in the sign-off runs 110 to 118 of the present layouts, each with other runs sharing the machine; 44 and 45 s in the clean-clone CI runs of feadfef and 1674bea, alone on the machine | sign-off `bench` | open |
 | Reset state | no unknown control output after reset | passes on the RTL and on the synthesized netlists | `make reset-x reset-x-netlist` on 62d6542 and 6b41083 | met |
 | Reset skew | every reset synchronizer's wire anywhere within one core period | 28 `rst_n` and 32 `por_n` resets in traffic, 1,709 grants judged, no miss | `make reset-skew` on 62d6542 and 6b41083 | met |
 
@@ -162,7 +162,8 @@ The rows of `signoff/pending` give each miss with its figure.
 - The twelve bench runs took 46 to 70 s (runs 110, 111, 112, 115, 117 and 118) in the sign-off runs of
   the present layouts, each with other runs sharing the machine, against the
   40 s they may take; they simulate 689,754 cycles. In the clean-clone CI
-  run of feadfef, with nothing else running on the machine, they took 44 s.
+  runs of feadfef and 1674bea, with nothing else running on the machine,
+  they took 44 and 45 s.
 - The bench was run over many seeds only on earlier benches (seeds 1 to 300
   on 50ba812, run 077, and then the changed runs). The phases added for the
   port-level defects and the phases now run in every bank have passed only
